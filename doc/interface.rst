@@ -1,0 +1,535 @@
+==========================================
+Concentrator interface and register manual
+==========================================
+
+1 Overview
+==========
+
+The concentrator is the digital core of the chamber readout chip. It
+receives hits from 16 TDC front ends on the bunch-crossing clock, keeps
+them for the trigger latency, reads out the hits inside each accepted
+trigger window, adds mean-timer segment candidates and sends one chamber
+event per accepted trigger to the link serializer. This manual gives what
+is seen at the ports and registers of both levels, fully enough to verify
+the block from.
+
+Two clocks are used. ``bx_clk`` (40.08 MHz, 24.95 ns) is the crossing
+clock of the TDC ports and the downlink. ``core_clk`` (117.5 MHz,
+8.51 ns) runs everything else. The two are asynchronous.
+
+Throughout this manual, *crossing* means one ``bx_clk`` cycle and
+*cycle* means one ``core_clk`` cycle.
+
+2 Ports
+=======
+
+2.1 Top level ``concentrator``
+------------------------------
+
+The top-level ports are listed in the following table. S and L run from
+0 to 3.
+
+================================ ===== ====== ========== ==========================================
+Port                             Dir   Width  Clock      Function
+================================ ===== ====== ========== ==========================================
+``core_clk``                     in    1      -          core clock, 8.51 ns
+``bx_clk``                       in    1      -          crossing clock, 24.95 ns
+``core_rst_n``                   in    1      async      core reset, active low
+``bx_rst_n``                     in    1      async      crossing reset, active low
+``scan_en``                      in    1      -          scan shift enable
+``test_mode``                    in    1      -          test mode, static
+``scan_in``                      in    5      -          scan chain inputs
+``scan_out``                     out   5      -          scan chain outputs
+``tdc_s<S>_l<L>_data``           in    32     bx_clk     hit word
+``tdc_s<S>_l<L>_valid``          in    1      bx_clk     hit word valid
+``tdc_s<S>_l<L>_ready``          out   1      bx_clk     hit port ready
+``dl_frame``                     in    16     bx_clk     downlink frame, one every crossing
+``ul_data``                      out   32     core_clk   uplink word
+``ul_valid``                     out   1      core_clk   uplink word valid
+``ul_ready``                     in    1      core_clk   serializer ready
+================================ ===== ====== ========== ==========================================
+
+2.2 Partition ``superlayer``
+----------------------------
+
+The partition ports are listed in the following table. L runs from 0 to
+3. All ``time_*``, ``cfg_*`` and ``evt_*`` ports are on ``core_clk``,
+and every one of them is registered inside the partition at its pin.
+
+======================== ===== ====== ========== ==============================================
+Port                     Dir   Width  Clock      Function
+======================== ===== ====== ========== ==============================================
+``core_clk``             in    1      -          core clock
+``bx_clk``               in    1      -          crossing clock
+``core_rst_n``           in    1      async      core reset, active low
+``bx_rst_n``             in    1      async      crossing reset, active low
+``scan_en``              in    1      -          scan shift enable
+``test_mode``            in    1      -          test mode
+``scan_in``              in    5      -          chains 0 to 3 on core_clk, chain 4 on bx_clk
+``scan_out``             out   5      -          chain outputs
+``tdc_l<L>_data``        in    32     bx_clk     hit word
+``tdc_l<L>_valid``       in    1      bx_clk     hit word valid
+``tdc_l<L>_ready``       out   1      bx_clk     hit port ready
+``time_valid``           in    1      core_clk   time entry valid
+``time_t``               in    12     core_clk   internal crossing count of the entry
+``time_bx``              in    12     core_clk   crossing number of the entry
+``time_bx_prev``         in    12     core_clk   crossing number in the numbering before the last counter reset
+``time_trigger``         in    1      core_clk   an admitted trigger is accepted in this crossing
+``time_trig_t``          in    12     core_clk   internal count of the trigger crossing
+``time_trig_bx``         in    12     core_clk   crossing number of the trigger crossing
+``cfg_valid``            in    1      core_clk   configuration request
+``cfg_write``            in    1      core_clk   1 write, 0 read
+``cfg_addr``             in    8      core_clk   register address
+``cfg_wdata``            in    16     core_clk   write data
+``cfg_rvalid``           out   1      core_clk   read data valid
+``cfg_rdata``            out   16     core_clk   read data
+``evt_valid``            out   1      core_clk   readout word valid
+``evt_data``             out   32     core_clk   readout word
+``evt_last``             out   1      core_clk   last word of a superlayer block
+``evt_credit``           in    1      core_clk   one word of space freed in the top's FIFO
+======================== ===== ====== ========== ==============================================
+
+3 Hit ports
+===========
+
+3.1 Hit word
+------------
+
+Each TDC port carries 32-bit hit words. The fields are listed in the
+following table.
+
+======= ======== ===========================================================
+Bits    Field    Meaning
+======= ======== ===========================================================
+31:27   tube     tube number in the layer, 0 to 23
+26:15   bx       crossing number of the hit, 0 to orbit length - 1
+14:10   fine     fine time in 1/32 of a crossing
+9:0     width    pulse width in fine-time units
+======= ======== ===========================================================
+
+A word whose tube field is 24 or more is not a hit. It is accepted at
+the port, dropped and counted as an illegal hit.
+
+3.2 Handshake
+-------------
+
+A word is transferred on a rising edge of ``bx_clk`` where both valid and
+ready are 1. Ready is driven from a register and is 0 while either clock
+domain of the block is in reset (Section 8). Valid must not depend on
+ready. While the internal FIFO has space, ready stays 1, so a front end
+can send one word every crossing. At the design point (3.6 MHz per layer)
+ready never falls in normal operation.
+
+3.3 Lateness
+------------
+
+A hit may be offered up to 4 crossings after its own crossing (the
+crossing of the frame whose ``bx`` field it carries), and it is then
+guaranteed to be placed in crossing order. The partition compares the
+hit's crossing number with the time entry that it holds when the hit
+leaves the crossing FIFO, so a hit is seen up to 2 crossings later than
+at the port (Section 5.3). The partition therefore accepts a hit whose
+measured lateness is at most 6 crossings and drops a later one, which is
+counted as a late hit. Hits 5 or 6 crossings late at the port may be
+accepted or dropped. Hits of one crossing in one layer leave the reorder
+stage in the order in which they were accepted at the port.
+
+Lateness is measured modulo the orbit length in the current numbering.
+For 8 crossings after a bunch-counter reset, a hit is also tried in the
+previous numbering (``time_bx_prev``), and the new numbering is tried
+first. A hit number that is legal in both numberings is taken in the new
+one.
+
+4 Downlink
+==========
+
+4.1 Frame
+---------
+
+The downlink sends one 16-bit frame on ``dl_frame`` in every crossing.
+Bit 15 is the trigger accept and can be set in any frame. Bits 14:12
+give the command and bits 11:0 its argument, as listed in the following
+table.
+
+=========== ============ ===============================================================
+Bits 14:12  Command      Argument
+=========== ============ ===============================================================
+000         idle         ignored
+001         BCR          bunch-counter reset, ignored argument
+010         ECR          event-counter reset, ignored argument
+011         CFG_HEAD     bit 11 write (1) or read (0), bits 10:8 target, bits 7:0 address
+100         CFG_DATA     bits 7:0 one data byte, bits 11:8 zero
+101 to 111  reserved     ignored and counted
+=========== ============ ===============================================================
+
+A configuration write is a CFG_HEAD with bit 11 set, followed by two
+CFG_DATA frames with the high and then the low byte of the 16-bit value.
+Frames of other commands may stand between them. A read is one CFG_HEAD
+with bit 11 clear. A CFG_HEAD that arrives while a write still waits for
+its data ends the waiting write, which is dropped. A CFG_DATA frame
+without a waiting write is ignored.
+
+Targets are 0 for the top, 1 to 4 for ``u_sl0`` to ``u_sl3`` and 7 for
+a write to all four partitions. A read of target 7, or any access of
+targets 5 and 6, gives a readback record with data 0xDEAD.
+
+4.2 Crossing numbers
+--------------------
+
+The live crossing counter counts crossings from 0 to orbit length - 1
+and wraps. A BCR in the frame of crossing N makes crossing N + 1 number
+0. The trigger counter runs exactly one latency behind and takes each
+BCR one latency later, so that a trigger crossing always carries the
+numbering of the hits in it. A trigger accepted in the frame of crossing
+N refers to the crossing one latency earlier, with the numbering that
+the hits of that crossing carry. A trigger and a BCR in one frame are
+both applied: the trigger's crossing is unaffected by the BCR.
+
+The internal crossing count ``time_t`` is a 12-bit count of crossings
+that only ``bx_rst_n`` resets. Every comparison of hit and trigger times
+inside the block is made on this count, modulo 4096, so a BCR away from
+the orbit wrap moves no hit across a window.
+
+Only one BCR can wait for the trigger counter at a time. A second BCR
+within one latency of the first replaces it in the trigger counter.
+
+5 Time stream
+=============
+
+5.1 Time entries
+----------------
+
+The top sends one time entry to every partition in each crossing. Each
+partition's entry passes one register station, so ``u_sl3`` sees it
+exactly as ``u_sl0`` does but some cycles later. ``time_valid`` is 1 for
+one cycle per entry. The fields hold the values of the entry's crossing.
+
+=================== ================================================================
+Field               Value
+=================== ================================================================
+``time_t``          internal count of the crossing
+``time_bx``         live crossing number
+``time_bx_prev``    crossing number in the previous numbering, for 8 crossings after a BCR; otherwise equal to ``time_bx``
+``time_trigger``    1 if a trigger accepted in this crossing was admitted (Section 6.4)
+``time_trig_t``     ``time_t`` - latency, modulo 4096
+``time_trig_bx``    trigger counter of the crossing
+=================== ================================================================
+
+A partition applies each entry in the cycle after it is registered at
+the pin, and installs the entry's trigger in the same cycle. So a hit
+is read only when every trigger that could cover it is in the window
+table.
+
+5.2 Hit times
+-------------
+
+Each accepted hit is given an internal time ``T = time_t - lateness``,
+taken from the entry that the partition holds when the hit leaves the
+crossing FIFO. The 12 low bits of T replace the crossing field of the
+word inside the hit buffer. The readout restores the crossing number
+from the trigger's numbering as ``bx = time_trig_bx + (T - trigger T)``,
+modulo the orbit length. So a hit in an event carries the numbering of
+its trigger crossing. This equals the number that the hit arrived with,
+except where a BCR falls inside the window.
+
+5.3 Crossing path difference
+----------------------------
+
+The hit and the time entry of one crossing reach the partition by
+different paths. A hit offered in crossing N is registered at the end of
+N and written into the crossing FIFO at the end of N + 1. It is read on
+the core side 2 to 4 cycles later. The time entry of N + 1 is written
+into the top's time FIFO at the end of N + 1, read 2 to 4 cycles later
+and reaches a partition after its register station and pin register.
+One crossing is 2.93 cycles. So the core side can hold the entry of up
+to N + 2 when it measures the hit, and a hit 4 crossings late at the
+port measures at most 6. Section 3.3 uses this bound.
+
+6 Triggers and windows
+======================
+
+6.1 Windows
+-----------
+
+An admitted trigger in the entry with ``time_trig_t`` = S opens a window
+of the crossings S to S + W - 1, where W is the partition's window
+length register at the time of the entry. Overlapping windows share
+hits. The four layers of a partition share one window table of four
+open windows.
+
+6.2 Matching
+------------
+
+Each layer's matcher reads one hit a cycle from the hit buffer, in
+crossing order. A hit of time T is due once T <= ``time_trig_t`` of the
+current entry (in 12-bit signed distance). The matcher waits on a hit
+that is not due. A due hit is compared with every open window, and each
+window that covers T records the hit's address as its first address (if
+it has none in the layer yet) and as its last address in the layer.
+
+A due hit whose distance behind ``time_trig_t`` is 1024 crossings or
+more is discarded unmatched, counted as a lag discard, and every open
+window sets its cut flag. This only happens if the matcher is starved
+of its SRAM port for that long.
+
+6.3 Closing windows
+-------------------
+
+A window is complete in a layer when the matcher has compared every hit
+of the layer up to the window's last crossing. That holds when the next
+hit to compare is later than the window's end, or when no hit is left
+to compare and the reorder stage has released every hit up to the
+window's end. A masked layer is always complete. The oldest open window
+closes once it is complete in all four layers, and it then waits in the
+readout queue with its address ranges. Windows close in the order in
+which they opened. A window closes on matcher progress, not on time, so
+a readout that holds the SRAM port back delays the close and loses no
+hit.
+
+6.4 Admission of triggers
+-------------------------
+
+The top admits a trigger only while fewer than 8 admitted triggers have
+not yet left the event builder as events. Each partition holds 8 trigger
+slots (open and queued windows), so every partition has a slot for every
+admitted trigger and all four answer the same triggers in the same
+order. A trigger that is not admitted is sent to no partition, is
+counted, and the number withheld since the previous event (saturating at
+15) is reported in the next event header.
+
+A partition with four windows open when a trigger arrives still takes
+the trigger into a slot, closes it at once without hits and flags its
+block as truncated. This cannot happen under the trigger rules (at least
+3 crossings between triggers and at most 2 in any 25).
+
+6.5 Discard pointer
+-------------------
+
+Hits stay in the hit buffer while any open or queued window of the
+layer holds them. Each layer's discard pointer is the first address of
+the oldest window of the partition that has a hit in that layer, or the
+matcher's read pointer when no window has one. A hit that arrives while
+the buffer is full (511 words between the discard pointer and the write
+pointer) is dropped and counted as an overflow.
+
+7 Readout
+=========
+
+7.1 Superlayer block
+--------------------
+
+For each trigger, in order, a partition sends one superlayer block on
+``evt_*``. The block holds four layer headers, each followed by the
+layer's hits in crossing order, then the segment candidates, then a
+superlayer trailer with ``evt_last`` set. The partition leaves the
+superlayer field at 0 and the top fills it in.
+
+============== ======= =====================================================================
+Word           31:27   Fields
+============== ======= =====================================================================
+hit            0-23    tube, crossing number (Section 5.2), fine, width as in Section 3.1
+layer header   25      26:25 superlayer, 24:23 layer, 22 truncated, 21 cut, 20 candidate loss, 19:10 zero, 9:0 hit count
+candidate      31      26 set (0 layers 0-1-2, 1 layers 1-2-3), 25:21 first tube, 20 stagger, 19:10 first drift time, 9:0 last drift time
+SL trailer     30      26:25 superlayer, 24:23 zero, 22 truncated, 21 cut, 20 candidate loss, 19:8 zero, 7:0 candidate count
+============== ======= =====================================================================
+
+The flags repeat in each layer header and in the trailer. Truncated is
+set for a window that found four windows open or that a crossing reset
+ended (Section 8.2). Cut is set by a lag discard. Candidate loss is set
+when a layer of the window held more than ``PAIR_DEPTH`` hits or more
+than 16 candidates were found. Hits are never lost to the pairing
+buffer: every matched hit of the window is read back from the SRAM.
+
+7.2 Segment candidates
+----------------------
+
+The readout loads the first ``PAIR_DEPTH`` (8) hits of each layer into
+the pairing buffers as it reads them, with drift times
+``t = 32 (T - trigger T) + fine - t0`` in fine-time units. A hit with t
+outside 0 to 1023 is not paired. Layers 1 and 3 are offset by half a
+tube towards higher tube numbers, so tube k of layer 1 lies between
+tubes k and k + 1 of layers 0 and 2.
+
+The mean-timer tests triplets a, b, c in layers 0-1-2 (set 0) with
+tube(c) = tube(a) and tube(b) in {tube(a) - 1, tube(a)}, and in layers
+1-2-3 (set 1) with tube(c) = tube(a) and tube(b) in {tube(a),
+tube(a) + 1}. A triplet is accepted when
+``|t(a) + 2 t(b) + t(c) - 2 Tmax| <= tolerance``. The stagger bit is 1
+when tube(b) differs from tube(a). Candidates come in the order of a,
+then c, then b, each in the order of the pairing buffer. At most 16 are
+sent for a window.
+
+7.3 Credits
+-----------
+
+The partition holds a credit counter of 16 after reset and sends a word
+only with a credit in hand. Each ``evt_credit`` pulse returns one credit.
+The top returns a credit for every word that leaves its FIFO for the
+partition, so its 16-word FIFO never overflows.
+
+8 Resets
+========
+
+8.1 Reset inputs
+----------------
+
+Both resets are active low, asserted asynchronously and released through
+a two-stage synchronizer in each level. Each reset must be held for at
+least 8 ``bx_clk`` cycles (200 ns). That covers the reset synchronizers
+of both clocks and the crossing of each reset into the other clock. The
+resets may be asserted and released in any order and at any time. While
+``test_mode`` is 1 the synchronizers pass the reset straight through.
+
+Every crossing FIFO (the hit FIFOs and the time-stream FIFO) is held in
+reset on both sides while either reset is asserted, and for the
+synchronizer delay after both are released. No port accepts a transfer
+while the logic behind it is in reset: ``tdc_*_ready`` is 0 while either
+reset is asserted, and ``ul_valid`` is 0 while ``core_rst_n`` is
+asserted.
+
+8.2 A reset of one domain alone
+-------------------------------
+
+The effect of each reset alone is given in the following table.
+
+================= ==========================================================================
+Reset             Effect
+================= ==========================================================================
+``core_rst_n``    Every core-clock register of both levels is reset: window table, readout queue, hit buffers, event builder, event buffer, configuration (to defaults) and counters. Hits in flight and events not yet sent are lost. Triggers and time entries in the crossings of the reset are not taken. The crossing FIFOs are cleared.
+``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). The crossing FIFOs are cleared. In the core domain, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, so no hit of the old time base is matched again. Open windows close at once as truncated. Queued windows are read out normally, because their hits are complete. Configuration, counters and events in the event buffer are kept.
+================= ==========================================================================
+
+8.3 After reset
+---------------
+
+A port is ready again in the crossing after the synchronizers release
+the FIFOs, and a hit offered in the first crossing with ready at 1 is
+taken. The first time entry after a ``bx_rst_n`` has ``time_t`` = 0.
+After ``core_rst_n`` the uplink is idle until the first event or
+readback record is ready, and ``ul_ready`` may be 1 or 0 from the first
+cycle on.
+
+9 Uplink and event format
+=========================
+
+9.1 Handshake
+-------------
+
+``ul_data`` and ``ul_valid`` come from registers. A word is transferred
+on a rising edge of ``core_clk`` where ``ul_valid`` and ``ul_ready`` are
+both 1. ``ul_data`` holds while ``ul_valid`` is 1 and ``ul_ready`` is 0.
+The block accepts ``ul_ready`` at 0 for any length of time.
+
+9.2 Records
+-----------
+
+The uplink carries chamber events and readback records. A readback
+record is never sent inside an event. Word types follow from bits 31:27,
+as listed in the following table.
+
+============== ======= ===========================================================================
+Word           31:27   Fields
+============== ======= ===========================================================================
+event header   24      26:16 event number, 15:4 trigger crossing number, 3:0 triggers withheld before this one
+layer header   25      as Section 7.1, superlayer filled in
+hit            0-23    as Section 7.1
+candidate      31      as Section 7.1
+SL trailer     30      as Section 7.1, superlayer filled in
+readback       26      26:24 target, 23:16 address, 15:0 data
+event trailer  28      26 truncated, 25:16 word count, 15:0 CRC-16
+============== ======= ===========================================================================
+
+An event is the header, the blocks of ``u_sl0`` to ``u_sl3`` in order,
+and the trailer. The word count is the number of words between header
+and trailer. The CRC-16 (polynomial 0x1021, preset 0xFFFF, no final
+XOR, each word fed most significant bit first) covers the header and
+every word up to the trailer. The event number counts admitted triggers
+from 0, modulo 2048, and an ECR sets it to 0 for the next admitted
+trigger.
+
+9.3 Truncated events
+--------------------
+
+An event that does not fit whole into the 1024-word event buffer is
+sent as header and trailer alone, with the truncated bit set and a word
+count of 0, and the blocks are dropped. The CRC then covers the header
+alone. The event is counted.
+
+10 Configuration
+================
+
+10.1 Access
+-----------
+
+Configuration packets are decoded in the crossing domain and run in the
+core domain in the order received. A write takes effect within 16
+cycles of its last frame. A read gives one readback record on the uplink
+with the register's value at the time of the read, between two events.
+A write and a read of one register in consecutive packets give the new
+value. A write of a window setting while triggers are in flight changes
+only windows opened by later time entries; the order between the write
+and a trigger in the same few crossings is free.
+
+10.2 Top registers
+------------------
+
+The top's registers (target 0) are listed in the following table.
+Writes to read-only registers are ignored. Reads of unused addresses
+give 0.
+
+======= ============== ===== ========= ====================================================
+Addr    Name           Bits  Reset     Function
+======= ============== ===== ========= ====================================================
+0x00    ``id``         16    0xC0DE    identifier, read only
+0x01    ``latency``    11    501       trigger latency in crossings, 16 to 1000
+0x02    ``orbit``      12    3564      orbit length in crossings
+0x03    ``control``    1     1         bit 0 trigger enable
+0x10    ``triggers``   16    0         admitted triggers, saturating, read only
+0x11    ``withheld``   16    0         triggers not admitted, saturating, read only
+0x12    ``events``     16    0         events written, saturating, read only
+0x13    ``truncated``  16    0         truncated events, saturating, read only
+0x14    ``reserved``   16    0         reserved downlink commands, saturating, read only
+======= ============== ===== ========= ====================================================
+
+10.3 Partition registers
+------------------------
+
+The registers of each partition (targets 1 to 4) are listed in the
+following table. Counters are 16 bits, saturating, read only, and are
+cleared by ``core_rst_n`` alone. The orbit register of every partition
+must hold the value of the top's.
+
+=========== ============== ===== ========= ================================================
+Addr        Name           Bits  Reset     Function
+=========== ============== ===== ========= ================================================
+0x00        ``window``     5     16        window length in crossings, 1 to 31
+0x01        ``t0``         10    0         drift-time offset in fine-time units
+0x02        ``tmax``       10    500       maximum drift time in fine-time units
+0x03        ``tolerance``  6     8         mean-timer tolerance in fine-time units
+0x04        ``orbit``      12    3564      orbit length in crossings
+0x05        ``layer_mask`` 4     0xF       bit L enables layer L; a disabled layer drops its hits uncounted
+0x10 + L    ``late``       16    0         late and illegal hits of layer L
+0x14 + L    ``overflow``   16    0         hits dropped on a full buffer in layer L
+0x18 + L    ``lag``        16    0         lag discards in layer L
+0x1C        ``cand_loss``  16    0         windows with candidate loss
+0x1D        ``truncated``  16    0         truncated windows
+0x20 + L    ``hits``       16    0         hits written into the buffer of layer L
+=========== ============== ===== ========= ================================================
+
+11 Shared resources
+===================
+
+Where two requests can meet on one address or resource, the outcome is
+given in the following table.
+
+============================================ ========================================================================
+Case                                         Outcome
+============================================ ========================================================================
+SRAM port B, matcher and readout             The readout wins. The matcher's read is issued again later; no hit is skipped.
+A read and a write to one SRAM address       A read is valid only if its address was written before the cycle in which the read was issued. The matcher never uses an invalid read, and the SRAM wrapper asserts that no valid read meets a write.
+Trigger and BCR in one frame                 Both act. The trigger's crossing is taken before the BCR (Section 4.2).
+Trigger and configuration frame              Both act, since the trigger is bit 15 of any frame.
+Configuration write while triggers fly       Windows opened by later entries use the new value (Section 10.1).
+Readback and event on the uplink             The readback waits for the end of the event in progress.
+Two readbacks                                Sent in the order of their packets. Up to 4 wait; a further read is dropped.
+============================================ ========================================================================
