@@ -1,0 +1,46 @@
+# ============================================================================
+# Makefile : build, check and sign off the concentrator
+# ============================================================================
+
+SHELL      := /bin/bash
+NUM_CORES  ?= 8
+LEVELS     := superlayer concentrator
+
+export NUM_CORES
+
+.PHONY: all model test-model bench mutants early ci signoff clean-signoff
+
+all: bench
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Models
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model/murphi
+
+test-model:
+	python3 -m pytest -q tests
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/$$level.mutants || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	bash .ci/run

@@ -1,0 +1,2 @@
+include = "signoff/concentrator.limits.toml"
+design = "designs/concentrator.json"

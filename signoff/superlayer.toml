@@ -1,0 +1,2 @@
+include = "signoff/superlayer.limits.toml"
+design = "designs/superlayer.json"
