@@ -200,9 +200,9 @@ within one latency of the first replaces it in the trigger counter.
 ----------------
 
 The top sends one time entry to every partition in each crossing. Each
-partition's entry passes one register station, so ``u_sl3`` sees it
-exactly as ``u_sl0`` does but some cycles later. ``time_valid`` is 1 for
-one cycle per entry. The fields hold the values of the entry's crossing.
+partition's entry passes one register station placed under that
+partition, so every partition receives the same entries in the same
+order. ``time_valid`` is 1 for one cycle per entry. The fields hold the values of the entry's crossing.
 
 =================== ================================================================
 Field               Value
@@ -525,7 +525,7 @@ given in the following table.
 ============================================ ========================================================================
 Case                                         Outcome
 ============================================ ========================================================================
-SRAM port B, matcher and readout             The readout wins. The matcher's read is issued again later; no hit is skipped.
+SRAM port B, matcher and readout             The readout wins. The matcher's read is issued again later; no hit is skipped. The readout issues a read only with a credit in hand for its word, so a stalled uplink never holds the port.
 A read and a write to one SRAM address       A read is valid only if its address was written before the cycle in which the read was issued. The matcher never uses an invalid read, and the SRAM wrapper asserts that no valid read meets a write.
 Trigger and BCR in one frame                 Both act. The trigger's crossing is taken before the BCR (Section 4.2).
 Trigger and configuration frame              Both act, since the trigger is bit 15 of any frame.

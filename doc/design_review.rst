@@ -1,0 +1,62 @@
+=============
+Design review
+=============
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and whose task was to break it with concrete
+cases. A second review of the plan found six further cases, which
+continue the numbering from R13. Every finding that was shown with a failing case is
+listed in the following table, with the fix that the design took, or
+the reason for none, and the run that covers it. The runs are described
+in the Drift-tube TDC hit concentrator specification, Section 12.
+
+==== ============================================== ========= ======================================================== ============================================
+ID   Failing case                                   Severity  Fix or reason                                            Covered by
+==== ============================================== ========= ======================================================== ============================================
+R1   A layer with 9 matched hits kept only 8        high      Readout reads every window's hits back from the SRAM,    r1_pair_overflow
+                                                              and the pairing buffer feeds the mean-timer only
+R2   A trigger in the frame of a BCR moved by one   high      Bit 15 of every frame is the trigger accept              r2_shared_frame
+     crossing
+R3   The watermark reached a partition before its   high      One time entry a crossing through one FIFO, with the     r3_window_edges and the ordering models
+     trigger, so first hits went unmatched                    trigger installed no later than its time is applied
+R4   A speculative read met a write to its address  medium    A read is valid only if its address was written before   r4_empty_buffer
+     in an empty buffer and the hit was skipped               it was issued, and the SRAM wrapper asserts it
+R5   ``bx_rst_n`` alone fed stale words to the      high      Crossing FIFOs held in reset while either side is, ports r5_resets
+     core, and ``core_rst_n`` alone left the port             not ready in reset, minimum reset length specified
+     ready
+R6   A 75 us uplink stall let hits of an old orbit  high      Lag limit of 1024 crossings with counted discards, and   r6_uplink_stall
+     into new events                                          truncated events when the event buffer is full
+R7   A BCR at crossing 2000 gave triggers in flight medium    Trigger counter one latency behind the live counter,     r7_bcr_offset
+     the new numbering and left events empty                  taking the BCR one latency later
+R8   Shifting a 0 into a reset synchronizer cleared high      Reset synchronizer passes its input through under        Scan shift simulation with all-zero, all-one
+     the domain in mid-shift                                  ``test_mode``, which is constant in shift                and alternating patterns
+R9   At 1470 x 920 um the partition started near    high      Partition outline raised to about 1,100 um high and die  Floorplan report of the first synthesized
+     70% utilization                                          to about 1.45 mm (4.1:1), both set again from the first  netlist, with utilization from the floorplan
+                                                              synthesis                                                check
+R10  The top's TopMetal2 straps reached neither its high      TopMetal1 straps and Metal1 rails in the top, a Metal5   Grid check of the top and the early sign-off
+     cell rails nor the event SRAMs' supply pins              grid over each event SRAM, trunks above the SRAM pin     run
+                                                              edge
+R11  The locked cell figure of 32,000 is above the  medium    None, because the ceiling is twice the estimate on       Cell-count report of the first synthesis at
+     planned 16,000                                           purpose and ``PAIR_DEPTH`` is set against the estimate   each level
+R12  At most 4 triggers in 240 crossings capped the medium    Trigger rules of at least 3 crossings apart and at most  Trigger-rate figure of the workload run
+     rate at 668 kHz                                          2 in 25
+R13  A window closed on time lost a layer-3 hit at  high      Windows close on matcher progress                        window_close
+     its last crossing while the readout held port
+     B
+R14  A BCR away from the orbit wrap broke modulo    high      Ordering and matching on the internal 12-bit count, hits r7_bcr_offset
+     comparisons of crossing numbers                          converted at input, output numbers in the trigger's
+                                                              numbering
+R15  Under uplink back-pressure the partitions      high      At most 8 outstanding triggers and 8 slots in every      backpressure_align and r6_uplink_stall
+     answered different triggers                              partition, withheld triggers counted and reported
+R16  Insertion delay seemed to exceed the 4.25 ns   medium    None in the block, judged wrong because budgets count    Port-budget check after clock tree synthesis
+     uplink output budget                                     from the mean clock arrival, and a serializer insertion
+                                                              rule added
+R17  ``bx_rst_n`` alone left hits and windows of    high      Crossing reset empties reorder stages, moves read        bx_reset_flush
+     the old time base in the core                            pointers, closes open windows as truncated, reads queued
+                                                              ones out
+R18  A hit 4 crossings late at the port was         medium    Reorder stage holds 6 crossings and accepts a lateness   late_hold
+     measured 5 or 6 late and dropped                         of up to 6, with 8 entries
+==== ============================================== ========= ======================================================== ============================================

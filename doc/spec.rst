@@ -1,0 +1,719 @@
+=============================================
+Drift-tube TDC hit concentrator specification
+=============================================
+
+1 Design
+========
+
+The concentrator is the full digital core of the muon-chamber readout
+chip on IHP SG13G2. It takes hits from 16 TDC front ends (four
+superlayers of four layers, 24 staggered tubes a layer), keeps them for
+the trigger latency, selects the hits inside each accepted trigger
+window, finds mean-timer segment candidates, and sends one chamber event
+per trigger to the link serializer. The core runs on ``core_clk``
+(117.5 MHz). The TDC ports and the downlink run on the crossing clock
+``bx_clk`` (40.08 MHz), which is asynchronous to it.
+
+What is seen at the ports and registers, with every word format, is
+given in the Concentrator interface and register manual. This
+specification gives the structure, the sizes and their derivation, the
+timing budgets, the floorplan and the clocking.
+
+1.1 Levels
+----------
+
+The design has two levels. The partition ``superlayer`` serves one
+superlayer and is hardened once and placed four times (``u_sl0`` to
+``u_sl3``). It has no parameter override and no identity pins, because
+the top tags every record with its source. The top ``concentrator``
+holds the downlink decoder, the time and configuration distribution,
+the event builder, the event buffer and the uplink. The planned sizes
+are given in the following table.
+
+=========================== ========= ===================== ========= ==================
+Level                       Instances Cells each (estimate) SRAMs     Locked cell ceiling
+=========================== ========= ===================== ========= ==================
+``superlayer``              4         16,000                4 each    32,000
+``concentrator``, own logic 1         12,000                2         24,000
+Chamber                                about 76,000 in all   18
+=========================== ========= ===================== ========= ==================
+
+The ceilings are twice the estimates because synthesis settings alone
+move a cell count by about half. The estimates are the sizes that the
+design is held to, and the pairing-buffer depth is set against them
+(Section 4.4).
+
+1.2 Partition units
+-------------------
+
+Each layer has one lane of five units, and four units are shared by
+the lanes. The units are listed in the following table in data-flow
+order.
+
+=================== ============ ======== ===================================================================
+Unit                Clock        Copies   Function
+=================== ============ ======== ===================================================================
+``hit_input``       bx, core     4        Registered valid/ready port and an 8-word crossing FIFO into ``core_clk``
+``hit_reorder``     core         4        Measures lateness, holds hits 6 crossings and releases them in crossing order
+``hit_buffer``      core         4        Circular buffer in one SRAM, with write, read and discard pointers
+``window_matcher``  core         4        Reads one hit a cycle and records each open window's first and last address
+``pair_buffer``     core         4        ``PAIR_DEPTH`` hits of the window being read out, with drift times
+``window_table``    core         1        Eight trigger slots, up to four open windows, the readout queue
+``mean_timer``      core         1        Tests triplets of adjacent staggered tubes for segment candidates
+``sl_readout``      core         1        Reads each queued window back from the SRAMs and sends its block on ``evt_*``
+``sl_config``       core         1        Registers and counters of the partition
+=================== ============ ======== ===================================================================
+
+1.3 Top units
+-------------
+
+The units of the top are listed in the following table.
+
+=================== ============ ======================================================================
+Unit                Clock        Function
+=================== ============ ======================================================================
+``dl_decoder``      bx           Decodes trigger accepts, BCR, ECR and configuration frames
+``bx_timer``        bx, core     Live, internal and trigger counters, time-stream FIFO into ``core_clk``
+``time_fanout``     core         Carries the time stream to the partitions through register stations
+``cfg_master``      core         Runs configuration packets and returns readback records
+``event_builder``   core         Credit FIFOs, admission count, event assembly and CRC-16
+``event_buffer``    core         1024-word circular buffer over two SRAMs
+``ul_tx``           core         Sends events and readback records on ``ul_*``
+=================== ============ ======================================================================
+
+1.4 Shared wrappers
+-------------------
+
+Every SRAM, clock gate and synchronizer stands behind a wrapper, used by
+both levels. The wrappers are listed in the following table.
+
+======================== ===========================================================================
+Wrapper                  Contents
+======================== ===========================================================================
+``sram_2p_512x32``       RM_IHPSG13_2P_512x32_c2_bm_bist, port A writes, port B reads, same-address assertion
+``clock_gate``           ``sg13g2_slgcp_1`` with the test enable on ``scan_en``
+``synchronizer``         Two-stage bit synchronizer
+``reset_synchronizer``   Asynchronous assert, two-stage release, bypass under ``test_mode``
+``async_fifo``           Eight-word FIFO with Gray pointers, one gated clock per word
+======================== ===========================================================================
+
+2 Data path and rates
+=====================
+
+2.1 Flow of a hit
+-----------------
+
+A hit word enters at its layer port on ``bx_clk`` and crosses into
+``core_clk`` through the lane's FIFO. The reorder stage gives it an
+internal time (Section 3.1), holds it until no earlier hit can still
+arrive, and writes it into the layer's SRAM through port A. The matcher
+reads the buffer through port B one latency behind the live crossing,
+in the time of the trigger counter, and records for each window the
+first and last address of its hits in the layer. Once a window is
+complete in all four layers it joins the readout queue. The readout
+reads the window's hits back from the SRAM, sends them with the layer
+headers on ``evt_*``, and loads the pairing buffers, from which the
+mean-timer finds the candidates that follow the hits in the block.
+
+The top's event builder collects the blocks of ``u_sl0`` to ``u_sl3``
+for one trigger, adds header and trailer with the CRC-16, and writes the
+event into the event buffer, from which ``ul_tx`` sends it.
+
+2.2 Rates and buffer sizes
+--------------------------
+
+The design point is 150 kHz a tube, triggers at a mean of 1 MHz under
+the trigger rules, and 16-crossing windows, with no hit or trigger lost.
+The buffer sizes follow from it as shown in the following table.
+
+====================================================== ============================================
+Quantity                                               Value
+====================================================== ============================================
+Hit rate a layer, 24 tubes at 150 kHz                  3.6 MHz
+Hits a crossing, a layer                               0.090
+Hits a core cycle, a layer                             0.031
+Trigger latency, 12.5 us                               501 crossings
+Time a hit is held (latency, window, 8 of margin)      525 crossings
+Hits held a layer                                      47 on average, of 512 SRAM words
+Hits held a layer with the matcher at the lag limit    138 (501 + 16 + 1024 crossings)
+Matched hits a layer in a 16-crossing window           1.44 on average
+Matched hits an event, 16 layers                       about 23
+====================================================== ============================================
+
+The hit buffer is therefore sized by its SRAM word count rather than by
+the rate. Even a matcher that lags by the full 1024 crossings of the lag
+limit leaves the buffer about one quarter full, so an overflow only
+follows a fault upstream. The reorder stage and the crossing FIFO are
+sized by the port's peak of one word a crossing instead (Section 3.2).
+
+2.3 Event size and uplink load
+------------------------------
+
+The event size follows from the word formats of the Concentrator
+interface and register manual, Sections 7.1 and 9.2. The candidate
+count rests on one track a trigger, which gives at most one candidate
+in each of the two triplet sets of a superlayer. The count is given in
+the following table.
+
+=============================================== ===============
+Part                                            Words (estimate)
+=============================================== ===============
+Event header                                    1
+Layer headers, 4 superlayers of 4 layers        16
+Superlayer trailers                             4
+Hits                                            23
+Candidates, 2 a superlayer                      8
+Event trailer                                   1
+Event                                           53
+=============================================== ===============
+
+At 1 MHz of triggers the uplink carries about 53 M words/s of the
+117.5 M words/s that one word a cycle allows, a load of 45%. A
+partition sends about 13 words a trigger on ``evt_*``, about 11% of its
+link. Readback records are rare and are left out.
+
+2.4 Readout path and credits
+----------------------------
+
+The readout of each partition reaches the event builder through one
+register station under every partition that it passes, so no path is
+longer than one partition pitch (1.5 mm, Section 8.2). Flow control is
+by credits (Concentrator interface and register manual, Section 7.3),
+so no ready signal runs the length of the block. The longest credit
+loop is that of ``u_sl3``, with the output register, four stations out,
+the builder FIFO, four stations back and the pin register, about 13
+cycles (estimate). The 16 credits of each partition cover it, so every
+partition can send one word a cycle.
+
+3 Time base
+===========
+
+3.1 Internal crossing count
+---------------------------
+
+Crossing numbers are reset by the bunch-counter reset (BCR), which may
+come at any crossing, not only at the orbit wrap. A BCR away from the
+wrap makes the live numbers jump, so a comparison of two crossing
+numbers modulo the orbit length is wrong across it. Every ordering and
+matching step inside the block is therefore made on a 12-bit internal
+crossing count ``time_t``, which counts every crossing and is reset only
+by ``bx_rst_n``. The BCR leaves it alone.
+
+Comparisons use the signed 12-bit distance, which is exact up to 2048
+crossings. The widest distance in use is the lag limit plus the longest
+latency (1024 + 1000 = 2024 crossings), which is under that bound. A
+4096-crossing count also holds a whole default orbit of 3564.
+
+Hits are converted to the internal count at the reorder stage. For 8
+crossings after a BCR a hit is tried in the new numbering first and then
+in the old one, because hits of crossings before the BCR can still be
+on their way. At readout the crossing number is restored in the
+numbering of the trigger, so a hit in an event carries the numbering of
+its trigger crossing. The rules are given in the Concentrator interface
+and register manual, Sections 3.3, 4.2 and 5.2.
+
+3.2 Reorder hold
+----------------
+
+A hit and the time entry of its crossing reach the partition by
+different paths, the hit through its own crossing FIFO and the entry
+through the top's time FIFO, register station and pin register. One
+crossing is 2.93 cycles. The Concentrator interface and register
+manual, Section 5.3, shows that the partition can then hold the entry
+of up to 2 crossings after the hit's port crossing when it measures the
+hit. A hit that is 4 crossings late at the port is therefore measured
+at most 6 crossings late.
+
+The reorder stage accepts a measured lateness of up to 6 crossings and
+holds every hit until the time stream is 6 crossings past its internal
+time, after which no earlier hit can be accepted. Later hits are dropped
+and counted. At the port's peak of one hit a crossing, at most 7 hits
+wait for release, so the 8 entries of the stage never fill.
+
+3.3 Windows
+-----------
+
+An admitted trigger opens a window of W crossings at the internal count
+``time_trig_t`` of its time entry. The partition installs the trigger
+in the cycle in which it applies the entry's time, so a hit is never
+matched before every window that could cover it is in the table. The
+matcher treats a hit as due once its time is at or before
+``time_trig_t``, and compares it with every open window.
+
+A window completes on matcher progress, not on time. It is complete in
+a layer when the matcher has compared every hit of the layer up to the
+window's last crossing, and it closes once it is complete in all four
+layers. A readout that holds port B delays the close by the same number
+of cycles and no hit is lost. The exact rule is given in the
+Concentrator interface and register manual, Section 6.3.
+
+The trigger rules (at least 3 crossings between triggers, at most 2 in
+any 25) allow at most two windows in matching at once, so the four open
+windows of the table leave margin.
+
+3.4 Admission of triggers
+-------------------------
+
+The top admits a trigger only while fewer than 8 admitted triggers are
+outstanding, that is, have not yet left the event builder as events.
+Every partition has 8 trigger slots, for open and queued windows
+together, so every partition has a slot for every admitted trigger and
+all four answer the same triggers in the same order. A trigger that is
+not admitted is sent to no partition. It is counted, and the number
+withheld is reported in the next event header.
+
+At the design point a trigger is outstanding for its window, the reorder
+hold and the readout of about 53 words, about 45 crossings, so the
+trigger rules keep about four outstanding (estimate). Admission only
+acts under uplink back-pressure.
+
+4 Hit buffer and SRAM timing
+============================
+
+4.1 Read timing
+---------------
+
+The SRAM's read access at the slow corner is 6.56 ns, or 6.89 ns with
+the 5% derate, of the 8.51 ns period. That leaves 8.51 - 6.89 - 0.255 =
+1.365 ns for wire, setup and skew, so the read data go straight into a
+register placed at the SRAM's pins, with no logic between them. The
+access figures come from the macro's Liberty views rather than from
+this layout, so they are estimates.
+
+4.2 Read-pointer decision
+-------------------------
+
+The matcher's read-pointer decision takes one cycle. The registered
+read data are compared with the four open windows and the due bound,
+and the next read address is driven to the SRAM in the same cycle. To
+issue a read every cycle, the matcher reads from a speculative next
+address (the current one plus one) before it knows whether the current
+hit is used. When the hit is not due, or the readout takes port B, the
+speculative read is discarded and issued again. The readout has
+priority on port B.
+
+4.3 Same-address rule
+---------------------
+
+The SRAM has no handling of a read and a write to one address in one
+cycle, and its model returns the old word. A read is therefore valid
+only if its address was written before the cycle in which the read was
+issued. In an empty buffer the matcher reads the address that the next
+hit will be written to, and that read is never used. The wrapper
+``sram_2p_512x32`` asserts that no read marked as used meets a write to
+its address.
+
+4.4 Pairing-buffer depth
+------------------------
+
+The depth of each pairing buffer, ``PAIR_DEPTH``, moves the partition's
+size more than any other parameter. It is planned at 8 and accepted
+from 6 to 12. Hits are never lost to it, because the readout reads every
+matched hit back from the SRAM. A layer with more matched hits than the
+depth loses candidates only, which is flagged and counted.
+
+The value is set from the first synthesis to bring the partition
+nearest 16,000 cells. The count at each depth and the value taken are
+given in the run record of that synthesis in the runs folder.
+
+5 Clocks
+========
+
+5.1 Clocks and modes
+--------------------
+
+The clocks of both levels are listed in the following table. In the
+shift mode both clocks run at 40 ns from their own ports, with
+``scan_en`` and ``test_mode`` at 1. Hold is checked at the fast corner
+with an uncertainty of 50 ps, and setup at the slow corner (1.08 V,
+125 C) with 5% on-chip variation derates.
+
+============ ========== =========== ========================= ===========================
+Clock        Mode       Period (ns) Setup uncertainty (ps)    Relation
+============ ========== =========== ========================= ===========================
+``core_clk`` func       8.51        255                       asynchronous to ``bx_clk``
+``bx_clk``   func       24.95       750                       asynchronous to ``core_clk``
+both         shift      40.0        1200                      one domain per scan chain
+============ ========== =========== ========================= ===========================
+
+Every crossing between the two clocks passes a synchronizer or a
+Gray-coded FIFO pointer. These paths keep a maximum delay of one
+``core_clk`` period in the constraints, so none is left untimed.
+
+5.2 Clock tree
+--------------
+
+Each clock has its own trunk in the south strip of the top, built by
+script from placed buffers on Metal5 at double width and double
+spacing. The trunk runs from the southwest corner to the middle of the
+strip, about 3.0 mm, and branches from there as an H-tree, first
+1.5 mm each way and then 0.75 mm each way to the clock pins at the
+middle of each partition's south edge. Every partition pin therefore
+sees equal wire and buffer depth at every corner. The top's registers
+take the tree at the same leaves, behind a delay that matches the
+partition's own tree.
+
+The insertion budget at the slow corner is given in the following
+table.
+
+=============================== ==========
+Part                            Delay (ns)
+=============================== ==========
+Trunk and H-tree in the top     3.2
+Tree inside the partition       1.6
+Margin                          0.3
+Insertion limit                 5.1
+=============================== ==========
+
+Skew is held within 0.6 ns in each domain across the four partitions and
+the top. Because the sign-off command counts only the registers of the
+level under test, the project's own script measures insertion and skew
+over both levels on the flat layout.
+
+6 Resets
+========
+
+The two resets ``core_rst_n`` and ``bx_rst_n`` are active low, asserted
+asynchronously and released through a two-stage synchronizer in each
+level. The behaviour of each reset, alone and together, is given in the
+Concentrator interface and register manual, Section 8. A reset of
+``bx_clk`` alone flushes the core side as well (Section 13, R17).
+
+Assertion acts on every flop at once, because every reset synchronizer,
+including those that carry each reset into the other clock, is cleared
+asynchronously. The minimum length is therefore set by the work that
+must run on clock edges while a reset is asserted. The crossing reset
+alone has the longest, in the core domain, where time entries of the old
+time base must leave the register stations before each partition
+flushes. The steps for ``u_sl3``, the farthest partition, are given in
+the following table.
+
+============================================================== ===================
+Step                                                           ``core_clk`` cycles
+============================================================== ===================
+Time entries already past the time FIFO leave four stations    4
+Pin register of the partition                                  1
+Reorder stages emptied, read pointers moved to write pointers  1
+Open windows closed as truncated, one a cycle                  4
+Chain                                                          10 (85 ns)
+============================================================== ===================
+
+In the crossing domain no step needs an edge under reset, because the
+downlink decoder, the counters and the port registers clear at
+assertion. The minimum length of either reset is set at 8 ``bx_clk``
+cycles (200 ns). That is 23 core cycles, which leaves 13 cycles of
+margin over the chain. Both clocks must run during a reset.
+
+7 Port budgets
+==============
+
+7.1 Top level
+-------------
+
+Port budgets are counted from the mean clock arrival at the block's
+registers, which is also the convention of the sign-off limits. The
+insertion delay of the tree therefore does not enter a port budget. The
+budgets of the top are given in the following table. Every port is
+driven by a ``sg13g2_buf_4`` and loaded with 10 fF.
+
+============ ============ ================ =================
+Ports        Clock        Input delay (ns) Output delay (ns)
+============ ============ ================ =================
+``tdc_*``    ``bx_clk``   8.7              8.7
+``dl_*``     ``bx_clk``   12.5             none
+``ul_*``     ``core_clk`` 4.25             4.25
+============ ============ ================ =================
+
+7.2 Partition
+-------------
+
+The partition's budgets follow from the top's and from the floorplan.
+The TDC ports pass a buffer in the top's north strip and its wire on the
+way to the partition pins, which take 1.0 ns of the outside budget. The
+``time_*``, ``cfg_*`` and ``evt_*`` ports reach a register station of
+the top placed under the partition, and each of them is registered at
+the partition's pin. They get 3.5 ns outside, which leaves 8.51 - 3.5 -
+0.255 = 4.755 ns inside. The budgets are given in the following table,
+with the same driver and load as the top.
+
+============================ ============ ================ ================= ===========================
+Ports                        Clock        Input delay (ns) Output delay (ns) Derivation
+============================ ============ ================ ================= ===========================
+``tdc_*``                    ``bx_clk``   9.7              9.7               8.7 + 1.0 in the top
+``time_*``, ``cfg_*``        ``core_clk`` 3.5              3.5               station under the partition
+``evt_*``                    ``core_clk`` 3.5              3.5               station under the partition
+============================ ============ ================ ================= ===========================
+
+8 Floorplan
+===========
+
+8.1 Partition
+-------------
+
+The SRAM is 685.49 um wide and 219.77 um high, with its signal pins on
+one long edge on Metal2 and its supplies on Metal4. The four SRAMs of a
+partition stand in two rows of two. The north row (layers 0 and 1) is
+placed R0 with its pins facing down, and the south row (layers 2 and 3)
+MX with its pins facing up, so that all four pin edges face one central
+logic band, in which the matchers, the window table and the readout
+sit. A 60 um channel between the SRAM columns carries the vertical nets
+past the SRAMs and takes no cells. Each SRAM has a 10 um halo, and the
+columns stand flush with the core edges, so that no sliver of rows lies
+beside an SRAM where no strap would reach its rails. The input
+stages sit in a north band under the layer ports, and the readout,
+time-stream and configuration pins are on the south edge with the clock
+pins at its middle.
+
+Utilization is the standard-cell area over the core less the SRAMs,
+their halos and the channel. The first outline follows from at least
+3,200 scan flops at 63.5 um2 and 52% utilization, as derived in the
+following table.
+
+================================================== ===================================
+Quantity                                           Value
+================================================== ===================================
+Core width, 2 x 685.49 + 60 channel                1,431 um
+Four SRAMs with halos in the core, 695.49 x 239.77 0.667 mm2
+Channel beyond the halos, 40 x 2 x 239.77          0.019 mm2
+Scan flops, 3,200 x 63.5 um2                       0.203 mm2
+Other cells, 12,800 at about 19 um2 (estimate)     0.243 mm2
+Free area at 52%, 0.446 / 0.52                     0.858 mm2
+Core area, 0.858 + 0.686                           1.544 mm2
+Core height, 1.544 mm2 / 1.431 mm                  1,079 um
+Outline with a 10 um core margin                   about 1,450 x 1,100 um
+================================================== ===================================
+
+The outline is set again from the first synthesized netlist at 52%, and
+the utilization is measured by the project's floorplan check.
+
+8.2 Top
+-------
+
+The die is about 5.93 x 1.45 mm (4.1:1). The four partitions stand in
+a row with 40 um channels between them, which gives a width of
+4 x 1,451.5 + 3 x 40 = 5,926 um and a partition pitch of 1,491.5 um,
+about 1.5 mm.
+The height is made up as follows: a 30 um north strip, 1,100 um of
+partitions, a 30 um channel and a south strip of about 290 um.
+
+The north strip holds the TDC port buffers, above each partition's
+north-edge pins. The south strip holds the top logic and the two event
+SRAMs, which are placed under ``u_sl0`` and ``u_sl1`` with their pins
+facing up (MX). The 290 um are the SRAM height with its halos
+(239.77 um) and a band of about 50 um above the SRAM pin edge that
+carries the clock trunks. Clocks,
+resets, downlink and uplink enter at the southwest corner, where the
+PLL and the link transceiver sit, so the downlink decoder, the time
+counters and ``ul_tx`` are placed at the west end of the strip.
+
+The time and configuration streams run east through one register
+station under each partition, and each partition takes its inputs from
+the station beneath it. The readout runs west to the event builder
+through its own station under each partition. No path between registers is longer
+than one partition pitch.
+
+9 Power grid and routing
+========================
+
+The partition grid has Metal1 rails, Metal5 straps across the SRAMs'
+Metal4 supply pins, and TopMetal1 straps that are also the partition's
+supply pins. The top's own areas get Metal1 rails and TopMetal1 straps,
+with a Metal5 grid over each event SRAM. TopMetal2 straps cross the
+whole die and join the top's TopMetal1 straps and the partitions'
+TopMetal1 pins.
+
+The static IR drop limit of 3% a rail is shared between the levels,
+because their drops add. It is split as 2.0% in the partition and 1.0%
+in the top. The routing layers of each level are given in the following
+table.
+
+================ ======================== ================================
+Level            Signals                  Power
+================ ======================== ================================
+``superlayer``   Metal1 to Metal5         Metal1, Metal5, TopMetal1
+``concentrator`` Metal1 to TopMetal1      Metal1, Metal5, TopMetal1, TopMetal2
+================ ======================== ================================
+
+10 Scan
+=======
+
+The design is full scan. Every flop is a scan flop from synthesis on,
+because the plain flops are withdrawn. The qualified list holds no
+lockup latch, so each chain stays in one clock domain. The top threads
+each chain through its own segment and then through the chain of the
+same number in ``u_sl0`` to ``u_sl3``. The chains are given in the
+following table.
+
+======= ============ ============================================================
+Chain   Clock        Path
+======= ============ ============================================================
+0 to 3  ``core_clk`` top segment, then the same chain of ``u_sl0`` to ``u_sl3``
+4       ``bx_clk``   top segment, then the same chain of ``u_sl0`` to ``u_sl3``
+======= ============ ============================================================
+
+No chain ends on the first stage of a synchronizer. Every qualified flop
+has a reset pin, so the reset synchronizer passes its reset input
+straight through while ``test_mode`` is 1. A 0 shifted into its last
+stage would otherwise clear the domain in mid-shift. ``test_mode`` is
+held constant in the shift constraints. Clock gates are
+``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on
+``scan_en``. A reset of the specified length must follow test before
+functional use.
+
+11 Qualified cells
+==================
+
+The experiment's radiation and yield qualification approved only part
+of the standard-cell library, and the chip uses that list alone. A setup
+script copies the platform outside the repository, removes the withdrawn
+cells from the copy, and writes the qualified-cell list with the rule
+that withdrew each cell. The withdrawn cells are listed in the following
+table.
+
+=========================================== ============================================================
+Rule                                        Cells
+=========================================== ============================================================
+Latches other than the clock gates          ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``, ``dllrq_1``
+Tristate and bus-hold cells                 ``ebufn_2/4/8``, ``einvn_2/4/8``, ``sighold``
+Four-input NAND, NOR and AND-OR-INVERT      ``nand4_1``, ``nor4_1``, ``nor4_2``, ``a22oi_1``
+Four-input mux                              ``mux4_1``
+Drive-1 inverter and buffer                 ``inv_1``, ``buf_1``
+Non-scan and set-reset flops                ``dfrbp_1/2``, ``dfrbpq_1/2``, ``sdfbbp_1``
+Shortest delay cell                         ``dlygate4sd1_1``
+=========================================== ============================================================
+
+The flow's stock minimum buffer is ``buf_1``, so the flow names
+``buf_2`` in its place. Every netlist of both levels, from synthesis to
+the final one, must hold zero withdrawn instances, including cells added
+by clock tree synthesis, repair and tie-off. A project script checks it.
+
+12 Verification
+===============
+
+12.1 Testbench and reference model
+----------------------------------
+
+The self-checking top-level testbench is written from this
+specification and the Concentrator interface and register manual,
+independently of the RTL. It compares every uplink word with the Python reference
+model, which follows the same documents. The testbench runs on the RTL
+and on the netlists of both levels. Its runs are listed in the following
+table.
+
+======================= ===========================================================================
+Run                     Case
+======================= ===========================================================================
+workload                150 kHz a tube, 1 MHz triggers under the trigger rules, 16-crossing windows
+r1_pair_overflow        A window with ``PAIR_DEPTH`` + 4 hits in one layer
+r2_shared_frame         A trigger in one frame with a BCR, and with a configuration word
+r3_window_edges         Hits in the first and last crossing of every window
+r4_empty_buffer         Single hits at a low rate into an empty buffer, after each reset too
+r5_resets               Each reset alone in mid-traffic, both together, at the minimum length
+r6_uplink_stall         ``ul_ready`` held low for 200 us
+r7_bcr_offset           A BCR at crossing 2000 with a trigger every 40 crossings
+window_close            Two triggers 3 crossings apart, a layer-3 hit at the last crossing of the second
+backpressure_align      Back-pressure until triggers are withheld, all partitions on one trigger
+bx_reset_flush          ``bx_rst_n`` alone with windows open and queued
+late_hold               Hits 4 crossings late at the port, at every phase of the two clocks
+======================= ===========================================================================
+
+The workload run measures the throughput and gives the activity for
+power. It prints the figures ``tube_rate_khz``, ``trigger_rate_khz``,
+``window_bx``, ``lost_hits`` and ``lost_triggers``. The reset run starts
+from a random state, asserts each reset in every cycle of a transfer
+between the clocks, and makes an access in the first cycle after each
+reset ends.
+
+12.2 Ordering models
+--------------------
+
+The time stream, the window table, the readout queue and the write, read
+and discard pointers form the ordering rules of the hit buffer. Two
+Murphi models check them before the matcher's RTL is written. The first
+model covers the messages of the time stream, the trigger slots with the
+top's admission count, and the readout, and a message that a state does
+not expect is an error. The second follows one layer's matcher and
+readout cycle by cycle, with all their tables and only the stalls and
+bypasses stated in Section 4. Both check that the discard pointer never passes a hit that
+a window holds, that every hit of a window is read out once, that
+windows close and leave in the order in which they opened, and that the
+pipeline cannot deadlock. They run at the smallest size at which
+requests collide, outside CI. Each counterexample becomes a testbench
+run.
+
+12.3 Project checks
+-------------------
+
+The sign-off command covers function, equivalence, crossings, timing,
+layout and the decks. The project's own scripts cover the rest, as
+listed in the following table.
+
+=========================== =====================================================================
+Script                      Check
+=========================== =====================================================================
+Scan shift simulation       Every chain shifts all-zero, all-one and alternating patterns intact
+Four-state reset simulation No control output is unknown after reset (Icarus)
+Flat timing                 Setup and hold across both levels on the flat layout
+Skew and insertion          Both clocks over both levels against Section 5.2
+Floorplan check             Utilization, keep-outs, pin sides, macro orientation, chains, layers
+Withdrawn cells             Zero withdrawn instances in every netlist of both levels
+=========================== =====================================================================
+
+13 Second review of the plan
+============================
+
+A second review of the plan worked six further cases through it. Each
+case, the decision that the design took, and the run that covers it are
+given below. They continue the numbering of the first review.
+
+R13, window closed on time (high)
+    Two triggers A and B are accepted 3 crossings apart, and a layer-3
+    hit falls in B's last crossing. While the readout of A holds port B,
+    the matcher has not yet reached that hit when B's time runs out, so
+    a window that closed on time lost it. Windows now close on matcher
+    progress (Section 3.3). Run: window_close.
+
+R14, BCR away from the orbit wrap (high)
+    A BCR at crossing 2000 made modulo-orbit comparisons of crossing
+    numbers wrong for hits and windows on either side of it. Every
+    ordering and matching step now uses the internal 12-bit count that
+    the BCR leaves alone. Hits are converted at input in the new
+    numbering, or in the old one for 8 crossings after a BCR, and output
+    crossing numbers are restored in the trigger's numbering
+    (Section 3.1). Run: r7_bcr_offset.
+
+R15, partitions out of step under back-pressure (high)
+    With the uplink held back, the finite trigger queues of the
+    partitions could fill at different times, after which they answered
+    different triggers. The top now admits a trigger only while fewer
+    than 8 are outstanding, and every partition has 8 slots. A withheld
+    trigger is counted and reported in the next event header
+    (Section 3.4). Runs: backpressure_align and r6_uplink_stall.
+
+R16, uplink output budget against insertion delay (medium)
+    With 5.1 ns of insertion, the 4.25 ns output budget of the uplink
+    seemed impossible. Port budgets are counted from the mean clock
+    arrival at the block's registers, the convention of the sign-off
+    limits, so the insertion delay does not enter the budget
+    (Section 7.1). The case is judged wrong under that convention. The
+    integration notes add the rule that makes it hold at the serializer,
+    whose ``core_clk`` insertion must match that of the block's uplink
+    registers within the 0.6 ns skew. Run: the port-budget check after
+    clock tree synthesis.
+
+R17, reset of ``bx_clk`` alone (high)
+    A crossing reset restarted the counters but left hits and windows
+    of the old time base in the core, where the new time stream matched
+    them again. The crossing reset now flushes the core side: the
+    reorder stages are emptied, the read pointers move to the write
+    pointers, and open windows close as truncated. Queued windows are
+    read out normally, because their hits are complete (Section 6).
+    Run: bx_reset_flush.
+
+R18, late hit measured later than it was sent (medium)
+    A hit 4 crossings late at the port could be measured 5 or 6 crossings
+    late, because the hit and its time entry cross into the core
+    separately, and a hold of 4 then dropped it. The reorder stage now
+    holds 6 crossings and accepts a measured lateness of up to 6, with 8
+    entries for one hit a crossing over the longer hold (Section 3.2).
+    Run: late_hold.
