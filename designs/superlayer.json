@@ -47,6 +47,11 @@
   "bench": {
     "top": "concentrator_tb",
     "files": [
+      "rtl/concentrator/register_station.sv",
+      "rtl/concentrator/evt_station.sv",
+      "rtl/concentrator/sync_fifo.sv",
+      "rtl/concentrator/crc16_word.sv",
+      "rtl/concentrator/trigger_admission.sv",
       "rtl/concentrator/dl_decoder.sv",
       "rtl/concentrator/bx_timer.sv",
       "rtl/concentrator/time_fanout.sv",

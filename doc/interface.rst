@@ -123,16 +123,20 @@ ready never falls in normal operation.
 3.3 Lateness
 ------------
 
-A hit may be offered up to 4 crossings after its own crossing (the
-crossing of the frame whose ``bx`` field it carries), and it is then
-guaranteed to be placed in crossing order. The partition compares the
-hit's crossing number with the time entry that it holds when the hit
-leaves the crossing FIFO, so a hit is seen up to 2 crossings later than
-at the port (Section 5.3). The partition therefore accepts a hit whose
-measured lateness is at most 6 crossings and drops a later one, which is
-counted as a late hit. Hits 5 or 6 crossings late at the port may be
-accepted or dropped. Hits of one crossing in one layer leave the reorder
-stage in the order in which they were accepted at the port.
+Crossing N is the ``bx_clk`` cycle in which frame N is presented on
+``dl_frame``, and its number is the live crossing number of Section 4.2.
+A hit offered in crossing N whose ``bx`` field is k crossings below the
+number of N is k crossings late. A hit may be offered up to 4 crossings
+late, and it is then guaranteed to be placed in crossing order.
+
+The partition compares the hit's crossing number with the time entry
+that it holds when the hit leaves the crossing FIFO (Section 5.3) and
+accepts a measured lateness of up to 6 crossings. A later hit is dropped
+and counted as a late hit. The measured lateness is the port lateness or
+one less, so hits up to 6 crossings late at the port are taken, a hit 7
+late may be taken or dropped, and later hits are dropped. Hits of one
+crossing in one layer leave the reorder stage in the order in which they
+were accepted at the port.
 
 Lateness is measured modulo the orbit length in the current numbering.
 For 8 crossings after a bunch-counter reset, a hit is also tried in the
@@ -192,6 +196,10 @@ the orbit wrap moves no hit across a window.
 
 Only one BCR can wait for the trigger counter at a time. A second BCR
 within one latency of the first replaces it in the trigger counter.
+An ECR in the frame of crossing N applies to the first trigger admitted
+after that frame, so a trigger in the same frame as an ECR keeps the old
+event number. After a ``bx_rst_n`` both counters start at 0, so trigger
+crossing numbers are valid from one latency after the first BCR.
 
 5 Time stream
 =============
@@ -237,13 +245,18 @@ except where a BCR falls inside the window.
 
 The hit and the time entry of one crossing reach the partition by
 different paths. A hit offered in crossing N is registered at the end of
-N and written into the crossing FIFO at the end of N + 1. It is read on
-the core side 2 to 4 cycles later. The time entry of N + 1 is written
-into the top's time FIFO at the end of N + 1, read 2 to 4 cycles later
-and reaches a partition after its register station and pin register.
-One crossing is 2.93 cycles. So the core side can hold the entry of up
-to N + 2 when it measures the hit, and a hit 4 crossings late at the
-port measures at most 6. Section 3.3 uses this bound.
+N and written into the crossing FIFO at the end of N + 1. The frame of
+crossing N is registered at the end of N, and its time entry is written
+into the top's time FIFO at the end of N + 1, at the same edge as the
+hit. The entry then passes the same synchronizer delay, a register
+station and the partition's pin register, so it reaches the partition's
+core side no earlier than the hit. The entry of N + 1 is written one
+crossing (2.93 cycles) later still. So when the hit leaves its FIFO the
+partition holds the entry of N or of N - 1, and the measured lateness is
+the port lateness or one less. A hit that waits in its FIFO behind
+others is measured later, by at most one crossing for each word ahead of
+it. The hold of 6 crossings covers 4 crossings of lateness with 2 of
+margin for that wait.
 
 6 Triggers and windows
 ======================
@@ -293,9 +306,10 @@ The top admits a trigger only while fewer than 8 admitted triggers have
 not yet left the event builder as events. Each partition holds 8 trigger
 slots (open and queued windows), so every partition has a slot for every
 admitted trigger and all four answer the same triggers in the same
-order. A trigger that is not admitted is sent to no partition, is
-counted, and the number withheld since the previous event (saturating at
-15) is reported in the next event header.
+order. A trigger that is not admitted, or that arrives while the
+trigger enable bit is 0, is sent to no partition and is counted as
+withheld. The number withheld since the previous admitted trigger
+(saturating at 15) is reported in the header of the next event.
 
 A partition with four windows open when a trigger arrives still takes
 the trigger into a slot, closes it at once without hits and flags its
@@ -473,6 +487,10 @@ and a trigger in the same few crossings is free.
 10.2 Top registers
 ------------------
 
+``latency`` and ``orbit`` reach the crossing clock through synchronizers
+as quasi-static values. They must be written only while the trigger
+enable bit is 0, and a BCR must follow before triggers are enabled.
+
 The top's registers (target 0) are listed in the following table.
 Writes to read-only registers are ignored. Reads of unused addresses
 give 0.
@@ -481,7 +499,7 @@ give 0.
 Addr    Name           Bits  Reset     Function
 ======= ============== ===== ========= ====================================================
 0x00    ``id``         16    0xC0DE    identifier, read only
-0x01    ``latency``    11    501       trigger latency in crossings, 16 to 1000
+0x01    ``latency``    11    501       trigger latency in crossings, 16 to 1000 (no range check)
 0x02    ``orbit``      12    3564      orbit length in crossings
 0x03    ``control``    1     1         bit 0 trigger enable
 0x10    ``triggers``   16    0         admitted triggers, saturating, read only
@@ -532,4 +550,8 @@ Trigger and configuration frame              Both act, since the trigger is bit 
 Configuration write while triggers fly       Windows opened by later entries use the new value (Section 10.1).
 Readback and event on the uplink             The readback waits for the end of the event in progress.
 Two readbacks                                Sent in the order of their packets. Up to 4 wait; a further read is dropped.
+Readback and no event in progress            The waiting readback goes before the next event.
+Configuration requests in the crossing FIFO  Up to 8 wait; a request that finds the FIFO full is dropped uncounted.
+Write or read of targets 5 and 6             A readback record with data 0xDEAD, for a write too.
+A partition that does not answer a read      After 64 cycles a readback record with data 0xDEAD is sent, and a later answer is ignored.
 ============================================ ========================================================================

@@ -63,13 +63,17 @@ module async_fifo #(
       .gated_clk (word_clk)
     );
 
+    logic [WIDTH-1:0] word;
+
     always_ff @(posedge word_clk or negedge write_rst_n) begin
       if (!write_rst_n) begin
-        words[index] <= '0;
+        word <= '0;
       end else begin
-        words[index] <= write_data;
+        word <= write_data;
       end
     end
+
+    assign words[index] = word;
   end
 
   // Pointer crossings
