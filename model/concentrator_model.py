@@ -380,6 +380,8 @@ class ConcentratorModel:
 
     def accept_trigger(self):
         if not self.top_value("control") & 1:
+            self.withheld_since += 1
+            self.top_count("withheld")
             return
 
         # Admission, at most SLOT_COUNT events not yet built
@@ -515,11 +517,11 @@ class ConcentratorModel:
         for superlayer, layer, word in hits:
             self.offer_hit(superlayer, layer, word)
 
-        # The event counter reset counts before a trigger of the same frame
-        if command == CMD_ECR:
-            self.event_number = 0
+        # A trigger in the frame of an event counter reset keeps the old number
         if trigger:
             self.accept_trigger()
+        if command == CMD_ECR:
+            self.event_number = 0
 
         if command in (CMD_CFG_HEAD, CMD_CFG_DATA):
             self.decode_configuration(command, argument)

@@ -295,7 +295,7 @@ def test_event_counter_reset_with_trigger():
               {"crossing": 690, "trigger": True}]
     result = model.run_case({"frames": frames})
     events, readbacks = split_uplink(result.uplink_words())
-    assert [(event[0] >> 16) & 0x7FF for event in events] == [0, 1, 0, 1]
+    assert [(event[0] >> 16) & 0x7FF for event in events] == [0, 1, 2, 0]
 
 
 def test_full_buffer_drops_and_counts():
