@@ -1,2 +1,5 @@
 include = "signoff/superlayer.limits.toml"
 design = "designs/superlayer.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
