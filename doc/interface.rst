@@ -291,8 +291,8 @@ of its SRAM port for that long.
 A window is complete in a layer when the matcher has compared every hit
 of the layer up to the window's last crossing. That holds when the next
 hit to compare is later than the window's end, or when no hit is left
-to compare and the reorder stage has released every hit up to the
-window's end. A masked layer is always complete. The oldest open window
+to compare and every hit up to the window's end has left the reorder
+stage and been written, with the write pointer moved past it. A masked layer is always complete. The oldest open window
 closes once it is complete in all four layers, and it then waits in the
 readout queue with its address ranges. Windows close in the order in
 which they opened. A window closes on matcher progress, not on time, so
@@ -311,10 +311,17 @@ trigger enable bit is 0, is sent to no partition and is counted as
 withheld. The number withheld since the previous admitted trigger
 (saturating at 15) is reported in the header of the next event.
 
+Admission and event numbering are decided in the core domain, at the
+output of the time-stream FIFO. An entry that a reset clears from that
+FIFO was never admitted.
+
 A partition with four windows open when a trigger arrives still takes
-the trigger into a slot, closes it at once without hits and flags its
-block as truncated. This cannot happen under the trigger rules (at least
-3 crossings between triggers and at most 2 in any 25).
+the trigger into a slot, which holds no hits and is flagged truncated.
+It keeps its place in trigger order and closes when it is the oldest
+open window, so its block never overtakes an older one. Only windows
+that are not truncated are compared with hits. This cannot happen under
+the trigger rules (at least 3 crossings between triggers and at most 2
+in any 25).
 
 6.5 Discard pointer
 -------------------
@@ -410,7 +417,7 @@ The effect of each reset alone is given in the following table.
 Reset             Effect
 ================= ==========================================================================
 ``core_rst_n``    Every core-clock register of both levels is reset: window table, readout queue, hit buffers, event builder, event buffer, configuration (to defaults) and counters. Hits in flight and events not yet sent are lost. Triggers and time entries in the crossings of the reset are not taken. The crossing FIFOs are cleared.
-``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). The crossing FIFOs are cleared. In the core domain, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, so no hit of the old time base is matched again. Open windows close at once as truncated. Queued windows are read out normally, because their hits are complete. Configuration, counters and events in the event buffer are kept.
+``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). The crossing FIFOs are cleared. In the core domain, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, so no hit of the old time base is matched again. Open windows close as truncated, in order. Queued windows are read out normally, because their hits are complete. A time entry that was already past the time-stream FIFO when the reset was asserted still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept.
 ================= ==========================================================================
 
 8.3 After reset

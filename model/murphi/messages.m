@@ -11,7 +11,7 @@ const
   SLOTS         : 2;      -- admitted triggers outstanding, slots per partition
   OPEN_MAX      : 1;      -- open windows, below SLOTS so a full table is reached
   WINDOW        : 1;      -- crossings in a window
-  CROSSINGS     : 5;      -- crossings sent in one run
+  CROSSINGS     : 6;      -- crossings sent in one run
   FIFO_DEPTH    : 2;      -- time-stream crossing FIFO
   STATION_DEPTH : 2;      -- register stations on the way to a partition
   CREDITS       : 1;
