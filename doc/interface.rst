@@ -131,10 +131,13 @@ late, and it is then guaranteed to be placed in crossing order.
 
 The partition compares the hit's crossing number with the time entry
 that it holds when the hit leaves the crossing FIFO (Section 5.3) and
-accepts a measured lateness of up to 6 crossings. A later hit is dropped
-and counted as a late hit. The measured lateness is the port lateness or
-one less, so hits up to 6 crossings late at the port are taken, a hit 7
-late may be taken or dropped, and later hits are dropped. Hits of one
+accepts a measured lateness from -2 to 6 crossings. Any other hit is
+dropped and counted as a late hit. The measured lateness is the port
+lateness less up to 2, or more for a hit that waited in its FIFO, so
+hits up to 4 crossings late at the port are always taken, hits 5 to 8
+late may be taken or dropped, and later hits are dropped. Hits that
+leave the FIFO before the first time entry after a reset wait there
+until that entry is applied. Hits of one
 crossing in one layer leave the reorder stage in the order in which they
 were accepted at the port.
 
@@ -251,9 +254,10 @@ into the top's time FIFO at the end of N + 1, at the same edge as the
 hit. The entry then passes the same synchronizer delay, a register
 station and the partition's pin register, so it reaches the partition's
 core side no earlier than the hit. The entry of N + 1 is written one
-crossing (2.93 cycles) later still. So when the hit leaves its FIFO the
-partition holds the entry of N or of N - 1, and the measured lateness is
-the port lateness or one less. A hit that waits in its FIFO behind
+crossing (2.93 cycles) later still. The two paths differ by a few
+cycles either way, so when the hit leaves its FIFO the partition holds
+the entry of N, N - 1 or N - 2, and the measured lateness is the port
+lateness or up to two less. A hit that waits in its FIFO behind
 others is measured later, by at most one crossing for each word ahead of
 it. The hold of 6 crossings covers 4 crossings of lateness with 2 of
 margin for that wait.
@@ -315,6 +319,9 @@ Admission and event numbering are decided in the core domain, at the
 output of the time-stream FIFO. An entry that a reset clears from that
 FIFO was never admitted.
 
+A partition never receives a trigger with all 8 slots in use, since the
+top admits at most 8. If one did arrive, it would be dropped uncounted.
+
 A partition with four windows open when a trigger arrives still takes
 the trigger into a slot, which holds no hits and is flagged truncated.
 It keeps its place in trigger order and closes when it is the oldest
@@ -354,17 +361,22 @@ candidate      31      26 set (0 layers 0-1-2, 1 layers 1-2-3), 25:21 first tube
 SL trailer     30      26:25 superlayer, 24:23 zero, 22 truncated, 21 cut, 20 candidate loss, 19:8 zero, 7:0 candidate count
 ============== ======= =====================================================================
 
-The flags repeat in each layer header and in the trailer. Truncated is
+The flags repeat in each layer header and in the trailer, and each is
+final when the first layer header is sent, so the readout counts the
+candidates before it sends the headers. Truncated is
 set for a window that found four windows open or that a crossing reset
 ended (Section 8.2). Cut is set by a lag discard. Candidate loss is set
 when a layer of the window held more than ``PAIR_DEPTH`` hits or more
 than 16 candidates were found. Hits are never lost to the pairing
-buffer: every matched hit of the window is read back from the SRAM.
+buffer: every matched hit of the window is read back from the SRAM. The
+hit count of a layer header is the size of the window's address range
+in that layer, so a lag-discarded hit that lies inside the range is read
+out with the others. ``evt_data`` is 0 while ``evt_valid`` is 0.
 
 7.2 Segment candidates
 ----------------------
 
-The readout loads the first ``PAIR_DEPTH`` (8) hits of each layer into
+The readout loads the first ``PAIR_DEPTH`` (6) hits of each layer into
 the pairing buffers as it reads them, with drift times
 ``t = 32 (T - trigger T) + fine - t0`` in fine-time units. A hit with t
 outside 0 to 1023 is not paired. Layers 1 and 3 are offset by half a
@@ -518,6 +530,13 @@ Addr    Name           Bits  Reset     Function
 
 10.3 Partition registers
 ------------------------
+
+A read with ``cfg_valid`` at 1 in cycle n is answered by one
+``cfg_rvalid`` pulse in cycle n + 2, and ``cfg_rdata`` holds that value
+until the next read. A write takes effect at the end of cycle n + 1. A
+window length of 0 is stored and its windows match nothing. The
+``truncated`` and ``cand_loss`` counters count when the block's trailer
+is sent.
 
 The registers of each partition (targets 1 to 4) are listed in the
 following table. Counters are 16 bits, saturating, read only, and are
