@@ -313,8 +313,9 @@ matched hit back from the SRAM. A layer with more matched hits than the
 depth loses candidates only, which is flagged and counted.
 
 The value is set from the first synthesis to bring the partition
-nearest 16,000 cells. The count at each depth and the value taken are
-given in the run record of that synthesis in the runs folder.
+nearest 16,000 cells. Depths of 6, 8 and 12 gave 23,220, 23,943 and
+24,957 cells in the same synthesis, so ``PAIR_DEPTH`` is 6. The run
+record of the first synthesis gives the counts and settings.
 
 5 Clocks
 ========

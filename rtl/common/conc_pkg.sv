@@ -31,7 +31,7 @@ package conc_pkg;
   localparam int OPEN_MAX        = 4;
   localparam int EVT_CREDITS     = 16;
   localparam int CANDIDATE_MAX   = 16;
-  localparam int PAIR_DEPTH      = 8;
+  localparam int PAIR_DEPTH      = 6;
 
   // Register reset values
   localparam logic [10:0] LATENCY_DEFAULT   = 11'd501;
