@@ -133,8 +133,8 @@ The partition compares the hit's crossing number with the time entry
 that it holds when the hit leaves the crossing FIFO (Section 5.3) and
 accepts a measured lateness from -2 to 6 crossings. Any other hit is
 dropped and counted as a late hit. The measured lateness is the port
-lateness less up to 2, or more for a hit that waited in its FIFO, so
-hits up to 4 crossings late at the port are always taken, hits 5 to 8
+lateness or one more, and more for a hit that waited in its FIFO, so
+hits up to 4 crossings late at the port are always taken, hits 5 and 6
 late may be taken or dropped, and later hits are dropped. Hits that
 leave the FIFO before the first time entry after a reset wait there
 until that entry is applied. Hits of one
@@ -247,20 +247,22 @@ except where a BCR falls inside the window.
 ----------------------------
 
 The hit and the time entry of one crossing reach the partition by
-different paths. A hit offered in crossing N is registered at the end of
-N and written into the crossing FIFO at the end of N + 1. The frame of
-crossing N is registered at the end of N, and its time entry is written
-into the top's time FIFO at the end of N + 1, at the same edge as the
-hit. The entry then passes the same synchronizer delay, a register
-station and the partition's pin register, so it reaches the partition's
-core side no earlier than the hit. The entry of N + 1 is written one
-crossing (2.93 cycles) later still. The two paths differ by a few
-cycles either way, so when the hit leaves its FIFO the partition holds
-the entry of N, N - 1 or N - 2, and the measured lateness is the port
-lateness or up to two less. A hit that waits in its FIFO behind
+different paths. The frame of crossing N is registered at the end of N
+and decoded in N + 1, so the entry that carries the numbering of
+crossing N + 1 is written into the top's time FIFO at the end of N + 2.
+A hit offered in crossing N + 1 is registered at the end of N + 1 and
+written into its crossing FIFO at the end of N + 2, at the same edge.
+The entry then passes a two-stage synchronizer, the entry register, the
+admission register, a register station, the partition's pin register
+and the apply register, and is applied 7 or 8 cycles after that edge.
+The hit's write pointer passes a ten-stage synchronizer, so the hit can
+leave its FIFO no earlier than 10 cycles after the edge. The partition
+therefore always holds the entry of the hit's own crossing, or of the
+next one, when it measures the hit, and a hit just after a BCR is always
+measured in the new numbering. A hit that waits in its FIFO behind
 others is measured later, by at most one crossing for each word ahead of
-it. The hold of 6 crossings covers 4 crossings of lateness with 2 of
-margin for that wait.
+it. The hold of 6 crossings covers 4 crossings of lateness, one for the
+path difference and one for that wait.
 
 6 Triggers and windows
 ======================
@@ -388,9 +390,11 @@ tube(c) = tube(a) and tube(b) in {tube(a) - 1, tube(a)}, and in layers
 1-2-3 (set 1) with tube(c) = tube(a) and tube(b) in {tube(a),
 tube(a) + 1}. A triplet is accepted when
 ``|t(a) + 2 t(b) + t(c) - 2 Tmax| <= tolerance``. The stagger bit is 1
-when tube(b) differs from tube(a). Candidates come in the order of a,
-then c, then b, each in the order of the pairing buffer. At most 16 are
-sent for a window.
+when tube(b) differs from tube(a). Set 0 is searched before set 1, and
+within a set candidates come in the order of a, then c, then b, each in
+the order of the pairing buffer. The first 16 found are sent. A hit
+whose drift time is outside 0 to 1023 still takes its place in the
+pairing buffer but forms no triplet.
 
 7.3 Credits
 -----------
@@ -428,16 +432,16 @@ The effect of each reset alone is given in the following table.
 ================= ==========================================================================
 Reset             Effect
 ================= ==========================================================================
-``core_rst_n``    Every core-clock register of both levels is reset: window table, readout queue, hit buffers, event builder, event buffer, configuration (to defaults) and counters. Hits in flight and events not yet sent are lost. Triggers and time entries in the crossings of the reset are not taken. The crossing FIFOs are cleared.
+``core_rst_n``    Every core-clock register of both levels is reset: window table, readout queue, hit buffers, event builder, event buffer, event number, configuration (to defaults) and counters. Hits in flight and events not yet sent are lost. Triggers and time entries in the crossings of the reset are not taken. The crossing FIFOs are cleared. The live, internal and trigger counters on ``bx_clk`` keep running, but ``latency`` and ``orbit`` return to their defaults, so a non-default setting must be written again with triggers disabled and followed by a BCR (Section 10.2).
 ``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). The crossing FIFOs are cleared. In the core domain, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, so no hit of the old time base is matched again. Open windows close as truncated, in order. Queued windows are read out normally, because their hits are complete. A time entry that was already past the time-stream FIFO when the reset was asserted still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept.
 ================= ==========================================================================
 
 8.3 After reset
 ---------------
 
-A port is ready again in the crossing after the synchronizers release
-the FIFOs, and a hit offered in the first crossing with ready at 1 is
-taken. The first time entry after a ``bx_rst_n`` has ``time_t`` = 0.
+A port is ready again within 8 crossings after the later of the two
+resets is released, and a hit offered in the first crossing with ready
+at 1 is taken. Valid may be held or withdrawn while ready is 0. The first time entry after a ``bx_rst_n`` has ``time_t`` = 0.
 After ``core_rst_n`` the uplink is idle until the first event or
 readback record is ready, and ``ul_ready`` may be 1 or 0 from the first
 cycle on.
@@ -485,7 +489,9 @@ trigger.
 
 An event that does not fit whole into the 1024-word event buffer is
 sent as header and trailer alone, with the truncated bit set and a word
-count of 0, and the blocks are dropped. The CRC then covers the header
+count of 0, and the blocks are dropped. The truncated bit of the event
+trailer is set only in this case; truncated superlayer blocks are
+flagged in their own headers and trailers. The CRC then covers the header
 alone. The event is counted.
 
 10 Configuration
@@ -523,7 +529,7 @@ Addr    Name           Bits  Reset     Function
 0x03    ``control``    1     1         bit 0 trigger enable
 0x10    ``triggers``   16    0         admitted triggers, saturating, read only
 0x11    ``withheld``   16    0         triggers not admitted, saturating, read only
-0x12    ``events``     16    0         events written, saturating, read only
+0x12    ``events``     16    0         events written, truncated ones included, saturating, read only
 0x13    ``truncated``  16    0         truncated events, saturating, read only
 0x14    ``reserved``   16    0         reserved downlink commands, saturating, read only
 ======= ============== ===== ========= ====================================================

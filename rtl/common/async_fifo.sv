@@ -3,7 +3,8 @@
 // ============================================================================
 
 module async_fifo #(
-  parameter int WIDTH = 32
+  parameter int WIDTH             = 32,
+  parameter int READ_SYNC_STAGES  = 2
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -84,7 +85,7 @@ module async_fifo #(
     .sync_out (read_gray_at_write)
   );
 
-  synchronizer #(.WIDTH(4)) u_write_to_read (
+  synchronizer #(.WIDTH(4), .STAGES(READ_SYNC_STAGES)) u_write_to_read (
     .clk      (read_clk),
     .rst_n    (read_rst_n),
     .async_in (write_gray),

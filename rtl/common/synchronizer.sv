@@ -3,7 +3,8 @@
 // ============================================================================
 
 module synchronizer #(
-  parameter int WIDTH = 1
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,19 +12,16 @@ module synchronizer #(
   output logic [WIDTH-1:0] sync_out
 );
 
-  logic [WIDTH-1:0] stage1;
-  logic [WIDTH-1:0] stage2;
+  logic [STAGES-1:0][WIDTH-1:0] stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage <= '0;
     end else begin
-      stage1 <= async_in;
-      stage2 <= stage1;
+      stage <= {stage[STAGES-2:0], async_in};
     end
   end
 
-  assign sync_out = stage2;
+  assign sync_out = stage[STAGES-1];
 
 endmodule

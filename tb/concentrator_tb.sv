@@ -1,0 +1,1893 @@
+// ============================================================================
+// concentrator_tb.sv : self-checking chamber testbench with scoreboard
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module concentrator_tb;
+
+  import conc_pkg::*;
+
+  // ==========================================================================
+  // Records
+  // ==========================================================================
+
+  typedef struct {
+    int          crossing;
+    int          offer;
+    int          taken;
+    bit          numbered;
+    bit          optional;
+    bit          random;
+    logic [31:0] word;
+    logic [4:0]  tube;
+    logic [4:0]  fine;
+    logic [9:0]  width;
+  } hit_t;
+
+  typedef struct {
+    int              frame;
+    int              start;
+    logic [11:0]     number;
+    logic [3:0][4:0] window;
+    logic [3:0][9:0] t0;
+    logic [3:0][9:0] tmax;
+    logic [3:0][5:0] tolerance;
+    bit              relaxed;   // hits optional, flags free
+    bit              vanish;    // may leave no event
+    int              epoch;
+  } trigger_t;
+
+  typedef struct {
+    int offset;
+    int fine;
+    int tube;
+  } paired_t;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic        core_clk   = 1'b0;
+  logic        bx_clk     = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        bx_rst_n   = 1'b1;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic [4:0]  scan_in    = 5'd0;
+  wire  [4:0]  scan_out;
+  logic [31:0] tdc_data  [16];
+  logic        tdc_valid [16];
+  wire         tdc_ready [16];
+  logic [15:0] dl_frame   = 16'd0;
+  wire  [31:0] ul_data;
+  wire         ul_valid;
+  logic        ul_ready   = 1'b1;
+
+  initial begin
+    for (int port = 0; port < 16; port++) begin
+      tdc_data[port]  = 32'd0;
+      tdc_valid[port] = 1'b0;
+    end
+  end
+
+  concentrator dut (
+    .core_clk        (core_clk),
+    .bx_clk          (bx_clk),
+    .core_rst_n      (core_rst_n),
+    .bx_rst_n        (bx_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .tdc_s0_l0_data  (tdc_data[0]),
+    .tdc_s0_l0_valid (tdc_valid[0]),
+    .tdc_s0_l0_ready (tdc_ready[0]),
+    .tdc_s0_l1_data  (tdc_data[1]),
+    .tdc_s0_l1_valid (tdc_valid[1]),
+    .tdc_s0_l1_ready (tdc_ready[1]),
+    .tdc_s0_l2_data  (tdc_data[2]),
+    .tdc_s0_l2_valid (tdc_valid[2]),
+    .tdc_s0_l2_ready (tdc_ready[2]),
+    .tdc_s0_l3_data  (tdc_data[3]),
+    .tdc_s0_l3_valid (tdc_valid[3]),
+    .tdc_s0_l3_ready (tdc_ready[3]),
+    .tdc_s1_l0_data  (tdc_data[4]),
+    .tdc_s1_l0_valid (tdc_valid[4]),
+    .tdc_s1_l0_ready (tdc_ready[4]),
+    .tdc_s1_l1_data  (tdc_data[5]),
+    .tdc_s1_l1_valid (tdc_valid[5]),
+    .tdc_s1_l1_ready (tdc_ready[5]),
+    .tdc_s1_l2_data  (tdc_data[6]),
+    .tdc_s1_l2_valid (tdc_valid[6]),
+    .tdc_s1_l2_ready (tdc_ready[6]),
+    .tdc_s1_l3_data  (tdc_data[7]),
+    .tdc_s1_l3_valid (tdc_valid[7]),
+    .tdc_s1_l3_ready (tdc_ready[7]),
+    .tdc_s2_l0_data  (tdc_data[8]),
+    .tdc_s2_l0_valid (tdc_valid[8]),
+    .tdc_s2_l0_ready (tdc_ready[8]),
+    .tdc_s2_l1_data  (tdc_data[9]),
+    .tdc_s2_l1_valid (tdc_valid[9]),
+    .tdc_s2_l1_ready (tdc_ready[9]),
+    .tdc_s2_l2_data  (tdc_data[10]),
+    .tdc_s2_l2_valid (tdc_valid[10]),
+    .tdc_s2_l2_ready (tdc_ready[10]),
+    .tdc_s2_l3_data  (tdc_data[11]),
+    .tdc_s2_l3_valid (tdc_valid[11]),
+    .tdc_s2_l3_ready (tdc_ready[11]),
+    .tdc_s3_l0_data  (tdc_data[12]),
+    .tdc_s3_l0_valid (tdc_valid[12]),
+    .tdc_s3_l0_ready (tdc_ready[12]),
+    .tdc_s3_l1_data  (tdc_data[13]),
+    .tdc_s3_l1_valid (tdc_valid[13]),
+    .tdc_s3_l1_ready (tdc_ready[13]),
+    .tdc_s3_l2_data  (tdc_data[14]),
+    .tdc_s3_l2_valid (tdc_valid[14]),
+    .tdc_s3_l2_ready (tdc_ready[14]),
+    .tdc_s3_l3_data  (tdc_data[15]),
+    .tdc_s3_l3_valid (tdc_valid[15]),
+    .tdc_s3_l3_ready (tdc_ready[15]),
+    .dl_frame        (dl_frame),
+    .ul_data         (ul_data),
+    .ul_valid        (ul_valid),
+    .ul_ready        (ul_ready)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam int  ORBIT           = 3564;
+  localparam int  HIT_PPM         = 89820;
+  localparam int  TRIGGER_PPM     = 29000;
+  localparam real BX_PERIOD_NS    = 24.95;
+  localparam int  RESET_CROSSINGS = 8;
+
+  string test_name;
+  int    seed;
+  real   core_period_ns;
+  real   bx_phase_ns;
+
+  int    error_count;
+  int    print_limit;
+  int    crossing;
+  longint core_cycle;
+  bit    armed;
+
+  // Stimulus controls
+  bit    traffic_on;
+  int    rate_ppm [16];
+  int    late_max;
+  bit    random_triggers;
+  int    trigger_ppm;
+  int    trigger_gate;
+  int    ready_mode;
+  bit    allow_withheld;
+  bit    allow_truncated_events;
+  bit    strict_ready;
+  int    relax_from;
+  int    relax_to;
+
+  // Register model
+  int    latency;
+  int    part_window    [4];
+  int    part_t0        [4];
+  int    part_tmax      [4];
+  int    part_tolerance [4];
+  int    part_mask      [4];
+
+  // Bench numbering
+  bit    live_known;
+  int    live_value;
+  int    live_number [int];
+  bit    frame_bcr   [int];
+  int    epoch;
+  int    first_numbered;
+
+  // Downlink
+  logic [14:0] command_at    [int];
+  bit          trigger_at    [int];
+  logic [14:0] command_fifo  [$];
+  int          recent_triggers [$];
+
+  // Hit ports
+  hit_t  pending    [16][$];
+  hit_t  sent       [16][$];
+  hit_t  presented  [16];
+  bit    presenting [16];
+  bit    flush_ports;
+  int    legal_taken   [16];
+  int    illegal_taken [16];
+
+  // Scoreboard
+  trigger_t    triggers [$];
+  int          triggers_sent;
+  int          events_received;
+  int          truncated_events;
+  int          withheld_seen;
+  int          lost_hits;
+  int          lost_triggers;
+  int          hits_checked;
+  int          candidates_checked;
+  int          cand_loss_windows [4];
+  int          last_event_number;
+  int          last_event_epoch;
+  int          probes_found [16];
+  int          truncated_blocks;
+  int          truncated_windows [4];
+
+  // Uplink monitor
+  logic [31:0] event_words [$];
+  bit          in_event;
+  bit          held_valid;
+  logic [31:0] held_data;
+
+  // Configuration reads
+  logic [10:0] read_expect [$];
+  logic [15:0] read_result [$];
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= print_limit) begin
+      $display("ERROR %0.1f ns crossing %0d: %s", $realtime, crossing, message);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+      foreach (test_name[index]) seed = seed * 31 + int'(test_name[index]);
+    end
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.51;
+    if (!$value$plusargs("errors=%d", print_limit)) print_limit = 60;
+    void'($urandom(seed));
+    bx_phase_ns = real'($urandom_range(0, 2494)) / 100.0;
+    $display("run %s seed %0d core period %0.3f ns bx phase %0.2f ns",
+             test_name, seed, core_period_ns, bx_phase_ns);
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(bx_phase_ns);
+        forever #(BX_PERIOD_NS / 2.0) bx_clk = ~bx_clk;
+      end
+    join
+  end
+
+  // Watchdog
+  initial begin
+    #3_000_000;
+    $display("ERROR watchdog expired at crossing %0d", crossing);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Downlink and hit ports (bx_clk)
+  // ==========================================================================
+
+  function automatic bit trigger_rules_ok(int frame);
+    int close_count;
+    close_count = 0;
+    foreach (recent_triggers[index]) begin
+      if (frame - recent_triggers[index] < 3) return 0;
+      if (frame - recent_triggers[index] < 25) close_count++;
+    end
+    return close_count <= 1;
+  endfunction
+
+  function automatic bit directed_near(int frame);
+    for (int distance = -25; distance <= 25; distance++) begin
+      if (trigger_at.exists(frame + distance)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void issue_trigger(int frame);
+    trigger_t record;
+    record.frame = frame;
+    record.start = frame - latency;
+    if (!live_number.exists(record.start)) begin
+      fail($sformatf("bench issued a trigger at %0d without a numbered window", frame));
+      return;
+    end
+    record.number = live_number[record.start][11:0];
+    for (int part = 0; part < 4; part++) begin
+      record.window[part]    = part_window[part][4:0];
+      record.t0[part]        = part_t0[part][9:0];
+      record.tmax[part]      = part_tmax[part][9:0];
+      record.tolerance[part] = part_tolerance[part][5:0];
+    end
+    record.relaxed = (frame >= relax_from) && (frame <= relax_to);
+    record.vanish  = 1'b0;
+    record.epoch   = epoch;
+    triggers.push_back(record);
+    triggers_sent++;
+    recent_triggers.push_back(frame);
+    while (recent_triggers.size() > 0 && frame - recent_triggers[0] > 30) begin
+      void'(recent_triggers.pop_front());
+    end
+  endfunction
+
+  function automatic void record_transfer(int port, int edge_crossing);
+    hit_t hit;
+    hit = presented[port];
+    hit.taken = edge_crossing;
+    if (hit.numbered && edge_crossing - hit.crossing > 4) hit.optional = 1'b1;
+    if (!part_mask[port / 4][port % 4]) begin
+      return;
+    end else if (hit.word[31:27] >= 5'd24) begin
+      illegal_taken[port]++;
+    end else begin
+      legal_taken[port]++;
+      if (hit.numbered) sent[port].push_back(hit);
+    end
+  endfunction
+
+  function automatic void prune_hits(int next);
+    int limit;
+    limit = next - latency - 80;
+    foreach (triggers[index]) begin
+      if (triggers[index].start - 40 < limit) limit = triggers[index].start - 40;
+    end
+    for (int port = 0; port < 16; port++) begin
+      while (sent[port].size() > 0 && sent[port][0].crossing < limit) begin
+        void'(sent[port].pop_front());
+      end
+    end
+  endfunction
+
+  always @(posedge bx_clk) begin
+    int          next;
+    bit          want_trigger;
+    logic [14:0] command;
+
+    crossing = crossing + 1;
+    next     = crossing + 1;
+
+    // Port transfers on this edge
+    for (int port = 0; port < 16; port++) begin
+      if (armed && tdc_ready[port] === 1'b1 && !(core_rst_n && bx_rst_n)) begin
+        fail($sformatf("port %0d ready while a reset is asserted", port));
+      end
+      if (armed && strict_ready && core_rst_n && bx_rst_n && tdc_valid[port] && tdc_ready[port] !== 1'b1) begin
+        fail($sformatf("port %0d not ready in normal operation", port));
+      end
+      if (tdc_valid[port] && tdc_ready[port] === 1'b1) begin
+        record_transfer(port, crossing);
+        presenting[port] = 1'b0;
+      end
+    end
+
+    // Live numbering of the next crossing
+    // The first number after a crossing reset is not fixed at the ports, so
+    // numbering starts only at the first BCR the bench sends.
+    if (!bx_rst_n) live_known = 1'b0;
+    if (frame_bcr.exists(crossing)) begin
+      live_known = 1'b1;
+      live_value = 0;
+      if (first_numbered < 0 || first_numbered < crossing) first_numbered = next;
+    end else if (live_known) begin
+      live_value = (live_value + 1) % ORBIT;
+    end
+    if (live_known) live_number[next] = live_value;
+
+    // Frame of the next crossing
+    command = 15'd0;
+    if (command_at.exists(next)) begin
+      command = command_at[next];
+    end else if (command_fifo.size() > 0) begin
+      command = command_fifo.pop_front();
+    end
+    if (command[14:12] == CMD_BCR) frame_bcr[next] = 1'b1;
+    if (command[14:12] == CMD_ECR) epoch++;
+
+    want_trigger = trigger_at.exists(next);
+    if (!want_trigger && random_triggers && next >= trigger_gate && live_known
+        && core_rst_n && bx_rst_n && live_number.exists(next - latency)
+        && next - latency >= first_numbered && command[14:12] != CMD_ECR && !directed_near(next)
+        && trigger_rules_ok(next) && $urandom_range(0, 999_999) < trigger_ppm) begin
+      want_trigger = 1'b1;
+    end
+    if (want_trigger) begin
+      if (!trigger_rules_ok(next)) fail($sformatf("bench trigger at %0d breaks the trigger rules", next));
+      issue_trigger(next);
+    end
+    dl_frame <= {want_trigger, command};
+
+    // Random hits of the next crossing
+    if (!bx_rst_n) flush_ports = 1'b1;
+    if (flush_ports) begin
+      for (int port = 0; port < 16; port++) begin
+        pending[port].delete();
+        presenting[port] = 1'b0;
+      end
+      flush_ports = 1'b0;
+    end
+    if (traffic_on && live_known && bx_rst_n) begin
+      for (int port = 0; port < 16; port++) begin
+        if (rate_ppm[port] > 0 && $urandom_range(0, 999_999) < rate_ppm[port]) begin
+          hit_t hit;
+          int   lateness;
+          lateness      = $urandom_range(0, late_max);
+          hit.crossing  = next;
+          hit.offer     = next + lateness;
+          hit.taken     = -1;
+          hit.numbered  = 1'b1;
+          hit.optional  = 1'b0;
+          hit.random    = 1'b1;
+          hit.tube      = 5'($urandom_range(0, 23));
+          hit.fine      = 5'($urandom_range(0, 31));
+          hit.width     = 10'($urandom_range(0, 1023));
+          hit.word      = 32'd0;
+          pending[port].push_back(hit);
+        end
+      end
+    end
+
+    // Presentation for the next edge
+    for (int port = 0; port < 16; port++) begin
+      while (!presenting[port]) begin
+        int best;
+        best = -1;
+        foreach (pending[port][index]) begin
+          if (pending[port][index].offer <= next) begin
+            if (best < 0 || pending[port][index].offer < pending[port][best].offer
+                || (pending[port][index].offer == pending[port][best].offer
+                    && pending[port][best].random && !pending[port][index].random)) begin
+              best = index;
+            end
+          end
+        end
+        if (best < 0) break;
+        presented[port] = pending[port][best];
+        pending[port].delete(best);
+        // Random traffic stays out of the 5 to 6 crossing band, where taking is optional
+        if (presented[port].random && next - presented[port].crossing > 4) continue;
+        if (presented[port].numbered) begin
+          if (!live_number.exists(presented[port].crossing)) begin
+            fail($sformatf("bench hit on port %0d has no crossing number", port));
+            continue;
+          end
+          presented[port].word = {presented[port].tube,
+                                  live_number[presented[port].crossing][11:0],
+                                  presented[port].fine,
+                                  presented[port].width};
+        end
+        presenting[port] = 1'b1;
+      end
+      tdc_valid[port] <= presenting[port];
+      tdc_data[port]  <= presenting[port] ? presented[port].word : 32'd0;
+    end
+
+    if (next % 64 == 0) prune_hits(next);
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic logic [15:0] crc_update(logic [15:0] crc, logic [31:0] word);
+    logic feedback;
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      feedback = crc[15] ^ word[bit_index];
+      crc      = {crc[14:0], 1'b0};
+      if (feedback) crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  function automatic int drift_time(int offset, int fine, int t0);
+    return 32 * offset + fine - t0;
+  endfunction
+
+  // Layer hits against the window
+  function automatic void compare_layer(
+    input  trigger_t    record,
+    input  int          part,
+    input  int          layer,
+    input  logic [31:0] words [$],
+    input  bit          lenient,
+    output paired_t     matched [$]
+  );
+    hit_t  expected [$];
+    bit    used     [$];
+    int    port;
+    int    window;
+    int    last_index;
+    port   = part * 4 + layer;
+    window = int'(record.window[part]);
+    matched.delete();
+
+    // Expected hits in crossing order
+    foreach (sent[port][index]) begin
+      if (sent[port][index].crossing >= record.start
+          && sent[port][index].crossing < record.start + window) begin
+        int position;
+        position = expected.size();
+        while (position > 0 && expected[position - 1].crossing > sent[port][index].crossing) position--;
+        expected.insert(position, sent[port][index]);
+        used.push_back(1'b0);
+      end
+    end
+
+    last_index = -1;
+    foreach (words[word_index]) begin
+      logic [31:0] word;
+      int          found;
+      word  = words[word_index];
+      found = -1;
+      foreach (expected[index]) begin
+        logic [11:0] number;
+        number = 12'((int'(record.number) + expected[index].crossing - record.start) % ORBIT);
+        if (!used[index] && word[31:27] == expected[index].tube && word[26:15] == number
+            && word[14:10] == expected[index].fine && word[9:0] == expected[index].width) begin
+          found = index;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("trigger %0d sl%0d layer %0d: hit %08h belongs to no hit of the window",
+                       record.frame, part, layer, word));
+      end else begin
+        paired_t entry;
+        if (found < last_index) begin
+          fail($sformatf("trigger %0d sl%0d layer %0d: hit %08h out of crossing order",
+                         record.frame, part, layer, word));
+        end
+        last_index = found;
+        used[found] = 1'b1;
+        entry.offset = expected[found].crossing - record.start;
+        entry.fine   = int'(expected[found].fine);
+        entry.tube   = int'(expected[found].tube);
+        matched.push_back(entry);
+        if (expected[found].optional) probes_found[port]++;
+        hits_checked++;
+      end
+    end
+
+    foreach (expected[index]) begin
+      if (!used[index] && !expected[index].optional && !lenient && !record.relaxed) begin
+        lost_hits++;
+        fail($sformatf("trigger %0d sl%0d layer %0d: hit of crossing %0d tube %0d taken at %0d missing",
+                       record.frame, part, layer, expected[index].crossing, expected[index].tube,
+                       expected[index].taken));
+      end
+    end
+  endfunction
+
+  // Mean-timer candidates of one block
+  function automatic void predict_candidates(
+    input  trigger_t    record,
+    input  int          part,
+    input  paired_t     layers [4][$],
+    output logic [31:0] candidates [$]
+  );
+    candidates.delete();
+    for (int set = 0; set < 2; set++) begin
+      int loaded [3];
+      for (int role = 0; role < 3; role++) begin
+        loaded[role] = layers[set + role].size() < PAIR_DEPTH ? layers[set + role].size() : PAIR_DEPTH;
+      end
+      for (int index_a = 0; index_a < loaded[0]; index_a++) begin
+        for (int index_c = 0; index_c < loaded[2]; index_c++) begin
+          for (int index_b = 0; index_b < loaded[1]; index_b++) begin
+            paired_t hit_a;
+            paired_t hit_b;
+            paired_t hit_c;
+            int      time_a;
+            int      time_b;
+            int      time_c;
+            int      sum;
+            bit      tube_ok;
+            hit_a  = layers[set][index_a];
+            hit_b  = layers[set + 1][index_b];
+            hit_c  = layers[set + 2][index_c];
+            time_a = drift_time(hit_a.offset, hit_a.fine, int'(record.t0[part]));
+            time_b = drift_time(hit_b.offset, hit_b.fine, int'(record.t0[part]));
+            time_c = drift_time(hit_c.offset, hit_c.fine, int'(record.t0[part]));
+            if (time_a < 0 || time_a > 1023 || time_b < 0 || time_b > 1023 || time_c < 0 || time_c > 1023) continue;
+            if (hit_c.tube != hit_a.tube) continue;
+            if (set == 0) tube_ok = (hit_b.tube == hit_a.tube - 1) || (hit_b.tube == hit_a.tube);
+            else          tube_ok = (hit_b.tube == hit_a.tube) || (hit_b.tube == hit_a.tube + 1);
+            if (!tube_ok) continue;
+            sum = time_a + 2 * time_b + time_c - 2 * int'(record.tmax[part]);
+            if (sum < 0) sum = -sum;
+            if (sum <= int'(record.tolerance[part])) begin
+              candidates.push_back({TYPE_CANDIDATE, set[0], hit_a.tube[4:0], hit_b.tube != hit_a.tube,
+                                    time_a[9:0], time_c[9:0]});
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void compare_candidates(
+    input trigger_t    record,
+    input int          part,
+    input logic [31:0] received  [$],
+    input logic [31:0] predicted [$]
+  );
+    bit used [$];
+    foreach (predicted[index]) used.push_back(1'b0);
+    if (predicted.size() <= CANDIDATE_MAX && received.size() != predicted.size()) begin
+      fail($sformatf("trigger %0d sl%0d: %0d candidates, expected %0d",
+                     record.frame, part, received.size(), predicted.size()));
+    end
+    if (predicted.size() > CANDIDATE_MAX && received.size() != CANDIDATE_MAX) begin
+      fail($sformatf("trigger %0d sl%0d: %0d candidates of %0d found, expected %0d",
+                     record.frame, part, received.size(), predicted.size(), CANDIDATE_MAX));
+    end
+
+    // Each set in pairing-buffer order
+    for (int set = 0; set < 2; set++) begin
+      int last_index;
+      last_index = -1;
+      foreach (received[index]) begin
+        int found;
+        if (received[index][26] != set[0]) continue;
+        found = -1;
+        for (int search = last_index + 1; search < predicted.size(); search++) begin
+          if (!used[search] && predicted[search] == received[index]) begin
+            found = search;
+            break;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("trigger %0d sl%0d: candidate %08h not expected or out of order",
+                         record.frame, part, received[index]));
+        end else begin
+          used[found] = 1'b1;
+          last_index  = found;
+          candidates_checked++;
+        end
+      end
+    end
+  endfunction
+
+  // Hits that a lost trigger should have carried
+  function automatic int window_hits(trigger_t record);
+    int count;
+    count = 0;
+    for (int port = 0; port < 16; port++) begin
+      foreach (sent[port][index]) begin
+        if (sent[port][index].crossing >= record.start && !sent[port][index].optional
+            && sent[port][index].crossing < record.start + int'(record.window[port / 4])) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Trigger of an event header
+  function automatic int match_trigger(logic [31:0] header);
+    int free_skips;
+    int all_skips;
+    int field;
+    field      = int'(header[3:0]);
+    free_skips = 0;
+    all_skips  = 0;
+    foreach (triggers[index]) begin
+      int low;
+      int high;
+      low  = free_skips < 15 ? free_skips : 15;
+      high = all_skips < 15 ? all_skips : 15;
+      if (triggers[index].number == header[15:4] && field >= low && field <= high) return index;
+      all_skips++;
+      if (!triggers[index].vanish) free_skips++;
+    end
+    return -1;
+  endfunction
+
+  function automatic void check_event(logic [31:0] words [$]);
+    logic [31:0] header;
+    logic [31:0] trailer;
+    logic [15:0] crc;
+    int          index;
+    int          position;
+    trigger_t    record;
+    int          expected_number;
+    bit          block_truncated;
+
+    header  = words[0];
+    trailer = words[words.size() - 1];
+    events_received++;
+
+    // Trailer count and CRC
+    crc = 16'hFFFF;
+    for (int word_index = 0; word_index < words.size() - 1; word_index++) begin
+      crc = crc_update(crc, words[word_index]);
+    end
+    if (trailer[15:0] != crc) begin
+      fail($sformatf("event trailer CRC %04h, expected %04h", trailer[15:0], crc));
+    end
+    if (int'(trailer[25:16]) != words.size() - 2) begin
+      fail($sformatf("event trailer word count %0d, event holds %0d", trailer[25:16], words.size() - 2));
+    end
+
+    // Trigger of the event
+    index = match_trigger(header);
+    if (index < 0) begin
+      if (triggers.size() > 0) begin
+        fail($sformatf("event header %08h (number %0d, crossing %0d) matches no trigger, oldest waits at frame %0d with crossing %0d",
+                       header, header[26:16], header[15:4], triggers[0].frame, triggers[0].number));
+      end else begin
+        fail($sformatf("event header %08h matches no trigger in flight", header));
+      end
+      return;
+    end
+    for (int skip = 0; skip < index; skip++) begin
+      trigger_t lost;
+      lost = triggers.pop_front();
+      if (lost.vanish) continue;
+      if (allow_withheld) begin
+        withheld_seen++;
+      end else begin
+        lost_triggers++;
+        lost_hits += window_hits(lost);
+        fail($sformatf("trigger at crossing %0d has no event", lost.frame));
+      end
+    end
+    record = triggers.pop_front();
+    block_truncated = 1'b0;
+
+    // Event number
+    expected_number = (record.epoch != last_event_epoch) ? 0 : (last_event_number + 1) % 2048;
+    if (int'(header[26:16]) != expected_number) begin
+      fail($sformatf("trigger %0d: event number %0d, expected %0d", record.frame, header[26:16], expected_number));
+    end
+    last_event_number = int'(header[26:16]);
+    last_event_epoch  = record.epoch;
+
+    // Truncated event
+    if (trailer[26] && words.size() == 2) begin
+      truncated_events++;
+      if (!allow_truncated_events && !record.relaxed) begin
+        fail($sformatf("trigger %0d: event truncated", record.frame));
+      end
+      return;
+    end
+
+    position = 1;
+    for (int part = 0; part < 4; part++) begin
+      paired_t     layers [4][$];
+      logic [31:0] received [$];
+      logic [31:0] predicted [$];
+      logic [2:0]  flags;
+      bit          lenient;
+      bit          over_depth;
+      logic [31:0] word;
+
+      flags   = 3'd0;
+      lenient = 1'b0;
+      over_depth = 1'b0;
+      for (int layer = 0; layer < 4; layer++) begin
+        logic [31:0] hit_words [$];
+        int          count;
+        if (position >= words.size() - 1) begin
+          fail($sformatf("trigger %0d: event ends inside sl%0d", record.frame, part));
+          return;
+        end
+        word = words[position++];
+        if (word[31:27] != TYPE_LAYER_HEADER || word[26:25] != part[1:0] || word[24:23] != layer[1:0]
+            || word[19:10] != 10'd0) begin
+          fail($sformatf("trigger %0d: word %08h is not the header of sl%0d layer %0d",
+                         record.frame, word, part, layer));
+          return;
+        end
+        if (layer == 0) begin
+          flags = word[22:20];
+          if (flags[2]) begin
+            truncated_blocks++;
+            truncated_windows[part]++;
+            block_truncated = 1'b1;
+          end
+          if ((flags[2] || flags[1]) && !record.relaxed) begin
+            fail($sformatf("trigger %0d sl%0d: truncated or cut flag %03b", record.frame, part, flags));
+          end
+          lenient = flags[2] || flags[1];
+        end else if (word[22:20] != flags) begin
+          fail($sformatf("trigger %0d sl%0d: layer %0d flags differ", record.frame, part, layer));
+        end
+        count = int'(word[9:0]);
+        if (count > PAIR_DEPTH) over_depth = 1'b1;
+        for (int hit_index = 0; hit_index < count; hit_index++) begin
+          if (position >= words.size() - 1 || words[position][31:27] >= 5'd24) begin
+            fail($sformatf("trigger %0d sl%0d layer %0d: fewer hits than the count %0d",
+                           record.frame, part, layer, count));
+            return;
+          end
+          hit_words.push_back(words[position++]);
+        end
+        compare_layer(record, part, layer, hit_words, lenient, layers[layer]);
+      end
+
+      // Candidates and trailer
+      while (position < words.size() - 1 && words[position][31:27] == TYPE_CANDIDATE) begin
+        received.push_back(words[position++]);
+      end
+      if (position >= words.size() - 1) begin
+        fail($sformatf("trigger %0d: sl%0d trailer missing", record.frame, part));
+        return;
+      end
+      word = words[position++];
+      if (word[31:27] != TYPE_SL_TRAILER || word[26:25] != part[1:0] || word[24:23] != 2'd0
+          || word[19:8] != 12'd0 || word[22:20] != flags || int'(word[7:0]) != received.size()) begin
+        fail($sformatf("trigger %0d: bad sl%0d trailer %08h (flags %03b, %0d candidates)",
+                       record.frame, part, word, flags, received.size()));
+      end
+      if (!lenient) begin
+        predict_candidates(record, part, layers, predicted);
+        compare_candidates(record, part, received, predicted);
+        if (flags[0] != (over_depth || predicted.size() > CANDIDATE_MAX)) begin
+          fail($sformatf("trigger %0d sl%0d: candidate loss flag %0d, expected %0d",
+                         record.frame, part, flags[0], over_depth || predicted.size() > CANDIDATE_MAX));
+        end
+      end
+      if (flags[0]) cand_loss_windows[part]++;
+    end
+    if (position != words.size() - 1) begin
+      fail($sformatf("trigger %0d: %0d words after the last block", record.frame, words.size() - 1 - position));
+    end
+    if (trailer[26] && !block_truncated) begin
+      fail($sformatf("trigger %0d: event marked truncated with whole blocks", record.frame));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Uplink monitor (core_clk)
+  // ==========================================================================
+
+  function automatic void take_word(logic [31:0] word);
+    if (in_event) begin
+      if (word[31:27] == TYPE_EVENT_HEADER || word[31:27] == TYPE_READBACK) begin
+        fail($sformatf("word %08h inside an event", word));
+      end
+      event_words.push_back(word);
+      if (word[31:27] == TYPE_EVENT_TRAILER) begin
+        in_event = 1'b0;
+        check_event(event_words);
+        event_words.delete();
+      end
+    end else if (word[31:27] == TYPE_EVENT_HEADER) begin
+      in_event = 1'b1;
+      event_words.delete();
+      event_words.push_back(word);
+    end else if (word[31:27] == TYPE_READBACK) begin
+      if (read_expect.size() == 0) begin
+        fail($sformatf("readback %08h without a read", word));
+      end else begin
+        logic [10:0] expected;
+        expected = read_expect.pop_front();
+        if (word[26:16] != expected) begin
+          fail($sformatf("readback %08h, expected target %0d address %02h", word, expected[10:8], expected[7:0]));
+        end
+        read_result.push_back(word[15:0]);
+      end
+    end else begin
+      fail($sformatf("word %08h outside any record", word));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (armed) begin
+      if (!core_rst_n) begin
+        if (ul_valid !== 1'b0) fail("ul_valid while core_rst_n is asserted");
+        in_event   = 1'b0;
+        held_valid = 1'b0;
+        event_words.delete();
+      end else begin
+        if (ul_valid !== 1'b0 && ul_valid !== 1'b1) fail("ul_valid unknown");
+        if (held_valid && (ul_valid !== 1'b1 || ul_data !== held_data)) begin
+          fail("uplink word changed while ul_ready was low");
+        end
+        if (ul_valid === 1'b1 && ul_ready) take_word(ul_data);
+        held_valid = (ul_valid === 1'b1) && !ul_ready;
+        held_data  = ul_data;
+      end
+    end
+    case (ready_mode)
+      0:       ul_ready <= 1'b1;
+      1:       ul_ready <= $urandom_range(0, 9) != 0;
+      default: ul_ready <= 1'b0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Stimulus tasks
+  // ==========================================================================
+
+  task automatic wait_crossings(int count);
+    repeat (count) @(negedge bx_clk);
+  endtask
+
+  task automatic wait_until(int target);
+    while (crossing < target) @(negedge bx_clk);
+  endtask
+
+  task automatic set_traffic(int ppm);
+    for (int port = 0; port < 16; port++) rate_ppm[port] = ppm;
+  endtask
+
+  task automatic send_hit(int port, int hit_crossing, int lateness, int tube, int fine, int width,
+                          bit optional = 1'b0);
+    hit_t hit;
+    hit.crossing = hit_crossing;
+    hit.offer    = hit_crossing + lateness;
+    hit.taken    = -1;
+    hit.numbered = 1'b1;
+    hit.optional = optional;
+    hit.random   = 1'b0;
+    hit.tube     = tube[4:0];
+    hit.fine     = fine[4:0];
+    hit.width    = width[9:0];
+    hit.word     = 32'd0;
+    if (hit.offer < crossing + 2) fail("bench hit scheduled in the past");
+    pending[port].push_back(hit);
+  endtask
+
+  task automatic send_raw(int port, logic [31:0] word);
+    hit_t hit;
+    hit.crossing = -1_000_000;
+    hit.offer    = crossing + 1;
+    hit.taken    = -1;
+    hit.numbered = 1'b0;
+    hit.optional = 1'b1;
+    hit.random   = 1'b0;
+    hit.tube     = word[31:27];
+    hit.fine     = word[14:10];
+    hit.width    = word[9:0];
+    hit.word     = word;
+    pending[port].push_back(hit);
+  endtask
+
+  function automatic int random_width();
+    return $urandom_range(0, 1023);
+  endfunction
+
+  task automatic schedule_trigger(int frame);
+    if (frame < crossing + 2) fail("bench trigger scheduled in the past");
+    trigger_at[frame] = 1'b1;
+  endtask
+
+  task automatic schedule_command(int frame, logic [2:0] code, logic [11:0] argument);
+    command_at[frame] = {code, argument};
+  endtask
+
+  task automatic wait_ports_ready();
+    int waited;
+    waited = 0;
+    forever begin
+      bit all_ready;
+      all_ready = 1'b1;
+      for (int port = 0; port < 16; port++) if (tdc_ready[port] !== 1'b1) all_ready = 1'b0;
+      if (all_ready) break;
+      if (waited++ > 200) begin
+        fail("ports not ready 200 crossings after reset");
+        break;
+      end
+      @(negedge bx_clk);
+    end
+  endtask
+
+  // Configuration access
+  function automatic void model_write(int target, int address, int value);
+    for (int part = 0; part < 4; part++) begin
+      if (target == 7 || target == part + 1) begin
+        case (address)
+          8'h00: part_window[part]    = value & 31;
+          8'h01: part_t0[part]        = value & 1023;
+          8'h02: part_tmax[part]      = value & 1023;
+          8'h03: part_tolerance[part] = value & 63;
+          8'h05: part_mask[part]      = value & 15;
+          default: ;
+        endcase
+      end
+    end
+    if (target == 0 && address == 8'h01) latency = value & 2047;
+  endfunction
+
+  function automatic void model_defaults();
+    latency = int'(LATENCY_DEFAULT);
+    for (int part = 0; part < 4; part++) begin
+      part_window[part]    = int'(WINDOW_DEFAULT);
+      part_t0[part]        = 0;
+      part_tmax[part]      = int'(TMAX_DEFAULT);
+      part_tolerance[part] = int'(TOLERANCE_DEFAULT);
+      part_mask[part]      = 15;
+    end
+  endfunction
+
+  task automatic cfg_write(int target, int address, int value);
+    command_fifo.push_back({CMD_CFG_HEAD, 1'b1, target[2:0], address[7:0]});
+    command_fifo.push_back({CMD_CFG_DATA, 4'd0, value[15:8]});
+    command_fifo.push_back({CMD_CFG_DATA, 4'd0, value[7:0]});
+    while (command_fifo.size() > 0) @(negedge bx_clk);
+    wait_crossings(8);
+    model_write(target, address, value);
+  endtask
+
+  task automatic cfg_read(int target, int address, output logic [15:0] data);
+    int waited;
+    read_result.delete();
+    read_expect.push_back({target[2:0], address[7:0]});
+    command_fifo.push_back({CMD_CFG_HEAD, 1'b0, target[2:0], address[7:0]});
+    waited = 0;
+    while (read_result.size() == 0 && waited < 2_000) begin
+      @(negedge bx_clk);
+      waited++;
+    end
+    if (read_result.size() == 0) begin
+      fail($sformatf("no readback for target %0d address %02h", target, address));
+      read_expect.delete();
+      data = 16'hxxxx;
+    end else begin
+      data = read_result.pop_front();
+    end
+  endtask
+
+  task automatic expect_register(int target, int address, int value, string name);
+    logic [15:0] data;
+    cfg_read(target, address, data);
+    if (data !== value[15:0]) begin
+      fail($sformatf("register %s (target %0d address %02h) reads %04h, expected %04h",
+                     name, target, address, data, value[15:0]));
+    end
+  endtask
+
+  // Resets
+  function automatic void core_reset_effects();
+    epoch++;
+    foreach (triggers[index]) begin
+      triggers[index].vanish  = 1'b1;
+      triggers[index].relaxed = 1'b1;
+    end
+    for (int port = 0; port < 16; port++) begin
+      foreach (sent[port][index]) sent[port][index].optional = 1'b1;
+      legal_taken[port]   = 0;
+      illegal_taken[port] = 0;
+    end
+    read_expect.delete();
+    model_defaults();
+  endfunction
+
+  function automatic void bx_reset_effects();
+    foreach (triggers[index]) begin
+      if (triggers[index].frame >= crossing - 40) begin
+        triggers[index].vanish  = 1'b1;
+        triggers[index].relaxed = 1'b1;
+      end
+    end
+    for (int port = 0; port < 16; port++) begin
+      foreach (sent[port][index]) begin
+        if (sent[port][index].taken >= crossing - 10) sent[port][index].optional = 1'b1;
+      end
+    end
+    live_known  = 1'b0;
+    flush_ports = 1'b1;
+  endfunction
+
+  // Assert one or both resets for exactly the minimum length, a set time after a bx_clk edge
+  task automatic pulse_reset(bit core, bit bx, real offset_ns, real stagger_ns = 0.0);
+    @(posedge bx_clk);
+    #(offset_ns);
+    if (core) begin
+      core_rst_n = 1'b0;
+      core_reset_effects();
+    end
+    if (bx) begin
+      bx_rst_n = 1'b0;
+      bx_reset_effects();
+    end
+    #(RESET_CROSSINGS * BX_PERIOD_NS);
+    if (stagger_ns >= 0.0) begin
+      if (bx) bx_rst_n = 1'b1;
+      #(stagger_ns);
+      if (core) core_rst_n = 1'b1;
+    end else begin
+      if (core) core_rst_n = 1'b1;
+      #(-stagger_ns);
+      if (bx) bx_rst_n = 1'b1;
+    end
+  endtask
+
+  // Renumber after a crossing reset, then allow triggers one latency on
+  task automatic send_bcr();
+    int frame;
+    frame = crossing + 3;
+    schedule_command(frame, CMD_BCR, 12'd0);
+    wait_until(frame + 1);
+    trigger_gate = frame + 1 + latency;
+  endtask
+
+  task automatic send_ecr();
+    int frame;
+    frame = crossing + 3;
+    while (trigger_at.exists(frame) || command_at.exists(frame)) frame++;
+    schedule_command(frame, CMD_ECR, 12'd0);
+    wait_until(frame + 1);
+    if (trigger_gate < frame + 2) trigger_gate = frame + 2;
+  endtask
+
+  task automatic startup(int start_latency = int'(LATENCY_DEFAULT));
+    model_defaults();
+    trigger_gate = 1 << 30;
+    relax_from   = 1 << 30;
+    relax_to     = -1;
+    first_numbered = -1;
+    late_max     = 4;
+    #1;
+    core_rst_n = 1'b0;
+    bx_rst_n   = 1'b0;
+    repeat (4) @(posedge bx_clk);
+    armed = 1'b1;
+    #(real'($urandom_range(0, 2000)) / 100.0);
+    #(RESET_CROSSINGS * BX_PERIOD_NS);
+    if ($urandom_range(0, 1)) begin
+      bx_rst_n = 1'b1;
+      #(real'($urandom_range(0, 3000)) / 100.0);
+      core_rst_n = 1'b1;
+    end else begin
+      core_rst_n = 1'b1;
+      #(real'($urandom_range(0, 3000)) / 100.0);
+      bx_rst_n = 1'b1;
+    end
+    wait_ports_ready();
+    wait_crossings(8);
+    if (start_latency != latency) cfg_write(0, 8'h01, start_latency);
+    send_bcr();
+  endtask
+
+  // Every word taken at a port is written, dropped late or illegal, or dropped on overflow
+  task automatic check_hit_accounting(bit expect_no_drops);
+    for (int port = 0; port < 16; port++) begin
+      logic [15:0] written;
+      logic [15:0] late;
+      logic [15:0] overflow;
+      cfg_read(port / 4 + 1, 8'h20 + port % 4, written);
+      cfg_read(port / 4 + 1, 8'h10 + port % 4, late);
+      cfg_read(port / 4 + 1, 8'h14 + port % 4, overflow);
+      if (int'(written) + int'(late) + int'(overflow) != legal_taken[port] + illegal_taken[port]) begin
+        fail($sformatf("sl%0d layer %0d: %0d written, %0d late, %0d overflow, but %0d words taken",
+                       port / 4, port % 4, written, late, overflow, legal_taken[port] + illegal_taken[port]));
+      end
+      if (expect_no_drops && int'(written) != legal_taken[port]) begin
+        fail($sformatf("sl%0d layer %0d: %0d hits written of %0d", port / 4, port % 4, written, legal_taken[port]));
+      end
+    end
+    for (int part = 0; part < 4; part++) begin
+      expect_register(part + 1, 8'h1D, truncated_windows[part], $sformatf("sl%0d truncated", part));
+    end
+  endtask
+
+  function automatic int open_triggers();
+    int count;
+    count = 0;
+    foreach (triggers[index]) if (!triggers[index].vanish) count++;
+    return count;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while (open_triggers() > 0 && waited < limit) begin
+      @(negedge bx_clk);
+      waited++;
+    end
+  endtask
+
+  // Drain and report
+  task automatic finish_run();
+    traffic_on      = 1'b0;
+    random_triggers = 1'b0;
+    if (ready_mode == 2) ready_mode = 1;
+    drain(latency + 4000);
+    wait_crossings(40);
+    foreach (triggers[index]) begin
+      if (!triggers[index].vanish) begin
+        lost_triggers++;
+        lost_hits += window_hits(triggers[index]);
+        fail($sformatf("trigger at crossing %0d has no event", triggers[index].frame));
+      end
+    end
+    triggers.delete();
+    wait_crossings(100);
+    if (in_event) fail("uplink stopped inside an event");
+    $display("SUMMARY triggers %0d events %0d truncated %0d blocks truncated %0d withheld %0d hits %0d candidates %0d errors %0d",
+             triggers_sent, events_received, truncated_events, truncated_blocks, withheld_seen, hits_checked,
+             candidates_checked, error_count);
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0 && events_received == 0) fail("no event was checked");
+    if (error_count == 0) $display("BENCH PASS");
+    else                  $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Design point with measured figures
+  task automatic run_workload();
+    int          target_triggers;
+    int          traffic_start;
+    int          traffic_stop;
+    int          trigger_start;
+    int          triggers_at_start;
+    int          hits_at_start;
+    int          hits_total;
+    real         seconds;
+    logic [15:0] data;
+    if (!$value$plusargs("triggers=%d", target_triggers)) target_triggers = 400;
+    startup();
+    strict_ready = 1'b1;
+    ready_mode   = 1;
+    set_traffic(HIT_PPM);
+    traffic_on    = 1'b1;
+    traffic_start = crossing;
+    hits_at_start = 0;
+    for (int port = 0; port < 16; port++) hits_at_start += legal_taken[port];
+    trigger_ppm     = TRIGGER_PPM;
+    random_triggers = 1'b1;
+
+    // Windows across the orbit wrap
+    for (int orbit_index = 0; orbit_index < 4; orbit_index++) begin
+      schedule_trigger(first_numbered + ORBIT * orbit_index + ORBIT - 8 + latency);
+    end
+    wait_until(trigger_gate);
+    trigger_start     = crossing;
+    triggers_at_start = triggers_sent;
+    $display("FIGURE traffic_start_ns %0.0f", $realtime);
+    while (triggers_sent - triggers_at_start < target_triggers) @(negedge bx_clk);
+    random_triggers = 1'b0;
+    traffic_stop = crossing;
+    traffic_on   = 1'b0;
+    $display("FIGURE traffic_end_ns %0.0f", $realtime);
+    hits_total = -hits_at_start;
+    for (int port = 0; port < 16; port++) hits_total += legal_taken[port];
+    seconds = real'(traffic_stop - traffic_start) * BX_PERIOD_NS * 1.0e-9;
+    $display("FIGURE tube_rate_khz %0.1f", real'(hits_total) / (16.0 * 24.0) / seconds / 1000.0);
+    seconds = real'(traffic_stop - trigger_start) * BX_PERIOD_NS * 1.0e-9;
+    $display("FIGURE trigger_rate_khz %0.1f", real'(triggers_sent - triggers_at_start) / seconds / 1000.0);
+    $display("FIGURE window_bx %0d", part_window[0]);
+
+    // Drain, then counters
+    drain(latency + 4000);
+    wait_crossings(30);
+    check_hit_accounting(1'b1);
+    expect_register(0, 8'h00, 16'hC0DE, "id");
+    expect_register(0, 8'h10, triggers_sent, "triggers");
+    expect_register(0, 8'h11, 0, "withheld");
+    expect_register(0, 8'h12, events_received, "events");
+    expect_register(5, 8'h00, 16'hDEAD, "target 5");
+    expect_register(7, 8'h00, 16'hDEAD, "read of target 7");
+    for (int part = 0; part < 4; part++) begin
+      expect_register(part + 1, 8'h1C, cand_loss_windows[part], $sformatf("sl%0d cand_loss", part));
+    end
+    $display("FIGURE lost_hits %0d", lost_hits);
+    $display("FIGURE lost_triggers %0d", lost_triggers + triggers.size());
+    finish_run();
+  endtask
+
+  // Window with more hits in one layer than the pairing buffer holds
+  task automatic run_r1_pair_overflow();
+    int base;
+    startup();
+    base = trigger_gate + 10;
+
+    // Window 1: 12 hits in one layer of each partition and a straight track
+    for (int part = 0; part < 4; part++) begin
+      int full_layer;
+      full_layer = part;
+      for (int layer = 0; layer < 4; layer++) begin
+        send_hit(part * 4 + layer, base - latency + 7, 0, 5 + part, 26, random_width());
+      end
+      for (int offset = 0; offset < PAIR_DEPTH + 4; offset++) begin
+        if (offset == 7) continue;
+        send_hit(part * 4 + full_layer, base - latency + offset, 0, $urandom_range(12, 23),
+                 $urandom_range(0, 31), random_width());
+      end
+    end
+    schedule_trigger(base);
+
+    // Window 2: tolerance edges without loss
+    for (int part = 0; part < 4; part++) begin
+      int start;
+      start = base + 60 - latency;
+      send_hit(part * 4 + 0, start + 7, 1, 10, 26, random_width());
+      send_hit(part * 4 + 1, start + 7, 2, 9, 30, random_width());
+      send_hit(part * 4 + 2, start + 7, 0, 10, 26, random_width());
+      send_hit(part * 4 + 0, start + 3, 0, 15, 26, random_width());
+      send_hit(part * 4 + 1, start + 11, 3, 15, 26, random_width());
+      send_hit(part * 4 + 2, start + 7, 4, 15, 31, random_width());
+      send_hit(part * 4 + 3, start + 7, 1, 9, 26 - part, random_width());
+      send_hit(part * 4 + 0, start + 7, 0, 20, 26, random_width());
+      send_hit(part * 4 + 1, start + 7, 0, 20, 26, random_width());
+      send_hit(part * 4 + 2, start + 8, 0, 20, 3, random_width());
+    end
+    schedule_trigger(base + 60);
+
+    // Window 3: more than 16 candidates in u_sl2
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int offset = 5; offset < 10; offset++) begin
+        send_hit(8 + layer, base + 120 - latency + offset, 0, 5, 26, random_width());
+      end
+    end
+    schedule_trigger(base + 120);
+
+    wait_until(base + 200);
+    drain(4000);
+    for (int part = 0; part < 4; part++) begin
+      expect_register(part + 1, 8'h1C, cand_loss_windows[part], $sformatf("sl%0d cand_loss", part));
+    end
+    if (cand_loss_windows[0] != 1 || cand_loss_windows[1] != 1 || cand_loss_windows[2] != 2
+        || cand_loss_windows[3] != 1) begin
+      fail($sformatf("candidate loss windows %0d %0d %0d %0d", cand_loss_windows[0], cand_loss_windows[1],
+                     cand_loss_windows[2], cand_loss_windows[3]));
+    end
+    finish_run();
+  endtask
+
+  // Trigger sharing a frame with a BCR and with configuration frames
+  task automatic run_r2_shared_frame();
+    int          shared;
+    int          head;
+    logic [15:0] data;
+    startup();
+    set_traffic(HIT_PPM);
+    traffic_on = 1'b1;
+    shared = trigger_gate + 40;
+
+    // Trigger and BCR in one frame, windows on both sides of the BCR
+    schedule_trigger(shared - 30);
+    schedule_trigger(shared);
+    schedule_command(shared, CMD_BCR, 12'd0);
+    schedule_trigger(shared + 40);
+    schedule_trigger(shared + latency - 30);
+    schedule_trigger(shared + latency);
+    schedule_trigger(shared + latency + 3);
+    schedule_trigger(shared + latency + 40);
+    schedule_trigger(shared + latency + 80);
+
+    // Trigger and configuration frames: read head, write head, both data frames
+    head = shared + latency + 120;
+    read_expect.push_back({3'd0, 8'h00});
+    schedule_command(head, CMD_CFG_HEAD, {1'b0, 3'd0, 8'h00});
+    schedule_trigger(head);
+    schedule_command(head + 30, CMD_CFG_HEAD, {1'b1, 3'd2, 8'h03});
+    schedule_trigger(head + 30);
+    schedule_command(head + 33, CMD_CFG_DATA, 12'h000);
+    schedule_trigger(head + 33);
+    schedule_command(head + 70, CMD_CFG_DATA, 12'd9);
+    schedule_trigger(head + 70);
+    wait_until(head + 71);
+    wait_crossings(8);
+    model_write(2, 8'h03, 9);
+    schedule_trigger(crossing + 40);
+    wait_until(head + 150);
+    traffic_on = 1'b0;
+    drain(4000);
+    if (read_result.size() != 1 || read_result[0] != 16'hC0DE) begin
+      fail("read of id sharing a frame with a trigger gave no or a wrong record");
+    end
+    read_result.delete();
+    expect_register(2, 8'h03, 9, "sl1 tolerance");
+    expect_register(0, 8'h10, triggers_sent, "triggers");
+
+    // Four reads back to back come out in order
+    begin
+      int          addresses [4] = '{8'h00, 8'h01, 8'h02, 8'h04};
+      int          targets   [4] = '{0, 0, 0, 4};
+      int          values    [4] = '{16'hC0DE, 501, 3564, 3564};
+      int          waited;
+      for (int index = 0; index < 4; index++) begin
+        read_expect.push_back({targets[index][2:0], addresses[index][7:0]});
+        command_fifo.push_back({CMD_CFG_HEAD, 1'b0, targets[index][2:0], addresses[index][7:0]});
+      end
+      waited = 0;
+      while (read_result.size() < 4 && waited < 2000) begin
+        @(negedge bx_clk);
+        waited++;
+      end
+      if (read_result.size() != 4) fail($sformatf("%0d of 4 queued reads answered", read_result.size()));
+      foreach (read_result[index]) begin
+        if (read_result[index] != values[index][15:0]) begin
+          fail($sformatf("queued read %0d gave %04h, expected %04h", index, read_result[index], values[index][15:0]));
+        end
+      end
+      read_result.delete();
+    end
+
+    // Reserved commands, a write cut short by a head, and stray data
+    command_fifo.push_back({3'd5, 12'h123});
+    command_fifo.push_back({3'd6, 12'h000});
+    command_fifo.push_back({3'd7, 12'hFFF});
+    command_fifo.push_back({CMD_CFG_HEAD, 1'b1, 3'd3, 8'h03});
+    command_fifo.push_back({CMD_CFG_DATA, 4'd0, 8'h00});
+    expect_register(3, 8'h03, int'(TOLERANCE_DEFAULT), "sl2 tolerance after a cut write");
+    command_fifo.push_back({CMD_CFG_DATA, 4'd0, 8'h05});
+    expect_register(3, 8'h03, int'(TOLERANCE_DEFAULT), "sl2 tolerance after stray data");
+    expect_register(0, 8'h14, 3, "reserved");
+    finish_run();
+  endtask
+
+  // Hits at the first and last crossing of every window and just outside
+  task automatic run_r3_window_edges();
+    int base;
+    int windows [4];
+    startup();
+    cfg_write(7, 8'h00, 16);
+    cfg_write(2, 8'h00, 1);
+    cfg_write(3, 8'h00, 31);
+    cfg_write(4, 8'h00, 7);
+    expect_register(1, 8'h00, 16, "sl0 window");
+    expect_register(2, 8'h00, 1, "sl1 window");
+    expect_register(3, 8'h00, 31, "sl2 window");
+    expect_register(4, 8'h00, 7, "sl3 window");
+    cfg_write(4, 8'h05, 4'b1011);
+    expect_register(4, 8'h05, 4'b1011, "sl3 layer_mask");
+    for (int part = 0; part < 4; part++) windows[part] = part_window[part];
+    base = crossing + latency + 60;
+    if (base < trigger_gate + 10) base = trigger_gate + 10;
+
+    for (int trigger_index = 0; trigger_index < 8; trigger_index++) begin
+      int frame;
+      int start;
+      int lateness;
+      frame    = base + 50 * trigger_index;
+      start    = frame - latency;
+      for (int part = 0; part < 4; part++) begin
+        for (int layer = 0; layer < 4; layer++) begin
+          int port;
+          port     = part * 4 + layer;
+          lateness = (trigger_index * 2 + layer) % 5;
+          send_hit(port, start - 1, lateness, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+          send_hit(port, start, lateness, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+          if (windows[part] > 1) begin
+            send_hit(port, start + windows[part] - 1, lateness, $urandom_range(0, 23),
+                     $urandom_range(0, 31), random_width());
+          end
+          send_hit(port, start + windows[part], lateness, $urandom_range(0, 23),
+                   $urandom_range(0, 31), random_width());
+        end
+      end
+      schedule_trigger(frame);
+    end
+
+    // Overlapping windows three crossings apart
+    begin
+      int frame;
+      frame = base + 50 * 8;
+      for (int port = 0; port < 16; port++) begin
+        int window;
+        window = windows[port / 4];
+        send_hit(port, frame - latency, port % 5, 1, 1, 1);
+        send_hit(port, frame - latency + 3, port % 5, 2, 2, 2);
+        if (window > 1) send_hit(port, frame + 3 - latency + window - 1, port % 5, 3, 3, 3);
+        send_hit(port, frame + 3 - latency + window, port % 5, 4, 4, 4);
+      end
+      schedule_trigger(frame);
+      schedule_trigger(frame + 3);
+    end
+    wait_until(base + 50 * 8 + 20);
+    drain(latency + 4000);
+    wait_crossings(20);
+    expect_register(4, 8'h22, 0, "sl3 hits of the masked layer");
+    expect_register(4, 8'h12, 0, "sl3 late of the masked layer");
+    finish_run();
+  endtask
+
+  // Single hits into an empty buffer, including the first one after each reset
+  task automatic single_hits(int count);
+    for (int index = 0; index < count; index++) begin
+      int port;
+      int hit_crossing;
+      int offset;
+      port         = $urandom_range(0, 15);
+      hit_crossing = crossing + 3;
+      offset       = $urandom_range(0, 15);
+      if (offset > hit_crossing - first_numbered) offset = hit_crossing - first_numbered;
+      send_hit(port, hit_crossing, $urandom_range(0, 4), $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+      schedule_trigger(hit_crossing + latency - offset);
+      wait_crossings(30);
+    end
+  endtask
+
+  task automatic first_hit_probe();
+    int hit_crossing;
+    hit_crossing = crossing + 2;
+    for (int port = 0; port < 16; port++) begin
+      send_hit(port, hit_crossing, 0, port + 4, 7, port * 9);
+    end
+    schedule_trigger(hit_crossing + latency - 2);
+  endtask
+
+  task automatic run_r4_empty_buffer();
+    int frame;
+    startup();
+    first_hit_probe();
+    wait_crossings(30);
+    single_hits(12);
+
+    // Core reset alone
+    wait_crossings(20);
+    pulse_reset(1'b1, 1'b0, 5.0);
+    wait_ports_ready();
+    send_ecr();
+    first_hit_probe();
+    wait_crossings(30);
+    single_hits(12);
+
+    // Crossing reset alone
+    wait_crossings(20);
+    pulse_reset(1'b0, 1'b1, 13.0);
+    wait_ports_ready();
+    wait_crossings(8);
+    send_bcr();
+    send_ecr();
+    first_hit_probe();
+    wait_crossings(30);
+    single_hits(12);
+    wait_crossings(latency + 40);
+    finish_run();
+  endtask
+
+  // Resets alone and together, with the release stepped through the crossing period
+  task automatic run_r5_resets();
+    int          kinds [8] = '{1, 2, 3, 1, 2, 3, 1, 2};
+    logic [15:0] counts_before [4];
+    logic [15:0] after;
+    startup();
+    set_traffic(HIT_PPM);
+    ready_mode      = 1;
+    traffic_on      = 1'b1;
+    trigger_ppm     = TRIGGER_PPM;
+    random_triggers = 1'b1;
+    wait_until(trigger_gate + 100);
+
+    for (int step = 0; step < 8; step++) begin
+      bit  core;
+      bit  bx;
+      real offset;
+      real stagger;
+      int  probe_crossing;
+      core    = kinds[step][0];
+      bx      = kinds[step][1];
+      offset  = BX_PERIOD_NS * real'(step) / 8.0;
+      stagger = (step == 2) ? 9.0 : (step == 5) ? -14.0 : 0.0;
+      wait_crossings($urandom_range(20, 200));
+
+      // Quiet one layer of each partition and read its hit counter
+      for (int part = 0; part < 4; part++) rate_ppm[part * 4 + step % 4] = 0;
+      if (part_tolerance[0] != 9) cfg_write(7, 8'h03, 9);
+      wait_crossings(12);
+      if (!core) begin
+        for (int part = 0; part < 4; part++) cfg_read(part + 1, 8'h20 + step % 4, counts_before[part]);
+      end
+
+      random_triggers = 1'b0;
+      pulse_reset(core, bx, offset, stagger);
+      trigger_gate = 1 << 30;
+
+      // First crossing after release
+      if (bx) begin
+        for (int port = 0; port < 16; port++) send_raw(port, {5'(port), 12'd0, 5'd3, 10'(port)});
+      end else begin
+        probe_crossing = crossing + 1;
+        for (int port = 0; port < 16; port++) begin
+          hit_t hit;
+          hit.crossing = probe_crossing;
+          hit.offer    = probe_crossing;
+          hit.taken    = -1;
+          hit.numbered = 1'b1;
+          hit.optional = 1'b0;
+          hit.random   = 1'b0;
+          hit.tube     = 5'(port);
+          hit.fine     = 5'd3;
+          hit.width    = 10'(port);
+          hit.word     = 32'd0;
+          pending[port].push_back(hit);
+        end
+      end
+      wait_ports_ready();
+      wait_crossings(8);
+      if (bx) send_bcr();
+      send_ecr();
+      if (!bx) begin
+        trigger_gate = crossing + 2;
+        schedule_trigger(probe_crossing + latency - 5);
+      end
+      wait_crossings(12);
+      for (int part = 0; part < 4; part++) begin
+        int expected;
+        expected = core ? 1 : int'(counts_before[part]) + 1;
+        cfg_read(part + 1, 8'h20 + step % 4, after);
+        if (after !== 16'(expected)) begin
+          fail($sformatf("reset step %0d: sl%0d layer %0d hit counter %0d, expected %0d",
+                         step, part, step % 4, after, expected));
+        end
+      end
+      expect_register(step % 4 + 1, 8'h03, core ? int'(TOLERANCE_DEFAULT) : 9, "tolerance after a reset");
+      for (int part = 0; part < 4; part++) rate_ppm[part * 4 + step % 4] = HIT_PPM;
+      random_triggers = 1'b1;
+      wait_until(trigger_gate + 60);
+    end
+    wait_crossings(200);
+    finish_run();
+  endtask
+
+  // Long uplink stall under traffic
+  task automatic stall_run(int stall_crossings, bit relax_window);
+    int stall_start;
+    int stall_end;
+    allow_withheld         = 1'b1;
+    allow_truncated_events = 1'b1;
+    ready_mode      = 1;
+    traffic_on      = 1'b1;
+    trigger_ppm     = TRIGGER_PPM;
+    random_triggers = 1'b1;
+    wait_until(trigger_gate + 100);
+    stall_start = crossing;
+    if (relax_window) begin
+      relax_from = stall_start - 40;
+      relax_to   = stall_start + stall_crossings + latency + 800;
+    end
+    ready_mode = 2;
+    wait_crossings(stall_crossings);
+    ready_mode = 1;
+    stall_end  = crossing;
+    wait_until(stall_end + latency + (relax_window ? 1400 : 800));
+    random_triggers = 1'b0;
+    traffic_on      = 1'b0;
+    drain(latency + 6000);
+    wait_crossings(30);
+    if (withheld_seen == 0) fail("the stall withheld no trigger");
+    expect_register(0, 8'h10, events_received, "triggers");
+    expect_register(0, 8'h11, withheld_seen, "withheld");
+    expect_register(0, 8'h12, events_received, "events");
+    expect_register(0, 8'h13, truncated_events, "truncated");
+    check_hit_accounting(1'b0);
+    $display("stall: %0d events, %0d truncated, %0d withheld", events_received, truncated_events, withheld_seen);
+  endtask
+
+  task automatic run_r6_uplink_stall();
+    startup();
+    set_traffic(HIT_PPM);
+    stall_run(8016, 1'b1);
+    finish_run();
+  endtask
+
+  task automatic run_backpressure_align();
+    startup();
+    for (int port = 0; port < 16; port++) begin
+      rate_ppm[port] = (port < 4) ? 120_000 : (port < 8) ? HIT_PPM : (port < 12) ? 30_000 : 0;
+    end
+    stall_run(3206, 1'b0);
+    finish_run();
+  endtask
+
+  // BCR away from the orbit wrap with triggers every 40 crossings
+  task automatic run_r7_bcr_offset();
+    int bcr_frame;
+    int phase;
+    startup();
+    set_traffic(HIT_PPM);
+    traffic_on = 1'b1;
+    bcr_frame  = first_numbered + 2000;
+    schedule_command(bcr_frame, CMD_BCR, 12'd0);
+    phase = bcr_frame - 8 + latency;
+    for (int frame = phase - 40 * ((phase - trigger_gate) / 40); frame < bcr_frame + latency + 400; frame += 40) begin
+      schedule_trigger(frame);
+    end
+
+    // Hits that straddle the BCR, up to 4 crossings late
+    wait_until(bcr_frame - 24);
+    traffic_on = 1'b0;
+    wait_crossings(8);
+    for (int port = 0; port < 16; port++) begin
+      for (int offset = -4; offset <= 4; offset++) begin
+        if (port % 2 == 0) begin
+          send_hit(port, bcr_frame + offset, 4, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        end else if (port % 4 == 3) begin
+          send_hit(port, bcr_frame + offset, 0, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        end else if (offset % 2 == 0) begin
+          send_hit(port, bcr_frame + offset, 4 - (offset + 4) / 2, $urandom_range(0, 23),
+                   $urandom_range(0, 31), random_width());
+        end
+      end
+    end
+    wait_until(bcr_frame + 10);
+    traffic_on = 1'b1;
+    wait_until(bcr_frame + 2);
+    if (live_number[bcr_frame + 1] != 0 || live_number[bcr_frame] != 2000) fail("bench BCR misplaced");
+    wait_until(bcr_frame + latency + 420);
+    finish_run();
+  endtask
+
+  // A window closing while the readout of the previous one is busy
+  task automatic run_window_close();
+    int base;
+    startup(16);
+    set_traffic(30_000);
+    traffic_on = 1'b1;
+    base = trigger_gate + 30;
+    for (int pair = 0; pair < 8; pair++) begin
+      int frame_a;
+      int start_b;
+      frame_a = base + 150 * pair;
+      start_b = frame_a + 3 - latency;
+      wait_until(frame_a - latency - 4);
+      for (int port = 0; port < 16; port++) begin
+        if (port % 4 > 1) continue;
+        for (int offset = 0; offset < 10; offset++) begin
+          send_hit(port, frame_a - latency + offset, 0, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        end
+      end
+      for (int part = 0; part < 4; part++) begin
+        send_hit(part * 4 + 3, start_b + 15, pair % 5, 20, 31, pair * 100 + part);
+      end
+      schedule_trigger(frame_a);
+      schedule_trigger(frame_a + 3);
+    end
+    wait_until(base + 150 * 8 + 40);
+    finish_run();
+  endtask
+
+  // Crossing reset with hits of the old time base in the buffers
+  task automatic run_bx_reset_flush();
+    startup();
+    set_traffic(HIT_PPM);
+    ready_mode      = 1;
+    traffic_on      = 1'b1;
+    trigger_ppm     = TRIGGER_PPM;
+    random_triggers = 1'b1;
+    cfg_write(7, 8'h03, 9);
+    wait_until(trigger_gate + 400);
+    random_triggers = 1'b0;
+    wait_crossings(30);
+    schedule_trigger(crossing + 3);
+    wait_crossings(4);
+    pulse_reset(1'b0, 1'b1, 7.0);
+    trigger_gate = 1 << 30;
+    wait_ports_ready();
+    wait_crossings(8);
+    send_bcr();
+    send_ecr();
+    random_triggers = 1'b1;
+    wait_until(trigger_gate + 1400);
+    random_triggers = 1'b0;
+    traffic_on      = 1'b0;
+    drain(latency + 4000);
+    wait_crossings(20);
+    expect_register(3, 8'h03, 9, "sl2 tolerance after the crossing reset");
+    expect_register(0, 8'h10, events_received, "triggers after the crossing reset");
+    for (int part = 0; part < 4; part++) begin
+      expect_register(part + 1, 8'h1D, truncated_windows[part], $sformatf("sl%0d truncated", part));
+    end
+    finish_run();
+  endtask
+
+  // Hits exactly four crossings late, with later probes and illegal words
+  task automatic run_late_hold();
+    int base;
+    int probes [16];
+    logic [15:0] data;
+    startup();
+    base = trigger_gate + 20;
+    for (int port = 0; port < 16; port++) probes[port] = 0;
+    for (int trigger_index = 0; trigger_index < 10; trigger_index++) begin
+      int frame;
+      int start;
+      frame = base + 45 * trigger_index;
+      start = frame - latency;
+      wait_until(start - 10);
+      for (int port = 0; port < 16; port++) begin
+        send_hit(port, start, 4, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        send_hit(port, start + 5 + trigger_index % 3, 4, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        send_hit(port, start + 15, 4, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        if (trigger_index % 2 == 1) begin
+          send_hit(port, start + 9, 5 + (port + trigger_index) % 2, 22, 11, random_width(), 1'b1);
+          probes[port]++;
+        end
+        if (trigger_index % 4 == 2) begin
+          send_hit(port, start + 1, 12, 23, 12, random_width(), 1'b1);
+          probes[port]++;
+        end
+      end
+      schedule_trigger(frame);
+      if (trigger_index == 3) begin
+        for (int port = 0; port < 16; port++) send_raw(port, {5'(24 + port % 8), 12'd0, 5'd0, 10'd0});
+      end
+    end
+    wait_until(base + 45 * 10 + 20);
+    drain(latency + 4000);
+    wait_crossings(20);
+    for (int port = 0; port < 16; port++) begin
+      int expected;
+      expected = illegal_taken[port] + probes[port] - probes_found[port];
+      expect_register(port / 4 + 1, 8'h10 + port % 4, expected, $sformatf("sl%0d late %0d", port / 4, port % 4));
+    end
+    finish_run();
+  endtask
+
+  // Every bench variable is set here, since gate-level runs start them random
+  initial begin
+    error_count  = 0;
+    crossing     = 0;
+    core_cycle   = 0;
+    armed        = 1'b0;
+    traffic_on   = 1'b0;
+    random_triggers = 1'b0;
+    trigger_ppm  = 0;
+    allow_withheld = 1'b0;
+    allow_truncated_events = 1'b0;
+    strict_ready = 1'b0;
+    flush_ports  = 1'b0;
+    triggers_sent    = 0;
+    events_received  = 0;
+    truncated_events = 0;
+    withheld_seen    = 0;
+    lost_hits        = 0;
+    lost_triggers    = 0;
+    hits_checked     = 0;
+    candidates_checked = 0;
+    truncated_blocks = 0;
+    in_event     = 1'b0;
+    held_valid   = 1'b0;
+    held_data    = 32'd0;
+    for (int part = 0; part < 4; part++) begin
+      cand_loss_windows[part] = 0;
+      truncated_windows[part] = 0;
+    end
+    epoch        = 0;
+    last_event_epoch  = 0;
+    last_event_number = -1;
+    ready_mode   = 0;
+    live_known   = 1'b0;
+    live_value   = 0;
+    model_defaults();
+    trigger_gate = 1 << 30;
+    relax_from   = 1 << 30;
+    relax_to     = -1;
+    first_numbered = -1;
+    late_max     = 4;
+    for (int port = 0; port < 16; port++) begin
+      rate_ppm[port]      = 0;
+      presenting[port]    = 1'b0;
+      legal_taken[port]   = 0;
+      illegal_taken[port] = 0;
+      probes_found[port]  = 0;
+    end
+    #2;
+    case (test_name)
+      "workload":           run_workload();
+      "r1_pair_overflow":   run_r1_pair_overflow();
+      "r2_shared_frame":    run_r2_shared_frame();
+      "r3_window_edges":    run_r3_window_edges();
+      "r4_empty_buffer":    run_r4_empty_buffer();
+      "r5_resets":          run_r5_resets();
+      "r6_uplink_stall":    run_r6_uplink_stall();
+      "r7_bcr_offset":      run_r7_bcr_offset();
+      "window_close":       run_window_close();
+      "backpressure_align": run_backpressure_align();
+      "bx_reset_flush":     run_bx_reset_flush();
+      "late_hold":          run_late_hold();
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
