@@ -34,6 +34,9 @@ module event_buffer (
   logic        read_pending;
   logic        read_select;
   logic [31:0] read_word;
+  logic [31:0] captured_data [2];
+  logic        captured_valid;
+  logic        captured_select;
 
   // Committed words
   // The builder commits at each trailer, so only whole events are read.
@@ -101,15 +104,49 @@ module event_buffer (
     .read_data    (sram_data[1])
   );
 
+  // Read data registers at the macro pins
+  // The macro's access takes most of the period, so each macro's read data
+  // goes straight into its own register and the select follows a cycle later.
+  for (genvar index = 0; index < 2; index++) begin : g_capture
+    logic        capture_clk;
+    logic [31:0] captured;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (read_pending && (read_select == index[0])),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        captured <= '0;
+      end else begin
+        captured <= sram_data[index];
+      end
+    end
+
+    assign captured_data[index] = captured;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_valid  <= 1'b0;
+      captured_select <= 1'b0;
+    end else begin
+      captured_valid  <= read_pending;
+      captured_select <= read_select;
+    end
+  end
+
   // Prefetch for the uplink
-  // Read data goes through one 2:1 select into the prefetch words.
-  assign read_word = read_select ? sram_data[1] : sram_data[0];
+  assign read_word = captured_select ? captured_data[1] : captured_data[0];
 
   sync_fifo #(.WIDTH(32), .DEPTH(PREFETCH_DEPTH)) u_prefetch_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (read_pending),
+    .push      (captured_valid),
     .push_data (read_word),
     .pop       (word_pop),
     .valid     (word_valid),
