@@ -35,6 +35,7 @@ module concentrator_tb;
     logic [3:0][5:0] tolerance;
     bit              relaxed;   // hits optional, flags free
     bit              vanish;    // may leave no event
+    bit              withheld;  // sent while triggers were disabled
     int              epoch;
   } trigger_t;
 
@@ -139,7 +140,7 @@ module concentrator_tb;
   // ==========================================================================
 
   localparam int  ORBIT           = 3564;
-  localparam int  HIT_PPM         = 89820;
+  localparam int  HIT_PPM         = 91000;
   localparam int  TRIGGER_PPM     = 29000;
   localparam real BX_PERIOD_NS    = 24.95;
   localparam int  RESET_CROSSINGS = 8;
@@ -171,6 +172,8 @@ module concentrator_tb;
 
   // Register model
   int    latency;
+  int    run_latency;
+  bit    trigger_enable;
   int    part_window    [4];
   int    part_t0        [4];
   int    part_tmax      [4];
@@ -184,6 +187,7 @@ module concentrator_tb;
   bit    frame_bcr   [int];
   int    epoch;
   int    first_numbered;
+  int    reset_settle;
 
   // Downlink
   logic [14:0] command_at    [int];
@@ -307,9 +311,16 @@ module concentrator_tb;
       record.tmax[part]      = part_tmax[part][9:0];
       record.tolerance[part] = part_tolerance[part][5:0];
     end
-    record.relaxed = (frame >= relax_from) && (frame <= relax_to);
-    record.vanish  = 1'b0;
-    record.epoch   = epoch;
+    record.relaxed  = (frame >= relax_from) && (frame <= relax_to);
+    record.vanish   = 1'b0;
+    record.withheld = !trigger_enable;
+    record.epoch    = epoch;
+
+    // Entries of the reset crossings are not taken, and the release edge is not fixed
+    if (!core_rst_n || !bx_rst_n || frame <= reset_settle) begin
+      record.vanish  = 1'b1;
+      record.relaxed = 1'b1;
+    end
     triggers.push_back(record);
     triggers_sent++;
     recent_triggers.push_back(frame);
@@ -323,6 +334,7 @@ module concentrator_tb;
     hit = presented[port];
     hit.taken = edge_crossing;
     if (hit.numbered && edge_crossing - hit.crossing > 4) hit.optional = 1'b1;
+    if (hit.numbered && edge_crossing - hit.crossing > LATE_MAX) hit.numbered = 1'b0;
     if (!part_mask[port / 4][port % 4]) begin
       return;
     end else if (hit.word[31:27] >= 5'd24) begin
@@ -372,6 +384,7 @@ module concentrator_tb;
     // The first number after a crossing reset is not fixed at the ports, so
     // numbering starts only at the first BCR the bench sends.
     if (!bx_rst_n) live_known = 1'b0;
+    if (!core_rst_n || !bx_rst_n) reset_settle = next + 10;
     if (frame_bcr.exists(crossing)) begin
       live_known = 1'b1;
       live_value = 0;
@@ -389,12 +402,11 @@ module concentrator_tb;
       command = command_fifo.pop_front();
     end
     if (command[14:12] == CMD_BCR) frame_bcr[next] = 1'b1;
-    if (command[14:12] == CMD_ECR) epoch++;
 
     want_trigger = trigger_at.exists(next);
     if (!want_trigger && random_triggers && next >= trigger_gate && live_known
         && core_rst_n && bx_rst_n && live_number.exists(next - latency)
-        && next - latency >= first_numbered && command[14:12] != CMD_ECR && !directed_near(next)
+        && next - latency >= first_numbered && !directed_near(next)
         && trigger_rules_ok(next) && $urandom_range(0, 999_999) < trigger_ppm) begin
       want_trigger = 1'b1;
     end
@@ -402,6 +414,9 @@ module concentrator_tb;
       if (!trigger_rules_ok(next)) fail($sformatf("bench trigger at %0d breaks the trigger rules", next));
       issue_trigger(next);
     end
+
+    // An ECR applies from the first trigger after its own frame
+    if (command[14:12] == CMD_ECR) epoch++;
     dl_frame <= {want_trigger, command};
 
     // Random hits of the next crossing
@@ -618,39 +633,21 @@ module concentrator_tb;
     input logic [31:0] received  [$],
     input logic [31:0] predicted [$]
   );
-    bit used [$];
-    foreach (predicted[index]) used.push_back(1'b0);
-    if (predicted.size() <= CANDIDATE_MAX && received.size() != predicted.size()) begin
-      fail($sformatf("trigger %0d sl%0d: %0d candidates, expected %0d",
-                     record.frame, part, received.size(), predicted.size()));
-    end
-    if (predicted.size() > CANDIDATE_MAX && received.size() != CANDIDATE_MAX) begin
+    int expected_count;
+    expected_count = predicted.size() < CANDIDATE_MAX ? predicted.size() : CANDIDATE_MAX;
+    if (received.size() != expected_count) begin
       fail($sformatf("trigger %0d sl%0d: %0d candidates of %0d found, expected %0d",
-                     record.frame, part, received.size(), predicted.size(), CANDIDATE_MAX));
+                     record.frame, part, received.size(), predicted.size(), expected_count));
     end
 
-    // Each set in pairing-buffer order
-    for (int set = 0; set < 2; set++) begin
-      int last_index;
-      last_index = -1;
-      foreach (received[index]) begin
-        int found;
-        if (received[index][26] != set[0]) continue;
-        found = -1;
-        for (int search = last_index + 1; search < predicted.size(); search++) begin
-          if (!used[search] && predicted[search] == received[index]) begin
-            found = search;
-            break;
-          end
-        end
-        if (found < 0) begin
-          fail($sformatf("trigger %0d sl%0d: candidate %08h not expected or out of order",
-                         record.frame, part, received[index]));
-        end else begin
-          used[found] = 1'b1;
-          last_index  = found;
-          candidates_checked++;
-        end
+    // The first ones found, in search order
+    foreach (received[index]) begin
+      if (index >= predicted.size() || received[index] != predicted[index]) begin
+        fail($sformatf("trigger %0d sl%0d: candidate %0d is %08h, expected %08h",
+                       record.frame, part, index, received[index],
+                       index < predicted.size() ? predicted[index] : 32'd0));
+      end else begin
+        candidates_checked++;
       end
     end
   endfunction
@@ -681,9 +678,10 @@ module concentrator_tb;
       int high;
       low  = free_skips < 15 ? free_skips : 15;
       high = all_skips < 15 ? all_skips : 15;
-      if (triggers[index].number == header[15:4] && field >= low && field <= high) return index;
+      if (!triggers[index].withheld && triggers[index].number == header[15:4]
+          && field >= low && field <= high) return index;
       all_skips++;
-      if (!triggers[index].vanish) free_skips++;
+      if (!triggers[index].vanish || triggers[index].withheld) free_skips++;
     end
     return -1;
   endfunction
@@ -696,7 +694,6 @@ module concentrator_tb;
     int          position;
     trigger_t    record;
     int          expected_number;
-    bit          block_truncated;
 
     header  = words[0];
     trailer = words[words.size() - 1];
@@ -728,6 +725,10 @@ module concentrator_tb;
     for (int skip = 0; skip < index; skip++) begin
       trigger_t lost;
       lost = triggers.pop_front();
+      if (lost.withheld) begin
+        withheld_seen++;
+        continue;
+      end
       if (lost.vanish) continue;
       if (allow_withheld) begin
         withheld_seen++;
@@ -738,7 +739,6 @@ module concentrator_tb;
       end
     end
     record = triggers.pop_front();
-    block_truncated = 1'b0;
 
     // Event number
     expected_number = (record.epoch != last_event_epoch) ? 0 : (last_event_number + 1) % 2048;
@@ -749,7 +749,11 @@ module concentrator_tb;
     last_event_epoch  = record.epoch;
 
     // Truncated event
-    if (trailer[26] && words.size() == 2) begin
+    if (trailer[26] && words.size() != 2) begin
+      fail($sformatf("trigger %0d: event trailer truncated with %0d words", record.frame, words.size() - 2));
+      return;
+    end
+    if (trailer[26]) begin
       truncated_events++;
       if (!allow_truncated_events && !record.relaxed) begin
         fail($sformatf("trigger %0d: event truncated", record.frame));
@@ -789,7 +793,6 @@ module concentrator_tb;
           if (flags[2]) begin
             truncated_blocks++;
             truncated_windows[part]++;
-            block_truncated = 1'b1;
           end
           if ((flags[2] || flags[1]) && !record.relaxed) begin
             fail($sformatf("trigger %0d sl%0d: truncated or cut flag %03b", record.frame, part, flags));
@@ -837,9 +840,6 @@ module concentrator_tb;
     end
     if (position != words.size() - 1) begin
       fail($sformatf("trigger %0d: %0d words after the last block", record.frame, words.size() - 1 - position));
-    end
-    if (trailer[26] && !block_truncated) begin
-      fail($sformatf("trigger %0d: event marked truncated with whole blocks", record.frame));
     end
   endfunction
 
@@ -964,20 +964,24 @@ module concentrator_tb;
     command_at[frame] = {code, argument};
   endtask
 
+  // Called at the later release, so the edges counted are those after it
   task automatic wait_ports_ready();
-    int waited;
-    waited = 0;
+    int edges;
+    edges = 0;
     forever begin
       bit all_ready;
       all_ready = 1'b1;
       for (int port = 0; port < 16; port++) if (tdc_ready[port] !== 1'b1) all_ready = 1'b0;
       if (all_ready) break;
-      if (waited++ > 200) begin
-        fail("ports not ready 200 crossings after reset");
-        break;
+      if (edges == RESET_CROSSINGS) begin
+        fail($sformatf("ports not ready %0d crossings after reset", RESET_CROSSINGS));
       end
-      @(negedge bx_clk);
+      if (edges > 200) break;
+      @(posedge bx_clk);
+      #1;
+      edges++;
     end
+    @(negedge bx_clk);
   endtask
 
   // Configuration access
@@ -995,10 +999,12 @@ module concentrator_tb;
       end
     end
     if (target == 0 && address == 8'h01) latency = value & 2047;
+    if (target == 0 && address == 8'h03) trigger_enable = value[0];
   endfunction
 
   function automatic void model_defaults();
-    latency = int'(LATENCY_DEFAULT);
+    latency        = int'(LATENCY_DEFAULT);
+    trigger_enable = 1'b1;
     for (int part = 0; part < 4; part++) begin
       part_window[part]    = int'(WINDOW_DEFAULT);
       part_t0[part]        = 0;
@@ -1046,6 +1052,13 @@ module concentrator_tb;
   endtask
 
   // Resets
+  // Scheduled triggers are dropped where their crossing numbers become undefined
+  function automatic void cancel_triggers();
+    int frames [$];
+    foreach (trigger_at[frame]) if (frame > crossing) frames.push_back(frame);
+    foreach (frames[index]) trigger_at.delete(frames[index]);
+  endfunction
+
   function automatic void core_reset_effects();
     epoch++;
     foreach (triggers[index]) begin
@@ -1059,6 +1072,12 @@ module concentrator_tb;
     end
     read_expect.delete();
     model_defaults();
+
+    // A latency other than the default leaves the trigger numbering undefined until it is restored
+    if (run_latency != latency) begin
+      cancel_triggers();
+      trigger_gate = 1 << 30;
+    end
   endfunction
 
   function automatic void bx_reset_effects();
@@ -1073,8 +1092,10 @@ module concentrator_tb;
         if (sent[port][index].taken >= crossing - 10) sent[port][index].optional = 1'b1;
       end
     end
-    live_known  = 1'b0;
-    flush_ports = 1'b1;
+    live_known   = 1'b0;
+    flush_ports  = 1'b1;
+    trigger_gate = 1 << 30;
+    cancel_triggers();
   endfunction
 
   // Assert one or both resets for exactly the minimum length, a set time after a bx_clk edge
@@ -1099,6 +1120,31 @@ module concentrator_tb;
       #(-stagger_ns);
       if (bx) bx_rst_n = 1'b1;
     end
+  endtask
+
+  // Latency change with triggers disabled, as the top registers require
+  task automatic set_latency(int value);
+    run_latency = value;
+    if (latency == value) return;
+    trigger_gate = 1 << 30;
+    cfg_write(0, 8'h03, 0);
+    cfg_write(0, 8'h01, value);
+    send_bcr();
+    cfg_write(0, 8'h03, 1);
+  endtask
+
+  // A core reset returns latency and orbit to their defaults
+  task automatic restore_after_core_reset();
+    set_latency(run_latency);
+  endtask
+
+  // Wait for every scheduled trigger and its event
+  task automatic wait_scheduled(int limit);
+    int last;
+    last = crossing;
+    foreach (trigger_at[frame]) if (frame > last) last = frame;
+    wait_until(last + 1);
+    drain(limit);
   endtask
 
   // Renumber after a crossing reset, then allow triggers one latency on
@@ -1144,8 +1190,8 @@ module concentrator_tb;
     end
     wait_ports_ready();
     wait_crossings(8);
-    if (start_latency != latency) cfg_write(0, 8'h01, start_latency);
     send_bcr();
+    set_latency(start_latency);
   endtask
 
   // Every word taken at a port is written, dropped late or illegal, or dropped on overflow
@@ -1359,6 +1405,10 @@ module concentrator_tb;
     schedule_trigger(shared + latency + 40);
     schedule_trigger(shared + latency + 80);
 
+    // Trigger and ECR in one frame, the trigger keeps the old event number
+    schedule_trigger(shared + latency + 110);
+    schedule_command(shared + latency + 110, CMD_ECR, 12'd0);
+
     // Trigger and configuration frames: read head, write head, both data frames
     head = shared + latency + 120;
     read_expect.push_back({3'd0, 8'h00});
@@ -1513,22 +1563,32 @@ module concentrator_tb;
   endtask
 
   task automatic run_r4_empty_buffer();
-    int frame;
-    startup();
+    startup(300);
     first_hit_probe();
     wait_crossings(30);
     single_hits(12);
 
-    // Core reset alone
+    // Core reset alone, with triggers withheld while the latency is restored
+    wait_scheduled(2000);
     wait_crossings(20);
     pulse_reset(1'b1, 1'b0, 5.0);
     wait_ports_ready();
+    trigger_gate = 1 << 30;
+    cfg_write(0, 8'h03, 0);
+    schedule_trigger(crossing + 4);
+    schedule_trigger(crossing + 8);
+    wait_crossings(12);
+    cfg_write(0, 8'h01, run_latency);
+    send_bcr();
+    cfg_write(0, 8'h03, 1);
     send_ecr();
     first_hit_probe();
     wait_crossings(30);
     single_hits(12);
 
     // Crossing reset alone
+    wait_scheduled(2000);
+    expect_register(0, 8'h11, 2, "withheld after the core reset");
     wait_crossings(20);
     pulse_reset(1'b0, 1'b1, 13.0);
     wait_ports_ready();
@@ -1561,6 +1621,7 @@ module concentrator_tb;
       real offset;
       real stagger;
       int  probe_crossing;
+      int  probe_frame;
       core    = kinds[step][0];
       bx      = kinds[step][1];
       offset  = BX_PERIOD_NS * real'(step) / 8.0;
@@ -1601,11 +1662,14 @@ module concentrator_tb;
       end
       wait_ports_ready();
       wait_crossings(8);
+      if (core) restore_after_core_reset();
       if (bx) send_bcr();
       send_ecr();
+      probe_frame = crossing;
       if (!bx) begin
         trigger_gate = crossing + 2;
-        schedule_trigger(probe_crossing + latency - 5);
+        probe_frame  = probe_crossing + latency - 5;
+        schedule_trigger(probe_frame);
       end
       wait_crossings(12);
       for (int part = 0; part < 4; part++) begin
@@ -1621,6 +1685,7 @@ module concentrator_tb;
       for (int part = 0; part < 4; part++) rate_ppm[part * 4 + step % 4] = HIT_PPM;
       random_triggers = 1'b1;
       wait_until(trigger_gate + 60);
+      wait_until(probe_frame + 40);
     end
     wait_crossings(200);
     finish_run();
@@ -1856,6 +1921,8 @@ module concentrator_tb;
     live_known   = 1'b0;
     live_value   = 0;
     model_defaults();
+    run_latency  = latency;
+    reset_settle = -1;
     trigger_gate = 1 << 30;
     relax_from   = 1 << 30;
     relax_to     = -1;
