@@ -6,14 +6,14 @@ read_db $::env(SCAN_FAULT_IN)
 set block [ord::get_db_block]
 set fault $::env(SCAN_FAULT)
 
-set flops {}
+set names {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] findMTerm SCD] != "NULL" } {
-    lappend flops $inst
+    lappend names [$inst getName]
   }
 }
-set victim [lindex [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } $flops] \
-  [expr { [llength $flops] / 2 }]]
+set names  [lsort $names]
+set victim [$block findInst [lindex $names [expr { [llength $names] / 2 }]]]
 
 switch $fault {
   clock {

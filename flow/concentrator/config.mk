@@ -1,0 +1,81 @@
+# ============================================================================
+# config.mk : concentrator top-level flow settings
+# ============================================================================
+
+FLOW_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = concentrator
+export DESIGN_NICKNAME = concentrator
+export PLATFORM        = ihp-sg13g2
+export PLATFORM_DIR    = $(FLOW_ROOT)/build/platform/ihp-sg13g2
+
+export SYNTH_HDL_FRONTEND = slang
+# The partition comes as its Liberty view, so its RTL is left out. Read
+# blackboxed, slang would give it the RTL's local parameters, which the
+# Liberty cell lacks, and hierarchy stops.
+export VERILOG_FILES      = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c \
+  'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/superlayer/")))' \
+  $(FLOW_ROOT)/designs/concentrator.json))
+export SDC_FILE           = $(FLOW_ROOT)/constraints/concentrator/func.sdc
+
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+PARTITION = $(FLOW_ROOT)/build/superlayer/results/ihp-sg13g2/superlayer/base
+
+# Partition views from its placed database; figures that rest on them are estimates
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(PARTITION)/superlayer.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(PARTITION)/superlayer_slow.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(PARTITION)/superlayer_typ.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(PARTITION)/superlayer_fast.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export SYNTH_BLACKBOXES     = superlayer
+
+export CORNERS   = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export DFF_MAP_FILE           = $(FLOW_ROOT)/flow/common/scan_flops.v
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export SYNTH_HIERARCHICAL     = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Four partitions, three 40 um channels and 36 um margins across; south strip,
+# partition, north strip and margins up
+export DIE_AREA  = 0 0 6000.00 1644.30
+export CORE_AREA = 10.08 11.34 5989.92 1632.96
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_ROOT)/flow/common/scan_enable.tcl
+export FOOTPRINT_TCL         = $(FLOW_ROOT)/flow/concentrator/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MACRO_PLACEMENT_TCL   = $(FLOW_ROOT)/flow/concentrator/macros.tcl
+export MACRO_PLACE_HALO      = 10 10
+export PDN_TCL               = $(FLOW_ROOT)/flow/concentrator/pdn.tcl
+export TAPCELL_TCL           = $(FLOW_ROOT)/flow/concentrator/rows.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+# Timing-driven placement stops here in its rebuffering (RSZ-2008, wire step
+# options empty), so the top is placed by wirelength and repaired afterwards
+export GPL_TIMING_DRIVEN      = 0
+# The top's strips are sparse, and routability inflation made the regions
+# diverge (GPL-0307), so placement runs without it
+export GPL_ROUTABILITY_DRIVEN = 0

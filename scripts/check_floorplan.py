@@ -1,0 +1,380 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py : floorplan and scan targets on a placed database
+# ============================================================================
+"""Hold a floorplanned or placed OpenDB file to the floorplan and scan targets.
+
+Usage: check_floorplan.py LEVEL DATABASE.odb [--stage floorplan|placed]
+Exits 1 on any miss and 2 when the database cannot be read.
+"""
+
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit",
+                           os.path.abspath(__file__), *sys.argv[1:]])
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+START_UTILIZATION = 52.0
+START_TOLERANCE   = 3.0
+PLACED_MAXIMUM    = 70.0
+HALO_UM           = 10.0
+CHANNEL_UM        = 60.0
+TOP_CHANNEL_MAX   = 50.0
+SIGNAL_TOP        = {"superlayer": "Metal5", "concentrator": "TopMetal1"}
+LAYER_ORDER       = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, passed, text):
+        print(("PASS " if passed else "FAIL ") + text)
+        if not passed:
+            self.misses += 1
+
+    def note(self, text):
+        print("NOTE " + text)
+
+
+def config_value(level, name):
+    path = os.path.join(ROOT, "flow", level, "config.mk")
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            match = re.match(r"\s*export\s+%s\s*\??=\s*(.*)" % name, line)
+            if match:
+                return match.group(1).strip()
+    return None
+
+
+def um(value, dbu):
+    return value / float(dbu)
+
+
+def overlap(box, x1, y1, x2, y2):
+    return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
+
+
+def layer_of(name):
+    match = re.search(r"(?:lane|layer|_l)\D{0,3}(\d)", name)
+    return int(match.group(1)) if match else None
+
+
+def bterm_side(bterm, die):
+    box = bterm.getBBox()
+    distances = {
+        "north": die.yMax() - box.yMax(),
+        "south": box.yMin() - die.yMin(),
+        "east": die.xMax() - box.xMax(),
+        "west": box.xMin() - die.xMin(),
+    }
+    return min(distances, key=distances.get)
+
+
+# ----------------------------------------------------------------------------
+# Checks shared by both levels
+# ----------------------------------------------------------------------------
+
+def check_cells(report, block, level, stage, macros):
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    core_area = um(core.dx(), dbu) * um(core.dy(), dbu)
+
+    sizes = [(um(m.getBBox().xMax() - m.getBBox().xMin(), dbu), um(m.getBBox().yMax() - m.getBBox().yMin(), dbu))
+             for m in macros]
+    blocked = sum(width * height for width, height in sizes)
+    blocked_halo = sum((width + 2 * HALO_UM) * (height + 2 * HALO_UM) for width, height in sizes)
+    cell_area = 0.0
+    unplaced = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
+        cell_area += um(master.getWidth(), dbu) * um(master.getHeight(), dbu)
+        if not inst.isPlaced():
+            unplaced += 1
+
+    free = core_area - (blocked_halo if level == "superlayer" else blocked)
+    utilization = 100.0 * cell_area / free
+    if stage == "floorplan" and level == "superlayer":
+        report.check(abs(utilization - START_UTILIZATION) <= START_TOLERANCE,
+                     "utilization %.1f%% of the free core (%.0f um2 of %.0f um2), start target %.0f%% +- %.0f"
+                     % (utilization, cell_area, free, START_UTILIZATION, START_TOLERANCE))
+    else:
+        report.check(utilization <= PLACED_MAXIMUM,
+                     "utilization %.1f%% of the free core (%.0f um2 of %.0f um2), at most %.0f%%"
+                     % (utilization, cell_area, free, PLACED_MAXIMUM))
+    if stage == "placed":
+        report.check(unplaced == 0, "%d standard cells unplaced" % unplaced)
+
+
+def check_layers(report, block, level):
+    top = SIGNAL_TOP[level]
+    setting = config_value(level, "MAX_ROUTING_LAYER")
+    report.check(setting == top, "MAX_ROUTING_LAYER is %s, signals up to %s" % (setting, top))
+    limit = LAYER_ORDER.index(top)
+    high = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                name = box.getTechLayer().getName()
+                if name in LAYER_ORDER and LAYER_ORDER.index(name) > limit:
+                    high.append(bterm.getName())
+    wires = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            layer = decoder.getLayer()
+            if layer is not None and layer.getName() in LAYER_ORDER and LAYER_ORDER.index(layer.getName()) > limit:
+                wires += 1
+                break
+    report.check(not high, "%d signal pins above %s %s" % (len(high), top, " ".join(high[:5])))
+    report.check(wires == 0, "%d signal nets routed above %s" % (wires, top))
+
+
+def check_scan(report, block, require_chains):
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().isSequential() and not inst.getMaster().isBlock()]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdfrbp")
+             and inst.getMaster().getName() not in ("sg13g2_slgcp_1", "sg13g2_lgcp_1")]
+    report.check(not plain, "%d of %d sequential cells are not scan flops %s"
+                 % (len(plain), len(flops), " ".join(plain[:5])))
+
+    scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdfrbp")]
+    off_enable = [inst.getName() for inst in scan_flops
+                  if inst.findITerm("SCE").getNet() is None or inst.findITerm("SCE").getNet().getName() != "scan_en"]
+    report.check(not off_enable, "%d scan flops with SCE off scan_en %s" % (len(off_enable), " ".join(off_enable[:5])))
+
+    stitched = [bterm for bterm in block.getBTerms()
+                if bterm.getName().startswith("scan_in") and bterm.getNet() is not None
+                and any(iterm.getMTerm().getName() == "SCD" for iterm in bterm.getNet().getITerms())]
+    if not stitched:
+        if require_chains:
+            report.check(False, "scan chains not stitched")
+        else:
+            report.note("scan chains not stitched yet, chains not checked")
+        return
+
+    # Follow each chain from its scan_in port
+    chains = 0
+    visited = set()
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("scan_in"):
+            continue
+        net = bterm.getNet()
+        clocks = set()
+        length = 0
+        while net is not None:
+            loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"
+                     and iterm.getInst().getMaster().getName().startswith("sg13g2_sdfrbp")]
+            if not loads:
+                break
+            inst = loads[0].getInst()
+            if inst.getId() in visited:
+                report.check(False, "chain from %s loops at %s" % (bterm.getName(), inst.getName()))
+                break
+            visited.add(inst.getId())
+            clock_net = inst.findITerm("CLK").getNet()
+            clocks.add(clock_net.getName() if clock_net else "none")
+            length += 1
+            net = inst.findITerm("Q").getNet()
+        ends_at_port = net is not None and any(b.getName().startswith("scan_out") for b in net.getBTerms())
+        report.check(ends_at_port and length > 0,
+                     "chain %s has %d flops and ends at a scan output" % (bterm.getName(), length))
+        report.note("chain %s clock nets: %s" % (bterm.getName(), " ".join(sorted(clocks))[:200]))
+        chains += 1
+    report.check(len(visited) == len(scan_flops),
+                 "%d of %d scan flops on %d chains" % (len(visited), len(scan_flops), chains))
+
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+def check_superlayer(report, block, macros):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    center_y = (die.yMin() + die.yMax()) / 2.0
+
+    report.check(len(macros) == 4, "%d SRAMs, 4 expected" % len(macros))
+    by_layer = {layer_of(m.getName()): m for m in macros}
+    for layer, macro in sorted(by_layer.items(), key=lambda item: str(item[0])):
+        box = macro.getBBox()
+        north = box.yMin() > center_y
+        expected_north = layer in (0, 1)
+        orientation = macro.getOrient()
+        expected = "R0" if expected_north else "MX"
+        report.check(north == expected_north and orientation == expected and macro.isFixed(),
+                     "layer %s SRAM %s row, %s, fixed (expected %s row, %s)"
+                     % (layer, "north" if north else "south", orientation,
+                        "north" if expected_north else "south", expected))
+
+    # Channel between the columns and halos
+    if len(by_layer) == 4 and None not in by_layer:
+        west = [by_layer[0].getBBox(), by_layer[2].getBBox()]
+        east = [by_layer[1].getBBox(), by_layer[3].getBBox()]
+        channel = um(min(b.xMin() for b in east) - max(b.xMax() for b in west), dbu)
+        report.check(channel >= CHANNEL_UM - 0.5, "channel between the SRAM columns %.2f um, at least %.0f" % (channel, CHANNEL_UM))
+        x1 = max(b.xMax() for b in west)
+        x2 = min(b.xMin() for b in east)
+        halo = int(HALO_UM * dbu)
+        intruders = []
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() or not inst.isPlaced():
+                continue
+            box = inst.getBBox()
+            in_channel = any(overlap(box, x1, b.yMin() - halo, x2, b.yMax() + halo) for b in west)
+            in_halo = any(overlap(box, b.xMin() - halo, b.yMin() - halo, b.xMax() + halo, b.yMax() + halo)
+                          for b in west + east)
+            if in_channel or in_halo:
+                intruders.append(inst.getName())
+        report.check(not intruders, "%d cells in the channel or a halo %s" % (len(intruders), " ".join(intruders[:5])))
+
+    # Pin sides and lane order
+    misplaced = []
+    lane_x = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if not bterm.getBPins() or bterm.getBPins()[0].getPlacementStatus() == "NONE":
+            misplaced.append(name + "(unplaced)")
+            continue
+        side = bterm_side(bterm, die)
+        expected = "north" if name.startswith("tdc_") else "south"
+        if side != expected:
+            misplaced.append("%s(%s)" % (name, side))
+        match = re.match(r"tdc_l(\d)_", name)
+        if match:
+            lane_x.setdefault(int(match.group(1)), []).append(bterm.getBBox().xMin())
+    report.check(not misplaced, "%d pins off their edge %s" % (len(misplaced), " ".join(misplaced[:6])))
+    centers = {lane: sum(xs) / len(xs) for lane, xs in lane_x.items()}
+    order = sorted(centers, key=centers.get)
+    report.check(order == [0, 2, 3, 1], "layer ports west to east in the order %s (expected 0 2 3 1)"
+                 % " ".join(str(lane) for lane in order))
+
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+def check_concentrator(report, block, macros):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    aspect = die.dx() / float(die.dy())
+    report.check(3.5 <= aspect <= 4.5, "die %.0f x %.0f um, aspect %.2f (about 4:1)"
+                 % (um(die.dx(), dbu), um(die.dy(), dbu), aspect))
+
+    partitions = sorted([m for m in macros if m.getMaster().getName() == "superlayer"],
+                        key=lambda m: m.getBBox().xMin())
+    srams = [m for m in macros if m.getMaster().getName() == SRAM]
+    report.check([m.getName() for m in partitions] == ["u_sl0", "u_sl1", "u_sl2", "u_sl3"],
+                 "partitions west to east: %s" % " ".join(m.getName() for m in partitions))
+    for left, right in zip(partitions, partitions[1:]):
+        gap = um(right.getBBox().xMin() - left.getBBox().xMax(), dbu)
+        report.check(0 < gap <= TOP_CHANNEL_MAX, "channel %s to %s %.1f um, at most %.0f"
+                     % (left.getName(), right.getName(), gap, TOP_CHANNEL_MAX))
+    for partition in partitions:
+        report.check(partition.getOrient() == "R0" and partition.isFixed(),
+                     "%s %s, fixed" % (partition.getName(), partition.getOrient()))
+    report.check(len(srams) == 2, "%d event SRAMs, 2 expected" % len(srams))
+    lowest = min((p.getBBox().yMin() for p in partitions), default=die.yMax())
+    for sram in srams:
+        box = sram.getBBox()
+        report.check(sram.getOrient() == "MX" and box.yMax() <= lowest and sram.isFixed(),
+                     "event SRAM %s %s under the partitions, fixed" % (sram.getName(), sram.getOrient()))
+
+    # Register stations under their own partition
+    strays = []
+    for inst in block.getInsts():
+        match = re.search(r"_station_(?:\d_)?(\d)\.", inst.getName())
+        if not match or not inst.isPlaced() or len(partitions) != 4:
+            continue
+        home = partitions[int(match.group(1))].getBBox()
+        box = inst.getBBox()
+        if box.xMin() < home.xMin() or box.xMax() > home.xMax() or box.yMax() > home.yMin():
+            strays.append(inst.getName())
+    report.check(not strays, "%d register station cells outside the strip under their partition %s"
+                 % (len(strays), " ".join(strays[:4])))
+
+    misplaced = []
+    corner = ("core_clk", "bx_clk", "core_rst_n", "bx_rst_n", "dl_", "ul_", "scan_", "test_mode")
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if not bterm.getBPins() or bterm.getBPins()[0].getPlacementStatus() == "NONE":
+            misplaced.append(name + "(unplaced)")
+            continue
+        side = bterm_side(bterm, die)
+        box = bterm.getBBox()
+        if name.startswith("tdc_"):
+            if side != "north":
+                misplaced.append("%s(%s)" % (name, side))
+        elif name.startswith(corner):
+            near = (box.xMin() - die.xMin() < die.dx() * 0.15 and side in ("south", "west")) or \
+                   (box.yMin() - die.yMin() < die.dy() * 0.3 and side == "west")
+            if not near:
+                misplaced.append("%s(%s)" % (name, side))
+    report.check(not misplaced, "%d pins off their edge or corner %s" % (len(misplaced), " ".join(misplaced[:6])))
+
+
+def main():
+    arguments = [a for a in sys.argv[1:] if not a.startswith("--")]
+    require_chains = "--chains" in sys.argv
+    stage = "floorplan" if "--stage=floorplan" in sys.argv else "placed"
+    if len(arguments) != 2 or arguments[0] not in SIGNAL_TOP:
+        print(__doc__)
+        sys.exit(2)
+    level, path = arguments
+    if not os.path.isfile(path):
+        print("ERROR %s not found" % path)
+        sys.exit(2)
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        print("ERROR %s holds no block" % path)
+        sys.exit(2)
+    block = chip.getBlock()
+    if block.getName() != level:
+        print("ERROR %s holds %s, not %s" % (path, block.getName(), level))
+        sys.exit(2)
+
+    report = Report()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    check_cells(report, block, level, stage, macros)
+    if level == "superlayer":
+        check_superlayer(report, block, macros)
+    else:
+        check_concentrator(report, block, macros)
+    check_layers(report, block, level)
+    check_scan(report, block, require_chains)
+
+    print("check_floorplan %s: %s, %d misses" % (level, "FAIL" if report.misses else "PASS", report.misses))
+    sys.exit(1 if report.misses else 0)
+
+
+main()
