@@ -1,5 +1,56 @@
 include = "signoff/superlayer.limits.toml"
 design = "designs/superlayer.json"
+patience = 4
 
+[files]
+synth = "build/superlayer/results/ihp-sg13g2/superlayer/base/1_2_yosys.v"
+odb   = "build/superlayer/results/ihp-sg13g2/superlayer/base/6_final.odb"
+gds   = "build/superlayer/results/ihp-sg13g2/superlayer/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's fast SRAM view is characterised at -55 C; it stands for the
+# fast corner of the cells at -40 C.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
+lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes and port budgets
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/superlayer/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/superlayer/shift.sdc"]
+
+# TDC ports: the top's 8.7 ns plus 1.0 ns for its north-strip buffer and wire
+[[timing.port]]
+name      = "tdc_*"
+input_ns  = [0.0, 9.7]
+output_ns = [0.0, 9.7]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Time stream, configuration and readout: the top's stations lie under the partition
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
