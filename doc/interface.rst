@@ -38,8 +38,8 @@ Port                             Dir   Width  Clock      Function
 ``bx_rst_n``                     in    1      async      crossing reset, active low
 ``scan_en``                      in    1      -          scan shift enable
 ``test_mode``                    in    1      -          test mode, static
-``scan_in``                      in    5      -          scan chain inputs
-``scan_out``                     out   5      -          scan chain outputs
+``scan_in``                      in    5      -          scan chain inputs, chains 0 to 3 on core_clk, chain 4 on bx_clk
+``scan_out``                     out   5      -          scan chain outputs, valid in test only
 ``tdc_s<S>_l<L>_data``           in    32     bx_clk     hit word
 ``tdc_s<S>_l<L>_valid``          in    1      bx_clk     hit word valid
 ``tdc_s<S>_l<L>_ready``          out   1      bx_clk     hit port ready
@@ -64,7 +64,7 @@ Port                     Dir   Width  Clock      Function
 ``core_rst_n``           in    1      async      core reset, active low
 ``bx_rst_n``             in    1      async      crossing reset, active low
 ``scan_en``              in    1      -          scan shift enable
-``test_mode``            in    1      -          test mode
+``test_mode``            in    1      -          test mode, static
 ``scan_in``              in    5      -          chains 0 to 3 on core_clk, chain 4 on bx_clk
 ``scan_out``             out   5      -          chain outputs
 ``tdc_l<L>_data``        in    32     bx_clk     hit word
@@ -445,6 +445,17 @@ at 1 is taken. Valid may be held or withdrawn while ready is 0. The first time e
 After ``core_rst_n`` the uplink is idle until the first event or
 readback record is ready, and ``ul_ready`` may be 1 or 0 from the first
 cycle on.
+
+8.4 Scan
+--------
+
+Each chain of the top runs through the top's own segment and then
+through ``u_sl0`` to ``u_sl3`` in order. The shift mode has ``scan_en``
+and ``test_mode`` at 1 and both clocks at 40 ns from their own pins.
+Both resets must be held at 1 during shift, because with ``test_mode``
+at 1 they reach every flop directly. A reset of the specified length
+must follow test before functional use. ``scan_out`` follows the last
+flop of each chain in every mode and has no meaning outside test.
 
 9 Uplink and event format
 =========================
