@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh : sign-off runs and the project's own checks
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+sl=build/superlayer/results/ihp-sg13g2/superlayer/base
+top=build/concentrator/results/ihp-sg13g2/concentrator/base
+log=build/signoff/summary.txt
+mkdir -p build/signoff
+: > "${log}"
+failed=0
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== ${name}"
+  if "$@" > "build/signoff/${name}.log" 2>&1; then
+    printf '%-24s pass  %5d s\n' "${name}" $((SECONDS - start)) | tee -a "${log}"
+  else
+    printf '%-24s FAIL  %5d s  build/signoff/%s.log\n' "${name}" $((SECONDS - start)) "${name}" | tee -a "${log}"
+    failed=$((failed + 1))
+  fi
+}
+
+# Any verdict other than PASS fails here, OPEN included
+signoff_level() {
+  local level=$1
+  signoff run "signoff/${level}.toml" -j "${cores}" --out "build/signoff/${level}"
+  python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+    "build/signoff/${level}/report.json"
+}
+
+check signoff_superlayer   signoff_level superlayer
+check signoff_concentrator signoff_level concentrator
+
+check withdrawn_cells python3 scripts/check_withdrawn.py \
+  "${sl}/1_2_yosys.v" "${sl}/3_place.odb" "${sl}/4_cts.odb" "${sl}/5_route.odb" "${sl}/6_final.odb" \
+  "${top}/1_2_yosys.v" "${top}/3_place.odb" "${top}/4_cts.odb" "${top}/5_route.odb" "${top}/6_final.odb"
+check floorplan_superlayer   python3 scripts/check_floorplan.py superlayer "${sl}/6_final.odb" --chains
+check floorplan_concentrator python3 scripts/check_floorplan.py concentrator "${top}/6_final.odb" --chains
+check reset_x bash scripts/reset_x.sh "${top}/6_final.v" "${sl}/6_final.v" build/signoff/reset_x
+check scan_shift_superlayer python3 scripts/scan_shift.py --top superlayer \
+  --netlist "${sl}/6_final.v" --chains "${sl}/scan_chains.txt" --out build/signoff/scan_shift_superlayer
+check scan_shift_concentrator python3 scripts/scan_shift.py --top concentrator \
+  --netlist "${top}/6_final.v" --netlist "${sl}/6_final.v" --chains "${top}/scan_chains.txt" \
+  --chains "u_sl0,u_sl1,u_sl2,u_sl3=${sl}/scan_chains.txt" --out build/signoff/scan_shift_concentrator
+check flat_timing  openroad -no_splash -exit -threads "${cores}" scripts/flat_timing.tcl
+check clock_report openroad -no_splash -exit -threads "${cores}" scripts/clock_report.tcl
+
+echo "signoff_all: $(grep -c ' pass ' "${log}") passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
