@@ -145,7 +145,11 @@ Lateness is measured modulo the orbit length in the current numbering.
 For 8 crossings after a bunch-counter reset, a hit is also tried in the
 previous numbering (``time_bx_prev``), and the new numbering is tried
 first. A hit number that is legal in both numberings is taken in the new
-one.
+one. BCRs are therefore sent at the orbit boundary. A BCR a few
+crossings before the wrap makes late hits of the old numbering legal in
+the new one too, and they are then placed at the wrong crossing (with
+the BCR 3 crossings before the wrap, a hit 3 crossings late is placed 2
+crossings early).
 
 4 Downlink
 ==========
@@ -433,7 +437,7 @@ The effect of each reset alone is given in the following table.
 Reset             Effect
 ================= ==========================================================================
 ``core_rst_n``    Every core-clock register of both levels is reset: window table, readout queue, hit buffers, event builder, event buffer, event number, configuration (to defaults) and counters. Hits in flight and events not yet sent are lost. Triggers and time entries in the crossings of the reset are not taken. The crossing FIFOs are cleared. The live, internal and trigger counters on ``bx_clk`` keep running, but ``latency`` and ``orbit`` return to their defaults, so a non-default setting must be written again with triggers disabled and followed by a BCR (Section 10.2).
-``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). The crossing FIFOs are cleared. In the core domain, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, so no hit of the old time base is matched again. Open windows close as truncated, in order. Queued windows are read out normally, because their hits are complete. A time entry that was already past the time-stream FIFO when the reset was asserted still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept.
+``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). Triggers from the reset until one latency after the next BCR carry undefined crossing numbers. The crossing FIFOs are cleared. In the core domain, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, so no hit of the old time base is matched again. Open windows close as truncated, in order. Queued windows are read out normally, because their hits are complete. A time entry that was already past the time-stream FIFO when the reset was asserted still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept.
 ================= ==========================================================================
 
 8.3 After reset
@@ -441,7 +445,9 @@ Reset             Effect
 
 A port is ready again within 8 crossings after the later of the two
 resets is released, and a hit offered in the first crossing with ready
-at 1 is taken. Valid may be held or withdrawn while ready is 0. The first time entry after a ``bx_rst_n`` has ``time_t`` = 0.
+at 1 is taken. Valid may be held or withdrawn while ready is 0. The
+same holds in test mode, where the logic runs functionally between
+scan loads. The first time entry after a ``bx_rst_n`` has ``time_t`` = 0.
 After ``core_rst_n`` the uplink is idle until the first event or
 readback record is ready, and ``ul_ready`` may be 1 or 0 from the first
 cycle on.
@@ -592,7 +598,7 @@ Trigger and BCR in one frame                 Both act. The trigger's crossing is
 Trigger and configuration frame              Both act, since the trigger is bit 15 of any frame.
 Configuration write while triggers fly       Windows opened by later entries use the new value (Section 10.1).
 Readback and event on the uplink             The readback waits for the end of the event in progress.
-Two readbacks                                Sent in the order of their packets. Up to 4 wait; a further read is dropped.
+Two readbacks                                Sent in the order of their packets. Up to 4 wait in the readback queue and 2 more in the uplink's output and skid registers; a further read is dropped.
 Readback and no event in progress            The waiting readback goes before the next event.
 Configuration requests in the crossing FIFO  Up to 8 wait; a request that finds the FIFO full is dropped uncounted.
 Write or read of targets 5 and 6             A readback record with data 0xDEAD, for a write too.

@@ -14,6 +14,7 @@ module concentrator_tb;
 
   typedef struct {
     int          crossing;
+    int          stamp;     // crossing whose number the word carries
     int          offer;
     int          taken;
     bit          numbered;
@@ -139,9 +140,8 @@ module concentrator_tb;
   // Run settings
   // ==========================================================================
 
-  localparam int  ORBIT           = 3564;
   localparam int  HIT_PPM         = 91000;
-  localparam int  TRIGGER_PPM     = 29000;
+  localparam int  TRIGGER_PPM     = 30500;
   localparam real BX_PERIOD_NS    = 24.95;
   localparam int  RESET_CROSSINGS = 8;
 
@@ -173,6 +173,8 @@ module concentrator_tb;
   // Register model
   int    latency;
   int    run_latency;
+  int    orbit_length;
+  int    run_orbit;
   bit    trigger_enable;
   int    part_window    [4];
   int    part_t0        [4];
@@ -203,6 +205,8 @@ module concentrator_tb;
   bit    flush_ports;
   int    legal_taken   [16];
   int    illegal_taken [16];
+  int    optional_taken [16];
+  int    beyond_taken  [16];
 
   // Scoreboard
   trigger_t    triggers [$];
@@ -333,14 +337,19 @@ module concentrator_tb;
     hit_t hit;
     hit = presented[port];
     hit.taken = edge_crossing;
-    if (hit.numbered && edge_crossing - hit.crossing > 4) hit.optional = 1'b1;
-    if (hit.numbered && edge_crossing - hit.crossing > LATE_MAX) hit.numbered = 1'b0;
+    if (hit.numbered && edge_crossing - hit.stamp > 4) hit.optional = 1'b1;
+    if (hit.numbered && edge_crossing - hit.stamp > LATE_MAX) hit.numbered = 1'b0;
     if (!part_mask[port / 4][port % 4]) begin
       return;
     end else if (hit.word[31:27] >= 5'd24) begin
       illegal_taken[port]++;
     end else begin
       legal_taken[port]++;
+      if (presented[port].numbered && edge_crossing - hit.stamp > LATE_MAX) begin
+        beyond_taken[port]++;
+      end else if (presented[port].numbered && edge_crossing - hit.stamp > 4) begin
+        optional_taken[port]++;
+      end
       if (hit.numbered) sent[port].push_back(hit);
     end
   endfunction
@@ -390,7 +399,7 @@ module concentrator_tb;
       live_value = 0;
       if (first_numbered < 0 || first_numbered < crossing) first_numbered = next;
     end else if (live_known) begin
-      live_value = (live_value + 1) % ORBIT;
+      live_value = (live_value + 1) % orbit_length;
     end
     if (live_known) live_number[next] = live_value;
 
@@ -435,6 +444,7 @@ module concentrator_tb;
           int   lateness;
           lateness      = $urandom_range(0, late_max);
           hit.crossing  = next;
+          hit.stamp     = next;
           hit.offer     = next + lateness;
           hit.taken     = -1;
           hit.numbered  = 1'b1;
@@ -469,12 +479,12 @@ module concentrator_tb;
         // Random traffic stays out of the 5 to 6 crossing band, where taking is optional
         if (presented[port].random && next - presented[port].crossing > 4) continue;
         if (presented[port].numbered) begin
-          if (!live_number.exists(presented[port].crossing)) begin
+          if (!live_number.exists(presented[port].stamp)) begin
             fail($sformatf("bench hit on port %0d has no crossing number", port));
             continue;
           end
           presented[port].word = {presented[port].tube,
-                                  live_number[presented[port].crossing][11:0],
+                                  live_number[presented[port].stamp][11:0],
                                   presented[port].fine,
                                   presented[port].width};
         end
@@ -543,7 +553,7 @@ module concentrator_tb;
       found = -1;
       foreach (expected[index]) begin
         logic [11:0] number;
-        number = 12'((int'(record.number) + expected[index].crossing - record.start) % ORBIT);
+        number = 12'((int'(record.number) + expected[index].crossing - record.start) % orbit_length);
         if (!used[index] && word[31:27] == expected[index].tube && word[26:15] == number
             && word[14:10] == expected[index].fine && word[9:0] == expected[index].width) begin
           found = index;
@@ -923,6 +933,7 @@ module concentrator_tb;
                           bit optional = 1'b0);
     hit_t hit;
     hit.crossing = hit_crossing;
+    hit.stamp    = hit_crossing;
     hit.offer    = hit_crossing + lateness;
     hit.taken    = -1;
     hit.numbered = 1'b1;
@@ -939,6 +950,7 @@ module concentrator_tb;
   task automatic send_raw(int port, logic [31:0] word);
     hit_t hit;
     hit.crossing = -1_000_000;
+    hit.stamp    = -1_000_000;
     hit.offer    = crossing + 1;
     hit.taken    = -1;
     hit.numbered = 1'b0;
@@ -999,11 +1011,13 @@ module concentrator_tb;
       end
     end
     if (target == 0 && address == 8'h01) latency = value & 2047;
+    if (target == 0 && address == 8'h02) orbit_length = value & 4095;
     if (target == 0 && address == 8'h03) trigger_enable = value[0];
   endfunction
 
   function automatic void model_defaults();
     latency        = int'(LATENCY_DEFAULT);
+    orbit_length   = int'(ORBIT_DEFAULT);
     trigger_enable = 1'b1;
     for (int part = 0; part < 4; part++) begin
       part_window[part]    = int'(WINDOW_DEFAULT);
@@ -1067,14 +1081,16 @@ module concentrator_tb;
     end
     for (int port = 0; port < 16; port++) begin
       foreach (sent[port][index]) sent[port][index].optional = 1'b1;
-      legal_taken[port]   = 0;
-      illegal_taken[port] = 0;
+      legal_taken[port]    = 0;
+      illegal_taken[port]  = 0;
+      optional_taken[port] = 0;
+      beyond_taken[port]   = 0;
     end
     read_expect.delete();
     model_defaults();
 
     // A latency other than the default leaves the trigger numbering undefined until it is restored
-    if (run_latency != latency) begin
+    if (run_latency != latency || run_orbit != orbit_length) begin
       cancel_triggers();
       trigger_gate = 1 << 30;
     end
@@ -1122,20 +1138,25 @@ module concentrator_tb;
     end
   endtask
 
-  // Latency change with triggers disabled, as the top registers require
-  task automatic set_latency(int value);
-    run_latency = value;
-    if (latency == value) return;
+  // Latency and orbit change with triggers disabled, as the top registers require
+  task automatic set_timing(int latency_value, int orbit_value);
+    run_latency = latency_value;
+    run_orbit   = orbit_value;
+    if (latency == latency_value && orbit_length == orbit_value) return;
     trigger_gate = 1 << 30;
     cfg_write(0, 8'h03, 0);
-    cfg_write(0, 8'h01, value);
+    if (latency != latency_value) cfg_write(0, 8'h01, latency_value);
+    if (orbit_length != orbit_value) begin
+      cfg_write(0, 8'h02, orbit_value);
+      cfg_write(7, 8'h04, orbit_value);
+    end
     send_bcr();
     cfg_write(0, 8'h03, 1);
   endtask
 
   // A core reset returns latency and orbit to their defaults
   task automatic restore_after_core_reset();
-    set_latency(run_latency);
+    set_timing(run_latency, run_orbit);
   endtask
 
   // Wait for every scheduled trigger and its event
@@ -1165,7 +1186,7 @@ module concentrator_tb;
     if (trigger_gate < frame + 2) trigger_gate = frame + 2;
   endtask
 
-  task automatic startup(int start_latency = int'(LATENCY_DEFAULT));
+  task automatic startup(int start_latency = int'(LATENCY_DEFAULT), int start_orbit = int'(ORBIT_DEFAULT));
     model_defaults();
     trigger_gate = 1 << 30;
     relax_from   = 1 << 30;
@@ -1175,8 +1196,36 @@ module concentrator_tb;
     #1;
     core_rst_n = 1'b0;
     bx_rst_n   = 1'b0;
-    repeat (4) @(posedge bx_clk);
+
+    // Reset in test mode, which passes the reset pins straight through
+    test_mode = 1'b1;
+    repeat (RESET_CROSSINGS) @(posedge bx_clk);
     armed = 1'b1;
+    #(real'($urandom_range(0, 2000)) / 100.0);
+    bx_rst_n   = 1'b1;
+    core_rst_n = 1'b1;
+    wait_ports_ready();
+    wait_crossings(4);
+    if (ul_valid !== 1'b0) fail("uplink not idle after a reset in test mode");
+
+    // One word a crossing keeps every port ready
+    strict_ready = 1'b1;
+    for (int index = 0; index < 14; index++) begin
+      for (int port = 0; port < 16; port++) send_raw(port, {5'd31, 12'd0, 5'(index), 10'(port)});
+    end
+    wait_crossings(24);
+    strict_ready = 1'b0;
+    for (int port = 0; port < 16; port++) begin
+      if (presenting[port] || pending[port].size() != 0) fail($sformatf("port %0d still holds test-mode words", port));
+      illegal_taken[port] = 0;
+    end
+
+    // Functional reset after test
+    core_rst_n = 1'b0;
+    bx_rst_n   = 1'b0;
+    repeat (2) @(posedge bx_clk);
+    test_mode = 1'b0;
+    repeat (2) @(posedge bx_clk);
     #(real'($urandom_range(0, 2000)) / 100.0);
     #(RESET_CROSSINGS * BX_PERIOD_NS);
     if ($urandom_range(0, 1)) begin
@@ -1191,7 +1240,7 @@ module concentrator_tb;
     wait_ports_ready();
     wait_crossings(8);
     send_bcr();
-    set_latency(start_latency);
+    set_timing(start_latency, start_orbit);
   endtask
 
   // Every word taken at a port is written, dropped late or illegal, or dropped on overflow
@@ -1207,8 +1256,10 @@ module concentrator_tb;
         fail($sformatf("sl%0d layer %0d: %0d written, %0d late, %0d overflow, but %0d words taken",
                        port / 4, port % 4, written, late, overflow, legal_taken[port] + illegal_taken[port]));
       end
-      if (expect_no_drops && int'(written) != legal_taken[port]) begin
-        fail($sformatf("sl%0d layer %0d: %0d hits written of %0d", port / 4, port % 4, written, legal_taken[port]));
+      if (expect_no_drops && (int'(written) > legal_taken[port] - beyond_taken[port]
+                              || int'(written) < legal_taken[port] - beyond_taken[port] - optional_taken[port])) begin
+        fail($sformatf("sl%0d layer %0d: %0d hits written of %0d, %0d of them 5 or 6 and %0d over 6 crossings late",
+                       port / 4, port % 4, written, legal_taken[port], optional_taken[port], beyond_taken[port]));
       end
     end
     for (int part = 0; part < 4; part++) begin
@@ -1286,9 +1337,16 @@ module concentrator_tb;
     trigger_ppm     = TRIGGER_PPM;
     random_triggers = 1'b1;
 
-    // Windows across the orbit wrap
+    // Windows across the orbit wrap, with hits up to 4 crossings late on both sides
     for (int orbit_index = 0; orbit_index < 4; orbit_index++) begin
-      schedule_trigger(first_numbered + ORBIT * orbit_index + ORBIT - 8 + latency);
+      int wrap;
+      wrap = first_numbered + orbit_length * (orbit_index + 1);
+      schedule_trigger(wrap - 8 + latency);
+      for (int port = 0; port < 16; port++) begin
+        for (int offset = -4; offset <= 4; offset += 2) begin
+          send_hit(port, wrap + offset + port % 2, 4, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        end
+      end
     end
     wait_until(trigger_gate);
     trigger_start     = crossing;
@@ -1370,14 +1428,47 @@ module concentrator_tb;
       end
     end
     schedule_trigger(base + 120);
-
     wait_until(base + 200);
     drain(4000);
+
+    // Window 4: six tracks that use every pairing slot of every layer
+    base = crossing + latency + 20;
+    for (int part = 0; part < 4; part++) begin
+      for (int track = 0; track < PAIR_DEPTH; track++) begin
+        int tube;
+        tube = 2 + 3 * track;
+        send_hit(part * 4 + 0, base - latency + track + 1, 0, tube, 0, random_width());
+        send_hit(part * 4 + 2, base - latency + track + 1, 0, tube, 0, random_width());
+        send_hit(part * 4 + 1, base - latency + 14 - track, 0, tube, 20, random_width());
+        send_hit(part * 4 + 3, base - latency + 14 - track, 0, tube, 20, random_width());
+      end
+    end
+    schedule_trigger(base);
+    wait_until(base + 20);
+    drain(4000);
+
+    // Window 5: a drift time below zero still holds its pairing slot in u_sl3
+    cfg_write(4, 8'h01, 100);
+    cfg_write(4, 8'h02, 440);
+    base = crossing + latency + 20;
+    send_hit(12, base - latency + 2, 0, 7, 0, random_width());
+    for (int offset = 3; offset < 8; offset++) begin
+      send_hit(12, base - latency + offset, 0, 12 + offset, 9, random_width());
+    end
+    send_hit(12, base - latency + 10, 0, 3, 0, random_width());
+    send_hit(13, base - latency + 10, 0, 3, 0, random_width());
+    send_hit(14, base - latency + 10, 0, 3, 0, random_width());
+    send_hit(15, base - latency + 10, 0, 3, 0, random_width());
+    schedule_trigger(base);
+    wait_until(base + 20);
+    drain(4000);
+    if (candidates_checked == 0) fail("no candidate was checked");
+
     for (int part = 0; part < 4; part++) begin
       expect_register(part + 1, 8'h1C, cand_loss_windows[part], $sformatf("sl%0d cand_loss", part));
     end
     if (cand_loss_windows[0] != 1 || cand_loss_windows[1] != 1 || cand_loss_windows[2] != 2
-        || cand_loss_windows[3] != 1) begin
+        || cand_loss_windows[3] != 2) begin
       fail($sformatf("candidate loss windows %0d %0d %0d %0d", cand_loss_windows[0], cand_loss_windows[1],
                      cand_loss_windows[2], cand_loss_windows[3]));
     end
@@ -1468,6 +1559,69 @@ module concentrator_tb;
     command_fifo.push_back({CMD_CFG_DATA, 4'd0, 8'h05});
     expect_register(3, 8'h03, int'(TOLERANCE_DEFAULT), "sl2 tolerance after stray data");
     expect_register(0, 8'h14, 3, "reserved");
+
+    // Read-only and unused addresses
+    cfg_write(0, 8'h00, 16'h1234);
+    cfg_write(0, 8'h10, 16'h0055);
+    cfg_write(1, 8'h10, 16'h0077);
+    cfg_write(1, 8'h06, 16'h0033);
+    expect_register(0, 8'h00, 16'hC0DE, "id after a write");
+    expect_register(0, 8'h10, triggers_sent, "triggers after a write");
+    expect_register(0, 8'h03, 1, "control");
+    expect_register(0, 8'h20, 0, "unused top address");
+    expect_register(1, 8'h10, 0, "sl0 late after a write");
+    expect_register(1, 8'h06, 0, "unused sl0 address");
+    expect_register(1, 8'h30, 0, "unused sl0 address 30");
+    for (int part = 0; part < 4; part++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        expect_register(part + 1, 8'h18 + layer, 0, $sformatf("sl%0d lag %0d", part, layer));
+      end
+    end
+
+    // Partition settings read back
+    cfg_write(2, 8'h01, 16'hFC00 | 16'd333);
+    cfg_write(2, 8'h02, 16'hFC00 | 16'd777);
+    cfg_write(3, 8'h04, 16'hF000 | 16'd3000);
+    cfg_write(4, 8'h05, 16'hFFF6);
+    expect_register(2, 8'h01, 333, "sl1 t0");
+    expect_register(2, 8'h02, 777, "sl1 tmax");
+    expect_register(3, 8'h04, 3000, "sl2 orbit");
+    expect_register(4, 8'h05, 6, "sl3 layer_mask");
+    expect_register(1, 8'h01, 0, "sl0 t0");
+    expect_register(1, 8'h02, int'(TMAX_DEFAULT), "sl0 tmax");
+    expect_register(2, 8'h00, int'(WINDOW_DEFAULT), "sl1 window");
+    expect_register(1, 8'h04, int'(ORBIT_DEFAULT), "sl0 orbit after other writes");
+    expect_register(2, 8'h04, int'(ORBIT_DEFAULT), "sl1 orbit after other writes");
+    expect_register(2, 8'h03, part_tolerance[1], "sl1 tolerance after other writes");
+
+    // Seven reads against a stalled uplink
+    // Four records wait, and the uplink's output word and skid word are taken to count apart
+    // from them, so four to six come out, in order, and the rest are dropped.
+    begin
+      int addresses [7] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h10, 8'h11, 8'h14};
+      int values    [7];
+      values = '{16'hC0DE, latency, orbit_length, 1, triggers_sent, 0, 3};
+      ready_mode = 2;
+      wait_crossings(4);
+      foreach (addresses[index]) begin
+        read_expect.push_back({3'd0, addresses[index][7:0]});
+        command_fifo.push_back({CMD_CFG_HEAD, 1'b0, 3'd0, addresses[index][7:0]});
+      end
+      wait_crossings(60);
+      if (read_result.size() != 0) fail("readback sent while ul_ready was low");
+      ready_mode = 0;
+      wait_crossings(60);
+      if (read_result.size() < 4 || read_result.size() > 6) begin
+        fail($sformatf("%0d of 7 reads against a stalled uplink answered", read_result.size()));
+      end
+      foreach (read_result[index]) begin
+        if (read_result[index] != values[index][15:0]) begin
+          fail($sformatf("waiting read %0d gave %04h, expected %04h", index, read_result[index], values[index][15:0]));
+        end
+      end
+      read_result.delete();
+      read_expect.delete();
+    end
     finish_run();
   endtask
 
@@ -1529,7 +1683,19 @@ module concentrator_tb;
       schedule_trigger(frame);
       schedule_trigger(frame + 3);
     end
-    wait_until(base + 50 * 8 + 20);
+
+    // A hit in every crossing of the longest window
+    begin
+      int frame;
+      frame = base + 50 * 8 + 60;
+      for (int port = 8; port < 12; port++) begin
+        for (int offset = 0; offset < windows[2]; offset++) begin
+          send_hit(port, frame - latency + offset, 0, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        end
+      end
+      schedule_trigger(frame);
+    end
+    wait_until(base + 50 * 8 + 80);
     drain(latency + 4000);
     wait_crossings(20);
     expect_register(4, 8'h22, 0, "sl3 hits of the masked layer");
@@ -1648,6 +1814,7 @@ module concentrator_tb;
         for (int port = 0; port < 16; port++) begin
           hit_t hit;
           hit.crossing = probe_crossing;
+          hit.stamp    = probe_crossing;
           hit.offer    = probe_crossing;
           hit.taken    = -1;
           hit.numbered = 1'b1;
@@ -1782,7 +1949,8 @@ module concentrator_tb;
   // A window closing while the readout of the previous one is busy
   task automatic run_window_close();
     int base;
-    startup(16);
+    int bcr_frame;
+    startup(16, 2120);
     set_traffic(30_000);
     traffic_on = 1'b1;
     base = trigger_gate + 30;
@@ -1805,6 +1973,27 @@ module concentrator_tb;
       schedule_trigger(frame_a + 3);
     end
     wait_until(base + 150 * 8 + 40);
+
+    // BCR three crossings before the short orbit wraps
+    // Traffic stops around it, because an old hit number there is also legal in the new
+    // numbering and is placed by it
+    bcr_frame = first_numbered + orbit_length - 3;
+    schedule_command(bcr_frame, CMD_BCR, 12'd0);
+    for (int frame = bcr_frame - 8; frame < bcr_frame + 120; frame += 20) schedule_trigger(frame + latency);
+    wait_until(bcr_frame - 12);
+    traffic_on = 1'b0;
+
+    // A hit of the crossing before the BCR, 3 late at the port, is 5 late in the new
+    // numbering, which wins, so it is placed two crossings early
+    schedule_trigger(bcr_frame - 17 + latency);
+    for (int port = 0; port < 16; port++) begin
+      send_hit(port, bcr_frame - 1, 3, port, port, random_width());
+      pending[port][pending[port].size() - 1].crossing = bcr_frame - 3;
+    end
+    wait_until(bcr_frame + 12);
+    traffic_on = 1'b1;
+    if (live_number[bcr_frame + 1] != 0 || live_number[bcr_frame] != orbit_length - 3) fail("bench BCR misplaced");
+    wait_until(bcr_frame + latency + 140);
     finish_run();
   endtask
 
@@ -1882,6 +2071,46 @@ module concentrator_tb;
       expected = illegal_taken[port] + probes[port] - probes_found[port];
       expect_register(port / 4 + 1, 8'h10 + port % 4, expected, $sformatf("sl%0d late %0d", port / 4, port % 4));
     end
+
+    // A hit every other crossing in u_sl0 and u_sl1 for 1300 crossings
+    // The buffers stay below half full, so no hit may be lost, while the discard pointer
+    // follows windows 120 crossings apart round all eight slots.
+    begin
+      int burst;
+      burst = crossing + 10;
+      for (int offset = 0; offset < 1300; offset += 2) begin
+        for (int port = 0; port < 8; port++) begin
+          send_hit(port, burst + offset + port % 2, 0, (offset + port) % 24, offset % 32, random_width());
+        end
+      end
+      for (int frame = burst + latency + 20; frame < burst + latency + 1280; frame += 120) schedule_trigger(frame);
+      wait_until(burst + latency + 1300);
+      drain(4000);
+      check_hit_accounting(1'b1);
+    end
+
+    // A hit in every crossing for longer than the buffer holds
+    // Windows of the burst may lose hits to the overflow, so their hits are optional,
+    // but every hit read out must still be one of the window's own.
+    begin
+      int          burst;
+      logic [15:0] overflow;
+      burst      = crossing + 10;
+      relax_from = burst + latency;
+      relax_to   = burst + latency + 800;
+      for (int offset = 0; offset < 700; offset++) begin
+        send_hit(1, burst + offset, 0, offset % 24, offset % 32, random_width());
+        send_hit(6, burst + offset, 0, (offset * 7) % 24, (offset * 3) % 32, random_width());
+      end
+      for (int frame = burst + latency + 40; frame < burst + latency + 700; frame += 60) schedule_trigger(frame);
+      wait_until(burst + latency + 720);
+      drain(4000);
+      check_hit_accounting(1'b0);
+      cfg_read(1, 8'h15, overflow);
+      if (overflow == 16'd0) fail("sl0 layer 1 counted no overflow");
+      cfg_read(2, 8'h16, overflow);
+      if (overflow == 16'd0) fail("sl1 layer 2 counted no overflow");
+    end
     finish_run();
   endtask
 
@@ -1922,6 +2151,7 @@ module concentrator_tb;
     live_value   = 0;
     model_defaults();
     run_latency  = latency;
+    run_orbit    = orbit_length;
     reset_settle = -1;
     trigger_gate = 1 << 30;
     relax_from   = 1 << 30;
@@ -1933,6 +2163,8 @@ module concentrator_tb;
       presenting[port]    = 1'b0;
       legal_taken[port]   = 0;
       illegal_taken[port] = 0;
+      optional_taken[port] = 0;
+      beyond_taken[port]  = 0;
       probes_found[port]  = 0;
     end
     #2;
