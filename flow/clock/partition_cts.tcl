@@ -2,7 +2,7 @@
 # partition_cts.tcl : superlayer clock trees and repair after them
 # ============================================================================
 
-set root     [pwd]
+set root     [expr { [info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : [pwd] }]
 set platform [expr { [info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$root/build/platform/ihp-sg13g2" }]
 set results  [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "$root/build/superlayer/results/ihp-sg13g2/superlayer/base" }]
 set sdc_file [expr { [info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$root/constraints/superlayer/func.sdc" }]
@@ -40,16 +40,15 @@ set_dont_use $withdrawn
 
 # Liberty's fanout limit of 8 holds on clock nets too, so no leaf cluster
 # may take more than 8 sinks. The non-default rule is set by hand below,
-# because the tree's own rule stops repair_timing later (ODB-0445).
+# because the tree's own rule can stop repair_timing later (ODB-0445).
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf                     sg13g2_buf_16 \
-  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
+  -buf_list                     {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
   -sink_clustering_size         8 \
-  -sink_clustering_max_diameter 60 \
-  -macro_clustering_size        4 \
-  -distance_between_buffers     100 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers     200 \
   -apply_ndr                    none \
   -repair_clock_nets
 
@@ -60,6 +59,7 @@ clock_tree_synthesis \
 # Double width and spacing on every clock net that drives only buffers, so
 # that the levels above the leaves see less coupling and resistance
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 create_ndr -name clock_double -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
 set ndr [$block findNonDefaultRule clock_double]
 
@@ -91,7 +91,83 @@ puts "partition_cts: clock_double on $upper_nets upper clock nets"
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock gate outputs
+# ----------------------------------------------------------------------------
+
+# sg13g2_slgcp_1 is the only qualified clock gate, and with the root of its
+# own tree placed far away it gives slews near 1 ns. Each gate whose output
+# slew is over 0.2 ns gets a buffer right beside it.
+set gate_buffers 0
+foreach gate [get_cells -hierarchical -filter "ref_name==sg13g2_slgcp_1"] {
+  set output [get_pins -of $gate -filter "direction==output"]
+  if { [get_property $output slew_max_rise] < 0.2 } {
+    continue
+  }
+  set loads [get_pins -of [get_nets -of $output] -filter "direction==input"]
+  set location [[sta::sta_to_db_inst $gate] getLocation]
+  set name "clock_gate_drive_${gate_buffers}"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+    -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
+  incr gate_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+puts "partition_cts: $gate_buffers clock gates buffered"
+
+# ----------------------------------------------------------------------------
+# Early registers
+# ----------------------------------------------------------------------------
+
+# The builder does not balance gated branches against free ones, and some
+# registers arrive up to 0.5 ns before the bulk of their clock. Registers
+# more than 0.25 ns before the 95th percentile get a buffer of their own in
+# front of them, one group for each driver, for up to three rounds.
+# Arrivals are the slow corner's, which is the larger of the two loaded.
+set early_margin 0.25
+set clock_sinks {}
+foreach clock {core_clk bx_clk} {
+  lappend clock_sinks $clock [get_pins -of [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"]
+}
+
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+  foreach {clock sinks} $clock_sinks {
+    set arrivals {}
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      if { abs($arrival) < 1e6 } {
+        lappend arrivals [list $pin $arrival]
+      }
+    }
+    set sorted [lsort -real -index 1 $arrivals]
+    set target [lindex $sorted [expr { int(0.95 * ([llength $sorted] - 1)) }] 1]
+
+    set groups [dict create]
+    foreach entry $arrivals {
+      lassign $entry pin arrival
+      if { $arrival < $target - $early_margin } {
+        set driver [get_full_name [get_pins -of [get_nets -of $pin] -filter "direction==output"]]
+        dict lappend groups $driver $pin
+      }
+    }
+
+    foreach driver [dict keys $groups] {
+      set pins [dict get $groups $driver]
+      set location [[sta::sta_to_db_inst [get_cells -of [lindex $pins 0]]] getLocation]
+      set name "clock_early_${added}"
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name $name -net_name ${name}_net \
+        -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
+      incr added
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "partition_cts: $added buffers ahead of early registers"
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
@@ -104,8 +180,30 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_latency -clocks core_clk
-report_clock_latency -clocks bx_clk
+foreach corner {slow fast} {
+  report_clock_latency -clocks core_clk -scenes $corner
+  report_clock_latency -clocks bx_clk -scenes $corner
+}
+
+# Mean internal insertion at the slow corner, from the clock pin to the
+# registers, for the balance of the top's registers against this tree
+set latency_file [open $results/clock_latency.txt w]
+foreach clock {core_clk bx_clk} {
+  set root_iterm [lindex [[$block findNet $clock] getITerms] 0]
+  set root_pin [get_pins [[$root_iterm getInst] getName]/[[$root_iterm getMTerm] getName]]
+  set port_arrival [get_property $root_pin arrival_max_rise]
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) < 1e6 } {
+      set sum [expr { $sum + $arrival }]
+      incr count
+    }
+  }
+  puts $latency_file [format "%-10s %6.3f" $clock [expr { $sum / $count - $port_arrival }]]
+}
+close $latency_file
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -1,0 +1,541 @@
+# ============================================================================
+# top_trunk.tcl : concentrator clock trunks, H-trees and register taps
+# ============================================================================
+
+set root       [expr { [info exists ::env(FLOW_ROOT)] ? $::env(FLOW_ROOT) : [pwd] }]
+set platform   [expr { [info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$root/build/platform/ihp-sg13g2" }]
+set results    [expr { [info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "$root/build/concentrator/results/ihp-sg13g2/concentrator/base" }]
+set views      [expr { [info exists ::env(PARTITION_RESULTS)] ? $::env(PARTITION_RESULTS) : "$root/build/superlayer/results/ihp-sg13g2/superlayer/base" }]
+set sdc_file   [expr { [info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "$root/constraints/concentrator/func.sdc" }]
+set sram       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Views and placed database
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
+read_liberty -corner slow $views/superlayer_slow.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+read_liberty -corner fast $views/superlayer_fast.lib
+
+read_db $results/3_place.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+# Clock wires are estimated as Metal5, the layer of the trunks, which hold
+# most of the top's clock wire. The platform's clock figure is close to
+# Metal2 and would overstate the trunks' resistance by seven times.
+set_wire_rc -clock -layer Metal5
+
+set withdrawn {}
+set list_file [open $root/flow/qualified_cells.csv]
+foreach line [split [read $list_file] "\n"] {
+  lassign [split $line ","] cell status
+  if { $status == "withdrawn" } {
+    lappend withdrawn $cell
+  }
+}
+close $list_file
+set_dont_use $withdrawn
+
+# Mean insertion inside the partition at the slow corner, written by its
+# own tree step. The partition views predate that tree, so the top's
+# registers are balanced against this figure.
+if { ![file exists $views/clock_latency.txt] } {
+  utl::error FLW 40 "partition clock latency $views/clock_latency.txt not found"
+}
+set partition_latency [dict create]
+set latency_file [open $views/clock_latency.txt]
+foreach line [split [read $latency_file] "\n"] {
+  if { [llength $line] == 2 } {
+    dict set partition_latency {*}$line
+  }
+}
+close $latency_file
+
+# ----------------------------------------------------------------------------
+# Floorplan by query
+# ----------------------------------------------------------------------------
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set partitions {}
+set sram_top 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master == "superlayer" } {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  } elseif { [string match "RM_IHPSG13_*" $master] } {
+    set sram_top [expr { max($sram_top, [[$inst getBBox] yMax]) }]
+  }
+}
+if { [llength $partitions] != 4 || $sram_top == 0 } {
+  utl::error FLW 41 "expected four partitions and the event SRAMs"
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set partition_bottom [[[lindex $partitions 0] getBBox] yMin]
+
+# The trunks run in the band between the SRAM halo and the row cut under
+# the partitions, one row apart
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set halo       [expr { round(10.0 * $dbu) }]
+set band_top   [expr { $partition_bottom - $halo - $row_height }]
+set band_low   [expr { $sram_top + $halo }]
+if { $band_top - $band_low < 4 * $row_height } {
+  utl::error FLW 42 "no band for the trunks above the SRAM pin edge"
+}
+
+set segment [expr { round(500.0 * $dbu) }]
+set trunk_cell [$db findMaster sg13g2_buf_16]
+set tap_cell   [$db findMaster sg13g2_buf_8]
+
+# ----------------------------------------------------------------------------
+# Buffer placement helpers
+# ----------------------------------------------------------------------------
+
+# The station regions cover the band under each partition, and the
+# legalizer keeps every cell outside a group out of them. A clock buffer
+# placed inside one therefore joins that region's group, or it would be
+# legalized hundreds of microns away from its load.
+proc join_region { inst } {
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        [lindex [$region getGroups] 0] addInst $inst
+        return
+      }
+    }
+  }
+}
+
+proc add_buffer { name master x y input output } {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  join_region $inst
+  return $inst
+}
+
+proc add_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Repeaters at equal steps from (x1, y) to (x2, y), then a node buffer at
+# x2. Every branch of one level has the same length, so it gets the same
+# count and the same spacing.
+proc add_branch { prefix master x1 x2 y input segment } {
+  set length [expr { abs($x2 - $x1) }]
+  set steps  [expr { max(1, int(ceil(double($length) / $segment))) }]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr { $x1 + ($x2 - $x1) * $step / $steps }]
+    set next [add_net ${prefix}_${step}]
+    add_buffer ${prefix}_buf_${step} $master $x $y $net $next
+    set net $next
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and H-tree for each clock
+# ----------------------------------------------------------------------------
+
+set tap_nets     {}
+set trunk_nets   {}
+set tap_drivers  [dict create]
+
+set lane 0
+foreach clock {core_clk bx_clk} {
+  set port_net [$block findNet $clock]
+  set port_box [[$block findBTerm $clock] getBBox]
+  set lane_y   [expr { $band_top - $lane * $row_height }]
+
+  # Sinks: the four partition pins and the top's own clock pins
+  set pins {}
+  set sinks {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] == "superlayer" } {
+      lappend pins $iterm
+    } else {
+      lappend sinks $iterm
+    }
+    $iterm disconnect
+  }
+  if { [llength $pins] != 4 } {
+    utl::error FLW 43 "$clock reaches [llength $pins] partition pins, expected 4"
+  }
+  set pins [lsort -command { apply { {a b} {
+    expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }
+  } } } $pins]
+  set pin_x [lmap iterm $pins { expr { ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2 } }]
+
+  # Root at the port, up the west edge into the band, then east to the middle
+  set root_x [expr { [$core xMin] + round(5.0 * $dbu) }]
+  set root_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]
+  set root_net [add_net ${clock}_root]
+  add_buffer ${clock}_root_buf $trunk_cell $root_x $root_y $port_net $root_net
+
+  set middle_x [expr { ([lindex $pin_x 0] + [lindex $pin_x 3]) / 2 }]
+  set rise [expr { $lane_y - $root_y }]
+  set net  $root_net
+  set steps [expr { max(1, int(ceil(double($rise) / $segment))) - 1 }]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set next [add_net ${clock}_rise_${step}]
+    add_buffer ${clock}_rise_buf_${step} $trunk_cell $root_x [expr { $root_y + $rise * $step / ($steps + 1) }] $net $next
+    set net $next
+  }
+  set middle_net [add_branch ${clock}_trunk $trunk_cell $root_x $middle_x $lane_y $net $segment]
+
+  # H-tree: the middle to the two pair centres, each centre to its two pins
+  set leaves {}
+  foreach pair {{0 1} {2 3}} side {west east} {
+    set pair_x [expr { ([lindex $pin_x [lindex $pair 0]] + [lindex $pin_x [lindex $pair 1]]) / 2 }]
+    set pair_net [add_branch ${clock}_h1_${side} $trunk_cell $middle_x $pair_x $lane_y $middle_net $segment]
+    foreach index $pair {
+      set leaf_net [add_branch ${clock}_h2_${index} $trunk_cell $pair_x [lindex $pin_x $index] $lane_y $pair_net $segment]
+      [lindex $pins $index] connect $leaf_net
+      lappend leaves $leaf_net
+    }
+  }
+
+  foreach net [$block getNets] {
+    if { [string match "${clock}_*" [$net getName]] } {
+      lappend trunk_nets $net
+    }
+  }
+
+  # Taps for the top's own registers, each at its leaf
+  set tap_y [expr { $lane_y - 2 * $row_height }]
+  for {set index 0} {$index < 4} {incr index} {
+    set tap_net [add_net ${clock}_tap_${index}]
+    set driver [add_buffer ${clock}_tap_buf_${index} $tap_cell [lindex $pin_x $index] $tap_y [lindex $leaves $index] $tap_net]
+    lappend tap_nets $tap_net
+    dict set tap_drivers $clock $index $driver
+  }
+
+  # Each top sink joins the tap of the nearest partition pin
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set nearest 0
+    for {set index 1} {$index < 4} {incr index} {
+      if { abs($x - [lindex $pin_x $index]) < abs($x - [lindex $pin_x $nearest]) } {
+        set nearest $index
+      }
+    }
+    $iterm connect [$block findNet ${clock}_tap_${nearest}]
+  }
+  puts "top_trunk: $clock with [llength $sinks] top sinks on four taps"
+  incr lane
+}
+
+# ----------------------------------------------------------------------------
+# Trunk routing rule
+# ----------------------------------------------------------------------------
+
+create_ndr -name trunk_double -width {Metal5 *2} -spacing {Metal5 *2}
+set ndr [$block findNonDefaultRule trunk_double]
+foreach net $trunk_nets {
+  if { ![string match "*_tap_*" [$net getName]] } {
+    $net setNonDefaultRule $ndr
+  }
+}
+
+global_connect
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach net $trunk_nets {
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    set location [[$driver getInst] getLocation]
+    puts [format "top_trunk: %-24s at %8.2f %8.2f" [[$driver getInst] getName] \
+      [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trees below the taps
+# ----------------------------------------------------------------------------
+
+# Only listed nets get a tree, and those behind a clock gate are listed too
+set tree_nets [lmap net $tap_nets { $net getName }]
+foreach net $tap_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getName] == "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] == "CLK" } {
+      set gated [[$inst findITerm GCLK] getNet]
+      if { $gated != "NULL" } {
+        lappend tree_nets [$gated getName]
+      }
+    }
+  }
+}
+
+clock_tree_synthesis \
+  -clk_nets                     [join $tree_nets " "] \
+  -root_buf                     sg13g2_buf_16 \
+  -buf_list                     {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 100 \
+  -distance_between_buffers     200 \
+  -apply_ndr                    none \
+  -repair_clock_nets
+
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock gate outputs
+# ----------------------------------------------------------------------------
+
+# sg13g2_slgcp_1 is the only qualified clock gate, and with the root of its
+# own tree placed far away it gives slews near 1 ns. Each gate whose output
+# slew is over 0.2 ns gets a buffer right beside it.
+set gate_buffers 0
+foreach gate [get_cells -hierarchical -filter "ref_name==sg13g2_slgcp_1"] {
+  set output [get_pins -of $gate -filter "direction==output"]
+  if { [get_property $output slew_max_rise] < 0.2 } {
+    continue
+  }
+  set loads [get_pins -of [get_nets -of $output] -filter "direction==input"]
+  set location [[sta::sta_to_db_inst $gate] getLocation]
+  set name "clock_gate_drive_${gate_buffers}"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+    -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
+  join_region [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+  incr gate_buffers
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "top_trunk: $gate_buffers clock gates buffered"
+
+# ----------------------------------------------------------------------------
+# Balance of the top's registers against the partitions
+# ----------------------------------------------------------------------------
+
+# Each register belongs to the tap that its clock pin traces back to,
+# through the tree buffers and the gates
+proc tap_of { pin clock } {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if { [regexp "^${clock}_tap_(\[0-3\])\$" [$net getName] -> index] } {
+      return $index
+    }
+    foreach other [$net getITerms] {
+      set index [lsearch -exact $::partitions [$other getInst]]
+      if { $index >= 0 } {
+        return $index
+      }
+    }
+    if { [$net getFirstOutput] == "NULL" } {
+      return -1
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set iterm [$inst findITerm [expr { [[$inst getMaster] getName] == "sg13g2_slgcp_1" ? "CLK" : "A" }]]
+    if { $iterm == "NULL" } {
+      return -1
+    }
+  }
+  return -1
+}
+
+# Late arrivals of the top's own registers of one clock, by tap. Arrivals
+# are the slow corner's, the larger of the two loaded.
+proc top_arrivals { clock } {
+  set groups [dict create 0 {} 1 {} 2 {} 3 {}]
+  foreach pin [get_pins -of [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] getName] == "superlayer" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set index [tap_of $pin $clock]
+    if { abs($arrival) < 1e6 && $index >= 0 } {
+      dict lappend groups $index [list $pin $arrival]
+    }
+  }
+  return $groups
+}
+
+# The partition's registers spread evenly about their mean, and each tap
+# places the 90th percentile of its own registers 0.1 ns after that mean
+set stage_delay 0.13
+set chain 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  foreach clock {core_clk bx_clk} {
+    set groups [top_arrivals $clock]
+    for {set index 0} {$index < 4} {incr index} {
+      set pin_arrival [get_property [get_pins [[lindex $partitions $index] getName]/$clock] arrival_max_rise]
+      set target [expr { $pin_arrival + [dict get $partition_latency $clock] }]
+      set sorted [lsort -real -index 1 [dict get $groups $index]]
+      if { [llength $sorted] == 0 } {
+        continue
+      }
+      set late [lindex $sorted [expr { int(0.9 * ([llength $sorted] - 1)) }] 1]
+      set stages [expr { int(floor(($target + 0.1 - $late) / $stage_delay)) }]
+      puts [format "top_trunk: %s tap %d pin %.3f target %.3f registers %.3f stages %d" \
+        $clock $index $pin_arrival $target $late $stages]
+      set tap [dict get $tap_drivers $clock $index]
+      for {set step 0} {$step < $stages} {incr step} {
+        set location [$tap getLocation]
+        set name "${clock}_delay_${chain}"
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins [$tap getName]/A]] -buffer_name $name -net_name ${name}_net \
+          -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
+        join_region [[[[$tap findITerm A] getNet] getFirstOutput] getInst]
+        incr chain
+        incr changed
+      }
+    }
+  }
+  if { !$changed } {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "top_trunk: $chain delay buffers ahead of the taps"
+
+# A gate whose registers still arrive more than 0.25 ns after the
+# partitions' mean takes its clock from the leaf itself, ahead of the delay
+# chain, the tap buffer and the tap's tree. These are gates of registers
+# that the placer spread over a millimetre or more.
+proc gate_of { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" || [string match "*_tap_*" [[$iterm getNet] getName]] } {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { $master == "sg13g2_slgcp_1" } {
+      return $inst
+    }
+    if { ![string match "sg13g2_buf_*" $master] } {
+      return NULL
+    }
+    set iterm [$inst findITerm A]
+  }
+  return NULL
+}
+
+set rewired 0
+foreach clock {core_clk bx_clk} {
+  set groups [top_arrivals $clock]
+  for {set index 0} {$index < 4} {incr index} {
+    set partition_pin [[lindex $partitions $index] findITerm $clock]
+    set target [expr { [get_property [get_pins [[lindex $partitions $index] getName]/$clock] arrival_max_rise] \
+      + [dict get $partition_latency $clock] }]
+    set gates [dict create]
+    foreach entry [dict get $groups $index] {
+      lassign $entry pin arrival
+      set gate [gate_of $pin]
+      if { $gate != "NULL" } {
+        dict lappend gates [$gate getName] $arrival
+      }
+    }
+    foreach name [dict keys $gates] {
+      set values [dict get $gates $name]
+      if { [tcl::mathop::+ {*}$values] / [llength $values] < $target + 0.25 } {
+        continue
+      }
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [$partition_pin getNet]
+      incr rewired
+    }
+  }
+}
+puts "top_trunk: $rewired late gates moved to their leaf"
+estimate_parasitics -placement
+
+# Registers more than 0.15 ns before the partitions' mean then get a buffer
+# of their own, one group for each driver, for up to five rounds
+set early 0
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
+  foreach clock {core_clk bx_clk} {
+    set groups [top_arrivals $clock]
+    for {set index 0} {$index < 4} {incr index} {
+      set pin_arrival [get_property [get_pins [[lindex $partitions $index] getName]/$clock] arrival_max_rise]
+      set target [expr { $pin_arrival + [dict get $partition_latency $clock] }]
+      set drivers [dict create]
+      foreach entry [dict get $groups $index] {
+        lassign $entry pin arrival
+        if { $arrival < $target - 0.15 } {
+          dict lappend drivers [get_full_name [get_pins -of [get_nets -of $pin] -filter "direction==output"]] $pin
+        }
+      }
+      foreach driver [dict keys $drivers] {
+        set pins [dict get $drivers $driver]
+        set location [[sta::sta_to_db_inst [get_cells -of [lindex $pins 0]]] getLocation]
+        set name "clock_early_${early}"
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name $name -net_name ${name}_net \
+          -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]]
+        join_region [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+        incr early
+        incr changed
+      }
+    }
+  }
+  if { !$changed } {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "top_trunk: $early buffers ahead of early registers"
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach clock {core_clk bx_clk} {
+  foreach partition $partitions {
+    set pin [get_pins [$partition getName]/$clock]
+    puts [format "top_trunk: %s at %s %.3f ns" $clock [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  foreach corner {slow fast} {
+    report_clock_latency -clocks $clock -scenes $corner
+  }
+}
+
+if { ![info exists ::env(CLOCK_SKIP_REPAIR)] || !$::env(CLOCK_SKIP_REPAIR) } {
+  repair_timing -setup -setup_margin 0.0 -verbose
+  repair_timing -hold -hold_margin 0.1 -verbose
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+report_worst_slack -max
+report_worst_slack -min
+
+write_db  $results/4_1_cts.odb
+write_sdc $results/4_cts.sdc
