@@ -49,8 +49,12 @@ check scan_shift_superlayer python3 scripts/scan_shift.py --top superlayer \
 check scan_shift_concentrator python3 scripts/scan_shift.py --top concentrator \
   --netlist "${top}/6_final.v" --netlist "${sl}/6_final.v" --chains "${top}/scan_chains.txt" \
   --chains "u_sl0,u_sl1,u_sl2,u_sl3=${sl}/scan_chains.txt" --out build/signoff/scan_shift_concentrator
-check flat_timing  openroad -no_splash -exit -threads "${cores}" scripts/flat_timing.tcl
-check clock_report openroad -no_splash -exit -threads "${cores}" scripts/clock_report.tcl
+for mode in func shift; do for corner in slow fast; do
+  check "flat_timing_${mode}_${corner}" env MODE="${mode}" CORNER="${corner}" sta -exit scripts/flat_timing.tcl
+done; done
+for corner in slow fast; do
+  check "clock_report_${corner}" env CORNER="${corner}" sta -exit scripts/clock_report.tcl
+done
 
 echo "signoff_all: $(grep -c ' pass ' "${log}") passed, ${failed} failed"
 [ "${failed}" -eq 0 ]
