@@ -68,3 +68,22 @@ check-withdrawn:
 
 check-floorplan:
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py superlayer $(call results,superlayer)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Top synthesis for the early check
+# ----------------------------------------------------------------------------
+
+# The partition is a black box from its RTL ports, so this needs no
+# partition views and runs in CI
+.PHONY: synth-concentrator-check
+
+synth-concentrator-check: setup
+	mkdir -p $(FLOW_BUILD)/concentrator_check
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/concentrator/synth_check.mk WORK_HOME=$(FLOW_BUILD)/concentrator_check \
+	  FLOW_ROOT=$(FLOW_ROOT) NUM_CORES=$(NUM_CORES) TMPDIR=/tmp clean_synth \
+	  $(FLOW_BUILD)/concentrator_check/results/ihp-sg13g2/concentrator/base/1_2_yosys.v
+	python3 $(FLOW_ROOT)/scripts/strip_blackbox_parameters.py superlayer \
+	  $(FLOW_BUILD)/concentrator_check/results/ihp-sg13g2/concentrator/base/1_2_yosys.v \
+	  $(FLOW_BUILD)/concentrator_check/concentrator.v
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(FLOW_BUILD)/concentrator_check/concentrator.v
