@@ -134,8 +134,12 @@ that it holds when the hit leaves the crossing FIFO (Section 5.3) and
 accepts a measured lateness from -2 to 6 crossings. Any other hit is
 dropped and counted as a late hit. The measured lateness is the port
 lateness or one more, and more for a hit that waited in its FIFO, so
-hits up to 4 crossings late at the port are always taken, hits 5 and 6
-late may be taken or dropped, and later hits are dropped. Hits that
+hits up to 4 crossings late at the port are always taken while at most
+one word waits ahead of them in the FIFO, hits 5 and 6 late may be taken
+or dropped, and later hits are dropped. Hits offered before their own
+crossing are outside this guarantee: up to 2 crossings early they are
+taken, and earlier ones may be taken or dropped. A hit that waits behind
+such early hits can be measured more than 6 late and dropped. Hits that
 leave the FIFO before the first time entry after a reset wait there
 until that entry is applied. Hits of one
 crossing in one layer leave the reorder stage in the order in which they

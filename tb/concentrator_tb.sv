@@ -479,12 +479,18 @@ module concentrator_tb;
         // Random traffic stays out of the 5 to 6 crossing band, where taking is optional
         if (presented[port].random && next - presented[port].crossing > 4) continue;
         if (presented[port].numbered) begin
-          if (!live_number.exists(presented[port].stamp)) begin
+          int number;
+          // An early hit takes the number that its crossing will have
+          if (live_number.exists(presented[port].stamp)) begin
+            number = live_number[presented[port].stamp];
+          end else if (presented[port].stamp > next && live_number.exists(next)) begin
+            number = (live_number[next] + presented[port].stamp - next) % orbit_length;
+          end else begin
             fail($sformatf("bench hit on port %0d has no crossing number", port));
             continue;
           end
           presented[port].word = {presented[port].tube,
-                                  live_number[presented[port].stamp][11:0],
+                                  12'(number),
                                   presented[port].fine,
                                   presented[port].width};
         end
@@ -1462,6 +1468,29 @@ module concentrator_tb;
     schedule_trigger(base);
     wait_until(base + 20);
     drain(4000);
+
+    // Window 6: the hit just after the window would complete a track
+    // Only the window's own hits may reach the pairing buffer, so no candidate is expected.
+    base = crossing + latency + 20;
+    for (int part = 0; part < 3; part++) begin
+      int window;
+      int time_a;
+      int time_b;
+      int time_c;
+      window = part_window[part];
+      time_a = 32 * window - part_t0[part];
+      time_b = (2 * part_tmax[part] - time_a) / 3;
+      time_c = 2 * part_tmax[part] - time_a - 2 * time_b;
+      send_hit(part * 4 + 0, base - latency + 1, 0, 4, 0, random_width());
+      send_hit(part * 4 + 0, base - latency + window, 0, 10, 0, random_width());
+      send_hit(part * 4 + 1, base - latency + (time_b + part_t0[part]) / 32, 0, 10, (time_b + part_t0[part]) % 32,
+               random_width());
+      send_hit(part * 4 + 2, base - latency + (time_c + part_t0[part]) / 32, 0, 10, (time_c + part_t0[part]) % 32,
+               random_width());
+    end
+    schedule_trigger(base);
+    wait_until(base + 40);
+    drain(4000);
     if (candidates_checked == 0) fail("no candidate was checked");
 
     for (int part = 0; part < 4; part++) begin
@@ -1700,7 +1729,42 @@ module concentrator_tb;
     wait_crossings(20);
     expect_register(4, 8'h22, 0, "sl3 hits of the masked layer");
     expect_register(4, 8'h12, 0, "sl3 late of the masked layer");
+    early_burst(240);
     finish_run();
+  endtask
+
+  // A hit in every crossing on every port, early and then in mixed order
+  // Hits two crossings early stay longest in the reorder stages and keep them
+  // nearly full, and the mixed lateness then inserts hits between held ones.
+  // No hit may be lost, and every port must be ready after the burst.
+  task automatic early_burst(int length);
+    int burst;
+    int not_ready;
+    burst     = crossing + 10;
+    not_ready = 0;
+    for (int offset = 0; offset < length; offset++) begin
+      for (int port = 0; port < 16; port++) begin
+        int lateness;
+        lateness = (offset < length / 2) ? -2 : $urandom_range(0, 6) - 2;
+        send_hit(port, burst + offset - lateness, lateness, $urandom_range(0, 23), $urandom_range(0, 31),
+                 random_width());
+      end
+    end
+    for (int frame = burst + latency + 12; frame < burst + latency + length; frame += 40) schedule_trigger(frame);
+    while (crossing < burst + length + 20) begin
+      @(negedge bx_clk);
+      for (int port = 0; port < 16; port++) if (tdc_ready[port] !== 1'b1) not_ready++;
+    end
+    for (int port = 0; port < 16; port++) begin
+      if (tdc_ready[port] !== 1'b1 || presenting[port] || pending[port].size() != 0) begin
+        fail($sformatf("port %0d not ready or still holding hits after the early burst", port));
+      end
+    end
+    $display("early burst: %0d port crossings not ready", not_ready);
+    wait_until(burst + latency + length + 20);
+    drain(4000);
+    wait_crossings(20);
+    check_hit_accounting(1'b1);
   endtask
 
   // Single hits into an empty buffer, including the first one after each reset
@@ -2039,6 +2103,33 @@ module concentrator_tb;
     startup();
     base = trigger_gate + 20;
     for (int port = 0; port < 16; port++) probes[port] = 0;
+
+    // Words far outside the lateness range
+    // The first set is 514 crossings late. The second is offered at crossing
+    // number 1022 with the number 4 below the orbit length, so it is 1026 late,
+    // and is taken before the late counters are first read.
+    for (int port = 3; port < 16; port += 4) begin
+      send_raw(port, {5'd20, 12'((live_number[crossing] + 2 + orbit_length - 514) % orbit_length), 5'd9, 10'(port)});
+      probes[port]++;
+      beyond_taken[port]++;
+    end
+    for (int port = 12; port < 16; port++) begin
+      hit_t probe;
+      probe.crossing = -1_000_000;
+      probe.stamp    = -1_000_000;
+      probe.offer    = first_numbered + 1022;
+      probe.taken    = -1;
+      probe.numbered = 1'b0;
+      probe.optional = 1'b1;
+      probe.random   = 1'b0;
+      probe.tube     = 5'd21;
+      probe.fine     = 5'd10;
+      probe.width    = 10'(port);
+      probe.word     = {5'd21, 12'(orbit_length - 4), 5'd10, 10'(port)};
+      pending[port].push_back(probe);
+      probes[port]++;
+      beyond_taken[port]++;
+    end
     for (int trigger_index = 0; trigger_index < 10; trigger_index++) begin
       int frame;
       int start;
@@ -2101,8 +2192,16 @@ module concentrator_tb;
       for (int offset = 0; offset < 700; offset++) begin
         send_hit(1, burst + offset, 0, offset % 24, offset % 32, random_width());
         send_hit(6, burst + offset, 0, (offset * 7) % 24, (offset * 3) % 32, random_width());
+        send_hit(11, burst + offset, 0, (offset * 5) % 24, (offset * 7) % 32, random_width());
+        send_hit(12, burst + offset, 0, (offset * 11) % 24, (offset * 5) % 32, random_width());
       end
-      for (int frame = burst + latency + 40; frame < burst + latency + 700; frame += 60) schedule_trigger(frame);
+
+      // Overlapping pairs keep two windows holding hits, and the single window
+      // in the middle moves the pairs to the other slot parity
+      for (int frame = burst + latency + 40; frame < burst + latency + 700; frame += 60) begin
+        schedule_trigger(frame);
+        if (frame != burst + latency + 340) schedule_trigger(frame + 3);
+      end
       wait_until(burst + latency + 720);
       drain(4000);
       check_hit_accounting(1'b0);
@@ -2110,6 +2209,14 @@ module concentrator_tb;
       if (overflow == 16'd0) fail("sl0 layer 1 counted no overflow");
       cfg_read(2, 8'h16, overflow);
       if (overflow == 16'd0) fail("sl1 layer 2 counted no overflow");
+      cfg_read(3, 8'h17, overflow);
+      if (overflow == 16'd0) fail("sl2 layer 3 counted no overflow");
+      cfg_read(4, 8'h14, overflow);
+      if (overflow == 16'd0) fail("sl3 layer 0 counted no overflow");
+    end
+    for (int port = 12; port < 16; port++) begin
+      expect_register(4, 8'h10 + port % 4, illegal_taken[port] + probes[port] - probes_found[port],
+                      $sformatf("sl3 late %0d at the end", port % 4));
     end
     finish_run();
   endtask
