@@ -153,6 +153,48 @@ def check_layers(report, block, level):
     report.check(wires == 0, "%d signal nets routed above %s" % (wires, top))
 
 
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("sg13g2_buf_")
+
+
+# Repair buffers a chain link or the scan enable, so both are traced
+# through buffers. A link continues on the buffer tree under the flop's
+# output that reaches a scan input first.
+def buffer_output(net):
+    frontier = [net]
+    for _ in range(16):
+        following = []
+        for current in frontier:
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal() or not is_buffer(iterm.getInst()):
+                    continue
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is None:
+                    continue
+                if any(load.getMTerm().getName() == "SCD" for load in output.getITerms()):
+                    return output
+                if any(bterm.getName().startswith("scan_out") for bterm in output.getBTerms()):
+                    return output
+                following.append(output)
+        if not following:
+            return None
+        frontier = following
+    return None
+
+
+def on_port_net(net, port):
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not is_buffer(drivers[0]):
+            return False
+        net = drivers[0].findITerm("A").getNet()
+    return False
+
+
 def check_scan(report, block, require_chains):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().isSequential() and not inst.getMaster().isBlock()]
@@ -163,7 +205,7 @@ def check_scan(report, block, require_chains):
 
     scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("sg13g2_sdfrbp")]
     off_enable = [inst.getName() for inst in scan_flops
-                  if inst.findITerm("SCE").getNet() is None or inst.findITerm("SCE").getNet().getName() != "scan_en"]
+                  if not on_port_net(inst.findITerm("SCE").getNet(), "scan_en")]
     report.check(not off_enable, "%d scan flops with SCE off scan_en %s" % (len(off_enable), " ".join(off_enable[:5])))
 
     stitched = [bterm for bterm in block.getBTerms()
@@ -189,7 +231,11 @@ def check_scan(report, block, require_chains):
             loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"
                      and iterm.getInst().getMaster().getName().startswith("sg13g2_sdfrbp")]
             if not loads:
-                break
+                buffered = buffer_output(net)
+                if buffered is None:
+                    break
+                net = buffered
+                continue
             inst = loads[0].getInst()
             if inst.getId() in visited:
                 report.check(False, "chain from %s loops at %s" % (bterm.getName(), inst.getName()))
@@ -199,7 +245,10 @@ def check_scan(report, block, require_chains):
             clocks.add(clock_net.getName() if clock_net else "none")
             length += 1
             net = inst.findITerm("Q").getNet()
-        ends_at_port = net is not None and any(b.getName().startswith("scan_out") for b in net.getBTerms())
+        ends_at_port = net is not None and (
+            any(b.getName().startswith("scan_out") for b in net.getBTerms())
+            or any(iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in")
+                   for iterm in net.getITerms()))
         report.check(ends_at_port and length > 0,
                      "chain %s has %d flops and ends at a scan output" % (bterm.getName(), length))
         report.note("chain %s clock nets: %s" % (bterm.getName(), " ".join(sorted(clocks))[:200]))
