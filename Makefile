@@ -49,9 +49,6 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SL_RESULTS  := build/superlayer/results/ihp-sg13g2/superlayer/base
-TOP_RESULTS := build/concentrator/results/ihp-sg13g2/concentrator/base
-
 signoff: final-superlayer abstract-superlayer final-concentrator
 	bash scripts/signoff_all.sh
 

@@ -69,3 +69,13 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN    = 0.0
 export SKIP_REPORT_METRICS   = 0
+
+# Chains are stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+include $(FLOW_ROOT)/flow/superlayer/backend.mk
+include $(FLOW_ROOT)/flow/superlayer/route.mk

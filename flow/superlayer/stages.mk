@@ -7,7 +7,8 @@ $(eval $(call stage_rule,superlayer,synth,synth,$(PLATFORM_QC)/config.mk $(SL_DI
   $(FLOW_ROOT)/designs/superlayer.json $(call design_files,superlayer)))
 $(eval $(call stage_rule,superlayer,floorplan,floorplan,$(call stamp,superlayer,synth) \
   $(FLOW_ROOT)/flow/common/scan_enable.tcl $(SL_DIR)/pins.tcl $(SL_DIR)/macros.tcl $(SL_DIR)/pdn.tcl))
-$(eval $(call stage_rule,superlayer,place,place,$(call stamp,superlayer,floorplan)))
+$(eval $(call stage_rule,superlayer,place,place,$(call stamp,superlayer,floorplan) \
+  $(FLOW_ROOT)/scripts/scan_stitch.tcl))
 
 # ----------------------------------------------------------------------------
 # Partition superlayer
@@ -21,19 +22,73 @@ floorplan-superlayer: synth-superlayer $(call stamp,superlayer,floorplan)
 
 place-superlayer: floorplan-superlayer $(call stamp,superlayer,place)
 	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(call results,superlayer)/3_place.odb
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py superlayer $(call results,superlayer)/3_place.odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py superlayer $(call results,superlayer)/3_place.odb --chains
 
 timing-superlayer: place-superlayer
 	cd $(FLOW_ROOT) && LEVEL=superlayer openroad -no_splash -exit -threads $(NUM_CORES) \
 	  flow/common/placed_timing.tcl > $(FLOW_BUILD)/superlayer/placed_timing.log 2>&1
 	grep -E "^wns|^worst slack|^tns" $(FLOW_BUILD)/superlayer/placed_timing.log
 
-# Views for the top, one corner per session so the fast view keeps its own
-# clock-to-output
-abstract-superlayer: $(call stamp,superlayer,abstract)
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
 
-$(call stamp,superlayer,abstract): $(call stamp,superlayer,place)
-	for corner in slow typ fast; do \
-	  $(call orfs,superlayer,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner) || exit 1; \
-	done
+SL_RESULTS := $(call results,superlayer)
+SL_BACKEND := $(SL_DIR)/config.mk $(SL_DIR)/backend.mk
+
+# The tree and the repair after it run as two sessions of their own, each
+# checked by the database it leaves, because ORFS's run target hides the
+# exit status behind tee. The tree script runs from a copy, so that an edit
+# during the run cannot change it halfway.
+SL_OBJECTS := $(FLOW_BUILD)/superlayer/objects/ihp-sg13g2/superlayer/base
+$(call stamp,superlayer,cts): $(call stamp,superlayer,place) $(SL_BACKEND) \
+  $(FLOW_ROOT)/flow/clock/partition_cts.tcl $(SL_DIR)/cts_repair.tcl \
+  $(FLOW_ROOT)/constraints/superlayer/func.sdc
+	$(call orfs,superlayer,clean_cts)
+	mkdir -p $(SL_OBJECTS)
+	cp $(FLOW_ROOT)/flow/clock/partition_cts.tcl $(SL_OBJECTS)/partition_cts.tcl
+	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_OBJECTS)/partition_cts.tcl RUN_LOG_NAME_STEM=4_1_cts)
+	test -f $(SL_RESULTS)/4_1_cts.odb
+	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair)
+	test -f $(SL_RESULTS)/4_cts.odb
 	touch $@
+
+$(call stamp,superlayer,grt): $(call stamp,superlayer,cts) $(SL_DIR)/route_layers.tcl $(SL_DIR)/route.mk
+	$(call orfs,superlayer,clean_route)
+	$(call orfs,superlayer,grt)
+	touch $@
+
+$(call stamp,superlayer,route): $(call stamp,superlayer,grt) $(SL_DIR)/route.mk
+	rm -f $(SL_RESULTS)/5_2_route.odb $(SL_RESULTS)/5_3_fillcell.odb $(SL_RESULTS)/5_route.odb $(SL_RESULTS)/5_route.sdc
+	$(call orfs,superlayer,route)
+	touch $@
+
+$(eval $(call stage_rule,superlayer,final,finish,$(call stamp,superlayer,route)))
+
+# Views for the top, one corner per session
+$(call stamp,superlayer,abstract): $(call stamp,superlayer,final) $(SL_DIR)/abstract.tcl \
+  $(FLOW_ROOT)/constraints/superlayer/func.sdc
+	rm -f $(SL_RESULTS)/superlayer.lef $(SL_RESULTS)/superlayer_*.lib
+	for corner in slow typ fast; do \
+	  $(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner ABSTRACT_CORNER=$$corner); \
+	  test -f $(SL_RESULTS)/superlayer_$$corner.lib || exit 1; \
+	done
+	test -f $(SL_RESULTS)/superlayer.lef
+	touch $@
+
+.PHONY: cts-superlayer grt-superlayer route-superlayer final-superlayer
+
+cts-superlayer: $(call stamp,superlayer,cts)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(SL_RESULTS)/4_cts.odb
+
+grt-superlayer: cts-superlayer $(call stamp,superlayer,grt)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(SL_RESULTS)/5_1_grt.odb
+
+route-superlayer: grt-superlayer $(call stamp,superlayer,route)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(SL_RESULTS)/5_route.odb
+
+final-superlayer: route-superlayer $(call stamp,superlayer,final)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(SL_RESULTS)/6_final.odb
+	test -f $(SL_RESULTS)/6_final.gds
+
+abstract-superlayer: final-superlayer $(call stamp,superlayer,abstract)
