@@ -54,3 +54,34 @@ input_ns  = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Synthesis merges the top bits of the binary and Gray write counts, so a
+# write_bin flop can feed the pointer synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_layer[*].u_input.u_fifo.read_gray", "g_layer[*].u_input.u_fifo.write_bin", "g_layer[*].u_input.u_fifo.write_gray"]
+reason = "Gray pointers of the hit FIFOs, two stages into bx_clk and ten into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_layer[*].u_input.u_fifo.g_word[*].word"]
+reason = "hit FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["bx_rst_n", "core_rst_n"]
+reason = "asynchronous resets into their reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the configuration bus is 16 bits wide for every target, and the partition's widest register (orbit) has 12"
