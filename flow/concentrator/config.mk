@@ -69,13 +69,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # ----------------------------------------------------------------------------
-# Placement
+# Later stages
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.55
-# Timing-driven placement stops here in its rebuffering (RSZ-2008, wire step
-# options empty), so the top is placed by wirelength and repaired afterwards
-export GPL_TIMING_DRIVEN      = 0
-# The top's strips are sparse, and routability inflation made the regions
-# diverge (GPL-0307), so placement runs without it
-export GPL_ROUTABILITY_DRIVEN = 0
+# Each stage's settings are kept apart, so that a change reruns that stage
+include $(FLOW_ROOT)/flow/concentrator/place.mk
+include $(FLOW_ROOT)/flow/concentrator/cts.mk
+include $(FLOW_ROOT)/flow/concentrator/route.mk

@@ -55,35 +55,7 @@ foreach entry $partitions {
 }
 
 # Channels between partitions carry routing only. Their rows and the rows
-# in the SRAM halos are cut in rows.tcl, not blocked here, because the global
-# placer counts every placement blockage against each region.
-
-# ----------------------------------------------------------------------------
-# Register stations under their partitions
-# ----------------------------------------------------------------------------
-
-# Each partition's time, configuration and readout stations sit in a band of
-# ten rows three rows under it, so that no station-to-station path is longer than
-# one partition pitch. The placer keeps other cells out of a region, so the
-# band is no deeper than the stations need.
-for {set index 0} {$index < 4} {incr index} {
-  set x1 [expr { round(($first_x + $index * $pitch) * $dbu) }]
-  set x2 [expr { round(($first_x + $index * $pitch + $width) * $dbu) }]
-  set region [odb::dbRegion_create $block "stations_$index"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 [expr { round(($row_bottom - $station_band - 11.34) * $dbu) }] \
-    $x2 [expr { round(($row_bottom - 11.34) * $dbu) }]
-  set group [odb::dbGroup_create $region "stations_$index"]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [string match "*_station_${index}.*" $name] || [string match "*_station_?_${index}.*" $name] } {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "macros: $members station cells under partition $index"
-}
+# in the SRAM halos are cut in rows.tcl rather than blocked here.
 
 # ----------------------------------------------------------------------------
 # Event SRAMs in the south strip, pins up
@@ -91,6 +63,7 @@ for {set index 0} {$index < 4} {incr index} {
 
 # One SRAM under u_sl0 and one under u_sl1, each centred under its partition
 # and mirrored so that its pin edge faces the band under the partitions
+set sram_shift {0.5 0.5}
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "RM_IHPSG13_2P_512x32_c2_bm_bist" } {
@@ -106,12 +79,117 @@ set index 0
 foreach entry $srams {
   lassign $entry name inst
   set sram_width [expr { [[$inst getMaster] getWidth] / double($dbu) }]
-  set x [expr { round(($first_x + $index * $pitch + ($width - $sram_width) / 2.0) / $site_x) * $site_x }]
+  set x [expr { floor(($first_x + $index * $pitch + ($width - $sram_width) * [lindex $sram_shift $index]) / $site_x) * $site_x }]
   set y [expr { round(($core_bottom + $sram_lift) / $row_y) * $row_y }]
   place_macro -macro_name $name -location [list $x $y] -orientation MX
   $inst setPlacementStatus FIRM
   puts [format "macros: %s at %.2f %.2f MX" $name $x $y]
   incr index
+}
+
+# ----------------------------------------------------------------------------
+# Register stations under their partitions
+# ----------------------------------------------------------------------------
+
+# Each station flop is placed in the band between the event SRAM halos and
+# the partition row, under the partition pin that its bit belongs to, so
+# that the partition pin and the station-to-station wires stay short and
+# straight. The flops are fixed through global placement and freed after
+# it. Regions are not used here, because the placer keeps its own repair
+# buffers out of every region and then cannot buffer a net into one.
+set sram_top $core_bottom
+foreach entry $srams {
+  set sram_top [expr { max($sram_top, [[[lindex $entry 1] getBBox] yMax] / double($dbu)) }]
+}
+set band_low  [expr { $core_bottom + ceil(($sram_top + 10.0 - $core_bottom) / $row_y) * $row_y }]
+set band_high [expr { $core_bottom + floor(($row_bottom - 10.0 - $core_bottom) / $row_y) * $row_y }]
+set band_rows [expr { int(round(($band_high - $band_low) / $row_y)) }]
+if { $band_rows < 4 } {
+  utl::error FLW 13 "station band holds only $band_rows rows"
+}
+
+# Partition pin that a station flop serves, through up to four stations
+proc station_pin { inst } {
+  set seen [dict create [$inst getName] 1]
+  set front [list $inst]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach flop $front {
+      foreach pin {D Q} {
+        set net [[$flop findITerm $pin] getNet]
+        if { $net == "NULL" } {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set other [$iterm getInst]
+          if { [[$other getMaster] getName] == "superlayer" } {
+            return $iterm
+          }
+          if { [string match "*_station_*" [$other getName]] && ![dict exists $seen [$other getName]] } {
+            dict set seen [$other getName] 1
+            lappend next $other
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+set row_orient {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+set partition_x {}
+foreach entry $partitions {
+  dict set partition_x [lindex $entry 0] [[[lindex $entry 1] getBBox] xMin]
+}
+for {set index 0} {$index < 4} {incr index} {
+  set origin [expr { round(($first_x + $index * $pitch) * $dbu) }]
+  set targets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match "*_station_${index}.*" $name] && ![string match "*_station_?_${index}.*" $name] } {
+      continue
+    }
+    set iterm [station_pin $inst]
+    if { $iterm == "" } {
+      utl::error FLW 14 "station flop $name reaches no partition pin"
+    }
+    set box [$iterm getBBox]
+    set offset [expr { ([$box xMin] + [$box xMax]) / 2 - [dict get $partition_x [[$iterm getInst] getName]] }]
+    lappend targets [list [expr { $origin + $offset }] $inst]
+  }
+
+  # Left to right, each flop in the row that moves it least
+  set row_free [lrepeat $band_rows $origin]
+  set site [expr { round($site_x * $dbu) }]
+  set core_x [$core xMin]
+  set moved 0.0
+  foreach target [lsort -integer -index 0 $targets] {
+    lassign $target x inst
+    set width [[$inst getMaster] getWidth]
+    set wanted [expr { $core_x + round(double($x - $width / 2 - $core_x) / $site) * $site }]
+    set best -1
+    for {set row 0} {$row < $band_rows} {incr row} {
+      set place [expr { max($wanted, [lindex $row_free $row]) }]
+      if { $best < 0 || $place - $wanted < $best_shift } {
+        set best $row
+        set best_shift [expr { $place - $wanted }]
+        set best_x $place
+      }
+    }
+    set y [expr { round(($band_low + $best * $row_y) * $dbu) }]
+    $inst setOrient [dict get $row_orient $y]
+    $inst setLocation $best_x $y
+    $inst setPlacementStatus FIRM
+    lset row_free $best [expr { $best_x + $width }]
+    set moved [expr { $moved + $best_shift / double($dbu) }]
+  }
+  puts [format "macros: %d station flops under partition %d, %.1f um from their pins on average" \
+    [llength $targets] $index [expr { [llength $targets] ? $moved / [llength $targets] : 0.0 }]]
 }
 
 # ----------------------------------------------------------------------------

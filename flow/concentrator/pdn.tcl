@@ -42,6 +42,8 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist \
   -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 24.0 -offset 6.0 -spacing 9.0
+# Few, wide straps: Metal5 is the only horizontal layer across an SRAM, and
+# the top's horizontal nets need its tracks there
+add_pdn_stripe -grid sram -layer Metal5 -width 6.0 -pitch 72.0 -offset 12.0 -spacing 12.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -2,30 +2,82 @@
 # stages.mk : concentrator top stages and targets
 # ============================================================================
 
+# Placement and routing results depend on the thread count, so the top's
+# stages always run on six. The stage rules expand their commands when they
+# are defined, so the count is set around them as well as on each stamp.
+TOP_CORES := 6
+OTHER_CORES := $(NUM_CORES)
+override NUM_CORES := $(TOP_CORES)
+$(FLOW_BUILD)/concentrator/%.stamp: override NUM_CORES := $(TOP_CORES)
+
+TOP_SDC  := $(FLOW_ROOT)/constraints/concentrator/func.sdc
+TOP_BASE := $(call results,concentrator)
+
 $(eval $(call stage_rule,concentrator,synth,synth,$(PLATFORM_QC)/config.mk $(TOP_DIR)/config.mk \
-  $(FLOW_ROOT)/flow/common/scan_flops.v $(FLOW_ROOT)/constraints/concentrator/func.sdc \
+  $(FLOW_ROOT)/flow/common/scan_flops.v $(TOP_SDC) \
   $(FLOW_ROOT)/designs/concentrator.json $(call design_files,concentrator) \
   $(call stamp,superlayer,abstract)))
 $(eval $(call stage_rule,concentrator,floorplan,floorplan,$(call stamp,concentrator,synth) \
   $(FLOW_ROOT)/flow/common/scan_enable.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/macros.tcl $(TOP_DIR)/rows.tcl \
   $(TOP_DIR)/pdn.tcl))
-$(eval $(call stage_rule,concentrator,place,place,$(call stamp,concentrator,floorplan)))
+$(eval $(call stage_rule,concentrator,place,place,$(call stamp,concentrator,floorplan) \
+  $(TOP_DIR)/place.mk $(TOP_DIR)/global_place_post.tcl $(FLOW_ROOT)/scripts/scan_stitch.tcl))
+override NUM_CORES := $(OTHER_CORES)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final stages
+# ----------------------------------------------------------------------------
+
+# The trunks and H-trees are built by script, and the timing repair that
+# ORFS would run after its own tree follows in a second session
+$(call stamp,concentrator,cts): $(call stamp,concentrator,place) $(FLOW_ROOT)/flow/clock/top_trunk.tcl \
+  $(TOP_DIR)/cts.mk $(TOP_DIR)/cts_repair.tcl $(call results,superlayer)/clock_latency.txt
+	$(call orfs,concentrator,clean_cts)
+	$(call orfs,concentrator,run RUN_SCRIPT=$(FLOW_ROOT)/flow/clock/top_trunk.tcl \
+	  RUN_LOG_NAME_STEM=4_1_cts CLOCK_SKIP_REPAIR=1 CLOCK_SDC=$(TOP_SDC))
+	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_DIR)/cts_repair.tcl \
+	  RUN_LOG_NAME_STEM=4_2_cts_repair TOP_SDC=$(TOP_SDC))
+	touch $@
+
+$(call stamp,concentrator,route): $(call stamp,concentrator,cts) $(TOP_DIR)/route.mk $(TOP_DIR)/global_route.tcl \
+  $(TOP_DIR)/global_route_pre.tcl \
+  $(TOP_DIR)/partition_antennas.tcl $(TOP_DIR)/detail_route_pre.tcl
+	$(call orfs,concentrator,clean_route)
+	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_DIR)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt)
+	$(call orfs,concentrator,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+$(call stamp,concentrator,final): $(call stamp,concentrator,route)
+	$(call orfs,concentrator,clean_finish)
+	$(call orfs,concentrator,do-final)
+	$(call orfs,concentrator,do-gds)
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Top concentrator
 # ----------------------------------------------------------------------------
 
 synth-concentrator: setup $(call stamp,concentrator,synth)
-	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(call results,concentrator)/1_2_yosys.v
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/1_2_yosys.v
 
 floorplan-concentrator: synth-concentrator $(call stamp,concentrator,floorplan)
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py concentrator $(call results,concentrator)/2_floorplan.odb --stage=floorplan
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py concentrator $(TOP_BASE)/2_floorplan.odb --stage=floorplan
 
 place-concentrator: floorplan-concentrator $(call stamp,concentrator,place)
-	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(call results,concentrator)/3_place.odb
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py concentrator $(call results,concentrator)/3_place.odb
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/3_place.odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py concentrator $(TOP_BASE)/3_place.odb
 
 timing-concentrator: place-concentrator
-	cd $(FLOW_ROOT) && LEVEL=concentrator openroad -no_splash -exit -threads $(NUM_CORES) \
+	cd $(FLOW_ROOT) && LEVEL=concentrator openroad -no_splash -exit -threads $(TOP_CORES) \
 	  flow/common/placed_timing.tcl > $(FLOW_BUILD)/concentrator/placed_timing.log 2>&1
 	grep -E "^wns|^worst slack|^tns" $(FLOW_BUILD)/concentrator/placed_timing.log
+
+cts-concentrator: place-concentrator $(call stamp,concentrator,cts)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/4_cts.odb
+
+route-concentrator: cts-concentrator $(call stamp,concentrator,route)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/5_route.odb
+
+final-concentrator: route-concentrator $(call stamp,concentrator,final)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/6_final.odb
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py concentrator $(TOP_BASE)/6_final.odb --chains

@@ -1,0 +1,51 @@
+# ============================================================================
+# global_route_pre.tcl : concentrator tracks, layer use and edge diodes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tracks on the cell grid
+# ----------------------------------------------------------------------------
+
+# The platform's tracks on Metal1 to Metal5 miss the sites (0.48 um) and
+# rows (9 x 0.42 um), which slows pin access, so they are made again here.
+# TopMetal1 keeps the platform's tracks.
+set block [ord::get_db_block]
+foreach grid [$block getTrackGrids] {
+  if { [[$grid getTechLayer] getName] in {Metal1 Metal2 Metal3 Metal4 Metal5} } {
+    odb::dbTrackGrid_destroy $grid
+  }
+}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+
+# ----------------------------------------------------------------------------
+# Layer use
+# ----------------------------------------------------------------------------
+
+# Metal2 carries the pin access of every cell and is held back most. The
+# partitions block Metal1 to Metal5, so every horizontal net of the top runs
+# in the south strip, and Metal3 and Metal5 are held back less than on a
+# plain block.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2           0.50
+set_global_routing_layer_adjustment Metal3           0.20
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+
+# The clock trunks' double-width rule is taken off before routing. Under
+# the strip's present overflow the router drops it itself, one net for each
+# round of its congestion iterations, which multiplies the run time.
+set released 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "global_route_pre: non-default rule taken off $released nets"
+
+# ----------------------------------------------------------------------------
+# Diodes at the partitions' edges
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] partition_antennas.tcl]
