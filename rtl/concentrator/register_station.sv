@@ -11,12 +11,19 @@ module register_station #(
   output logic [WIDTH-1:0] out_data
 );
 
+  // Each station sits under its own partition, so synthesis must not merge
+  // stations that carry the same data
+  (* keep *)
+  logic [WIDTH-1:0] held;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_data <= '0;
+      held <= '0;
     end else begin
-      out_data <= in_data;
+      held <= in_data;
     end
   end
+
+  assign out_data = held;
 
 endmodule
