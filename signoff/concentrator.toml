@@ -74,3 +74,13 @@ name      = "*"
 output_ns = [0.0, 3.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"

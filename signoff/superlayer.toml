@@ -85,3 +85,13 @@ reason = "asynchronous resets into their reset synchronizers"
 what   = "unread_input"
 names  = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "the configuration bus is 16 bits wide for every target, and the partition's widest register (orbit) has 12"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
