@@ -60,3 +60,38 @@ R17  ``bx_rst_n`` alone left hits and windows of    high      Crossing reset emp
 R18  A hit 4 crossings late at the port was         medium    Reorder stage holds 6 crossings and accepts a lateness   late_hold
      measured 5 or 6 late and dropped                         of up to 6, with 8 entries
 ==== ============================================== ========= ======================================================== ============================================
+
+2 Findings from models, testbench and runs
+==========================================
+
+The protocol models, the testbench and the first physical runs found
+further faults in the plan as written. They are listed in the following
+table in the same form. R24 and R25 change the floorplan of the plan and
+are still open.
+
+==== ============================================== ========= ======================================================== ============================================
+ID   Failing case                                   Severity  Fix or reason                                            Covered by
+==== ============================================== ========= ======================================================== ============================================
+R19  A trigger that found the window table full     high      The truncated slot keeps its place in trigger order      Message model; window_close
+     closed at once and its block overtook an                 and is read out in ring order
+     older open window
+R20  Admission before the time-stream FIFO lost an  high      Admission and event numbering at the FIFO output in the  Message model; bx_reset_flush
+     admitted trigger when a crossing reset cleared           core domain
+     the FIFO
+R21  A trigger entry still in a register station    high      Entries that arrive during the flush take a slot as      Message model; r5_resets
+     after a crossing reset opened a window of the            truncated windows
+     old time base
+R22  A hit of the first crossings after a BCR was   high      The hit FIFO's write pointer crosses in ten stages, so   r2_shared_frame and r7_bcr_offset
+     measured against the entry before the BCR and            the entry of the hit's own crossing is always applied
+     dropped                                                  first
+R23  Event SRAM read data passed a select before    medium    Each macro's read data is registered at its pins and     Top placement run
+     its register and missed setup by 40 ps                   the select follows a cycle later
+R24  The 60 um channel between the SRAM columns     high      Open: the partition routes only with no layer            Partition routing run
+     holds 169 tracks a vertical layer against 265            adjustment; a wider channel or fewer crossing nets is
+     crossing nets                                            needed
+R25  The south strip is the top's only horizontal   high      Open: global routing overflows by 16,278; a taller       Top routing run
+     channel and cannot carry the readout and                 strip, another SRAM and readout arrangement or fewer
+     configuration traffic                                    horizontal nets is needed
+R26  Synthesis merged the four equal time stations  medium    The station register carries a keep attribute            Top placement run
+     into one, which drove u_sl3 from 4.5 mm away
+==== ============================================== ========= ======================================================== ============================================
