@@ -12,47 +12,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 
 # ----------------------------------------------------------------------------
-# Clock rule off across the SRAM rows
+# Clock rule off
 # ----------------------------------------------------------------------------
 
-# A clock net with double width and spacing takes three channel tracks, and
-# the router then drops the rule one net at a time, each after 30 rounds.
-# The rule is taken off every clock net with pins on both sides of a row.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-set rows {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend rows [list [$box yMin] [$box yMax]]
-  }
-}
-set rows [lsort -unique $rows]
-
+# Every clock net routed under the double width and spacing rule came out
+# open in the sign-off trace and in LVS (177 nets), with minimum-area
+# markers, although the router reported none. The rule is taken off all
+# nets before routing, which also frees the channel between the SRAMs.
+set block   [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {
-  if { [$net getNonDefaultRule] == "NULL" } {
-    continue
-  }
-  set low  ""
-  set high ""
-  foreach iterm [$net getITerms] {
-    set y [[[$iterm getInst] getBBox] yMin]
-    if { $low == "" || $y < $low } {
-      set low $y
-    }
-    if { $high == "" || $y > $high } {
-      set high $y
-    }
-  }
-  foreach row $rows {
-    lassign $row bottom top
-    if { $low != "" && $low < $bottom && $high > $top } {
-      $net setNonDefaultRule NULL
-      incr cleared
-      break
-    }
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr cleared
   }
 }
-puts "route_layers: clock rule taken off $cleared nets that cross an SRAM row"
+puts "route_layers: clock rule taken off $cleared nets"
