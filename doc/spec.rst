@@ -30,16 +30,20 @@ holds the downlink decoder, the time and configuration distribution,
 the event builder, the event buffer and the uplink. The planned sizes
 are given in the following table.
 
-=========================== ========= ===================== ========= ==================
-Level                       Instances Cells each (estimate) SRAMs     Locked cell ceiling
-=========================== ========= ===================== ========= ==================
-``superlayer``              4         16,000                4 each    32,000
-``concentrator``, own logic 1         12,000                2         24,000
-Chamber                                about 76,000 in all   18
-=========================== ========= ===================== ========= ==================
+=========================== ========= ===================== ===================== ========= ==================
+Level                       Instances Cells each (estimate) After first synthesis SRAMs     Locked cell ceiling
+=========================== ========= ===================== ===================== ========= ==================
+``superlayer``              4         16,000                about 28,700          4 each    32,000
+``concentrator``, own logic 1         12,000                about 12,500          2         24,000
+Chamber                                about 76,000 in all   about 127,000         18
+=========================== ========= ===================== ===================== ========= ==================
 
 The ceilings are twice the estimates because synthesis settings alone
-move a cell count by about half. The estimates are the sizes that the
+move a cell count by about half. The first synthesis onto the qualified
+cells, with scan flops and ABC buffers left out, gave the counts of the
+third column (run record of the first synthesis): the partition has
+5,579 flops against the 3,200 of the estimate, so the planned size of
+the partition is corrected to about 28,700 cells, within its ceiling. The estimates are the sizes that the
 design is held to, and the pairing-buffer depth is set against them
 (Section 4.4).
 
@@ -484,18 +488,42 @@ Core height, 1.544 mm2 / 1.431 mm                  1,079 um
 Outline with a 10 um core margin                   about 1,450 x 1,100 um
 ================================================== ===================================
 
-The outline is set again from the first synthesized netlist at 52%, and
-the utilization is measured by the project's floorplan check.
+The outline was set again from the first synthesized netlist, which has
+5,579 scan flops and 583,824 um2 of cells without ABC buffers, as
+derived in the following table. The core width stays fixed by the SRAM
+columns, so only the height grows.
+
+================================================== ===================================
+Quantity                                           Value
+================================================== ===================================
+Free area at 52%, 583,824 / 0.52                   1,122,738 um2
+Four SRAMs with 10 um halos, 4 x 705.49 x 239.77   676,620 um2
+Channel beside the SRAMs, 2 x 60.43 x 239.77       28,979 um2
+Core area                                          1,828,337 um2
+Core width, 2 x 685.49 + 60.43 (2,983 sites)       1,431.84 um
+Core height, 338 rows of 3.78 um                   1,277.64 um
+Die, with core margins of 10.08 and 11.34 um       1,452.00 x 1,300.32 um
+================================================== ===================================
+
+The floorplan check measured 49.7% at the floorplan and 53.1% after
+global placement on this outline (run record of the partition
+placement). The routing run showed that the 60 um channel is too narrow
+for the nets that cross the SRAM rows (review finding R24), so this
+outline is not final.
 
 8.2 Top
 -------
 
-The die is about 5.93 x 1.45 mm (4.1:1). The four partitions stand in
-a row with 40 um channels between them, which gives a width of
-4 x 1,451.5 + 3 x 40 = 5,926 um and a partition pitch of 1,491.5 um,
-about 1.5 mm.
-The height is made up as follows: a 30 um north strip, 1,100 um of
-partitions, a 30 um channel and a south strip of about 290 um.
+The die of the plan was about 5.93 x 1.45 mm (4.1:1), from partitions
+of about 1,450 x 1,100 um. With the partition outline of the first
+synthesis it is 6,000.00 x 1,644.30 um (3.65:1). The four partitions
+stand in a row with 40 um channels between them, which gives a row of
+4 x 1,452 + 3 x 40 = 5,928 um and a partition pitch of 1,492 um, about
+1.5 mm. The height is made up as follows: a 30 um north strip,
+1,300.32 um of partitions and a south strip of about 290 um, with the
+core margins. The routing run of the top showed that the south strip
+cannot carry the top's horizontal traffic (review finding R25), so this
+outline is not final either.
 
 The north strip holds the TDC port buffers, above each partition's
 north-edge pins. The south strip holds the top logic and the two event

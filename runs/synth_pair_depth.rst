@@ -46,3 +46,8 @@ cells (48,000 with the size check's margin) is met.
 The top's own logic came to 11,379 cells with 4,667 flops in the same
 kind of synthesis, with the partitions as black boxes, against the
 planned 12,000.
+
+The flow's synthesis of the partition at depth 6, with the same
+settings, gave 35,192 instances, of which 6,488 are buffers, so 28,704
+cells without buffers, with 5,579 scan flops and 184 clock gates. The
+top's own logic gave 12,475 cells without buffers, with 4,667 scan flops.
