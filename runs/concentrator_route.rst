@@ -50,3 +50,23 @@ side) left 30,000 to 253,000 of overflow. The strip cannot carry the
 readout and configuration traffic as planned, so the plan needs a
 taller strip, another SRAM and readout arrangement, or fewer
 horizontal nets.
+
+4 Placement with kept stations
+==============================
+
+The top was synthesized again with the station registers kept and
+placed with the same scripts, against the partition's views from its
+routed database, in a work area of its own. The floorplan check passed
+with five stitched chains (956, 956, 955, 955 and 911 flops, each
+ending at ``u_sl0``), every station under its partition and 0 withdrawn
+cells of 17,404 instances.
+
+========================== ============== ========== ===================
+Placement                  core_clk WNS   TNS        Hold (ideal clocks)
+========================== ============== ========== ===================
+stations merged            -0.55 ns       -7.41 ns   -4.59 ns
+stations kept              +0.116 ns      0          -0.46 ns
+========================== ============== ========== ===================
+
+The worst setup path now ends at ``scan_out[2]``. The routing problem of
+Section 3 is unchanged by this placement, which was not taken further.

@@ -5,4 +5,5 @@ place PAIR_DEPTH 6,superlayer,global placement,+0.652 (ideal clocks),0,-0.60 (id
 route 1,superlayer,GDS,+0.538 after tree; -1.072 at sign-off,0 / -2.628 at sign-off,-0.018 at sign-off,0,0 (router); 177 opens at sign-off,1315447 (design),superlayer_route.rst; superlayer_signoff.rst
 place regions,concentrator,global placement,-6.536 (ideal clocks),-682.8,-,-,-,-,concentrator_route.rst
 place stations by pin,concentrator,global placement,-0.55 (ideal clocks),-7.41,-,-,-,349000 (logic),concentrator_route.rst
+place stations kept,concentrator,global placement,+0.116 (ideal clocks),0,-0.46 (ideal clocks),-,-,17404 instances,concentrator_route.rst
 route 8,concentrator,detailed routing (unfinished),+0.08 after tree; -0.93 at global route,-34.55 at global route,-0.99 at global route,16278,9411 after 3 iterations,-,concentrator_route.rst

@@ -175,6 +175,9 @@ def buffer_output(net):
                     return output
                 if any(bterm.getName().startswith("scan_out") for bterm in output.getBTerms()):
                     return output
+                if any(load.getInst().getMaster().isBlock() and load.getMTerm().getName().startswith("scan_in")
+                       for load in output.getITerms()):
+                    return output
                 following.append(output)
         if not following:
             return None
@@ -208,9 +211,15 @@ def check_scan(report, block, require_chains):
                   if not on_port_net(inst.findITerm("SCE").getNet(), "scan_en")]
     report.check(not off_enable, "%d scan flops with SCE off scan_en %s" % (len(off_enable), " ".join(off_enable[:5])))
 
+    def feeds_scan_input(net):
+        if net is None:
+            return False
+        if any(iterm.getMTerm().getName() == "SCD" for iterm in net.getITerms()):
+            return True
+        return buffer_output(net) is not None
+
     stitched = [bterm for bterm in block.getBTerms()
-                if bterm.getName().startswith("scan_in") and bterm.getNet() is not None
-                and any(iterm.getMTerm().getName() == "SCD" for iterm in bterm.getNet().getITerms())]
+                if bterm.getName().startswith("scan_in") and feeds_scan_input(bterm.getNet())]
     if not stitched:
         if require_chains:
             report.check(False, "scan chains not stitched")
