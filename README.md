@@ -19,11 +19,12 @@ first routing run.
 The targets of the specification against the measured results are
 given below. Each figure names the run that made it; the run records
 are in [runs/](runs/README.rst). Figures are from the runs of this commit's history up to the commit that
-added the first partition sign-off record (6dbca7b).
+added the top placement with kept stations.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition -1.072 ns on 11 endpoints; top not routed | partition first sign-off |
+| Placed timing before the tree (issue gate: within 5% of the period) | core_clk WNS >= -0.43 ns | partition +0.652 ns, top +0.116 ns | partition placement; top placement with kept stations |
 | Hold at the fast corner | >= 0 | partition -0.018 ns (func), -0.101 ns (shift) | partition first sign-off |
 | Crossing clock | 24.95 ns | partition +6.37 ns at placement with ideal clocks; not reported apart at sign-off | partition placement |
 | Skew per domain across partitions and top | <= 0.6 ns | 0.748 ns core_clk, 0.909 ns bx_clk (estimate on placed databases) | clock trunk run, doc/clocking.rst |
