@@ -121,6 +121,34 @@ def check_cells(report, block, level, stage, macros):
         report.check(unplaced == 0, "%d standard cells unplaced" % unplaced)
 
 
+# Every supply pin on a supply net, and every macro inside the core and
+# clear of the others
+def check_supplies_and_macros(report, block, macros):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append("%s/%s" % (inst.getName(), iterm.getMTerm().getName()))
+    report.check(not loose, "%d supply pins off a supply net %s" % (len(loose), " ".join(loose[:5])))
+
+    core = block.getCoreArea()
+    outside = [m.getName() for m in macros
+               if m.getBBox().xMin() < core.xMin() or m.getBBox().yMin() < core.yMin()
+               or m.getBBox().xMax() > core.xMax() or m.getBBox().yMax() > core.yMax()]
+    report.check(not outside, "%d macros outside the core %s" % (len(outside), " ".join(outside)))
+    overlaps = []
+    for index, first in enumerate(macros):
+        for second in macros[index + 1:]:
+            a = first.getBBox()
+            b = second.getBBox()
+            if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+                overlaps.append("%s/%s" % (first.getName(), second.getName()))
+    report.check(not overlaps, "%d macro overlaps %s" % (len(overlaps), " ".join(overlaps)))
+
+
 def check_layers(report, block, level):
     top = SIGNAL_TOP[level]
     setting = config_value(level, "MAX_ROUTING_LAYER")
@@ -428,6 +456,7 @@ def main():
         check_superlayer(report, block, macros)
     else:
         check_concentrator(report, block, macros)
+    check_supplies_and_macros(report, block, macros)
     check_layers(report, block, level)
     check_scan(report, block, require_chains)
 

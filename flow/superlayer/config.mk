@@ -72,6 +72,7 @@ export SKIP_REPORT_METRICS   = 0
 
 # Chains are stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/connect_supplies.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finishing
