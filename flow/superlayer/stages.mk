@@ -64,21 +64,28 @@ $(call stamp,superlayer,route): $(call inputs,superlayer,route,$(call stamp,supe
 	touch $@
 
 # Setup, hold and electrical misses left after routing are repaired on the
-# routed database. The step reads the router's 5_3_fillcell.odb and writes
-# 5_route.odb, which the finishing stage takes. Antennas, fill and the
-# final figures follow in a second session on the rerouted database.
+# routed database. The first session reads the router's 5_3_fillcell.odb
+# and reroutes. Electrical repair on the rerouted wires, antennas, fill and
+# the final figures follow in a second session, which writes 5_route.odb
+# for the finishing stage. Each session has its own stamp, so an edit of
+# the second reruns only that one.
 $(call stamp,superlayer,eco): $(call inputs,superlayer,eco,$(call stamp,superlayer,route) $(SL_DIR)/eco.tcl \
-  $(SL_DIR)/eco_views.tcl $(SL_DIR)/eco_finish.tcl $(SL_DIR)/route_layers.tcl \
-  $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
-	rm -f $(SL_OBJECTS)/5_4_eco_routed.odb $(SL_RESULTS)/5_4_eco.odb
+  $(SL_DIR)/eco_views.tcl $(SL_DIR)/route_layers.tcl $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
+	rm -f $(SL_OBJECTS)/5_4_eco_routed.odb
 	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	test -f $(SL_OBJECTS)/5_4_eco_routed.odb
+	touch $@
+
+$(call stamp,superlayer,eco_finish): $(call inputs,superlayer,eco_finish,$(call stamp,superlayer,eco) \
+  $(SL_DIR)/eco_finish.tcl $(SL_DIR)/eco_views.tcl $(SL_DIR)/route_layers.tcl \
+  $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
+	rm -f $(SL_RESULTS)/5_4_eco.odb
 	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish)
 	test -f $(SL_RESULTS)/5_4_eco.odb
 	cp $(SL_RESULTS)/5_4_eco.odb $(SL_RESULTS)/5_route.odb
 	touch $@
 
-$(eval $(call stage_rule,superlayer,final,finish,$(call stamp,superlayer,eco)))
+$(eval $(call stage_rule,superlayer,final,finish,$(call stamp,superlayer,eco_finish)))
 
 # Views for the top, one corner per session
 $(call stamp,superlayer,abstract): $(call inputs,superlayer,abstract,$(call stamp,superlayer,final) $(SL_DIR)/abstract.tcl \
@@ -102,7 +109,7 @@ grt-superlayer: cts-superlayer $(call stamp,superlayer,grt)
 route-superlayer: grt-superlayer $(call stamp,superlayer,route)
 	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(SL_RESULTS)/5_route.odb
 
-eco-superlayer: route-superlayer $(call stamp,superlayer,eco)
+eco-superlayer: route-superlayer $(call stamp,superlayer,eco) $(call stamp,superlayer,eco_finish)
 	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(SL_RESULTS)/5_route.odb
 
 final-superlayer: eco-superlayer $(call stamp,superlayer,final)
