@@ -140,3 +140,78 @@ was found that reaches a lag discard either, so both benches see the lag
 counters and the cut flag only at 0, and the coverage run lists the
 setting of the cut flag (``window_table``, line 169) as not reached.
 The top was not run in this round.
+
+8 Partition round on the reasons of the survivors
+=================================================
+
+The partition was run again with ``signoff run signoff/superlayer.toml
+-j 3 --only lock,design,bench,mutants`` into ``build/h_mut2/run1``. It
+caught 25 of 30 and 19 of 20 in control logic, and the same six mutants
+survived as in ``build/h_mut/run4``. Their reasons in Section 6 were
+checked again against the specification and the Concentrator interface
+and register manual. Two probes were run from a scratch copy of the
+partition bench (``build/h_mut2/dev``, not in the repository). The dense
+probe ran on the RTL and on the mutated netlist, and the lag probe on
+the RTL with a monitor on the lag distance of the layer-0 matcher. The
+probes are given in the following table.
+
+===== ====================================================== ======================================================
+Probe Case                                                   Result
+===== ====================================================== ======================================================
+dense Hits at 9% a layer and crossing (the design rate),     Unmutated: 16 of 80 triggers withheld, the first at
+      window 16, latency 501, trigger pairs 3 crossings      trigger 22. Mutant 18: 32 withheld, the first at
+      apart every 25 crossings (the densest pattern of the   trigger 15. Mutant 30: as unmutated. Blocks of 10.3
+      trigger rules), a credit returned in every cycle       words on average ended 50.2 cycles apart.
+lag   Latency 1000, window 31, seven queued windows of 31    The largest lag was 986 crossings, and 988 with 37
+      layer-0 hits held by withheld credits and 380 layer-0  hits a window sent from 2 early to 4 late. No lag
+      hits behind them, then latency 16 between two entries  discard was made.
+      and the credits released
+===== ====================================================== ======================================================
+
+No test was found that catches a survivor against a limit of the
+specification, so the bench and its configuration are unchanged and the
+mutants were not run again. Mutants 18 and 30 only delay the readout and
+the layer-2 matcher. The trigger rules set no burst length, so a burst
+of 15 to 21 triggers that separates mutant 18 from the design would be a
+figure chosen for the mutant. At the mean rate of 1 MHz no trigger is
+withheld, by the design or by either mutant (top-level workload run in
+``build/h_mut2/run1``, repeated with each mutant from its mutant bench,
+0 lost triggers). Mutant 30 costs a cycle only when the layer-2 matcher
+restarts after a wait or a readout read, and the specification sets no
+limit in matcher cycles.
+
+Mutant 27 needs a lag of 1024 crossings. A latency step inside 16 to
+1000 gives at most 984, and the readout holds the port of a layer only
+for the loads and hits of one window at a time, after which the matcher
+catches up. The lag probe, the worst case found, stays 36 crossings
+short of the limit. Mutant 101 reads the head word again while its first
+read is in flight. That word was written before either read was issued,
+and the buffer takes no write with 511 words past the discard pointer,
+which never passes the read pointer. No write can reach that address
+before the matcher has moved past it, so both reads return the same
+word. Mutants 24 and 26 stand as in Section 6, with one correction.
+Mutant 24 differs for a held distance of 512 to 517 crossings, not 518,
+because 518 still reads as 6 with bit 9 cleared.
+
+The figures before and after are given in the following table. The
+coverage after comes from ``build/h_mut2/run2`` (``--only
+lock,design,bench,coverage``), where both benches pass.
+
+================== ========== ========== ======= ======================
+Figure             Before     After      Bar     Runs
+================== ========== ========== ======= ======================
+Mutants, all       25 / 30    25 / 30    26 / 30 Section 5, run1
+Mutants, control   19 / 20    19 / 20    14 / 20 Section 5, run1
+Lines covered      98.7%      98.7%      90%     Section 5, run2
+Branches covered   98.2%      98.2%      90%     Section 5, run2
+================== ========== ========== ======= ======================
+
+The dense probe also found a weakness. The specification (Section 3.4)
+estimates about four outstanding triggers under the trigger rules and
+says that admission only acts under uplink back-pressure. The partition
+alone, with every credit returned at once, fills its eight slots after
+about 20 triggers of the densest pattern, because a block takes about 50
+cycles and a trigger comes every 36.7 cycles. The estimate therefore
+holds only for shorter bursts. No bench run covers this case, and the
+cut flag is still reached by neither bench. The top's own configuration
+was not run in this round.
