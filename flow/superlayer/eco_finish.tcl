@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_finish.tcl : antennas, fill and result of the superlayer ECO
+# eco_finish.tcl : repairs, antennas and fill after the partition reroute
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_views.tcl]
@@ -10,10 +10,132 @@ source [file join [file dirname [info script]] eco_views.tcl]
 # clean in 4 rounds (255 s)
 read_routed $::env(OBJECTS_DIR)/5_4_eco_routed.odb
 source [file join [file dirname [info script]] route_layers.tcl]
+set block [ord::get_db_block]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1 -droute_end_iter 30]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair on the rerouted wires
+# ----------------------------------------------------------------------------
+
+# The full reroute lengthens some nets beyond the first session's estimate
+# (three SRAM data inputs at 0.62 ns against 0.595 in route 3), and
+# repair_design, which estimates its nets, does not see them. Buffers that
+# drive an SRAM input past 90% of its limit on the wires extracted by the
+# session before are resized to sg13g2_buf_8, and only the nets at
+# resized cells are routed again.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_rerouted_$corner.spef
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Nets with a deck violation that the router does not see
+set reroute_nets {}
+set stream [open [file join [file dirname [info script]] eco_reroute.txt]]
+foreach line [split [read $stream] "\n"] {
+  set line [string trim $line]
+  if { $line != "" && [string index $line 0] != "#" } {
+    lappend reroute_nets $line
+  }
+}
+close $stream
+
+global_route -start_incremental
+
+# SRAM input slew
+set sram_slew_limit 0.5952
+set resized {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if { $slew < 0.9 * $sram_slew_limit } {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if { $output == "NULL" } {
+      error "eco: $pin_name at $slew ns has no driving cell"
+    }
+    set driver [$output getInst]
+    set master [[$driver getMaster] getName]
+    if { [lsearch $resized [$driver getName]] >= 0 } {
+      continue
+    }
+    if { ![regexp {^sg13g2_buf_(2|4)$} $master] } {
+      error "eco: $pin_name at $slew ns is driven by $master, which the ECO cannot resize"
+    }
+    puts [format "eco: %s at %.3f ns, %s resized from %s" $pin_name $slew [$driver getName] $master]
+    replace_cell [get_cells [$driver getName]] [get_lib_cells sg13g2_buf_8]
+    lappend resized [$driver getName]
+  }
+}
+
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized after the reroute"
+
+if { [llength $changed] > 0 || [llength $reroute_nets] > 0 } {
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      error "eco: net $name of eco_reroute.txt not found"
+    }
+    dict set touched $name $net
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+} else {
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion
 }
 
 # ----------------------------------------------------------------------------

@@ -65,10 +65,11 @@ $(call stamp,superlayer,route): $(call inputs,superlayer,route,$(call stamp,supe
 
 # Setup, hold and electrical misses left after routing are repaired on the
 # routed database. The first session reads the router's 5_3_fillcell.odb
-# and reroutes. Electrical repair on the rerouted wires, antennas, fill and
-# the final figures follow in a second session, which writes 5_route.odb
-# for the finishing stage. Each session has its own stamp, so an edit of
-# the second reruns only that one.
+# and reroutes. The rerouted wires are extracted in a session of their
+# own, and the last one repairs on them, routes the touched nets again,
+# repairs antennas, places fill and writes 5_route.odb for the finishing
+# stage. The reroute has a stamp of its own, so an edit of the later
+# sessions does not run it again.
 $(call stamp,superlayer,eco): $(call inputs,superlayer,eco,$(call stamp,superlayer,route) $(SL_DIR)/eco.tcl \
   $(SL_DIR)/eco_views.tcl $(SL_DIR)/route_layers.tcl $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
 	rm -f $(SL_OBJECTS)/5_4_eco_routed.odb
@@ -77,10 +78,13 @@ $(call stamp,superlayer,eco): $(call inputs,superlayer,eco,$(call stamp,superlay
 	touch $@
 
 $(call stamp,superlayer,eco_finish): $(call inputs,superlayer,eco_finish,$(call stamp,superlayer,eco) \
-  $(SL_DIR)/eco_finish.tcl $(SL_DIR)/eco_views.tcl $(SL_DIR)/route_layers.tcl \
+  $(SL_DIR)/eco_extract.tcl $(SL_DIR)/eco_finish.tcl $(SL_DIR)/eco_reroute.txt $(SL_DIR)/eco_views.tcl \
+  $(SL_DIR)/route_layers.tcl \
   $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
-	rm -f $(SL_RESULTS)/5_4_eco.odb
-	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish)
+	rm -f $(SL_RESULTS)/5_4_eco.odb $(SL_OBJECTS)/eco_rerouted_slow.spef $(SL_OBJECTS)/eco_rerouted_fast.spef
+	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract)
+	test -f $(SL_OBJECTS)/eco_rerouted_fast.spef
+	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=5_6_eco_finish)
 	test -f $(SL_RESULTS)/5_4_eco.odb
 	cp $(SL_RESULTS)/5_4_eco.odb $(SL_RESULTS)/5_route.odb
 	touch $@
