@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
       error "eco: $pin_name at $slew ns is driven by $master, which the ECO cannot resize"
     }
     puts [format "eco: %s at %.3f ns, %s resized from %s" $pin_name $slew [$driver getName] $master]
-    replace_cell [get_cells [$driver getName]] [get_lib_cells sg13g2_buf_8]
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells sg13g2_buf_8] 0]
     lappend resized [$driver getName]
   }
 }
