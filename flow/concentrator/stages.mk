@@ -67,7 +67,23 @@ $(call stamp,concentrator,route): $(call inputs,concentrator,route,$(call stamp,
 	$(call orfs,concentrator,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
-$(call stamp,concentrator,final): $(call stamp,concentrator,route) $(wildcard $(TOP_VIEWS)/6_final.gds)
+# Hold, setup and electrical misses left after routing are repaired on the
+# routed database. The first session extracts the router's 5_3_fillcell.odb,
+# and the second repairs, routes the changed nets again and writes
+# 5_route.odb for the final stage.
+TOP_OBJECTS := $(FLOW_BUILD)/concentrator/objects/ihp-sg13g2/concentrator/base
+$(call stamp,concentrator,eco): $(call inputs,concentrator,eco,$(call stamp,concentrator,route) \
+  $(TOP_DIR)/eco_extract.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_views.tcl $(TOP_DIR)/route.mk $(TOP_DIR)/cts.mk \
+  $(TOP_SDC))
+	rm -f $(TOP_BASE)/5_4_eco.odb $(TOP_OBJECTS)/eco_before_slow.spef $(TOP_OBJECTS)/eco_before_fast.spef
+	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TOP_SDC=$(TOP_SDC))
+	test -f $(TOP_OBJECTS)/eco_before_fast.spef
+	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco TOP_SDC=$(TOP_SDC))
+	test -f $(TOP_BASE)/5_4_eco.odb
+	cp $(TOP_BASE)/5_4_eco.odb $(TOP_BASE)/5_route.odb
+	touch $@
+
+$(call stamp,concentrator,final): $(call stamp,concentrator,eco) $(wildcard $(TOP_VIEWS)/6_final.gds)
 	$(call orfs,concentrator,clean_finish)
 	$(call orfs,concentrator,do-finish do-gds)
 	touch $@
@@ -97,6 +113,9 @@ cts-concentrator: place-concentrator $(call stamp,concentrator,cts)
 route-concentrator: cts-concentrator $(call stamp,concentrator,route)
 	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/5_route.odb
 
-final-concentrator: route-concentrator $(call stamp,concentrator,final)
+eco-concentrator: route-concentrator $(call stamp,concentrator,eco)
+	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/5_route.odb
+
+final-concentrator: eco-concentrator $(call stamp,concentrator,final)
 	python3 $(FLOW_ROOT)/scripts/check_withdrawn.py $(TOP_BASE)/6_final.odb
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py concentrator $(TOP_BASE)/6_final.odb --chains

@@ -1,0 +1,172 @@
+# ============================================================================
+# eco.tcl : concentrator timing and electrical ECO after routing
+# ============================================================================
+
+source [file join [file dirname [info script]] eco_views.tcl]
+
+# The router's own result stays untouched, so this step can run again
+read_routed $results/5_3_fillcell.odb
+read_extracted eco_before
+set block [ord::get_db_block]
+
+# The timer's own figures are in seconds
+proc report_figures { title } {
+  set setup_slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
+  set hold_slack  [expr { [sta::worst_slack_cmd min] * 1e9 }]
+  set electrical  [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  puts [format "eco: %s: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
+    $title $setup_slack $hold_slack $electrical]
+  return [list $setup_slack $hold_slack $electrical]
+}
+lassign [report_figures "before"] setup_slack hold_slack electrical
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+# On route 6 this extraction read the same setup slack and slews as
+# sign-off, and hold 0.011 ns better (dl_frame[7] at +0.006 ns against
+# -0.005 ns). Flat timing reads that path a further 0.020 ns worse. The
+# flow's hold margin of 0.08 ns covers both with room. The resizer sees the
+# nets that it changes without wires (EST-0027), so the slew margin of 20%
+# stands for their routed length.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set slew_margin  20
+set cap_margin   20
+
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+set shift_hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $shift_hold >= $hold_margin
+     && $electrical == 0 } {
+  puts "eco: nothing to repair"
+  file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repairs on the routed database
+# ----------------------------------------------------------------------------
+
+# Fill cells come out so that new and resized cells find room. The masters
+# of the other cells and the pin count of every net are recorded, so that
+# only what changed is legalized and routed again.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Layers and capacity as at global route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2           0.50
+set_global_routing_layer_adjustment Metal3           0.20
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+global_route -start_incremental
+
+# The extracted parasitics of untouched nets stay
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold in scan shift, as at the tree step
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set changed {}
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Plain fill goes back ahead of the router, as in the flow
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# Only the nets at added or resized cells, and nets that gained or lost
+# pins, lose their wires. The rest keep the router's wiring.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && [dict exists $pins_before $name]
+       && [dict get $pins_before $name] != [llength [$net getITerms]] } {
+    dict set touched $name $net
+  }
+}
+
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Detailed route and antennas
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+# A diode finds no free site among the fill, so the fill comes out for
+# each repair round and goes back after it
+set rounds 0
+while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  remove_fillers
+  repair_antennas -diode_only
+  detailed_route {*}$route_args
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  incr rounds
+}
+puts "eco: $rounds antenna repair rounds"
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+# Written ahead of the extraction, which drops the router's minimum-area
+# patches
+write_db $results/5_4_eco.odb
+
+extract eco_after
+read_extracted eco_after
+report_state "after the ECO"
+report_figures "after"

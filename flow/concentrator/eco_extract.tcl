@@ -1,0 +1,10 @@
+# ============================================================================
+# eco_extract.tcl : parasitics of the routed concentrator for its ECO
+# ============================================================================
+
+source [file join [file dirname [info script]] eco_views.tcl]
+
+read_routed $results/5_3_fillcell.odb
+extract eco_before
+read_extracted eco_before
+report_state "routed database"
