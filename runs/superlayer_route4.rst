@@ -45,7 +45,7 @@ Step of the last session                  Route 3       Route 4
 SRAM inputs over 90% of the limit         not checked   4, resized
 Nets routed again before the antennas     none          9
 Router violations after that route        not run       0
-Antenna rounds, diodes                    3, 64         3, 69 (64, 4, 1)
+Antenna rounds, diodes                    1, 64         3, 69 (64, 4, 1)
 Nets left over the antenna ratio          0             1
 ========================================= ============= =================
 
