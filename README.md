@@ -12,40 +12,41 @@ each) under a top `concentrator` (two event SRAMs).
 <img src="runs/superlayer_routed.png" width="360" alt="Routed superlayer partition: four SRAMs in two rows facing a central logic band">
 
 The routed `superlayer` partition (1452 x 1300 um), from partition
-route 3, its rebuild from a clean checkout; the routed top (route 6)
-is in [runs/concentrator_routed.png](runs/concentrator_routed.png).
+route 4; the routed top (route 7) is in
+[runs/concentrator_routed.png](runs/concentrator_routed.png).
 
 ## Targets and results
 
 The targets of the specification against the measured results are
 given below. Each figure names the run that made it; the run records
-are in [runs/](runs/README.rst). The partition's figures come from
-partition route 3, built from commits f7cc669 (to routing) and 9151cf7
-to cb64eeb (ECO), and the top's from route 6 (commit 5e40062) on that
-partition's views, unless route 5 is named. Route 5 is the top that
-`make signoff` built from the same clean checkout before the tree
-change of 5e40062.
+are in [runs/](runs/README.rst). Partition route 4 and top route 7 were
+built by `make` stage by stage in a clean checkout, the partition from
+commit 85f1a0a (its ECO's last session on route 3's reroute) and the
+top from commits 85f1a0a and dac94cf (its new ECO stage). The top was
+signed off without its DRC deck.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.203 ns; top +0.173 ns | partition route 3 sign-off; top route 6 sign-off |
-| Hold at the fast corner | >= 0 | partition +0.075 ns; top -0.005 ns (dl_frame[7]) | partition route 3; top route 6 |
-| Flat timing across both levels | >= 0 | setup +0.174 ns; hold -0.025 ns at fast, only dl_frame[3] and [7] | flat timing on top route 6 and partition route 3 |
-| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.807 ns at slow (route 5: 0.726 ns), 0.494 ns at fast; bx_clk 0.500 / 0.192 ns | clock report on top route 6 and partition route 3 |
-| Insertion delay | <= 5.1 ns | 4.381 ns core_clk, 3.987 ns bx_clk at slow | clock report on top route 6 |
-| Partition's share of insertion (plan) | 1.6 ns | mean 1.750 ns from the clock port, spread 0.672 ns | partition route 3 sign-off |
-| Clock-pin slew (sign-off) | 150 ps | partition 41 ps; top 94.9 ps (route 5: 160 ps) | partition route 3; top route 6 |
-| Electrical limits | Liberty | 3 partition SRAM inputs at up to 0.621 ns, 2 top event-SRAM inputs at up to 0.649 ns, against 0.595 ns | partition route 3; top route 6 |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.197 ns; top +0.505 ns | partition route 4 sign-off; top route 7 sign-off |
+| Hold at the fast corner | >= 0 | partition +0.070 ns; top +0.074 ns | partition route 4; top route 7 |
+| Flat timing across both levels | >= 0 | setup +0.197 ns; hold +0.031 ns (bx_clk, fast), in both modes | flat timing on top route 7 and partition route 4 |
+| Skew per domain across partitions and top | <= 0.6 ns | core_clk 1.063 ns at slow (event SRAM clock pins 0.4 ns early; partitions 3.516 to 4.390 ns), 0.646 ns at fast; bx_clk 0.465 / 0.181 ns | clock report on top route 7 and partition route 4 |
+| Insertion delay | <= 5.1 ns | 4.390 ns core_clk, 4.038 ns bx_clk at slow | clock report on top route 7 |
+| Partition's share of insertion (plan) | 1.6 ns | mean 1.750 ns from the clock port, spread 0.719 ns | partition route 4 sign-off |
+| Clock-pin slew (sign-off) | 150 ps | partition 41 ps; top 128.6 ps | partition route 4; top route 7 |
+| Electrical limits | Liberty | pass at both levels | partition route 4; top route 7 |
+| Antenna ratio | 200 | partition: one net at 215; top passes | partition route 4; top route 7 |
 | Starting utilization in partitions | 52% | 53.6% placed | partition run D |
 | Channels between partitions | <= 50 um | 40 um | top route 3 |
-| Die | about 4:1 | 6,000 x 1,712.34 um (3.5:1) | top route 6 |
-| Routing | clean | both levels 0 router violations; partition deck 1 M2.b notch; top deck not judged | partition route 3; top routes 5 and 6 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.056%; top 0.44% | partition route 3; top route 6 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | `make signoff`, partition route 3 and top route 5 |
+| Die | about 4:1 | 6,000 x 1,712.34 um (3.5:1) | top route 7 |
+| Routing | clean | both levels 0 router violations; partition deck 0 markers; top deck: wells part 0 markers on route 6, rest not judged | partition route 4; top routes 6 and 7 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.056%; top 0.44% | partition route 4; top route 7 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | partition route 4 and top route 7 |
 | Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run |
 | Lost hits and triggers at the design point | 0 | 0 and 0 | testbench workload run |
-| Coverage, lines and branches | 90% | partition 98.7% / 98.2% with both benches | partition mutant run of the latency_step round |
-| Mutants caught | 26 of 30, 14 of 20 control | top passes; partition 25 / 30, 19 / 20 | top route 5 sign-off; partition route 3 sign-off |
+| Power on the workload, typical | (none) | 128.7 mW for the chip, each partition 26.0 mW | top route 7; partition route 4 |
+| Coverage, lines and branches | 90% | partition 98.7% / 98.2%; top 98.7% / 98.2% | partition route 4; top route 7 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 26 / 30, 18 / 20; partition 25 / 30, 19 / 20 | top route 7 sign-off; partition route 4 sign-off |
 
 ## Status
 
@@ -54,18 +55,20 @@ RTL freeze is declared from commit 26cad3e (specification, Section
 table: `evt_data` is now 0 between readout words, which the partition
 bench's run `idle_data` found.
 
-`make signoff` ran from a clean checkout in this session in 4.9 hours
-at 8 threads: 51 minutes to route the partition, 41 minutes for its
-ECO, finishing and views, then the top's build (44 minutes) beside the
-partition's sign-off, the top's sign-off (102 minutes) and the
-project's checks (the top's scan shift alone 40 minutes). It ended with
-7 of 14 items failed (record in `runs/concentrator_route3.rst`, Section
-4). The run was restarted twice: once to move the partition's sign-off
-beside the top's build, and once after its first sign-off found that
-the ECO's last session had dropped the router's patches (fixed in
-cb64eeb; that session, the finishing stage and the views were then run
-again by the stage's own commands, and the partition was signed off by
-hand).
+The partition's ECO now resizes the drivers of SRAM inputs on the
+extracted rerouted wires and routes the touched nets again
+incrementally, and the top has an ECO stage of its own after routing.
+With them, setup, hold, electrical limits, routing, LVS of the
+partition, IR drop, clocks, coverage, equivalence and the gate-level
+benches pass at both levels, and the flat timing across both levels
+passes in both modes. The partition's DRC deck finds nothing. Reset,
+withdrawn-cell, floorplan and partition scan-shift checks pass on the
+same layouts.
+
+`make signoff` ran once from a clean checkout (4.9 hours at 8 threads,
+top route 5, record in `runs/concentrator_route3.rst`). Partition route
+4 and top route 7 came from that checkout by `make` stage by stage, not
+from one uninterrupted `make signoff`.
 
 Closed: the specification and interface manual, the review table, the
 Murphi models, the Python reference model, the full-size RTL of both
@@ -73,25 +76,42 @@ levels, the top-level testbench (twelve runs) and the partition bench
 (eight runs), the qualified-cell setup and check, the constraints by
 mode, scan stitching with its shift simulation and the four-state reset
 check, a routed GDS of both levels from a clean checkout, and a full
-`signoff run` of each level. The partition's ECO stage now finishes
-inside `make`, and the partition passes setup, hold, routing, LVS,
-clocks and IR at sign-off.
+`signoff run` of each level (the top's last without its DRC deck).
 
 Open, each with its figure in `signoff/pending`:
 
-- Three SRAM inputs in the partition and two in the top exceed the
-  SRAM's slew limit after the post-route reroute, and the top misses
-  hold by 5 ps on one `dl_frame` input. The top has no post-route ECO
-  stage yet.
-- The partition's DRC deck finds one M2.b notch, so the top's LVS and
-  levels checks stay open. The top's deck has not judged a GDS: route
-  5's run was killed by the out-of-memory killer while route 6's ran
-  beside it.
-- Flat `core_clk` skew is 0.807 ns at the slow corner against 0.6 ns,
-  set by the partition's own spread. A tree change that narrows that
-  spread at placement from 0.479 to 0.141 ns is recorded in
-  `runs/superlayer_cts_bands.rst` and not yet in the flow.
-- The partition misses the mutant bar by one (25 of 30).
+- Flat `core_clk` skew is 1.063 ns at the slow corner against 0.6 ns.
+  The event SRAMs' clock pins arrive 0.4 ns ahead of the top's
+  registers on route 7, and the partition's own tree spreads 0.719 ns.
+  A tree change that narrows the partition's spread at placement from
+  0.479 to 0.141 ns is recorded in `runs/superlayer_cts_bands.rst` and
+  is not yet in the flow.
+- One partition net breaks the antenna ratio (215 against 200) beside
+  an ECO hold buffer where no diode site is free.
+- The partition misses the mutant bar by one (25 of 30). No honest port
+  test was found for the survivors (mutant record, Sections 6 and 8).
+- The top's LVS and levels checks stay open while the partition's own
+  run fails.
+- The top's DRC deck has not judged a whole GDS. One part of it takes
+  up to 35 GB at one thread, and it ran on route 6 only.
+- One uninterrupted `make signoff` of the current commit.
+
+Weaknesses found and not fixed:
+
+- Under the densest trigger pattern that the trigger rules allow (pairs
+  3 crossings apart every 25 crossings), a partition alone withholds 16
+  of 80 triggers, while the specification estimates about four
+  outstanding triggers (mutant record, Section 8). The estimate holds at
+  the 1 MHz mean rate.
+- The readout reads SRAM port B for pairing loads without a credit in
+  hand, while the interface manual (Section 11) says port B is read only
+  with one.
+- No specified input reaches a lag discard (the largest lag found is 988
+  of 1024 crossings), so the cut flag is only seen at 0.
+- Stage digests include absolute paths, so a checkout at another path
+  reruns every stage once.
+- The two levels' ECO scripts repeat their corner and extraction setup
+  (`flow/superlayer/eco_views.tcl`, `flow/concentrator/eco_views.tcl`).
 
 The design is not signed off.
 
