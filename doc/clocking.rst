@@ -92,29 +92,33 @@ again on global-route parasitics before the repair of that stage.
 
 The budgets at the slow corner are 3.2 ns for the trunk, 1.6 ns inside
 the partition and 0.3 ns of margin against the 5.1 ns insertion limit.
-The figures below come from the top's route 6 and partition route 3,
+The figures below come from the top's route 7 and partition route 4,
 each from its own sign-off run's netlist and extracted parasitics,
 linked flat by ``scripts/clock_report.tcl``. The arrivals at the
 registers of each level, from the clock ports, are given in the
-following table.
+following table. The top's column includes the clock pins of the two
+event SRAMs.
 
 ========== ====== ============ ============ ========== ======== ========
 Clock      Corner Top (ns)     Partitions   Insertion  Skew     Result
                                (ns)         (ns)       (ns)
 ========== ====== ============ ============ ========== ======== ========
-core_clk   slow   3.83 to 4.34 3.57 to 4.38 4.381      0.807    fail
-bx_clk     slow   3.75 to 3.99 3.49 to 3.82 3.987      0.500    pass
-core_clk   fast   1.81 to 2.04 1.72 to 2.21 2.210      0.494    pass
-bx_clk     fast   1.74 to 1.86 1.67 to 1.82 1.864      0.192    pass
+core_clk   slow   3.33 to 4.20 3.52 to 4.39 4.390      1.063    fail
+bx_clk     slow   3.87 to 4.04 3.57 to 3.89 4.038      0.465    pass
+core_clk   fast   1.57 to 1.98 1.68 to 2.22 2.215      0.646    fail
+bx_clk     fast   1.83 to 1.92 1.73 to 1.89 1.915      0.181    pass
 ========== ====== ============ ============ ========== ======== ========
 
 Inside the partition the ``core_clk`` registers arrive 1.750 ns after
 the partition's clock port on average at the slow corner, with a spread
-of 0.672 ns, which leaves the 0.6 ns limit no room. The spread comes
+of 0.719 ns, which leaves the 0.6 ns limit no room. The spread comes
 from the builder's padding of gated branches and from registers beyond
-the SRAM rows (``runs/superlayer_cts_bands.rst``). The flat timing of
-the same pair gave setup +0.174 ns and hold -0.025 ns, the hold misses
-being two ``dl_frame`` inputs of the top.
+the SRAM rows (``runs/superlayer_cts_bands.rst``). On route 7 the clock
+pins of both event SRAMs arrive at 3.33 to 3.43 ns, 0.4 ns ahead of the
+top's earliest register (3.82 ns), while on route 6 they lay inside the
+registers' range. Without them the spread would be 0.874 ns. The flat
+timing of the same pair passes in both modes, with setup +0.197 ns and
+hold +0.031 ns.
 
 3 Measurement scripts
 =====================
@@ -206,8 +210,8 @@ layer of every trunk net must be checked after global routing.
 ======
 
 The figures of Section 2 come from routed and extracted layouts of both
-levels (top route 6, partition route 3). The clock-pin slew that
+levels (top route 7, partition route 4). The clock-pin slew that
 sign-off reads at the typical corner was 41 ps in the partition and
-94.9 ps in the top. The script ran at the slow and fast corners in the
-functional mode only, and the typical corner was not measured over both
-levels.
+128.6 ps in the top (route 6: 94.9 ps). The script ran at the slow and
+fast corners in the functional mode only, and the typical corner was
+not measured over both levels.
