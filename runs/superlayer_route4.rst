@@ -81,9 +81,13 @@ the input of ECO hold buffer ``hold15193``. Its Metal2 piece to that
 pin reads a cumulative ratio of 215. Each antenna round placed one more
 diode on the net, but no site was free beside the buffer, so the three
 diodes lie 15 to 45 um to the north and join the net above that piece.
-A trial on the final database that rerouted the net alone left the same
-ratio. Moving the hold buffer or splitting the net ahead of it was not
-tried.
+Two trials on the final database, without fill, destroyed the net's
+wires and routed it again after an incremental global route. At 4
+threads the same ratio came back. At 6 threads, with a
+``repair_antennas -jumper_only`` pass that found nothing to do at the
+global-route level, the net routed with no antenna violation. A reroute
+alone is therefore no dependable fix. Moving the hold buffer or
+splitting the net ahead of it was not tried.
 
 The partition's cell area is 720,291 um2 (72.3% of the core with the
 SRAMs). Its own clock tree still spreads 0.719 ns around a mean
