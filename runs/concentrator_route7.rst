@@ -61,7 +61,7 @@ withdrawn cells          pass   every netlist and database of both levels
 floorplan, both levels   pass   0 misses, 4,994 scan flops on 5 top chains
 reset_x                  pass
 scan shift, partition    pass   410 s
-scan shift, top          see    the README's status
+scan shift, top          pass   2,760 s (26 minutes of it the build)
 flat timing, 4 runs      pass   setup +0.197 ns (func, slow), hold +0.031 ns
                                 (bx_clk, fast)
 clock report, slow       fail   core_clk skew 1.063 ns, insertion 4.390 ns;

@@ -62,8 +62,8 @@ With them, setup, hold, electrical limits, routing, LVS of the
 partition, IR drop, clocks, coverage, equivalence and the gate-level
 benches pass at both levels, and the flat timing across both levels
 passes in both modes. The partition's DRC deck finds nothing. Reset,
-withdrawn-cell, floorplan and partition scan-shift checks pass on the
-same layouts.
+withdrawn-cell and floorplan checks and the scan shift through every
+chain of both levels pass on the same layouts.
 
 `make signoff` ran once from a clean checkout (4.9 hours at 8 threads,
 top route 5, record in `runs/concentrator_route3.rst`). Partition route
