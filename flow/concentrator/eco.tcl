@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] eco_views.tcl]
 
 # The router's own result stays untouched, so this step can run again
 read_routed $results/5_3_fillcell.odb
-read_extracted eco_before
+read_scaled_parasitics eco_before
 set block [ord::get_db_block]
 
 # The timer's own figures are in seconds
@@ -54,10 +54,7 @@ if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $shift_hold
 # of the other cells and the pin count of every net are recorded, so that
 # only what changed is legalized and routed again.
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 set pins_before [dict create]
 foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
@@ -80,24 +77,7 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set changed {}
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
+set changed [legalize_changed $before]
 puts "eco: [llength $changed] cells added or resized"
 
 # Plain fill goes back ahead of the router, as in the flow
@@ -166,7 +146,7 @@ check_placement -verbose
 # patches
 write_db $results/5_4_eco.odb
 
-extract eco_after
-read_extracted eco_after
+write_scaled_parasitics eco_after
+read_scaled_parasitics eco_after
 report_state "after the ECO"
 report_figures "after"

@@ -5,6 +5,6 @@
 source [file join [file dirname [info script]] eco_views.tcl]
 
 read_routed $results/5_3_fillcell.odb
-extract eco_before
-read_extracted eco_before
+write_scaled_parasitics eco_before
+read_scaled_parasitics eco_before
 report_state "routed database"

@@ -55,37 +55,7 @@ proc check_partition_views { } {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules are nominal only. As at sign-off, the slow
-# corner is read with 1.12 times their capacitance and the fast one with
-# 0.88 times.
-#
-# Extraction rewrites the routed wires in memory. It merges their paths and
-# drops the router's minimum-area patches (1,028,283 wire entries became
-# 209,944). A detailed route after it stopped on the merged access wires at
-# the SRAM pins and ports (DRT-1010, non-orthogonal wire), and with those
-# nets routed again it found 391,158 violations in its first round. A
-# session that routes therefore reads parasitics extracted in another
-# session, and writes its database before it extracts.
-proc extract { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set stream [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
-    puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $stream
-  }
-}
-
-proc read_extracted { name } {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OBJECTS_DIR)/${name}_$corner.spef
-  }
-}
+source [file join [file dirname [info script]] .. common eco_common.tcl]
 
 proc report_state { title } {
   puts "eco: $title"

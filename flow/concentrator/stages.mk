@@ -73,7 +73,8 @@ $(call stamp,concentrator,route): $(call inputs,concentrator,route,$(call stamp,
 # 5_route.odb for the final stage.
 TOP_OBJECTS := $(FLOW_BUILD)/concentrator/objects/ihp-sg13g2/concentrator/base
 $(call stamp,concentrator,eco): $(call inputs,concentrator,eco,$(call stamp,concentrator,route) \
-  $(TOP_DIR)/eco_extract.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_views.tcl $(TOP_DIR)/route.mk $(TOP_DIR)/cts.mk \
+  $(TOP_DIR)/eco_extract.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_views.tcl $(FLOW_ROOT)/flow/common/eco_common.tcl \
+  $(TOP_DIR)/route.mk $(TOP_DIR)/cts.mk \
   $(TOP_SDC))
 	rm -f $(TOP_BASE)/5_4_eco.odb $(TOP_OBJECTS)/eco_before_slow.spef $(TOP_OBJECTS)/eco_before_fast.spef
 	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TOP_SDC=$(TOP_SDC))

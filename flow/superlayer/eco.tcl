@@ -31,10 +31,7 @@ if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 } {
 # Fill cells come out so that new and resized cells find room. The masters
 # of the other cells are recorded, so that only what changed is legalized.
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [cell_masters]
 
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
@@ -46,25 +43,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-set changed {}
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-set_placement_padding -global -left 0 -right 0
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
+set changed [legalize_changed $before]
 puts "eco: [llength $changed] cells added or resized"
 
 # The channel between the SRAM columns has no spare tracks, and the maze

@@ -27,14 +27,9 @@ if { [info exists ::env(OR_SEED)] } {
 # drive an SRAM input past 90% of its limit on the wires extracted by the
 # session before are resized to sg13g2_buf_8, and only the nets at
 # resized cells are routed again.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_rerouted_$corner.spef
-}
+read_scaled_parasitics eco_rerouted
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 
 # Nets with a deck violation that the router does not see
 set reroute_nets {}
@@ -84,28 +79,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set changed {}
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] == [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend kept $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
+set changed [legalize_changed $before]
 puts "eco: [llength $changed] cells added or resized after the reroute"
 
 if { [llength $changed] > 0 || [llength $reroute_nets] > 0 } {
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
-
   set touched [dict create]
   foreach name $reroute_nets {
     set net [$block findNet $name]
@@ -132,9 +109,6 @@ if { [llength $changed] > 0 || [llength $reroute_nets] > 0 } {
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 } else {
-  foreach inst $kept {
-    $inst setPlacementStatus PLACED
-  }
   global_route -end_incremental -allow_congestion
 }
 

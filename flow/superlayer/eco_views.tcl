@@ -28,25 +28,13 @@ proc read_routed { odb } {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules are nominal only. The slow corner is read
-# with 1.12 times their capacitance and the fast one with 0.88 times, the
-# spread of the sign-off corners: with the nominal figures the routed
-# database read -0.37 ns of setup where sign-off found -0.96 ns.
+# With the nominal figures the routed database read -0.37 ns of setup where
+# sign-off found -0.96 ns
+source [file join [file dirname [info script]] .. common eco_common.tcl]
+
 proc extract_and_read { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
-  set stream [open $spef]
-  set text [read $stream]
-  close $stream
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $::env(OBJECTS_DIR)/${name}_$corner.spef
-    set stream [open $scaled w]
-    puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-    close $stream
-    read_spef -corner $corner $scaled
-  }
+  write_scaled_parasitics $name
+  read_scaled_parasitics $name
 }
 
 proc report_state { title } {

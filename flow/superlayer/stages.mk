@@ -71,7 +71,8 @@ $(call stamp,superlayer,route): $(call inputs,superlayer,route,$(call stamp,supe
 # stage. The reroute has a stamp of its own, so an edit of the later
 # sessions does not run it again.
 $(call stamp,superlayer,eco): $(call inputs,superlayer,eco,$(call stamp,superlayer,route) $(SL_DIR)/eco.tcl \
-  $(SL_DIR)/eco_views.tcl $(SL_DIR)/route_layers.tcl $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
+  $(SL_DIR)/eco_views.tcl $(FLOW_ROOT)/flow/common/eco_common.tcl $(SL_DIR)/route_layers.tcl \
+  $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
 	rm -f $(SL_OBJECTS)/5_4_eco_routed.odb
 	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	test -f $(SL_OBJECTS)/5_4_eco_routed.odb
@@ -79,7 +80,7 @@ $(call stamp,superlayer,eco): $(call inputs,superlayer,eco,$(call stamp,superlay
 
 $(call stamp,superlayer,eco_finish): $(call inputs,superlayer,eco_finish,$(call stamp,superlayer,eco) \
   $(SL_DIR)/eco_extract.tcl $(SL_DIR)/eco_finish.tcl $(SL_DIR)/eco_reroute.txt $(SL_DIR)/eco_views.tcl \
-  $(SL_DIR)/route_layers.tcl \
+  $(FLOW_ROOT)/flow/common/eco_common.tcl $(SL_DIR)/route_layers.tcl \
   $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
 	rm -f $(SL_RESULTS)/5_4_eco.odb $(SL_OBJECTS)/eco_rerouted_slow.spef $(SL_OBJECTS)/eco_rerouted_fast.spef
 	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract)
