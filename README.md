@@ -110,8 +110,6 @@ Weaknesses found and not fixed:
   of 1024 crossings), so the cut flag is only seen at 0.
 - Stage digests include absolute paths, so a checkout at another path
   reruns every stage once.
-- The two levels' ECO scripts repeat their corner and extraction setup
-  (`flow/superlayer/eco_views.tcl`, `flow/concentrator/eco_views.tcl`).
 
 The design is not signed off.
 
