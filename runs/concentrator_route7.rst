@@ -79,12 +79,14 @@ spread would still be 0.874 ns, set by the partition's own tree.
 4 Open
 ======
 
-The top's DRC deck was started on route 6's GDS alone at ``-j 1``. Its
-wells part finished with 0 markers after 36 minutes, and its front and
-back parts were still running when this record was written. The first
-attempt at the wells part was killed by the out-of-memory killer at
-35 GB, while the partition's sign-off ran its own decks beside it. The
-deck was not run on route 7.
+The top's DRC deck ran on route 6's GDS alone at ``-j 1``
+(``--only drc``, 4.5 hours). Its wells part found 0 markers in 36
+minutes, its front part 0, and its back part 4 M2.b markers, one at the
+same place in each partition (625.9, 2118.2, 3610.4 and 5102.7 um east,
+1536.9 um north): the notch of partition route 3, which route 4 removes.
+The part with the maximal rule set was killed by the out-of-memory
+killer at 35 GB while the partition's sign-off ran its own decks beside
+it, so the run ended open. The deck was not run on route 7.
 
 The event SRAMs' clock branch and the partition's tree spread are the
 next clock work. The partition's antenna miss and its mutant score keep

@@ -39,7 +39,7 @@ signed off without its DRC deck.
 | Starting utilization in partitions | 52% | 53.6% placed | partition run D |
 | Channels between partitions | <= 50 um | 40 um | top route 3 |
 | Die | about 4:1 | 6,000 x 1,712.34 um (3.5:1) | top route 7 |
-| Routing | clean | both levels 0 router violations; partition deck 0 markers; top deck: wells part 0 markers on route 6, rest not judged | partition route 4; top routes 6 and 7 |
+| Routing | clean | both levels 0 router violations; partition deck 0 markers; top deck on route 6: only the 4 copies of partition route 3's notch, maximal-rules part killed | partition route 4; top routes 6 and 7 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.056%; top 0.44% | partition route 4; top route 7 |
 | Withdrawn cells | 0 | 0 in every netlist and database of both levels | partition route 4 and top route 7 |
 | Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run |
@@ -92,8 +92,10 @@ Open, each with its figure in `signoff/pending`:
   test was found for the survivors (mutant record, Sections 6 and 8).
 - The top's LVS and levels checks stay open while the partition's own
   run fails.
-- The top's DRC deck has not judged a whole GDS. One part of it takes
-  up to 35 GB at one thread, and it ran on route 6 only.
+- The top's DRC deck has not judged a whole GDS. On route 6 its wells,
+  front and back parts found only the partition notch of route 3 (fixed
+  in route 4), and the part with the maximal rules was killed at 35 GB.
+  It was not run on route 7.
 - One uninterrupted `make signoff` of the current commit.
 
 Weaknesses found and not fixed:
