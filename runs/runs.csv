@@ -20,7 +20,7 @@ route 4,concentrator,GDS,+0.853 at sign-off,0,+0.031 at sign-off,0,0 (router); d
 cts bands (experiment),superlayer,clock tree (placement parasitics),+0.674 after repair,0,+0.080,-,-,-,superlayer_cts_bands.rst
 route 3 (clean checkout),superlayer,GDS and sign-off,+0.158 at global route; -0.645 routed; +0.203 at sign-off,-2.947 routed; 0 at sign-off,-0.028 routed; +0.075 at sign-off,0,0 (router); 1 M2.b (deck),720206,superlayer_route3.rst
 route 5 (clean checkout),concentrator,GDS and sign-off,+0.077 at sign-off,0,-0.046 at sign-off,0,0 (router); deck killed,583980,concentrator_route3.rst
-route 6 (leaf buffers moved),concentrator,GDS and sign-off without the deck,+0.173 at sign-off,0,-0.005 at sign-off,0,0 (router); deck not run,584095,concentrator_route3.rst
+route 6 (leaf buffers moved),concentrator,GDS and sign-off; deck alone,+0.173 at sign-off,0,-0.005 at sign-off,0,0 (router); deck 4 M2.b (partition notch x4); maximal part killed,584095,concentrator_route3.rst
 route 6 with the ECO stage (trial),concentrator,ECO and sign-off of slack / electrical / clocks / routing,+0.176 at sign-off,0,+0.081 at sign-off,0,0 (router); deck not run,-,concentrator_eco.rst
 route 4 (ECO on the reroute),superlayer,GDS and sign-off,+0.197 at sign-off,0,+0.070 at sign-off,0,0 (router); 0 (deck); 1 antenna net,720291,superlayer_route4.rst
 route 7 (top ECO stage),concentrator,GDS and sign-off without the deck,+0.510 routed; +0.505 at sign-off,0,+0.017 routed; +0.074 at sign-off,0,0 (router); deck not run,582987,concentrator_route7.rst
