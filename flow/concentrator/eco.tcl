@@ -60,11 +60,7 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Layers and capacity as at global route
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2           0.50
-set_global_routing_layer_adjustment Metal3           0.20
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
 # The extracted parasitics of untouched nets stay

@@ -58,7 +58,8 @@ $(call stamp,concentrator,cts): $(call inputs,concentrator,cts,$(call stamp,conc
 	touch $@
 
 $(call stamp,concentrator,route): $(call inputs,concentrator,route,$(call stamp,concentrator,cts) \
-  $(TOP_DIR)/route.mk $(TOP_DIR)/global_route.tcl $(TOP_DIR)/global_route_pre.tcl $(TOP_DIR)/clock_balance.tcl \
+  $(TOP_DIR)/route.mk $(TOP_DIR)/global_route.tcl $(TOP_DIR)/global_route_pre.tcl $(TOP_DIR)/route_layers.tcl \
+  $(TOP_DIR)/clock_balance.tcl \
   $(TOP_DIR)/partition_antennas.tcl $(TOP_DIR)/detail_route_pre.tcl $(TOP_DIR)/detail_route_post.tcl \
   $(TOP_VIEWS)/clock_latency.txt)
 	$(call orfs,concentrator,clean_route)
@@ -74,6 +75,7 @@ $(call stamp,concentrator,route): $(call inputs,concentrator,route,$(call stamp,
 TOP_OBJECTS := $(FLOW_BUILD)/concentrator/objects/ihp-sg13g2/concentrator/base
 $(call stamp,concentrator,eco): $(call inputs,concentrator,eco,$(call stamp,concentrator,route) \
   $(TOP_DIR)/eco_extract.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_views.tcl $(FLOW_ROOT)/flow/common/eco_common.tcl \
+  $(TOP_DIR)/route_layers.tcl \
   $(TOP_DIR)/route.mk $(TOP_DIR)/cts.mk \
   $(TOP_SDC))
 	rm -f $(TOP_BASE)/5_4_eco.odb $(TOP_OBJECTS)/eco_before_slow.spef $(TOP_OBJECTS)/eco_before_fast.spef
