@@ -123,6 +123,90 @@ for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
   repair_antennas -diode_only
   detailed_route {*}$route_args
 }
+
+# ----------------------------------------------------------------------------
+# Diodes at gates left over
+# ----------------------------------------------------------------------------
+
+# repair_antennas searches for a diode site in the gate's own column, so in
+# a full row its diodes can land on another piece of the net (route 4 left
+# hold15193/A at 215 against 200, with three diodes 15 to 45 um north and
+# a free gap 3 um south-west under the violating Metal2). A gate that is
+# still over a ratio gets a diode legalized from its own pin position, and
+# its net is routed again.
+set report $::env(REPORTS_DIR)/5_4_eco_antennas_left.log
+check_antennas -report_file $report
+
+set stream [open $report]
+set violated [dict create]
+set net_name ""
+set pin_name ""
+foreach line [split [read $stream] "\n"] {
+  if { [regexp {^Net:\s+(\S+)} $line -> net_name] } {
+    set pin_name ""
+  } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } {
+  } elseif { [string match "*(VIOLATED)*" $line] } {
+    if { $pin_name == "" } {
+      error "eco: violation without a pin in $report: $line"
+    }
+    dict set violated $pin_name $net_name
+  }
+}
+close $stream
+
+set diode_master ""
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] == "CORE_ANTENNACELL" && $diode_master == "" } {
+      set diode_master $master
+    }
+  }
+}
+
+if { [dict size $violated] > 0 } {
+  if { $diode_master == "" } {
+    error "eco: no antenna cell in the libraries"
+  }
+  set before [cell_masters]
+  global_route -start_incremental
+
+  set touched [dict create]
+  set count 0
+  dict for {pin_name net_name} $violated {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if { $inst == "NULL" } {
+      error "eco: antenna pin $pin_name not found"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master eco_diode_$count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    foreach diode_pin [$diode getITerms] {
+      if { [$diode_pin isInputSignal] } {
+        $diode_pin connect $net
+      }
+    }
+    puts "eco: diode eco_diode_$count for $pin_name on [$net getName]"
+    dict set touched [$net getName] $net
+    incr count
+  }
+
+  set changed [legalize_changed $before]
+  foreach inst $changed {
+    puts "eco: [$inst getName] placed at [$inst getLocation]"
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
