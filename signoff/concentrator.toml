@@ -198,3 +198,14 @@ sources.VSS = [
   ["TopMetal2", 3.0, 1586.34], ["TopMetal2", 5997.0, 1586.34],
   ["TopMetal2", 3.0, 1646.34], ["TopMetal2", 5997.0, 1646.34]
 ]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules are left out at the top, as a release run leaves
+# them out above 10,000 cells. Their part alone was killed by the
+# out-of-memory killer at 35 GB on route 6. The partition's own run keeps
+# them, so they judge every partition cell and wire.
+[decks]
+extra_rules = false
