@@ -677,6 +677,8 @@ resets         Each reset alone and both together
 idle_data      ``evt_data`` is 0 whenever ``evt_valid`` is 0
 latency_step   A latency step from 400 to 16 crossings; the backlog of due hits drains within
                twice its size plus 200 cycles
+dense_burst    The guaranteed burst of Section 3.5 in the densest pattern at the design hit rate, from
+               an idle partition, with the builder's release of each slot modelled; no trigger withheld
 ============== =========================================================================================
 
 12.2 Ordering models

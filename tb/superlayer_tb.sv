@@ -21,6 +21,11 @@ module superlayer_tb;
   localparam int  PAIR_DEPTH      = 6;
   localparam int  BUFFER_WORDS    = 511;
   localparam int  UNLIMITED       = 1 << 30;
+  localparam int  DESIGN_LATENCY  = 501;
+  localparam int  DESIGN_PERCENT  = 9;
+  localparam int  DENSE_BURST     = 10;
+  localparam int  BUILDER_BLOCKS  = 3;
+  localparam int  BUILDER_CYCLES  = 9;
 
   // Register map
   localparam logic [7:0] ADDR_WINDOW     = 8'h00;
@@ -173,6 +178,9 @@ module superlayer_tb;
   bit     trigger_drop     [int];
   bit     trigger_truncate [int];
   int     epoch = 0;
+  int     trigger_count  = 0;
+  int     withheld_count = 0;
+  int     first_withheld = 0;
 
   // Register model
   int     reg_window = 16;
@@ -189,6 +197,8 @@ module superlayer_tb;
   // Readout
   trigger_t    triggers [$];
   int          next_block         = 0;
+  longint      release_due [$];
+  bit          builder_model      = 1'b0;
   logic [32:0] block [$];
   int          blocks_checked     = 0;
   int          received           = 0;
@@ -318,14 +328,15 @@ module superlayer_tb;
   // Time stream, configuration and readout (core_clk)
   // ==========================================================================
 
-  // Triggers whose blocks have not ended, as the top's admission counts them
+  // Triggers whose events have not left the top's event builder
   function automatic int outstanding();
     int count;
     count = 0;
     for (int index = next_block; index < triggers.size(); index++) begin
       if (!triggers[index].dropped) count++;
     end
-    return count;
+    while (release_due.size() > 0 && release_due[0] <= core_cycle) void'(release_due.pop_front());
+    return count + release_due.size();
   endfunction
 
   function automatic void drive_entry(int entry);
@@ -338,8 +349,12 @@ module superlayer_tb;
     time_trig_t  = 12'(start);
     time_trig_bx = 12'((start + ORBIT) % ORBIT);
     time_trigger = 1'b0;
+    if (trigger_plan.exists(entry)) trigger_count++;
     if (trigger_plan.exists(entry) && !trigger_drop[entry] && outstanding() >= SLOTS) begin
-      $display("%0.1f ns: trigger of entry %0d withheld, %0d blocks outstanding", $realtime, entry, outstanding());
+      $display("%0.1f ns: trigger %0d of entry %0d withheld, %0d blocks outstanding",
+               $realtime, trigger_count, entry, outstanding());
+      withheld_count++;
+      if (first_withheld == 0) first_withheld = trigger_count;
       trigger_plan.delete(entry);
     end
     if (trigger_plan.exists(entry)) begin
@@ -461,6 +476,11 @@ module superlayer_tb;
       end
     end
     blocks_checked++;
+
+    // The builder copies the blocks in partition order, so the bench takes this block as that of
+    // u_sl0 and frees its slot after three more blocks of its size, the event trailer, the stations
+    // and the admission path
+    if (builder_model) release_due.push_back(core_cycle + BUILDER_BLOCKS * block.size() + BUILDER_CYCLES);
     if (verbose) $display("%0.1f ns: block of trigger %0d, %0d words", $realtime, record.start, block.size());
     block.delete();
   endfunction
@@ -635,6 +655,7 @@ module superlayer_tb;
     returned    = 0;
     owed        = 0;
     next_block  = triggers.size();
+    release_due.delete();
     reg_window  = 16;
     reg_mask    = 4'hF;
     cand_loss_expected = 0;
@@ -1241,6 +1262,35 @@ module superlayer_tb;
   endtask
 
   // ==========================================================================
+  // Run: dense_burst (densest trigger pattern at the design hit rate)
+  // ==========================================================================
+
+  // Pairs of triggers 3 crossings apart every 25 crossings, from an idle partition. No trigger of the
+  // burst may be withheld, and every block is checked word for word.
+  task automatic run_dense_burst();
+    int burst;
+    int first = 600;
+    int last;
+
+    if (!$value$plusargs("burst=%d", burst)) burst = DENSE_BURST;
+    latency = DESIGN_LATENCY;
+    startup();
+    builder_model = 1'b1;
+
+    last = first + 25 * ((burst - 1) / 2) + 3 * ((burst - 1) % 2) + 16;
+    random_hits(10, last + 20, DESIGN_PERCENT);
+    for (int index = 0; index < burst; index++) schedule_trigger(first + 25 * (index / 2) + 3 * (index % 2));
+
+    wait_until(last + latency + 40);
+    drain(600);
+    check_counters();
+    $display("burst of %0d triggers, %0d withheld, first withheld %0d", burst, withheld_count, first_withheld);
+    if (withheld_count > 0) fail($sformatf("%0d of %0d triggers withheld, the first is trigger %0d",
+                                           withheld_count, burst, first_withheld));
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1255,6 +1305,7 @@ module superlayer_tb;
       "resets":       run_resets();
       "idle_data":    run_idle_data();
       "latency_step": run_latency_step();
+      "dense_burst":  run_dense_burst();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
