@@ -91,7 +91,18 @@ frame with any command. The block assumes that the trigger rules are
 applied upstream: at least 3 crossings between triggers, and at most 2
 triggers in any 25 crossings. At most 8 triggers can be outstanding in
 the block. A further trigger is withheld, counted, and reported in the
-next event header, which only happens while the uplink is held back.
+next event header.
+
+Withholding happens while the uplink is held back, and also in a long
+burst near the limit of the trigger rules, since with random hits the
+block sustains about 2.2 MHz of triggers while the rules allow 3.2 MHz
+for a while.
+The burst that the block admits whole from an idle start, and its
+derivation, are given in the Drift-tube TDC hit concentrator
+specification, Section 3.5. With random hits at the mean rate of 1 MHz
+no trigger is withheld. With a track in every trigger a few percent are
+withheld even at that rate, because every segment candidate lengthens
+the readout.
 
 6 Uplink
 ========

@@ -325,6 +325,13 @@ trigger enable bit is 0, is sent to no partition and is counted as
 withheld. The number withheld since the previous admitted trigger
 (saturating at 15) is reported in the header of the next event.
 
+Withholding is not limited to uplink back-pressure. A partition reads
+out one block at a time, so a long burst near the limit of the trigger
+rules, or windows that hold many segment candidates, can keep 8
+triggers outstanding with the uplink always ready. The burst that is
+admitted whole is given in the Drift-tube TDC hit concentrator
+specification, Section 3.5.
+
 Admission and event numbering are decided in the core domain, at the
 output of the time-stream FIFO. An entry that a reset clears from that
 FIFO was never admitted.

@@ -266,10 +266,140 @@ all four answer the same triggers in the same order. A trigger that is
 not admitted is sent to no partition. It is counted, and the number
 withheld is reported in the next event header.
 
-At the design point a trigger is outstanding for its window, the reorder
-hold and the readout of about 53 words, about 45 crossings, so the
-trigger rules keep about four outstanding (estimate). Admission only
-acts under uplink back-pressure.
+A trigger is withheld whenever 8 are outstanding. That happens under
+uplink back-pressure, and also in a long burst near the limit of the
+trigger rules, because the readout frees slots more slowly than such a
+burst fills them (Section 3.5). With random hits at the mean rate of
+1 MHz no trigger is withheld (top-level testbench, workload run), but
+with a track in every trigger some are (Section 3.5).
+
+3.5 Sustained rate and burst capacity
+-------------------------------------
+
+A partition reads out one block at a time, so its block readout time
+sets the rate at which slots are freed. For a window with N hits, of
+which M are loaded into the pairing buffers (at most ``PAIR_DEPTH`` a
+layer) and A are loaded in layers 0 and 1, the steps of ``sl_readout``
+take the cycles given in the following table. The counts follow the
+readout's sequence and are estimates.
+
+=========================================== ==================
+Step                                        Cycles (estimate)
+=========================================== ==================
+Block context                               2
+Pairing loads, layer by layer               M + 4
+Load pipeline drain                         3
+Candidate count by the mean-timer           2 A + 4
+Layer headers and hits                      N + 8
+Send pipeline drain                         4
+Candidate output by the mean-timer          2 A + 4
+Superlayer trailer                          1
+Block                                       30 + N + M + 4 A
+=========================================== ==================
+
+The mean-timer takes each loaded hit of layers 0 and 1 as the first hit
+of a triplet in two cycles. A 16-crossing window at the design point
+holds 1.44 hits a layer, so N and M are about 5.8 and A about 2.9, and
+a block takes about 53 cycles (0.45 us). The partition therefore
+sustains about 2.2 MHz of triggers (estimate). In a dense burst on the
+partition bench, each of 62 blocks took 27 to 30 cycles beyond N + M +
+4 A, and 51 cycles on average (mutant record, Section 9). The partition
+bench places its random hits so that no triplet can form, and random
+hits on 24 tubes rarely form one in the top-level testbench, so these
+blocks hold almost no candidates.
+
+Each triplet that the mean-timer tests and accepts adds about five
+cycles to each of its two passes, for the pair, the test and the
+candidate. One track through a superlayer, the case of the event size
+in Section 2.3, brings four hits and two candidates. It adds about 8
+cycles of reads, 8 of first hits and 20 of triplets, so a block with
+one track takes about 89 cycles, and with a track in every trigger a
+partition sustains only about 1.3 MHz (estimate).
+
+The densest pattern that the trigger rules allow is pairs of triggers
+3 crossings apart every 25 crossings, 3.2 MHz while it lasts. A trigger
+holds its slot from admission until its event leaves the event
+builder. The builder copies the blocks of ``u_sl0`` to ``u_sl3`` in
+order, one word a cycle, so an event leaves about three blocks of 10.8
+words after the block of ``u_sl0``, plus 9 cycles for the event
+trailer, the register stations and the admission path. The burst
+capacity of a block that starts the pattern with no trigger outstanding
+is derived in the following table.
+
+================================================================ ==================
+Quantity                                                         Value (estimate)
+================================================================ ==================
+Mean trigger spacing of the pattern, 12.5 crossings              36.7 cycles
+Block readout at the design point                                53 cycles
+Readout backlog added by each trigger, 53 - 36.7                 16 cycles
+Triggers for each further slot in use, 53 / 16                   3.3
+Slot time without backlog, window 47, close 5, block 53,         146 cycles
+builder 41
+Slots in use once the backlog builds, 146 / 36.7                 4
+Further triggers until all 8 slots are in use, 4 x 3.3           13
+First trigger withheld, blocks of 53 cycles                      about the 17th
+First trigger withheld, blocks of 63 cycles                      about the 13th
+================================================================ ==================
+
+The block time varies with the hits of each window. It is about 30 +
+6 (n0 + n1) + 2 (n2 + n3) cycles for layer counts n0 to n3 of at most
+``PAIR_DEPTH``, with a standard deviation of about 10 cycles at the
+design point, and each event waits for the slowest of the four
+partitions. The last row therefore takes blocks one standard deviation
+longer than the mean.
+
+The unmutated design was measured with 80 triggers of the densest
+pattern from an idle block, random hits at the design rate (0.091 a
+layer and crossing in the top-level testbench, 0.09 in the partition
+bench) and the uplink always ready. Further runs put one straight track
+through every superlayer in each trigger's window, either on top of the
+design hit rate or with the random hits reduced to 0.066 so that the
+total stays at the design rate, and drove 400 triggers at a mean of
+1 MHz under the trigger rules. The figures are given in the following
+table. The top-level runs come from a copy of the top-level testbench
+with one extra run, and both sets of runs are recorded in the mutant
+record, Section 9.
+
+========================================= ============================ ==========================================
+Figure                                    Measured                     Run
+========================================= ============================ ==========================================
+First trigger withheld                    12th to 20th, the 12th in    top-level testbench, seeds 1 to 260
+                                          10 seeds
+Triggers withheld                         21 to 28 of 80, mean 24.8    top-level testbench, seeds 1 to 260
+Triggers admitted                         mean 55.2 in 24.4 us         top-level testbench, seeds 1 to 260
+                                          (2.3 MHz)
+Burst of 11 admitted whole                600 of 600 seeds             top-level testbench, seeds 1001 to 1600
+Burst of 10 at 0.110 hits a crossing      200 of 200 seeds             top-level testbench, seeds 1 to 200
+First trigger withheld, one partition     14th to 24th                 partition bench, ``dense_burst`` with
+                                                                       ``+burst=80``, seeds 1 to 30
+First trigger withheld, a track in every  10th or 11th                 top-level testbench, seeds 1 to 60
+trigger, total hit rate at the design
+point
+Mean rate of 1.04 MHz, a track in every   3 to 36 of 400 withheld,     top-level testbench, seeds 1 to 30
+trigger, total hit rate at the design     mean 13.3
+point
+Mean rate of 1.04 MHz, a track in every   28 to 73 of 400 withheld,    top-level testbench, seeds 1 to 30
+trigger on top of the design hit rate     mean 44.2
+========================================= ============================ ==========================================
+
+The block guarantees a burst of 10 triggers in the densest pattern (five
+pairs in 103 crossings, 2.6 us), admitted whole at the design-point hit
+rate when it starts with no trigger outstanding. The margin is one
+trigger below the longest burst that all 860 seeds admitted whole and
+three below the estimate with longer blocks, and the guaranteed burst
+was also admitted whole at 0.110 hits a layer and crossing, a fifth
+above the design point. A longer burst at the limit of the trigger
+rules has about one trigger in three withheld once the slots are full,
+and each one is counted and reported. The partition bench's run ``dense_burst`` drives the
+guaranteed burst.
+
+The guarantee covers random hits, as in the workload run, where
+candidates are rare. It does not hold with a track in every trigger.
+The densest pattern then has its 10th or 11th trigger withheld, so only
+the 8 slots are certain, and even at the mean rate of about 1 MHz a
+few percent of triggers are withheld. The design point's rule that no
+trigger is lost is therefore met for random hits only, and the case
+with a track in every trigger is open.
 
 4 Hit buffer and SRAM timing
 ============================
