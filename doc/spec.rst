@@ -370,7 +370,7 @@ Triggers admitted                         mean 55.2 in 24.4 us         top-level
                                           (2.3 MHz)
 Burst of 11 admitted whole                600 of 600 seeds             top-level testbench, seeds 1001 to 1600
 Burst of 10 at 0.110 hits a crossing      200 of 200 seeds             top-level testbench, seeds 1 to 200
-First trigger withheld, one partition     14th to 24th                 partition bench, ``dense_burst`` with
+First trigger withheld, one partition     14th to 26th                 partition bench, ``dense_burst`` with
                                                                        ``+burst=80``, seeds 1 to 30
 First trigger withheld, a track in every  10th or 11th                 top-level testbench, seeds 1 to 60
 trigger, total hit rate at the design

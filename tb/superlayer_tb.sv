@@ -1269,7 +1269,7 @@ module superlayer_tb;
   // burst may be withheld, and every block is checked word for word.
   task automatic run_dense_burst();
     int burst;
-    int first = 600;
+    int first = 40;
     int last;
 
     if (!$value$plusargs("burst=%d", burst)) burst = DENSE_BURST;
