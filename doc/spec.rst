@@ -353,9 +353,10 @@ pattern from an idle block, random hits at the design rate (0.091 a
 layer and crossing in the top-level testbench, 0.09 in the partition
 bench) and the uplink always ready. Further runs put one straight track
 through every superlayer in each trigger's window, either on top of the
-design hit rate or with the random hits reduced to 0.066 so that the
-total stays at the design rate, and drove 400 triggers at a mean of
-1 MHz under the trigger rules. The figures are given in the following
+design hit rate or with the random hits reduced so that the total stays
+at the design rate (to 0.011 in the densest pattern and to 0.066 at the
+mean rate), and drove 400 triggers at a mean of 1 MHz under the trigger
+rules. The figures are given in the following
 table. The top-level runs come from a copy of the top-level testbench
 with one extra run, and both sets of runs are recorded in the mutant
 record, Section 9.

@@ -215,3 +215,140 @@ cycles and a trigger comes every 36.7 cycles. The estimate therefore
 holds only for shorter bursts. No bench run covers this case, and the
 cut flag is still reached by neither bench. The top's own configuration
 was not run in this round.
+
+9 Partition round on the burst capacity
+=======================================
+
+Section 8 found that the densest pattern of the trigger rules fills the
+slots without back-pressure, while the specification, the integration
+notes and the Concentrator interface and register manual said that
+triggers are withheld only under uplink back-pressure. The
+specification (Section 3.5) now derives the block readout time, the
+sustained rate and the burst capacity, the other two documents were
+corrected, and the partition bench got the run ``dense_burst``.
+
+The run drives the guaranteed burst, 10 triggers in pairs 3 crossings
+apart every 25 crossings, from an idle partition at latency 501 with
+random hits at 9% a layer and crossing. The bench's admission now frees
+a slot when the event builder would, three blocks of the same size and
+9 cycles after the block ends, and the run fails if a trigger is
+withheld or a hit or block is lost. It takes 0.037 s, less than the
+run ``readout`` (0.057 s) and far less than any run of the top-level
+testbench. The lines of the run in ``build/mut_run2``
+are these:
+
+.. code-block:: text
+
+   run dense_burst seed 2015207775 core period 8.510 ns
+   burst of 10 triggers, 0 withheld, first withheld 0
+   10 blocks checked, 121 words, 0 errors
+   BENCH PASS
+
+The check was seen to fail once on a longer burst than the guarantee,
+with ``+burst=20`` on the same seed:
+
+.. code-block:: text
+
+   17615.7 ns: trigger 14 of entry 694 withheld, 8 blocks outstanding
+   burst of 20 triggers, 3 withheld, first withheld 14
+   ERROR 22943.0 ns crossing 910: 3 of 20 triggers withheld, the first is trigger 14
+   BENCH FAIL
+
+9.1 Measurements
+----------------
+
+The figures of the specification come from the runs below, all on the
+unmutated RTL. The top-level runs used a copy of the top-level
+testbench in ``build/dev`` with one extra run (not in the repository).
+That run schedules the triggers of the densest pattern, keeps
+``ul_ready`` at 1, allows withheld triggers and compares every other
+event with the reference model. With ``+track`` it sends a straight
+track through every superlayer at the seventh crossing of each window
+(one tube, fine time 26, drift time 250 in all four layers, two
+candidates), and with ``+meantrack=400`` it draws 400 triggers at the
+workload's trigger rate under the trigger rules, each with its track.
+The results are given in the following table.
+
+======================================= ======== ========================================== ==================================
+Case                                    Seeds    Result                                     Bench
+======================================= ======== ========================================== ==================================
+80 triggers, random hits at 0.091       1-260    first withheld the 12th (10 seeds) to      top-level copy
+                                                 20th, 21 to 28 withheld, mean 24.8
+11 triggers, random hits at 0.091       1001-    all admitted in 600 of 600                 top-level copy
+                                        1600
+10 triggers, random hits at 0.110       1-200    all admitted in 200 of 200                 top-level copy
+10 triggers, random hits at 0.120       1-200    10th withheld in 4 of 200                  top-level copy
+80 triggers, track in every window,     1-60     first withheld the 10th or 11th, 45 to 47  top-level copy
+random hits at 0.011                             withheld
+80 triggers, track in every window,     1-60     first withheld the 9th or 10th, 57 to 61   top-level copy
+random hits at 0.091                             withheld
+400 triggers at 1.04 MHz, track in      1-30     3 to 36 withheld, mean 13.3                top-level copy
+every trigger, random hits at 0.066
+400 triggers at 1.04 MHz, track in      1-30     28 to 73 withheld, mean 44.2               top-level copy
+every trigger, random hits at 0.091
+80 triggers, random hits at 0.09        1-30     first withheld the 14th to 26th, 17 to 25  ``dense_burst`` with ``+burst=80``
+                                                 withheld
+10 triggers, random hits at 0.09        1-300    all admitted in 300 of 300                 ``dense_burst``
+Block cycles, random hits at 0.09       1        62 blocks, 27 to 30 cycles beyond          scratch copy of the partition
+                                                 N + M + 4 A, mean 51.2                     bench with a cycle count
+======================================= ======== ========================================== ==================================
+
+The guaranteed burst of 10 lies one trigger below the longest burst that
+all 860 seeds of the first two rows admitted whole, and it held at a
+hit rate a fifth above the design point. The fourth row shows where the
+margin ends. Without the builder's release, with the slot freed at the
+end of the block and the burst at crossing 600, the partition bench
+withheld its first trigger at the 16th to 28th on seeds 1 to 30, so the
+bench's model of the top matters.
+
+The track rows found a weakness of the design. Each candidate makes
+both passes of the mean-timer longer, so a window with one track takes
+about 89 cycles instead of 53 (estimate). With a track in every trigger
+the partition sustains about 1.3 MHz, the densest pattern has its 10th
+trigger withheld in 26 of 60 seeds, and at the mean rate of 1 MHz 1% to
+9% of triggers are withheld even with the total hit rate at the design
+point. The workload run has random hits only and sees none withheld.
+The design was not changed, and the specification states the case as
+open.
+
+9.2 Mutants and coverage
+------------------------
+
+The partition was run with ``signoff run signoff/superlayer.toml -j 3
+--only lock,design,bench,mutants``, first into ``build/mut_run1`` with
+the burst starting at crossing 600 and then into ``build/mut_run2``
+with the shorter run. Lock reads N/A in this checkout, because there is
+no locked folder beside it, so nothing was compared. Both runs caught 25
+of 30 and 19 of 20 in control logic, with the same six survivors as in
+Section 8 (18, 24, 26, 27, 30 and 101).
+
+Mutant 18 is still not caught. It loads ``PAIR_DEPTH`` entries in every
+layer, which lengthens each block by about 18 cycles, but it still
+admits the guaranteed burst whole on seeds 1 to 30. With ``+burst=80``
+it withholds 32 to 35 triggers against 17 to 25, with the first at the
+12th to 14th. A limit on the sustained rate would separate it, but the
+specification gives that rate as an estimate, so no such test was
+written, and the guaranteed burst was set from the unmutated design
+alone. Mutant 30 also passes the run. The reasons of Sections 6 and 8
+stand for all six.
+
+The coverage runs (``--only lock,design,bench,coverage``, into
+``build/cov_run1`` with the first version of the run and into
+``build/cov_run2`` with the shorter one) gave the figures in the
+following table together with the mutant runs. Both give 688 of 697
+lines and 277 of 282 branches, and 98.7% and 97.9% with the top-level
+testbench alone.
+
+================== ========== ========== ======= ======================
+Figure             Before     After      Bar     Runs
+================== ========== ========== ======= ======================
+Mutants, all       25 / 30    25 / 30    26 / 30 Section 8, mut_run2
+Mutants, control   19 / 20    19 / 20    14 / 20 Section 8, mut_run2
+Lines covered      98.7%      98.7%      90%     Section 8, cov_run2
+Branches covered   98.2%      98.2%      90%     Section 8, cov_run2
+================== ========== ========== ======= ======================
+
+The list of uncovered items is the same as in Section 8, with the
+setting of the cut flag (``window_table``, line 169) among them. The top's own configuration, the
+gate-level benches and the mutants of the top were not run in this
+round.
