@@ -387,7 +387,8 @@ The block guarantees a burst of 10 triggers in the densest pattern (five
 pairs in 103 crossings, 2.6 us), admitted whole at the design-point hit
 rate when it starts with no trigger outstanding. The margin is one
 trigger below the longest burst that all 860 seeds admitted whole and
-three below the estimate with longer blocks, and the guaranteed burst
+three below the first trigger withheld in the estimate with longer
+blocks, and the guaranteed burst
 was also admitted whole at 0.110 hits a layer and crossing, a fifth
 above the design point. A longer burst at the limit of the trigger
 rules has about one trigger in three withheld once the slots are full,
