@@ -509,6 +509,14 @@ set added [balance_top_registers {0.30 0.20 0.15 0.12} clock_delay {
 }]
 puts "top_trunk: $added delay buffers in the top's branches"
 
+# The event SRAMs then join the registers' band
+set added [balance_macro_pins {0.30 0.20 0.15 0.12} clock_macro_delay {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}]
+puts "top_trunk: $added delay buffers ahead of the event SRAMs"
+
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
 # ----------------------------------------------------------------------------

@@ -185,6 +185,70 @@ proc balance_partition_pins { stage_delays prefix update } {
 }
 
 # ----------------------------------------------------------------------------
+# Event SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the SRAM clock pins on leaf nets that also feed
+# clock gates. The register balance delays whole nets and stops at the
+# gated registers below, so on route 7 the SRAM pins stayed 0.4 ns ahead of
+# the top's registers. The early pins of each SRAM on one net therefore
+# share a chain of their own beside the SRAM, aimed at the mean arrival of
+# the top's registers.
+proc balance_macro_pins { stage_delays prefix update } {
+  set total 0
+  set gap [expr { round(15.0 * $::dbu) }]
+  foreach stage_delay $stage_delays {
+    set inserted 0
+    foreach clock {core_clk bx_clk} {
+      set registers {}
+      set macro_pins [dict create]
+      foreach pin [get_pins -of [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        set iterm [sta::sta_to_db_pin $pin]
+        if { abs($arrival) > 1e6 || $iterm == "NULL" || [lsearch -exact $::partitions [$iterm getInst]] >= 0 } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [[$inst getMaster] isBlock] } {
+          dict lappend macro_pins "[[$iterm getNet] getName] [$inst getName]" [list $pin $iterm $arrival]
+        } else {
+          lappend registers $arrival
+        }
+      }
+      if { [llength $registers] == 0 } {
+        continue
+      }
+      set aim [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] }]
+
+      dict for {key entries} $macro_pins {
+        set latest [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 2 }]]
+        set stages [expr { int(floor(($aim - $latest) / $stage_delay)) }]
+        if { $stages <= 0 } {
+          continue
+        }
+        lassign [lindex $entries 0] pin iterm
+        set pin_box   [$iterm getBBox]
+        set macro_box [[$iterm getInst] getBBox]
+        set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+        if { [$pin_box yMin] + [$pin_box yMax] > [$macro_box yMin] + [$macro_box yMax] } {
+          set y [expr { [$macro_box yMax] + $gap }]
+        } else {
+          set y [expr { [$macro_box yMin] - $gap }]
+        }
+        delay_loads [lmap entry $entries { lindex $entry 0 }] $x $y $stages $prefix
+        puts [format "clock_balance: %s at %.3f ns, aim %.3f ns, %d stages" \
+          [get_full_name $pin] $latest $aim $stages]
+        incr inserted $stages
+      }
+    }
+    puts [format "clock_balance: %d macro pin stages at %.2f ns a stage" $inserted $stage_delay]
+    incr total $inserted
+    uplevel #0 $update
+  }
+  return $total
+}
+
+# ----------------------------------------------------------------------------
 # Clock pin drive
 # ----------------------------------------------------------------------------
 

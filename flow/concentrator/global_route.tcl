@@ -55,7 +55,11 @@ set pin_stages [balance_partition_pins {0.20 0.14 0.10} clock_pin_delay {
 set top_stages [balance_top_registers {0.20 0.14 0.10} clock_route_delay {
   estimate_parasitics -global_routing
 }]
-puts "global_route: $pin_stages stages ahead of partition pins, $top_stages in the top's branches"
+set macro_stages [balance_macro_pins {0.20 0.14 0.10} clock_macro_route_delay {
+  estimate_parasitics -global_routing
+}]
+puts "global_route: $pin_stages stages ahead of partition pins, $top_stages in the top's branches,\
+  $macro_stages ahead of the event SRAMs"
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
