@@ -87,6 +87,13 @@ earliest register below it allows, aimed at the pin arrival plus the
 partition's own insertion from ``clock_latency.txt``. The balance runs
 again on global-route parasitics before the repair of that stage.
 
+The clock pins of the event SRAMs share leaf nets with clock gates, so
+the walk above stops at the gated registers and leaves them early.
+Each SRAM's early pins on one net therefore get a chain of
+``sg13g2_buf_8`` of their own, placed 15 um outside the SRAM's pin edge
+and aimed at the mean arrival of the top's registers. The chain is
+built at the tree step and topped up on global-route parasitics.
+
 2 Measured figures
 ==================
 
