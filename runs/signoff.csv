@@ -28,7 +28,7 @@ superlayer,bench_traffic_start_ns,14129
 superlayer,bench_trigger_rate_khz,1113.6
 superlayer,bench_tube_rate_khz,154.6
 superlayer,bench_window_bx,16
-superlayer,cell_area_um2,720291
+superlayer,cell_area_um2,720297
 superlayer,core_area_um2,1.82938e+06
 superlayer,die_area_um2,1.88806e+06
 superlayer,excepted_endpoints,12198
@@ -36,8 +36,8 @@ superlayer,exceptions,16
 superlayer,hold_slack_ns,0.070454
 superlayer,max_delays_ns,8.51
 superlayer,period_ns,8.51
-superlayer,power_mw,26.0102
-superlayer,setup_slack_ns,0.197129
+superlayer,power_mw,26.0101
+superlayer,setup_slack_ns,0.19849
 superlayer,synth_cells,35512
 superlayer,timed_endpoints,34608
-superlayer,wire_length_um,2.20404e+06
+superlayer,wire_length_um,2.20402e+06
