@@ -68,6 +68,19 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# Downlink inputs
+# Flat timing over both levels takes the downlink's input budget from the
+# register nearest the mean bx_clk arrival of every level, which lies
+# earlier at the fast corner than in this view of the top (route 9:
+# dl_frame[6] at +0.029 ns in sign-off and -0.006 ns flat). Their hold is
+# repaired once more with the minimum input delay 0.1 ns earlier, and the
+# budget is then set back.
+set dl_inputs  [get_ports {dl_frame[*]}]
+set bx_outside [at_mean_arrival bx_clk]
+set_input_delay {*}$bx_outside -min -0.1 $dl_inputs
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_input_delay {*}$bx_outside -min 0.0 $dl_inputs
+
 # Hold in scan shift, as at the tree step
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -verbose
