@@ -38,6 +38,145 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Bands between the SRAM rows
+# ----------------------------------------------------------------------------
+
+set sram_rows {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend sram_rows [[$inst getBBox] yMax]
+  }
+}
+set sram_rows [lsort -unique -integer $sram_rows]
+
+proc band_of { y rows } {
+  set band 0
+  foreach top $rows {
+    if { $y >= $top } {
+      incr band
+    }
+  }
+  return $band
+}
+
+# Sinks of a net grouped by band, each as {iterm x y}
+proc sinks_by_band { net rows } {
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [band_of $y $rows] [list $iterm $x $y]
+  }
+  return $groups
+}
+
+proc centroid { members } {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  return [list [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates at their sinks
+# ----------------------------------------------------------------------------
+
+# Each gate is placed at the centroid of its sinks in the band that holds
+# most of them, and every further band gets a copy of the gate on the same
+# clock, enable and test enable. A gated subtree across an SRAM row was the
+# builder's slowest branch, and every other branch was padded up to it.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gates {}
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] == $gate_master } {
+    lappend gates $inst
+  }
+}
+
+set gate_copies 0
+foreach inst $gates {
+  set groups [sinks_by_band [[$inst findITerm GCLK] getNet] $sram_rows]
+  set order {}
+  dict for {band members} $groups {
+    lappend order [list $band [llength $members]]
+  }
+  if { ![llength $order] } {
+    continue
+  }
+  set order [lsort -integer -decreasing -index 1 $order]
+
+  $inst setLocation {*}[centroid [dict get $groups [lindex $order 0 0]]]
+  foreach entry [lrange $order 1 end] {
+    set members [dict get $groups [lindex $entry 0]]
+    set name "[$inst getName]_band_[lindex $entry 0]"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    $copy setLocation {*}[centroid $members]
+    $copy setPlacementStatus PLACED
+    foreach term {CLK GATE SCE} {
+      [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr gate_copies
+  }
+}
+puts "partition_cts: [llength $gates] clock gates placed at their sinks, $gate_copies copies for sinks in another band"
+
+# ----------------------------------------------------------------------------
+# Register roots by band
+# ----------------------------------------------------------------------------
+
+# The ungated core_clk registers of each band get a root buffer of their
+# own, so that each band is built as a separate subtree and the balancer
+# pads the bands against each other. A single register tree reached the
+# outer bands up to 0.25 ns after the central one.
+set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_net   [$block findNet core_clk]
+set groups      [dict create]
+foreach iterm [$clock_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] || $master == $gate_master || [string match sg13g2_buf* [$master getName]] } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  dict lappend groups [band_of $y $sram_rows] [list $iterm $x $y]
+}
+
+dict for {band members} $groups {
+  set name   clock_band_root_$band
+  set buffer [odb::dbInst_create $block $root_master $name]
+  $buffer setLocation {*}[centroid $members]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $net
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "partition_cts: [llength $members] core_clk registers of band $band under $name"
+}
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -45,10 +184,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # takes more than 8 sinks. No non-default rule is applied: the clock nets
 # under a double-width rule came out open in the sign-off trace.
 #
-# The builder treats every clock gate as a sink with the latency of its own
-# subtree and pads all other branches up to the slowest one. Buffers 400 um
-# apart and leaf clusters up to 200 um across take one repeater level out
-# of the long branches, which sets the slowest gated branch.
+# The builder treats every clock gate and band root as a sink with the
+# latency of its own subtree and pads all other branches up to the slowest
+# one. Buffers 400 um apart and leaf clusters up to 200 um across take one
+# repeater level out of the long branches.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf                     sg13g2_buf_16 \
@@ -72,23 +211,6 @@ clock_tree_synthesis \
 # each further band gets a copy of the buffer on the same input net, so the
 # depth of the tree does not change. A branch buffer that drives a few sinks
 # beside its buffers gives its sinks in other bands a copy in the same way.
-set sram_rows {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend sram_rows [[$inst getBBox] yMax]
-  }
-}
-
-proc band_of { y rows } {
-  set band 0
-  foreach top $rows {
-    if { $y >= $top } {
-      incr band
-    }
-  }
-  return $band
-}
-
 proc is_clock_buffer { inst } {
   if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
     return 0
@@ -238,6 +360,242 @@ detailed_placement
 check_placement -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance after legalization
+# ----------------------------------------------------------------------------
+
+# The builder balances subtree means from its own estimate, before
+# legalization and the leaf moves, in steps of one delay buffer (about
+# 0.11 ns), and leaves gated subtrees up to 0.15 ns off the mean. Each unit
+# (a gate with its subtree, an SRAM clock pin, a leaf buffer of a band tree
+# or a register on a branch net of one) is brought within half a step of
+# the mean register arrival. A late branch loses a delay buffer where no
+# register below it would pass the earliest one, and an early unit gets an
+# sg13g2_buf_8 in front of its clock pin.
+proc clock_arrivals {} {
+  set arrivals [dict create]
+  set pins [concat \
+    [get_pins -of [get_cells -hierarchical -filter "ref_name=~sg13g2_buf*||ref_name==sg13g2_slgcp_1"] -filter "direction==input"] \
+    [get_pins -of [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"]]
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) < 1e6 } {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival
+    }
+  }
+  return $arrivals
+}
+
+# Register and macro clock pins below a net, through buffers and gates
+proc clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf* $master] } {
+      set output [[$inst findITerm X] getNet]
+      if { $output != "NULL" } {
+        lappend sinks {*}[clock_sinks $output]
+      }
+    } elseif { $master == "sg13g2_slgcp_1" } {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrivals { arrivals sinks } {
+  set values {}
+  foreach iterm $sinks {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [dict exists $arrivals $key] } {
+      lappend values [dict get $arrivals $key]
+    }
+  }
+  return $values
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+proc under_band_root { inst } {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [string match clock_band_root_* [$inst getName]] } {
+      return 1
+    }
+    if { ![string match sg13g2_buf* [[$inst getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 0
+}
+
+set stage         0.11
+set tolerance     0.06
+set trim_master   [[ord::get_db] findMaster sg13g2_buf_8]
+set bypassed      0
+set trim_buffers  0
+for {set round 0} {$round < 8} {incr round} {
+  set arrivals [clock_arrivals]
+  set registers {}
+  foreach pin [get_pins -of [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { abs($arrival) < 1e6 } {
+      lappend registers $arrival
+    }
+  }
+  set target   [mean $registers]
+  set earliest [tcl::mathfunc::min {*}$registers]
+  set changed  0
+
+  # Each change moves one unit by one stage, so the mean barely moves. A
+  # larger move means buffers landed above the units and the loop is stopped.
+  if { $round == 0 } {
+    set first_target $target
+  } elseif { abs($target - $first_target) > $tolerance } {
+    utl::error FLW 92 [format "clock balance moved the mean register arrival from %.3f to %.3f ns" $first_target $target]
+  }
+
+  # Late branches lose a delay buffer
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match delaybuf*_core_clk [$inst getName]] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set sinks  [clock_sinks $output]
+    set values [sink_arrivals $arrivals $sinks]
+    if { ![llength $values] || [mean $values] - $target < $tolerance } {
+      continue
+    }
+    if { [tcl::mathfunc::min {*}$values] - $stage < $earliest } {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if { [input_loads $input] - 1 + [input_loads $output] > 8 } {
+      continue
+    }
+    set clash 0
+    foreach iterm $sinks {
+      if { [dict exists $touched $iterm] } {
+        set clash 1
+      }
+    }
+    if { $clash } {
+      continue
+    }
+    foreach iterm $sinks {
+      dict set touched $iterm 1
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr bypassed
+    incr changed
+  }
+
+  # Early units get one stage
+  set units {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { $master == $gate_master } {
+      set values [sink_arrivals $arrivals [clock_sinks [[$inst findITerm GCLK] getNet]]]
+      if { [llength $values] && [dict exists $arrivals "[$inst getName]/CLK"] } {
+        lappend units [list [$inst findITerm CLK] [mean $values]]
+      }
+    } elseif { [$master isBlock] } {
+      foreach iterm [$inst getITerms] {
+        set values [sink_arrivals $arrivals [list $iterm]]
+        if { [$iterm isInputSignal] && [llength $values] } {
+          lappend units [list $iterm [lindex $values 0]]
+        }
+      }
+    } elseif { [is_clock_buffer $inst] && [under_band_root $inst] } {
+      set sinks  {}
+      set branch 0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [[[$iterm getInst] getMaster] getName]
+        if { [string match sg13g2_buf* $load] || $load == "sg13g2_slgcp_1" } {
+          set branch 1
+        } else {
+          lappend sinks $iterm
+        }
+      }
+
+      # A register on a branch net sits a level short of its neighbours,
+      # so it is a unit of its own
+      if { $branch } {
+        foreach iterm $sinks {
+          set values [sink_arrivals $arrivals [list $iterm]]
+          if { [llength $values] } {
+            lappend units [list $iterm [lindex $values 0]]
+          }
+        }
+        continue
+      }
+      set values [sink_arrivals $arrivals $sinks]
+      if { [llength $values] && [llength $values] == [llength $sinks] } {
+        lappend units [list [$inst findITerm A] [mean $values]]
+      }
+    }
+  }
+  foreach unit $units {
+    lassign $unit pin arrival
+    if { $target - $arrival < $tolerance } {
+      continue
+    }
+    set name   "clock_trim_$trim_buffers"
+    set buffer [odb::dbInst_create $block $trim_master $name]
+    $buffer setLocation {*}[lrange [$pin getAvgXY] 1 2]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set input [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    $pin connect $net
+    incr trim_buffers
+    incr changed
+  }
+
+  puts [format "partition_cts: balance round %d, mean %.3f ns, %d changes" $round $target $changed]
+  if { $changed == 0 } {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+check_placement -verbose
+puts "partition_cts: $bypassed delay buffers bypassed, $trim_buffers buffers added"
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree
