@@ -25,4 +25,4 @@ route 6 with the ECO stage (trial),concentrator,ECO and sign-off of slack / elec
 route 4 (ECO on the reroute),superlayer,GDS and sign-off,+0.197 at sign-off,0,+0.070 at sign-off,0,0 (router); 0 (deck); 1 antenna net,720291,superlayer_route4.rst
 route 7 (top ECO stage),concentrator,GDS and sign-off without the deck,+0.510 routed; +0.505 at sign-off,0,+0.017 routed; +0.074 at sign-off,0,0 (router); deck not run,582987,concentrator_route7.rst
 route 8 (event SRAM clock delay),concentrator,GDS; sign-off of parasitics / placement / slack / electrical / clocks,+0.512 routed; +0.496 at sign-off,0,+0.003 routed; +0.069 at sign-off,0,0 (router); deck not run,584407,concentrator_route8.rst
-route bands (tree by bands),superlayer,ECO reroute; ECO last session not finished,+0.116 after the ECO reroute,0,+0.064 after the ECO reroute,0,0 (router before the ECO and after its reroute),-,superlayer_cts_bands2.rst
+route bands (tree by bands),superlayer,GDS; sign-off of lock / design / equiv / crossings,+0.110 after the ECO,0,+0.075 after the ECO,0,0 (router),719124,superlayer_cts_bands2.rst

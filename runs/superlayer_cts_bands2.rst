@@ -12,8 +12,8 @@ registers arrive at 3.484 to 4.353 ns, the top's registers at 3.793 to
 miss lies in the partition's own tree. On partition route 4 that tree
 spreads 0.719 ns around a mean insertion of 1.750 ns at the slow corner.
 The earlier experiment with clock-gate copies and register roots by band
-(``runs/superlayer_cts_bands.rst``) narrowed the spread at placement but
-was never routed.
+(run record "Partition clock tree, balance by bands") narrowed the spread
+at placement but was never routed.
 
 2 Fix
 =====
@@ -34,8 +34,8 @@ steps are now in the flow:
 
 On this placement the patch as written left one register 0.22 ns early
 (``g_layer[2].u_matcher.flight_addr[2]`` at 1.662 ns against a mean of
-1.878 ns). Its leaf buffer had become a branch once the leaves beside it
-got trim buffers, and a branch was never a unit. A register on a branch
+1.878 ns). Its buffer also drove the trim buffers of its other loads, so
+it was no longer a leaf, and only leaves were units. A register on a branch
 net of a band tree is now a unit of its own, and the balance runs up to
 8 rounds instead of 4, because the fourth round still made 10 changes.
 The tree step's own lines on the final version were:
@@ -60,7 +60,9 @@ before figures below. The tree, repair, global route, detailed route, ECO
 and finishing stages ran from the stage rules' own commands in a scratch
 build of the branch, at 4 threads (``NUM_CORES=4``) while the flow pins
 8, so ``make`` will not repeat the run exactly. The tree script that ran
-differs from the committed one only in a comment.
+differs from the committed one only in a comment. The tree and its
+repair took 2 minutes, global route 7, detailed route 66, the ECO's
+reroute 46 and its last session 19.
 
 The arrivals were measured in a separate OpenROAD session per corner,
 from the ``core_clk`` port with the constraints' port driver and the
@@ -69,14 +71,16 @@ SRAM clock pins. The tree stage used placement parasitics. The global
 route stage ran the global route again in the session on
 ``5_1_grt.odb`` with the partition's layer settings. The routed figures
 use the ECO's own extraction of each corner, before the ECO
-(``eco_before``) and after its reroute (``eco_rerouted``). The same
-session measured the clean build's databases. On the clean build's
+(``eco_before``), after its reroute (``eco_rerouted``) and at its end
+(``eco_after``, with ``6_final.odb``). The same session measured the
+clean build's databases. On the clean build's
 final database it reads a spread of 0.755 ns, where the sign-off of
 partition route 4 read 0.719 ns on its own extraction.
 
 The figures are given in the following table. Slack is at the slow
 corner for setup and at the fast corner for hold, in ns, as the step's
-own log reports it.
+own log reports it. The cell area is the final report's design area
+less the four SRAMs (602,600 um2).
 
 ======================================== ===================== =====================
 Figure                                   Before (fcc66df)      Bands
@@ -94,12 +98,15 @@ Routed, spread slow / fast               0.704 / 0.443         0.438 / 0.183
 Routed, mean insertion slow              1.854                 1.918
 Routed, setup / hold                     -0.645 / -0.028       -0.528 / -0.019
 Routed, router violations, antenna nets  0, 0                  0, 0
-ECO, cells added or resized (hold)       165 (40)              200 (71)
+ECO, cells added or resized (hold bufs)  165 (40)              200 (71)
 ECO reroute, spread slow / fast          0.755 / 0.477         0.443 / 0.186
 ECO reroute, mean insertion slow         1.840                 1.923
 ECO reroute, setup / hold                +0.202 / +0.075       +0.116 / +0.064
-ECO last report, setup / hold            +0.198 / +0.070       not reached
-ECO end, router violations, antenna nets 0, 0                  not reached
+ECO last report, setup / hold            +0.198 / +0.070       +0.110 / +0.075
+ECO end, router violations, antenna nets 0, 0                  0, 0
+Final, spread slow / fast                0.755 / 0.477         0.442 / 0.186
+Final, mean insertion slow               1.837                 1.925
+Cell area less the SRAMs (um2)           720,297               719,124
 ======================================== ===================== =====================
 
 The patch as written (4 rounds, no branch registers) gave a spread of
@@ -125,25 +132,26 @@ alone, the partition registers of top route 8 would arrive at about
 rose by about 0.08 ns, and the share of 1.6 ns in the plan is still
 missed.
 
-The gate copies were checked on the netlist of the ECO's reroute
-(``5_4_eco_routed.odb``) with ``signoff run`` of a copy of the
-partition's configuration that names that database, ``--only
-lock,design,equiv,crossings``. Design, equivalence (6 of 6) and
-crossings (5 of 5) passed, and lock was not applicable outside the
-project's home. Equivalence was compared with ``scan_en`` and
+The gate copies were checked on the final netlist with ``signoff run``
+of a copy of the partition's configuration that names the scratch
+results, ``--only lock,design,equiv,crossings``. Design, equivalence (6
+of 6) and crossings (5 of 5) passed, and lock was not applicable outside
+the project's home. Equivalence was compared with ``scan_en`` and
 ``test_mode`` at 0 and without the scan outputs, as the command notes.
-``scripts/check_floorplan.py --chains`` on the same database passed the
-chains (5,615 scan flops on 5 chains, none with its scan enable off
-``scan_en``) and every floorplan item but one, 4,176 supply pins off a
-supply net. The clean build's database of the same stage has 4,652, and
-its final database has none, because the finishing stage connects them.
+``scripts/check_floorplan.py --chains`` passed on ``6_final.odb`` (5,615
+scan flops on 5 chains, none with its scan enable off ``scan_en``), and
+no withdrawn cell is in the final database or netlist. The sign-off
+checks also passed on the global-route and ECO-reroute databases. On
+those the floorplan script failed only its supply-pin item (3,714 and
+4,176 pins off a supply net), as it does on the clean build's databases
+of the same stages, because the finishing stage connects them.
 
-The ECO's last session (SRAM input resizing, antenna diodes, fill) was
-still running when this record was written. Its first antenna check
-found 26 nets over the ratio, where the clean build's found one, so the
-antenna result, the last slack report and the final stage are not
-reported here.
+The ECO's last session found 26 nets over the antenna ratio at first,
+where the clean build's found one, and cleared them with 63 and then 3
+diodes. Its last report gives setup +0.110 ns and hold +0.075 ns, so the
+setup margin is 0.09 ns smaller than before.
 
-Slack, clocks, electrical, antenna, routing, DRC, LVS, the benches and
-the scan shift simulation were not run on the result. ``bx_clk`` is not
+The sign-off checks of slack, clocks, electrical limits, antennas,
+routing, DRC, LVS and the benches, and the scan shift simulation, were
+not run on the result. ``bx_clk`` is not
 balanced by the step, and the balance aims at the slow corner only.
