@@ -54,6 +54,17 @@ partition's insertion. The settings above were chosen from five trials
 on one placement, judged by the arrivals at the 4,269 ``core_clk``
 registers (partition route record, Section 2).
 
+Three further steps balance the partition by band between the SRAM
+rows. Each clock gate is placed at the centroid of its sinks in the
+band that holds most of them, and every other band with sinks of that
+gate gets a copy of the gate on the same clock and enables. The ungated
+registers of each band get a root buffer of their own. After
+legalization, each gate's subtree, each SRAM clock pin and each leaf or
+register on a band tree's branch net is brought within 0.06 ns of the
+mean register arrival, by removing a delay buffer or adding an
+``sg13g2_buf_8``, in up to eight rounds. The step stops with an error if
+the mean moves by more than 0.06 ns.
+
 The constraints are then read again with ``::clock_tree_built`` set, so
 that the port budgets count from the mean arrival of the built tree.
 Setup and hold are repaired at the slow and fast corners against the
@@ -99,33 +110,33 @@ built at the tree step and topped up on global-route parasitics.
 
 The budgets at the slow corner are 3.2 ns for the trunk, 1.6 ns inside
 the partition and 0.3 ns of margin against the 5.1 ns insertion limit.
-The figures below come from the top's route 7 and partition route 4,
+The figures below come from the top's route 10 and partition route 5,
 each from its own sign-off run's netlist and extracted parasitics,
-linked flat by ``scripts/clock_report.tcl``. The arrivals at the
-registers of each level, from the clock ports, are given in the
-following table. The top's column includes the clock pins of the two
-event SRAMs.
+linked flat by ``scripts/clock_report.tcl``. Neither was built with the
+balance by band of Section 1.1. The arrivals at the registers of each
+level, from the clock ports, are given in the following table. The
+top's column includes the clock pins of the two event SRAMs.
 
 ========== ====== ============ ============ ========== ======== ========
 Clock      Corner Top (ns)     Partitions   Insertion  Skew     Result
                                (ns)         (ns)       (ns)
 ========== ====== ============ ============ ========== ======== ========
-core_clk   slow   3.33 to 4.20 3.52 to 4.39 4.390      1.063    fail
-bx_clk     slow   3.87 to 4.04 3.57 to 3.89 4.038      0.465    pass
-core_clk   fast   1.57 to 1.98 1.68 to 2.22 2.215      0.646    fail
-bx_clk     fast   1.83 to 1.92 1.73 to 1.89 1.915      0.181    pass
+core_clk   slow   3.86 to 4.19 3.55 to 4.42 4.415      0.869    fail
+bx_clk     slow   3.91 to 4.10 3.64 to 3.97 4.095      0.451    pass
+core_clk   fast   1.81 to 1.99 1.69 to 2.23 2.231      0.541    pass
+bx_clk     fast   1.87 to 1.95 1.77 to 1.94 1.951      0.177    pass
 ========== ====== ============ ============ ========== ======== ========
 
 Inside the partition the ``core_clk`` registers arrive 1.750 ns after
 the partition's clock port on average at the slow corner, with a spread
-of 0.719 ns, which leaves the 0.6 ns limit no room. The spread comes
-from the builder's padding of gated branches and from registers beyond
-the SRAM rows (``runs/superlayer_cts_bands.rst``). On route 7 the clock
-pins of both event SRAMs arrive at 3.33 to 3.43 ns, 0.4 ns ahead of the
-top's earliest register (3.82 ns), while on route 6 they lay inside the
-registers' range. Without them the spread would be 0.874 ns. The flat
-timing of the same pair passes in both modes, with setup +0.197 ns and
-hold +0.031 ns.
+of 0.719 ns, which alone exceeds the 0.6 ns limit. The event SRAMs'
+clock pins lie inside the band of the top's registers since route 8.
+In a routed trial of the partition with the balance by band, the spread
+fell to 0.442 ns and the mean rose to 1.925 ns
+(``runs/superlayer_cts_bands2.rst``). Applied to the table above, that
+would give about 0.56 ns over all levels (estimate). The flat timing of
+route 10 and partition route 5 passes in both modes, with setup
++0.198 ns and hold +0.051 ns.
 
 3 Measurement scripts
 =====================
@@ -217,8 +228,8 @@ layer of every trunk net must be checked after global routing.
 ======
 
 The figures of Section 2 come from routed and extracted layouts of both
-levels (top route 7, partition route 4). The clock-pin slew that
+levels (top route 10, partition route 5). The clock-pin slew that
 sign-off reads at the typical corner was 41 ps in the partition and
-128.6 ps in the top (route 6: 94.9 ps). The script ran at the slow and
+140.8 ps in the top (route 7: 128.6 ps). The script ran at the slow and
 fast corners in the functional mode only, and the typical corner was
 not measured over both levels.

@@ -27,3 +27,5 @@ route 7 (top ECO stage),concentrator,GDS and sign-off without the deck,+0.510 ro
 route 8 (event SRAM clock delay),concentrator,GDS; sign-off of parasitics / placement / slack / electrical / clocks,+0.512 routed; +0.496 at sign-off,0,+0.003 routed; +0.069 at sign-off,0,0 (router); deck not run,584407,concentrator_route8.rst
 route 5 (diode at the hold buffer),superlayer,GDS and sign-off,+0.198 at sign-off,0,+0.070 at sign-off,0,0 (router); 0 (deck); 0 antenna nets,720297,superlayer_route5.rst
 route bands (tree by bands),superlayer,GDS; sign-off of lock / design / equiv / crossings,+0.110 after the ECO,0,+0.075 after the ECO,0,0 (router),719124,superlayer_cts_bands2.rst
+route 9 (SRAM clock delay in make),concentrator,GDS and full sign-off with the deck,+0.545 at sign-off,0,+0.029 at sign-off; -0.006 flat,0,0 (router); 0 (deck),591585,concentrator_route9.rst
+route 10 (downlink hold in the ECO),concentrator,GDS and full sign-off with the deck,+0.545 at sign-off,0,+0.077 at sign-off; +0.051 flat,0,0 (router); 0 (deck),591727,concentrator_route9.rst

@@ -7,19 +7,19 @@ concentrator,bench_traffic_start_ns,14129
 concentrator,bench_trigger_rate_khz,1113.6
 concentrator,bench_tube_rate_khz,154.6
 concentrator,bench_window_bx,16
-concentrator,cell_area_um2,582987
+concentrator,cell_area_um2,591727
 concentrator,core_area_um2,1.01039e+07
 concentrator,die_area_um2,1.0274e+07
-concentrator,excepted_endpoints,10808
+concentrator,excepted_endpoints,10806
 concentrator,exceptions,16
-concentrator,hold_slack_ns,0.074438
+concentrator,hold_slack_ns,0.077279
 concentrator,max_delays_ns,8.51
 concentrator,period_ns,8.51
-concentrator,power_mw,128.745
-concentrator,setup_slack_ns,0.504524
+concentrator,power_mw,129.128
+concentrator,setup_slack_ns,0.544667
 concentrator,synth_cells,13733
-concentrator,timed_endpoints,32293
-concentrator,wire_length_um,2.77731e+06
+concentrator,timed_endpoints,32292
+concentrator,wire_length_um,2.9328e+06
 superlayer,bench_cycles,45978
 superlayer,bench_lost_hits,0
 superlayer,bench_lost_triggers,0
