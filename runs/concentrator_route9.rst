@@ -82,17 +82,15 @@ clock report, slow       fail, core_clk 1.063 ns          fail, core_clk 0.869 n
                                                           insertion 4.415 ns
 clock report, fast       fail, core_clk 0.646 ns          pass, core_clk 0.541 ns
 bx_clk skew slow / fast  0.465 / 0.181 ns                 0.451 / 0.177 ns
-scan shift, both levels  pass                             pass (top 2,462 s on route 9;
-                                                          partition 25 s)
+scan shift, both levels  pass                             pass (top 2,088 s, partition
+                                                          25 s)
 withdrawn, floorplan,    pass                             pass
 reset_x
 cell area                582,987 um2                      591,727 um2
 power, workload, typical 128.7 mW                         129.1 mW
 ======================== ================================ ================================
 
-The top's scan shift ran on route 9's netlist. Route 10 adds only hold
-buffers on the downlink inputs, outside every chain, and its own scan
-shift run is given in the README if it finished before the landing.
+The top's scan shift also passed on route 9 (2,462 s).
 
 5 Open
 ======
