@@ -64,6 +64,15 @@ differs from the committed one only in a comment. The tree and its
 repair took 2 minutes, global route 7, detailed route 66, the ECO's
 reroute 46 and its last session 19.
 
+``make grt-superlayer`` at the flow's 8 threads in a fresh clone of
+commit 61ff26b took 10 minutes from synthesis to global route and
+repeated the tree step's lines above (16 gate copies, the same band
+roots, round 7 with 0 changes, 1.582 to 1.758 ns from the pin). Its
+tree repair inserted 493 hold buffers and left setup +0.734 ns and hold
++0.080 ns, and global route inserted 152 hold buffers, had no overflow
+and reported setup +0.043 ns and hold +0.079 ns. Detailed routing was
+not run at 8 threads.
+
 The arrivals were measured in a separate OpenROAD session per corner,
 from the ``core_clk`` port with the constraints' port driver and the
 tree marked built, at the clock pins of the 4,261 registers and the 8
