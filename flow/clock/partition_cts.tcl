@@ -82,6 +82,18 @@ proc centroid { members } {
   return [list [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]]
 }
 
+# A new clock net from the driver pin to the members' pins
+proc drive_members { block name driver_pin members } {
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $driver_pin connect $net
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock gates at their sinks
 # ----------------------------------------------------------------------------
@@ -120,14 +132,7 @@ foreach inst $gates {
     foreach term {CLK GATE SCE} {
       [$copy findITerm $term] connect [[$inst findITerm $term] getNet]
     }
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
+    drive_members $block $name [$copy findITerm GCLK] $members
     incr gate_copies
   }
 }
@@ -161,15 +166,8 @@ dict for {band members} $groups {
   set buffer [odb::dbInst_create $block $root_master $name]
   $buffer setLocation {*}[centroid $members]
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
   [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm X] connect $net
-  foreach member $members {
-    set iterm [lindex $member 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  drive_members $block $name [$buffer findITerm X] $members
   puts "partition_cts: [llength $members] core_clk registers of band $band under $name"
 }
 
@@ -312,14 +310,7 @@ foreach inst $leaf_buffers {
   set input [[$inst findITerm A] getNet]
   foreach entry $order {
     set members [dict get $groups [lindex $entry 0]]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      incr sum_x [lindex $member 1]
-      incr sum_y [lindex $member 2]
-    }
-    set center_x [expr { $sum_x / [llength $members] }]
-    set center_y [expr { $sum_y / [llength $members] }]
+    lassign [centroid $members] center_x center_y
 
     if { $first } {
       lassign [$inst getLocation] old_x old_y
@@ -335,15 +326,8 @@ foreach inst $leaf_buffers {
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     $copy setLocation $center_x $center_y
     $copy setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
     [$copy findITerm A] connect [copy_input $block $input]
-    [$copy findITerm X] connect $net
-    foreach member $members {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
+    drive_members $block $name [$copy findITerm X] $members
     incr copies
   }
 }
@@ -575,13 +559,8 @@ for {set round 0} {$round < 8} {incr round} {
     set buffer [odb::dbInst_create $block $trim_master $name]
     $buffer setLocation {*}[lrange [$pin getAvgXY] 1 2]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    set input [$pin getNet]
-    $pin disconnect
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm X] connect $net
-    $pin connect $net
+    [$buffer findITerm A] connect [$pin getNet]
+    drive_members $block $name [$buffer findITerm X] [list [list $pin]]
     incr trim_buffers
     incr changed
   }
