@@ -764,10 +764,13 @@ by clock tree synthesis, repair and tie-off. A project script checks it.
 
 The self-checking top-level testbench is written from this
 specification and the Concentrator interface and register manual,
-independently of the RTL. It compares every uplink word with the Python reference
-model, which follows the same documents. The testbench runs on the RTL
-and on the netlists of both levels. Its runs are listed in the following
-table.
+independently of the RTL. Its own scoreboard predicts every uplink word
+from those documents and compares it with the word received. The Python
+reference model follows the same documents but is not run by the
+testbench, because the sign-off's benches may not use DPI or write
+files. It is checked by its own cases (``make test-model``). The
+testbench runs on the RTL and on the netlists of both levels. Its runs
+are listed in the following table.
 
 ======================= =====================================================================================================================================
 Run                     Case
