@@ -96,7 +96,7 @@ R25  The south strip is the top's only horizontal   high      Both event SRAMs s
      u_sl1)
 R26  Synthesis merged the four equal time stations  medium    The keep attribute now sits on the station's register    Top synthesis check
      and the four configuration stations into the             process, since one on the variable kept only its wire.
-     ones under u_sl0, which drove u_sl3 from 4.5 mm          The top netlist has 62 time and 26 configuration flops
-     away through buffers                                     under every partition, 770 station flops in all, and
+     ones under u_sl0, which drove u_sl3 from                 The top netlist has 62 time and 26 configuration flops
+     4.5 mm away through buffers                              under every partition, 770 station flops in all, and
                                                               the station check counts them in CI
 ==== ============================================== ========= ======================================================== ============================================
