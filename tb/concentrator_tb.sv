@@ -38,6 +38,9 @@ module concentrator_tb;
     bit              vanish;    // may leave no event
     bit              withheld;  // sent while triggers were disabled
     int              epoch;
+    int              ordinal;
+    bit              track;
+    logic [3:0][1:0][31:0] track_candidates;
   } trigger_t;
 
   typedef struct {
@@ -196,6 +199,7 @@ module concentrator_tb;
   bit          trigger_at    [int];
   logic [14:0] command_fifo  [$];
   int          recent_triggers [$];
+  logic [3:0][1:0][31:0] track_at [int];
 
   // Hit ports
   hit_t  pending    [16][$];
@@ -224,6 +228,10 @@ module concentrator_tb;
   int          probes_found [16];
   int          truncated_blocks;
   int          truncated_windows [4];
+  int          withheld_ordinals [$];
+  int          track_blocks;
+  int          track_candidates_lost;
+  int          corrupt_candidate;
 
   // Uplink monitor
   logic [31:0] event_words [$];
@@ -258,6 +266,7 @@ module concentrator_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.51;
     if (!$value$plusargs("errors=%d", print_limit)) print_limit = 60;
+    if (!$value$plusargs("corrupt=%d", corrupt_candidate)) corrupt_candidate = 0;
     void'($urandom(seed));
     bx_phase_ns = real'($urandom_range(0, 2494)) / 100.0;
     $display("run %s seed %0d core period %0.3f ns bx phase %0.2f ns",
@@ -319,6 +328,9 @@ module concentrator_tb;
     record.vanish   = 1'b0;
     record.withheld = !trigger_enable;
     record.epoch    = epoch;
+    record.ordinal  = triggers_sent;
+    record.track    = track_at.exists(frame);
+    if (record.track) record.track_candidates = track_at[frame];
 
     // Entries of the reset crossings are not taken, and the release edge is not fixed
     if (!core_rst_n || !bx_rst_n || frame <= reset_settle) begin
@@ -681,6 +693,23 @@ module concentrator_tb;
     return count;
   endfunction
 
+  // A track that the pairing buffer held must be among the predicted candidates
+  function automatic void check_track(trigger_t record, int part, logic [31:0] predicted [$], bit over_depth);
+    track_blocks++;
+    for (int set = 0; set < 2; set++) begin
+      bit found;
+      found = 1'b0;
+      foreach (predicted[index]) if (predicted[index] == record.track_candidates[part][set]) found = 1'b1;
+      if (found) continue;
+      if (over_depth) begin
+        track_candidates_lost++;
+      end else begin
+        fail($sformatf("trigger %0d sl%0d: track candidate %08h of set %0d is not predicted",
+                       record.frame, part, record.track_candidates[part][set], set));
+      end
+    end
+  endfunction
+
   // Trigger of an event header
   function automatic int match_trigger(logic [31:0] header);
     int free_skips;
@@ -748,6 +777,7 @@ module concentrator_tb;
       if (lost.vanish) continue;
       if (allow_withheld) begin
         withheld_seen++;
+        withheld_ordinals.push_back(lost.ordinal);
       end else begin
         lost_triggers++;
         lost_hits += window_hits(lost);
@@ -847,6 +877,7 @@ module concentrator_tb;
       if (!lenient) begin
         predict_candidates(record, part, layers, predicted);
         compare_candidates(record, part, received, predicted);
+        if (record.track) check_track(record, part, predicted, over_depth);
         if (flags[0] != (over_depth || predicted.size() > CANDIDATE_MAX)) begin
           fail($sformatf("trigger %0d sl%0d: candidate loss flag %0d, expected %0d",
                          record.frame, part, flags[0], over_depth || predicted.size() > CANDIDATE_MAX));
@@ -894,6 +925,15 @@ module concentrator_tb;
     end
   endfunction
 
+  // Bench-side fault: +corrupt=N flips one drift-time bit of the Nth candidate received
+  function automatic logic [31:0] inject_fault(logic [31:0] word);
+    if (corrupt_candidate > 0 && word[31:27] == TYPE_CANDIDATE) begin
+      corrupt_candidate--;
+      if (corrupt_candidate == 0) word[10] = ~word[10];
+    end
+    return word;
+  endfunction
+
   always @(posedge core_clk) begin
     core_cycle++;
     if (armed) begin
@@ -907,7 +947,7 @@ module concentrator_tb;
         if (held_valid && (ul_valid !== 1'b1 || ul_data !== held_data)) begin
           fail("uplink word changed while ul_ready was low");
         end
-        if (ul_valid === 1'b1 && ul_ready) take_word(ul_data);
+        if (ul_valid === 1'b1 && ul_ready) take_word(inject_fault(ul_data));
         held_valid = (ul_valid === 1'b1) && !ul_ready;
         held_data  = ul_data;
       end
@@ -2338,6 +2378,178 @@ module concentrator_tb;
     finish_run();
   endtask
 
+  // Straight track through all four superlayers of one trigger's window
+  // Positions are in fine-time units with the drift velocity taken as constant, so a tube
+  // is 2 Tmax wide. Layers 1 and 3 are offset by half a tube, and a track that stays between
+  // the wires of tube A in layers 0 and 2 and the facing wires of layers 1 and 3 gives
+  // t1 + 2 t2 + t3 = 2 Tmax exactly in both triplet sets.
+  task automatic send_track(int frame, int skew);
+    logic [3:0][1:0][31:0] candidates;
+    int start;
+    start = frame - latency;
+    for (int part = 0; part < 4; part++) begin
+      int tmax;
+      int tube;
+      int side;
+      int near_tube;
+      int margin;
+      int position;
+      int step_low;
+      int step_high;
+      int step;
+      int drift [4];
+      tmax      = part_tmax[part];
+      margin    = 8;
+      tube      = $urandom_range(1, 22);
+      side      = $urandom_range(0, 1) ? 1 : -1;
+      near_tube = side > 0 ? tube : tube - 1;
+
+      // Distance from the wire of layer 0, then a slope that keeps every layer in range
+      position  = $urandom_range(margin, tmax - margin);
+      step_low  = -((position - margin) / 3);
+      step_high = (tmax - margin - position) / 3;
+      step      = step_low + $urandom_range(0, step_high - step_low);
+      for (int layer = 0; layer < 4; layer++) begin
+        int distance;
+        distance     = position + step * layer;
+        drift[layer] = (layer % 2 == 0) ? distance : tmax - distance;
+      end
+
+      for (int layer = 0; layer < 4; layer++) begin
+        int fine_time;
+        fine_time = drift[layer] + part_t0[part] + (layer == 1 ? skew : 0);
+        if (fine_time / 32 >= part_window[part]) fail($sformatf("track hit of frame %0d outside its window", frame));
+        send_hit(part * 4 + layer, start + fine_time / 32, 0, (layer % 2 == 0) ? tube : near_tube,
+                 fine_time % 32, random_width());
+      end
+      candidates[part][0] = {TYPE_CANDIDATE, 1'b0, 5'(tube), side < 0, 10'(drift[0]), 10'(drift[2])};
+      candidates[part][1] = {TYPE_CANDIDATE, 1'b1, 5'(near_tube), side < 0, 10'(drift[1]), 10'(drift[3])};
+    end
+    track_at[frame] = candidates;
+  endtask
+
+  function automatic int hits_taken();
+    int count;
+    count = 0;
+    for (int port = 0; port < 16; port++) count += legal_taken[port];
+    return count;
+  endfunction
+
+  // Design point with a track in every trigger, uplink always ready
+  // Random hits make up the rest of 150 kHz a tube: 24 tubes x 150 kHz x 24.95 ns is
+  // 89,820 ppm a layer and crossing, and one track hit a layer for each trigger takes
+  // 24,940 ppm of it, the mean that 28,800 ppm of trigger attempts gives under the trigger
+  // rules (1.00 MHz). That leaves 64,880 ppm, raised to 65,200 because about 0.5% of random
+  // hits are already 4 crossings late when a track hit holds their port, and are not sent.
+  task automatic run_track_rate();
+    int target_triggers;
+    int attempt_ppm;
+    int random_ppm;
+    int tracks;
+    int skew;
+    int scheduled;
+    int recent [$];
+    int first_frame;
+    int last_frame;
+    int measure_from;
+    int measure_to;
+    int hits_from;
+    int hits_to;
+    real seconds;
+    logic [15:0] data;
+    if (!$value$plusargs("triggers=%d", target_triggers)) target_triggers = 400;
+    if (!$value$plusargs("trigger_ppm=%d", attempt_ppm)) attempt_ppm = 28_800;
+    if (!$value$plusargs("hit_ppm=%d", random_ppm)) random_ppm = 65_200;
+    if (!$value$plusargs("tracks=%d", tracks)) tracks = 1;
+    if (!$value$plusargs("track_skew=%d", skew)) skew = 0;
+    startup();
+    strict_ready   = 1'b1;
+    ready_mode     = 0;
+    allow_withheld = 1'b1;
+    set_traffic(random_ppm);
+    traffic_on = 1'b1;
+    wait_until(trigger_gate);
+
+    // Triggers are drawn one latency ahead, so that their tracks reach the ports in time
+    scheduled    = 0;
+    first_frame  = crossing + latency + 4;
+    last_frame   = first_frame;
+    measure_from = first_frame - latency;
+    measure_to   = -1;
+    hits_from    = hits_taken();
+    hits_to      = 0;
+    while (scheduled < target_triggers) begin
+      int  frame;
+      bit  allowed;
+      int  close_count;
+      frame = crossing + latency + 4;
+      if (crossing == measure_from) hits_from = hits_taken();
+      while (recent.size() > 0 && frame - recent[0] >= 25) void'(recent.pop_front());
+      close_count = 0;
+      allowed     = 1'b1;
+      foreach (recent[index]) begin
+        if (frame - recent[index] < 3) allowed = 1'b0;
+        close_count++;
+      end
+      if (allowed && close_count <= 1 && $urandom_range(0, 999_999) < attempt_ppm) begin
+        schedule_trigger(frame);
+        if (tracks != 0) send_track(frame, skew);
+        recent.push_back(frame);
+        last_frame = frame;
+        scheduled++;
+      end
+      @(negedge bx_clk);
+    end
+
+    // Hit rate over the span of the windows, track hits included
+    measure_to = last_frame - latency + part_window[0];
+    wait_until(measure_to);
+    hits_to = hits_taken();
+    wait_until(last_frame + 1);
+    traffic_on = 1'b0;
+    seconds = real'(measure_to - measure_from) * BX_PERIOD_NS * 1.0e-9;
+    $display("FIGURE track_tube_rate_khz %0.1f", real'(hits_to - hits_from) / (16.0 * 24.0) / seconds / 1000.0);
+    seconds = real'(last_frame - first_frame + 1) * BX_PERIOD_NS * 1.0e-9;
+    $display("FIGURE track_trigger_rate_khz %0.1f", real'(target_triggers) / seconds / 1000.0);
+
+    // Drain, then counters
+    drain(latency + 4000);
+    wait_crossings(30);
+
+    // Triggers withheld after the last event show only in the counter
+    cfg_read(0, 8'h11, data);
+    if (int'(data) - withheld_seen == triggers.size()) begin
+      while (triggers.size() > 0) begin
+        withheld_ordinals.push_back(triggers[0].ordinal);
+        withheld_seen++;
+        void'(triggers.pop_front());
+      end
+    end
+    check_hit_accounting(1'b1);
+    expect_register(0, 8'h10, events_received, "triggers");
+    expect_register(0, 8'h11, withheld_seen, "withheld");
+    expect_register(0, 8'h12, events_received, "events");
+    for (int part = 0; part < 4; part++) begin
+      expect_register(part + 1, 8'h1C, cand_loss_windows[part], $sformatf("sl%0d cand_loss", part));
+    end
+    if (withheld_seen > 0) begin
+      string list;
+      list = "";
+      foreach (withheld_ordinals[index]) begin
+        if (index < 12) list = {list, $sformatf(" %0d", withheld_ordinals[index] + 1)};
+      end
+      fail($sformatf("%0d of %0d triggers withheld, the first ones:%s", withheld_seen, triggers_sent, list));
+    end
+    if (tracks != 0 && track_blocks == 0) fail("no block with a track was checked");
+    $display("TRACK triggers %0d withheld %0d first withheld %0d events checked %0d track blocks %0d track candidates lost %0d candidates %0d",
+             triggers_sent, withheld_seen, withheld_seen > 0 ? withheld_ordinals[0] + 1 : 0, events_received,
+             track_blocks, track_candidates_lost, candidates_checked);
+    $display("FIGURE track_withheld %0d", withheld_seen);
+    $display("FIGURE track_lost_hits %0d", lost_hits);
+    $display("FIGURE track_lost_triggers %0d", lost_triggers + triggers.size());
+    finish_run();
+  endtask
+
   // Every bench variable is set here, since gate-level runs start them random
   initial begin
     error_count  = 0;
@@ -2360,6 +2572,8 @@ module concentrator_tb;
     hits_checked     = 0;
     candidates_checked = 0;
     truncated_blocks = 0;
+    track_blocks     = 0;
+    track_candidates_lost = 0;
     in_event     = 1'b0;
     held_valid   = 1'b0;
     held_data    = 32'd0;
@@ -2405,6 +2619,7 @@ module concentrator_tb;
       "backpressure_align": run_backpressure_align();
       "bx_reset_flush":     run_bx_reset_flush();
       "late_hold":          run_late_hold();
+      "track_rate":         run_track_rate();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
