@@ -1329,8 +1329,8 @@ module concentrator_tb;
     end
   endtask
 
-  // Drain and report
-  task automatic finish_run();
+  // Drain and summary of one sequence
+  task automatic end_sequence();
     traffic_on      = 1'b0;
     random_triggers = 1'b0;
     if (ready_mode == 2) ready_mode = 1;
@@ -1349,11 +1349,20 @@ module concentrator_tb;
     $display("SUMMARY triggers %0d events %0d truncated %0d blocks truncated %0d withheld %0d hits %0d candidates %0d errors %0d",
              triggers_sent, events_received, truncated_events, truncated_blocks, withheld_seen, hits_checked,
              candidates_checked, error_count);
-    $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0 && events_received == 0) fail("no event was checked");
+  endtask
+
+  // Verdict over every sequence of the run
+  task automatic report_verdict();
+    $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) $display("BENCH PASS");
     else                  $display("BENCH FAIL");
     $finish;
+  endtask
+
+  task automatic finish_run();
+    end_sequence();
+    report_verdict();
   endtask
 
   // ==========================================================================
@@ -1541,7 +1550,7 @@ module concentrator_tb;
       fail($sformatf("candidate loss windows %0d %0d %0d %0d", cand_loss_windows[0], cand_loss_windows[1],
                      cand_loss_windows[2], cand_loss_windows[3]));
     end
-    finish_run();
+    end_sequence();
   endtask
 
   // Trigger sharing a frame with a BCR and with configuration frames
@@ -1691,7 +1700,18 @@ module concentrator_tb;
       read_result.delete();
       read_expect.delete();
     end
-    finish_run();
+    end_sequence();
+  endtask
+
+  // Both sequences above in one run
+  // The second one starts with the full reset of a new run, and the bench state
+  // is cleared before it, so each keeps every check of its own run.
+  task automatic run_r1_r2_directed();
+    $display("sequence r1_pair_overflow");
+    run_r1_pair_overflow();
+    clear_run_state();
+    $display("sequence r2_shared_frame");
+    run_r2_shared_frame();
   endtask
 
   // Hits at the first and last crossing of every window and just outside
@@ -2550,12 +2570,11 @@ module concentrator_tb;
     finish_run();
   endtask
 
-  // Every bench variable is set here, since gate-level runs start them random
-  initial begin
-    error_count  = 0;
-    crossing     = 0;
-    core_cycle   = 0;
-    armed        = 1'b0;
+  // Bench state of one sequence
+  // Gate-level runs start every bench variable random, so each is set here or in
+  // the initial block below. The error count, the crossing and cycle counts and
+  // the armed checks carry over from one sequence of a run to the next.
+  function automatic void clear_run_state();
     traffic_on   = 1'b0;
     random_triggers = 1'b0;
     trigger_ppm  = 0;
@@ -2604,12 +2623,28 @@ module concentrator_tb;
       optional_taken[port] = 0;
       beyond_taken[port]  = 0;
       probes_found[port]  = 0;
+      pending[port].delete();
+      sent[port].delete();
     end
+    triggers.delete();
+    withheld_ordinals.delete();
+    read_expect.delete();
+    read_result.delete();
+    command_fifo.delete();
+  endfunction
+
+  initial begin
+    error_count = 0;
+    crossing    = 0;
+    core_cycle  = 0;
+    armed       = 1'b0;
+    clear_run_state();
     #2;
     case (test_name)
       "workload":           run_workload();
-      "r1_pair_overflow":   run_r1_pair_overflow();
-      "r2_shared_frame":    run_r2_shared_frame();
+      "r1_pair_overflow":   begin run_r1_pair_overflow(); report_verdict(); end
+      "r2_shared_frame":    begin run_r2_shared_frame(); report_verdict(); end
+      "r1_r2_directed":     begin run_r1_r2_directed(); report_verdict(); end
       "r3_window_edges":    run_r3_window_edges();
       "r4_empty_buffer":    run_r4_empty_buffer();
       "r5_resets":          run_r5_resets();
