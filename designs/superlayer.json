@@ -68,8 +68,7 @@
     "instance": "dut.u_sl0",
     "plusargs": [
       "+test=workload",
-      "+test=r1_pair_overflow",
-      "+test=r2_shared_frame",
+      "+test=r1_r2_directed",
       "+test=r3_window_edges",
       "+test=r4_empty_buffer",
       "+test=r5_resets",
