@@ -16,9 +16,9 @@ in the Drift-tube TDC hit concentrator specification, Section 12.
 ==== ============================================== ========= ======================================================== ============================================
 ID   Failing case                                   Severity  Fix or reason                                            Covered by
 ==== ============================================== ========= ======================================================== ============================================
-R1   A layer with 9 matched hits kept only 8        high      Readout reads every window's hits back from the SRAM,    r1_pair_overflow
+R1   A layer with 9 matched hits kept only 8        high      Readout reads every window's hits back from the SRAM,    r1_r2_directed
                                                               and the pairing buffer feeds the mean-timer only
-R2   A trigger in the frame of a BCR moved by one   high      Bit 15 of every frame is the trigger accept              r2_shared_frame
+R2   A trigger in the frame of a BCR moved by one   high      Bit 15 of every frame is the trigger accept              r1_r2_directed
      crossing
 R3   The watermark reached a partition before its   high      One time entry a crossing through one FIFO, with the     r3_window_edges and the ordering models
      trigger, so first hits went unmatched                    trigger installed no later than its time is applied
@@ -80,7 +80,7 @@ R20  Admission before the time-stream FIFO lost an  high      Admission and even
 R21  A trigger entry still in a register station    high      Entries that arrive during the flush take a slot as      Message model; r5_resets
      after a crossing reset opened a window of the            truncated windows
      old time base
-R22  A hit of the first crossings after a BCR was   high      The hit FIFO's write pointer crosses in ten stages, so   r2_shared_frame and r7_bcr_offset
+R22  A hit of the first crossings after a BCR was   high      The hit FIFO's write pointer crosses in ten stages, so   r1_r2_directed and r7_bcr_offset
      measured against the entry before the BCR and            the entry of the hit's own crossing is always applied
      dropped                                                  first
 R23  Event SRAM read data passed a select before    medium    Each macro's read data is registered at its pins and     Top placement run

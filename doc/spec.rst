@@ -773,8 +773,8 @@ table.
 Run                     Case
 ======================= =====================================================================================================================================
 workload                150 kHz a tube, 1 MHz triggers under the trigger rules, 16-crossing windows
-r1_pair_overflow        A window with ``PAIR_DEPTH`` + 4 hits in one layer
-r2_shared_frame         A trigger in one frame with a BCR, and with a configuration word
+r1_r2_directed          Two sequences: a window with ``PAIR_DEPTH`` + 4 hits in one layer (r1_pair_overflow), then a trigger in one frame with a BCR,
+                        and with a configuration word (r2_shared_frame)
 r3_window_edges         Hits in the first and last crossing of every window, early-hit bursts and ramps that fill the crossing FIFOs
 r4_empty_buffer         Single hits at a low rate into an empty buffer, after each reset too
 r5_resets               Each reset alone in mid-traffic, both together, at the minimum length
@@ -785,6 +785,12 @@ backpressure_align      Back-pressure until triggers are withheld, all partition
 bx_reset_flush          ``bx_rst_n`` alone with windows open and queued
 late_hold               Hits 4 crossings late at the port, at every phase of the two clocks, 7-late and 4-early probes, an exactly full buffer at latency 700
 ======================= =====================================================================================================================================
+
+The run r1_r2_directed starts its second sequence with the full reset
+that begins every run, and the scoreboard and register model of the
+testbench are cleared before it. Each sequence therefore keeps every
+check that it has alone, and an error in either fails the run. Each
+sequence also runs alone under its own name.
 
 The workload run measures the throughput and gives the activity for
 power. It prints the figures ``tube_rate_khz``, ``trigger_rate_khz``,
