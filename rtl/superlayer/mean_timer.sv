@@ -23,31 +23,36 @@ module mean_timer
   localparam int DEPTH = conc_pkg::PAIR_DEPTH;
   localparam int INDEX = PAIR_INDEX_BITS;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    FIND_A,
-    FIND_C,
-    PAIR,
-    TEST,
-    EMIT
+    SEARCH,
+    DRAIN
   } state_t;
 
   state_t             state;
   logic               set;
   logic               first_pair;
   logic [INDEX-1:0]   index_a;
-  logic [INDEX-1:0]   index_c;
   logic [DEPTH-1:0]   c_left;
 
   logic [12:0]        offset;
   logic [6:0]         window_width;
 
+  logic               pair_valid;
+  logic [INDEX-1:0]   pair_a;
+  logic [INDEX-1:0]   pair_c;
+
+  logic               test_valid;
   logic [12:0]        base;
   logic [4:0]         tube_a;
   logic [4:0]         tube_neighbour;
   logic [9:0]         time_a;
   logic [9:0]         time_c;
+
   logic [DEPTH-1:0]   accepted;
+  logic [4:0]         emit_tube_a;
+  logic [9:0]         emit_time_a;
+  logic [9:0]         emit_time_c;
 
   // ==========================================================================
   // Layers of the current set
@@ -74,6 +79,26 @@ module mean_timer
   assign time_of_c = set ? entry_time[3]  : entry_time[2];
 
   // ==========================================================================
+  // Pipeline flow
+  // ==========================================================================
+
+  // The search, pair, test and emit stages each hold one pair, and a stage
+  // moves on only when the one after it is free.
+  logic [DEPTH-1:0] lowest_accepted;
+  logic [DEPTH-1:0] accepted_left;
+  logic             emit_hold;
+  logic             test_hold;
+  logic             pair_hold;
+  logic             pipeline_empty;
+
+  assign lowest_accepted = accepted & (~accepted + 1'b1);
+  assign accepted_left   = accepted & ~(candidate_take ? lowest_accepted : '0);
+  assign emit_hold       = |accepted_left;
+  assign test_hold       = test_valid && emit_hold;
+  assign pair_hold       = pair_valid && test_hold;
+  assign pipeline_empty  = !pair_valid && !test_valid && !(|accepted);
+
+  // ==========================================================================
   // Next pair of occupied entries
   // ==========================================================================
 
@@ -84,6 +109,7 @@ module mean_timer
   logic [INDEX-1:0] next_a;
   logic [DEPTH-1:0] c_on_tube;
   logic [INDEX-1:0] next_c;
+  logic [DEPTH-1:0] c_rest;
 
   assign a_after = first_pair ? valid_a : (valid_a & (({DEPTH{1'b1}} << index_a) << 1));
   assign found_a = |a_after;
@@ -109,6 +135,8 @@ module mean_timer
       end
     end
   end
+
+  assign c_rest = c_left & (c_left - 1'b1);
 
   // ==========================================================================
   // Triplet test
@@ -157,84 +185,65 @@ module mean_timer
     end
   end
 
-  assign stagger         = (tube_of_b[index_b] != tube_a);
+  assign stagger         = (tube_of_b[index_b] != emit_tube_a);
   assign busy            = (state != IDLE);
-  assign candidate_valid = (state == EMIT) && (|accepted);
-  assign candidate_word  = {conc_pkg::TYPE_CANDIDATE, set, tube_a, stagger, time_a, time_c};
+  assign candidate_valid = |accepted;
+  assign candidate_word  = {conc_pkg::TYPE_CANDIDATE, set, emit_tube_a, stagger, emit_time_a, emit_time_c};
 
   // ==========================================================================
-  // Sequence
+  // Search
   // ==========================================================================
+
+  // The set changes only once the pipeline is empty, because every stage
+  // reads the layers of the current set
+  logic issue;
+
+  assign issue = (state == SEARCH) && (|c_left) && !pair_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      set            <= 1'b0;
-      first_pair     <= 1'b0;
-      index_a        <= '0;
-      index_c        <= '0;
-      c_left         <= '0;
-      base           <= '0;
-      tube_a         <= '0;
-      tube_neighbour <= '0;
-      time_a         <= '0;
-      time_c         <= '0;
-      accepted       <= '0;
+      state      <= IDLE;
+      set        <= 1'b0;
+      first_pair <= 1'b0;
+      index_a    <= '0;
+      c_left     <= '0;
     end else if (stop) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state      <= FIND_A;
+            state      <= SEARCH;
             set        <= 1'b0;
             first_pair <= 1'b1;
+            c_left     <= '0;
           end
         end
 
-        FIND_A: begin
-          if (found_a) begin
-            index_a    <= next_a;
-            c_left     <= c_on_tube;
-            first_pair <= 1'b0;
-            state      <= FIND_C;
-          end else if (!set) begin
-            set        <= 1'b1;
-            first_pair <= 1'b1;
-          end else begin
-            state <= IDLE;
+        SEARCH: begin
+          if (issue && (c_rest != '0)) begin
+            c_left <= c_rest;
+          end else if (issue || (c_left == '0)) begin
+            if (found_a) begin
+              index_a    <= next_a;
+              c_left     <= c_on_tube;
+              first_pair <= 1'b0;
+            end else begin
+              c_left <= '0;
+              state  <= DRAIN;
+            end
           end
         end
 
-        FIND_C: begin
-          if (|c_left) begin
-            index_c        <= next_c;
-            c_left[next_c] <= 1'b0;
-            state          <= PAIR;
-          end else begin
-            state <= FIND_A;
-          end
-        end
-
-        PAIR: begin
-          base           <= {3'd0, time_of_a[index_a]} + {3'd0, time_of_c[index_c]} + offset;
-          tube_a         <= tube_of_a[index_a];
-          tube_neighbour <= set ? (tube_of_a[index_a] + 5'd1) : (tube_of_a[index_a] - 5'd1);
-          time_a         <= time_of_a[index_a];
-          time_c         <= time_of_c[index_c];
-          state          <= TEST;
-        end
-
-        TEST: begin
-          accepted <= accepted_next;
-          state    <= EMIT;
-        end
-
-        EMIT: begin
-          if (!(|accepted)) begin
-            state <= FIND_C;
-          end else if (candidate_take) begin
-            accepted[index_b] <= 1'b0;
+        DRAIN: begin
+          if (pipeline_empty) begin
+            if (!set) begin
+              set        <= 1'b1;
+              first_pair <= 1'b1;
+              state      <= SEARCH;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
 
@@ -242,6 +251,56 @@ module mean_timer
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Pair, test and emit stages
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid     <= 1'b0;
+      pair_a         <= '0;
+      pair_c         <= '0;
+      test_valid     <= 1'b0;
+      base           <= '0;
+      tube_a         <= '0;
+      tube_neighbour <= '0;
+      time_a         <= '0;
+      time_c         <= '0;
+      accepted       <= '0;
+      emit_tube_a    <= '0;
+      emit_time_a    <= '0;
+      emit_time_c    <= '0;
+    end else if (stop) begin
+      pair_valid <= 1'b0;
+      test_valid <= 1'b0;
+      accepted   <= '0;
+    end else begin
+      if (!pair_hold) begin
+        pair_valid <= issue;
+        pair_a     <= index_a;
+        pair_c     <= next_c;
+      end
+
+      if (!test_hold) begin
+        test_valid     <= pair_valid;
+        base           <= {3'd0, time_of_a[pair_a]} + {3'd0, time_of_c[pair_c]} + offset;
+        tube_a         <= tube_of_a[pair_a];
+        tube_neighbour <= set ? (tube_of_a[pair_a] + 5'd1) : (tube_of_a[pair_a] - 5'd1);
+        time_a         <= time_of_a[pair_a];
+        time_c         <= time_of_c[pair_c];
+      end
+
+      if (emit_hold) begin
+        accepted <= accepted_left;
+      end else begin
+        accepted    <= test_valid ? accepted_next : '0;
+        emit_tube_a <= tube_a;
+        emit_time_a <= time_a;
+        emit_time_c <= time_c;
+      end
     end
   end
 
