@@ -52,6 +52,7 @@ module sl_readout
     COUNT_WAIT,
     SEND,
     SEND_DRAIN,
+    CANDIDATE_STORED,
     CANDIDATE_START,
     CANDIDATE_WAIT,
     TRAILER
@@ -82,6 +83,7 @@ module sl_readout
   logic                                  candidate_loss;
   logic [4:0]                            candidates_found;
   logic [4:0]                            candidates_sent;
+  logic [CANDIDATE_STORE-1:0][26:0]      candidate_store;
 
   for (genvar layer = 0; layer < LAYER_COUNT; layer++) begin : g_occupied
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -254,6 +256,13 @@ module sl_readout
         candidate_take = candidate_valid;
         timer_stop     = candidate_valid && (candidates_found == 5'(conc_pkg::CANDIDATE_MAX));
       end
+      CANDIDATE_STORED: begin
+        if (candidates_sent != candidates_found) begin
+          credit_used  = credit_ok;
+          direct_valid = credit_ok;
+          direct_word  = {conc_pkg::TYPE_CANDIDATE, candidate_store[candidates_sent[STORE_INDEX_BITS-1:0]]};
+        end
+      end
       CANDIDATE_WAIT: begin
         candidate_take = candidate_valid && credit_ok;
         credit_used    = candidate_take;
@@ -403,7 +412,19 @@ module sl_readout
 
         SEND_DRAIN: begin
           if (pipeline_empty) begin
-            state <= CANDIDATE_START;
+            if (candidates_found <= 5'(CANDIDATE_STORE)) begin
+              state <= CANDIDATE_STORED;
+            end else begin
+              state <= CANDIDATE_START;
+            end
+          end
+        end
+
+        CANDIDATE_STORED: begin
+          if (candidates_sent == candidates_found) begin
+            state <= TRAILER;
+          end else if (credit_ok) begin
+            candidates_sent <= candidates_sent + 1'b1;
           end
         end
 
@@ -430,6 +451,20 @@ module sl_readout
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Candidate store
+  // ==========================================================================
+
+  // The first candidates of the counting pass are kept, so a block with few
+  // candidates needs no second pass of the mean-timer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_store <= '0;
+    end else if ((state == COUNT_WAIT) && candidate_take && (candidates_found < 5'(CANDIDATE_STORE))) begin
+      candidate_store[candidates_found[STORE_INDEX_BITS-1:0]] <= candidate_word[26:0];
     end
   end
 
