@@ -66,7 +66,8 @@ R18  A hit 4 crossings late at the port was         medium    Reorder stage hold
 
 The protocol models, the testbench and the first physical runs found
 further faults in the plan as written. They are listed in the following
-table in the same form. R24 and R25 change the floorplan of the plan.
+table in the same form. R24 and R25 change the floorplan of the plan,
+and R27 changes the mean-timer and the readout after the RTL freeze.
 
 ==== ============================================== ========= ======================================================== ============================================
 ID   Failing case                                   Severity  Fix or reason                                            Covered by
@@ -96,7 +97,11 @@ R25  The south strip is the top's only horizontal   high      Both event SRAMs s
      u_sl1)
 R26  Synthesis merged the four equal time stations  medium    The keep attribute now sits on the station's register    Top synthesis check
      and the four configuration stations into the             process, since one on the variable kept only its wire.
-     ones under u_sl0, which drove u_sl3 from 4.5 mm          The top netlist has 62 time and 26 configuration flops
-     away through buffers                                     under every partition, 770 station flops in all, and
+     ones under u_sl0, which drove u_sl3 from 4.5             The top netlist has 62 time and 26 configuration flops
+     mm away through buffers                                  under every partition, 770 station flops in all, and
                                                               the station check counts them in CI
+R27  With a track in every trigger at the 1 MHz     high      The mean-timer tests one pair a cycle in a pipeline of   Copy of the top-level testbench with a track
+     mean, 3 to 36 of 400 triggers were withheld,             registered stages, and the counting pass keeps its first in every trigger, 30 seeds at 0.066 and
+     because each candidate lengthened both passes            four candidates for output, so a block with one track    0.091 hits a layer and crossing (mutant
+     of the mean-timer to blocks of about 89 cycles           takes about 64 cycles instead of 89                      record, Section 10); no committed run yet
 ==== ============================================== ========= ======================================================== ============================================

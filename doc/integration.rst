@@ -95,14 +95,14 @@ next event header.
 
 Withholding happens while the uplink is held back, and also in a long
 burst near the limit of the trigger rules, since with random hits the
-block sustains about 2.2 MHz of triggers while the rules allow 3.2 MHz
-for a while.
+block sustains about 2.7 MHz of triggers, and about 1.8 MHz with a track
+in every trigger, while the rules allow 3.2 MHz for a while.
 The burst that the block admits whole from an idle start, and its
 derivation, are given in the Drift-tube TDC hit concentrator
-specification, Section 3.5. With random hits at the mean rate of 1 MHz
-no trigger is withheld. With a track in every trigger a few percent are
-withheld even at that rate, because every segment candidate lengthens
-the readout.
+specification, Section 3.5. At the mean rate of 1 MHz no trigger is
+withheld, with random hits or with a track in every trigger. A window
+with more than four segment candidates takes a second pass of the
+mean-timer and a longer readout.
 
 6 Uplink
 ========

@@ -269,9 +269,9 @@ withheld is reported in the next event header.
 A trigger is withheld whenever 8 are outstanding. That happens under
 uplink back-pressure, and also in a long burst near the limit of the
 trigger rules, because the readout frees slots more slowly than such a
-burst fills them (Section 3.5). With random hits at the mean rate of
-1 MHz no trigger is withheld (top-level testbench, workload run), but
-with a track in every trigger some are (Section 3.5).
+burst fills them (Section 3.5). At the mean rate of 1 MHz no trigger
+is withheld, with random hits (top-level testbench, workload run) or
+with a track in every trigger (Section 3.5).
 
 3.5 Sustained rate and burst capacity
 -------------------------------------
@@ -280,41 +280,53 @@ A partition reads out one block at a time, so its block readout time
 sets the rate at which slots are freed. For a window with N hits, of
 which M are loaded into the pairing buffers (at most ``PAIR_DEPTH`` a
 layer) and A are loaded in layers 0 and 1, the steps of ``sl_readout``
-take the cycles given in the following table. The counts follow the
-readout's sequence and are estimates.
+take the cycles given in the following table. P is the number of pairs
+of a first and a last hit on one tube that the mean-timer tests, S (0
+to 2) the number of triplet sets with at least one such pair, and C the
+number of candidates. The counts follow the readout's sequence and are
+estimates.
 
-=========================================== ==================
+=========================================== ==============================
 Step                                        Cycles (estimate)
-=========================================== ==================
+=========================================== ==============================
 Block context                               2
 Pairing loads, layer by layer               M + 4
 Load pipeline drain                         3
-Candidate count by the mean-timer           2 A + 4
+Candidate count by the mean-timer           A + P + 3 S + 6
 Layer headers and hits                      N + 8
 Send pipeline drain                         4
-Candidate output by the mean-timer          2 A + 4
+Candidates from the store                   C + 1
 Superlayer trailer                          1
-Block                                       30 + N + M + 4 A
-=========================================== ==================
+Block                                       29 + N + M + A + P + C + 3 S
+=========================================== ==============================
 
-The mean-timer takes each loaded hit of layers 0 and 1 as the first hit
-of a triplet in two cycles. A 16-crossing window at the design point
-holds 1.44 hits a layer, so N and M are about 5.8 and A about 2.9, and
-a block takes about 53 cycles (0.45 us). The partition therefore
-sustains about 2.2 MHz of triggers (estimate). In a dense burst on the
-partition bench, each of 62 blocks took 27 to 30 cycles beyond N + M +
-4 A, and 51 cycles on average (mutant record, Section 9). The partition
-bench places its random hits so that no triplet can form, and random
-hits on 24 tubes rarely form one in the top-level testbench, so these
-blocks hold almost no candidates.
+The mean-timer is a search stage followed by three registered stages
+(pair, test and emit), each holding one pair. The search spends one
+cycle on each first hit without a pair and one on each pair, and each
+set ends with three cycles in which the stages drain. The counting pass
+keeps its first four candidates in the readout's candidate store, so a
+block with at most four candidates sends them from the store after its
+hits. A block with more runs the mean-timer a second time to send them,
+which takes about A + P + C + 3 S + 6 cycles in place of C + 1.
 
-Each triplet that the mean-timer tests and accepts adds about five
-cycles to each of its two passes, for the pair, the test and the
-candidate. One track through a superlayer, the case of the event size
-in Section 2.3, brings four hits and two candidates. It adds about 8
-cycles of reads, 8 of first hits and 20 of triplets, so a block with
-one track takes about 89 cycles, and with a track in every trigger a
-partition sustains only about 1.3 MHz (estimate).
+A 16-crossing window at the design point holds 1.44 hits a layer, so N
+and M are about 5.8 and A about 2.9, while P, C and S are usually 0. A
+block then takes about 44 cycles (0.37 us), and the partition sustains
+about 2.7 MHz of triggers (estimate). One track through a
+superlayer, the case of the event size in Section 2.3, brings four
+hits, two pairs and two candidates, one in each set. It adds 8 cycles
+of reads, 2 of first hits, 2 of pairs, 6 of drains and 2 of
+candidates, so a block with one track takes about 64 cycles, and with a
+track in every trigger a partition sustains about 1.8 MHz (estimate).
+The earlier mean-timer, a state machine that tested one pair in four
+cycles and ran both of its passes in full, took about 89 cycles for the
+same block (estimate).
+
+The block time varies with the hits of each window. Without a pair it
+is about 29 + 3 (n0 + n1) + 2 (n2 + n3) cycles for layer counts n0 to
+n3 of at most ``PAIR_DEPTH``, with a standard deviation of about 6
+cycles at the design point, and each event waits for the slowest of the
+four partitions.
 
 The densest pattern that the trigger rules allow is pairs of triggers
 3 crossings apart every 25 crossings, 3.2 MHz while it lasts. A trigger
@@ -330,78 +342,87 @@ is derived in the following table.
 Quantity                                                         Value (estimate)
 ================================================================ ==================
 Mean trigger spacing of the pattern, 12.5 crossings              36.7 cycles
-Block readout at the design point                                53 cycles
-Readout backlog added by each trigger, 53 - 36.7                 16 cycles
-Triggers for each further slot in use, 53 / 16                   3.3
-Slot time without backlog, window 47, close 5, block 53,         146 cycles
+Block readout at the design point                                44 cycles
+Readout backlog added by each trigger, 44 - 36.7                 7.3 cycles
+Triggers for each further slot in use, 44 / 7.3                  6.0
+Slot time without backlog, window 47, close 5, block 44,         137 cycles
 builder 41
-Slots in use once the backlog builds, 146 / 36.7                 4
-Further triggers until all 8 slots are in use, 4 x 3.3           13
-First trigger withheld, blocks of 53 cycles                      about the 17th
-First trigger withheld, blocks of 63 cycles                      about the 13th
+Slots in use once the backlog builds, 137 / 36.7                 4
+Further triggers until all 8 slots are in use, 4 x 6.0           24
+First trigger withheld, blocks of 44 cycles                      about the 28th
+First trigger withheld, blocks of 50 cycles                      about the 19th
 ================================================================ ==================
 
-The block time varies with the hits of each window. It is about 30 +
-6 (n0 + n1) + 2 (n2 + n3) cycles for layer counts n0 to n3 of at most
-``PAIR_DEPTH``, with a standard deviation of about 10 cycles at the
-design point, and each event waits for the slowest of the four
-partitions. The last row therefore takes blocks one standard deviation
-longer than the mean.
+Each event waits for the slowest of the four partitions, so the last
+row takes blocks one standard deviation longer than the mean.
 
-The unmutated design was measured with 80 triggers of the densest
-pattern from an idle block, random hits at the design rate (0.091 a
-layer and crossing in the top-level testbench, 0.09 in the partition
-bench) and the uplink always ready. Further runs put one straight track
-through every superlayer in each trigger's window, either on top of the
-design hit rate or with the random hits reduced so that the total stays
-at the design rate (to 0.011 in the densest pattern and to 0.066 at the
-mean rate), and drove 400 triggers at a mean of 1 MHz under the trigger
-rules. The figures are given in the following
-table. The top-level runs come from a copy of the top-level testbench
-with one extra run, and both sets of runs are recorded in the mutant
-record, Section 9.
+The design was measured with 80 triggers of the densest pattern from an
+idle block, random hits at the design rate (0.091 a layer and crossing
+in the top-level testbench, 0.09 in the partition bench) and the uplink
+always ready. Further runs put one straight track through every
+superlayer in each trigger's window, either on top of the design hit
+rate or with the random hits reduced so that the total stays at the
+design rate (to 0.011 in the densest pattern and to 0.066 at the mean
+rate), and drove 400 triggers at a mean of 1.04 MHz under the trigger
+rules. The figures are given in the following table. The top-level
+runs come from a copy of the top-level testbench with one extra run and
+a cycle count, and the runs and the figures before the change of the
+mean-timer and the readout are recorded in the mutant record,
+Section 10.
 
 ========================================= ============================ ==========================================
 Figure                                    Measured                     Run
 ========================================= ============================ ==========================================
-First trigger withheld                    12th to 20th, the 12th in    top-level testbench, seeds 1 to 260
-                                          10 seeds
-Triggers withheld                         21 to 28 of 80, mean 24.8    top-level testbench, seeds 1 to 260
-Triggers admitted                         mean 55.2 in 24.4 us         top-level testbench, seeds 1 to 260
-                                          (2.3 MHz)
-Burst of 11 admitted whole                600 of 600 seeds             top-level testbench, seeds 1001 to 1600
+First trigger withheld                    18th to 32nd                 top-level testbench, seeds 1 to 100
+Triggers withheld                         10 to 16 of 80, mean 12.9    top-level testbench, seeds 1 to 100
+Triggers admitted                         mean 67.1 in 24.4 us         top-level testbench, seeds 1 to 100
+                                          (2.75 MHz)
+Burst of 11 admitted whole                200 of 200 seeds             top-level testbench, seeds 1001 to 1200
 Burst of 10 at 0.110 hits a crossing      200 of 200 seeds             top-level testbench, seeds 1 to 200
-First trigger withheld, one partition     14th to 26th                 partition bench, ``dense_burst`` with
+First trigger withheld, one partition     20th to 42nd                 partition bench, ``dense_burst`` with
                                                                        ``+burst=80``, seeds 1 to 30
-First trigger withheld, a track in every  10th or 11th                 top-level testbench, seeds 1 to 60
+First trigger withheld, a track in every  14th                         top-level testbench, seeds 1 to 60
 trigger, total hit rate at the design
 point
-Mean rate of 1.04 MHz, a track in every   3 to 36 of 400 withheld,     top-level testbench, seeds 1 to 30
-trigger, total hit rate at the design     mean 13.3
+Burst of 10 admitted whole, a track in    200 of 200 seeds             top-level testbench, seeds 1 to 200
+every trigger, total hit rate at the
+design point
+Burst of 10 admitted whole, a track in    197 of 200 seeds             top-level testbench, seeds 1 to 200
+every trigger on top of the design hit
+rate
+Mean rate of 1.04 MHz, a track in every   0 of 400 withheld            top-level testbench, seeds 1 to 30
+trigger, total hit rate at the design
 point
-Mean rate of 1.04 MHz, a track in every   28 to 73 of 400 withheld,    top-level testbench, seeds 1 to 30
-trigger on top of the design hit rate     mean 44.2
+Mean rate of 1.04 MHz, a track in every   0 of 400 withheld            top-level testbench, seeds 1 to 30
+trigger on top of the design hit rate
+Mean block time of ``u_sl0``              41.8 cycles with random      top-level testbench, workload run, seed 1,
+                                          hits, 58.1 and 64.3 with a   and the two rows above
+                                          track in every trigger
 ========================================= ============================ ==========================================
 
 The block guarantees a burst of 10 triggers in the densest pattern (five
 pairs in 103 crossings, 2.6 us), admitted whole at the design-point hit
-rate when it starts with no trigger outstanding. The margin is one
-trigger below the longest burst that all 860 seeds admitted whole and
-three below the first trigger withheld in the estimate with longer
-blocks, and the guaranteed burst
-was also admitted whole at 0.110 hits a layer and crossing, a fifth
-above the design point. A longer burst at the limit of the trigger
-rules has about one trigger in three withheld once the slots are full,
-and each one is counted and reported. The partition bench's run ``dense_burst`` drives the
+rate when it starts with no trigger outstanding. The guarantee was set
+before the change of the mean-timer and the readout and is kept. It now
+lies eight triggers below the earliest first trigger withheld in the
+measured seeds and nine below the estimate with longer blocks, and it
+also holds with a track in every trigger at the design point's total
+hit rate. A longer burst at the limit of the trigger rules has some of
+its triggers withheld once the slots are full, and each one is counted
+and reported. The partition bench's run ``dense_burst`` drives the
 guaranteed burst.
 
-The guarantee covers random hits, as in the workload run, where
-candidates are rare. It does not hold with a track in every trigger.
-The densest pattern then has its 10th or 11th trigger withheld, so only
-the 8 slots are certain, and even at the mean rate of about 1 MHz a
-few percent of triggers are withheld. The design point's rule that no
-trigger is lost is therefore met for random hits only, and the case
-with a track in every trigger is open.
+With a track in every trigger at the mean rate, no trigger was withheld
+in 30 seeds at either hit rate, so the design point's rule that no
+trigger is lost holds with tracks as well as with random hits. At most 7
+of the 8 slots were in use at the design point's total hit rate and 8
+with the tracks on top of it. The margin beyond the design point is
+small: with random hits at 0.110 and a track in every trigger, 1 trigger
+of 400 was withheld in 2 of 30 seeds, and at a mean of 1.28 MHz with
+random hits at 0.091, 0 to 7 were withheld (mutant record, Section 10).
+A window with more than four candidates takes the second pass of the
+mean-timer, which costs about A + P + 3 S + 5 cycles more than the
+store.
 
 4 Hit buffer and SRAM timing
 ============================
@@ -867,6 +888,11 @@ Change                           Reason                               Covered by
                                  the candidate-wait and trailer
                                  states (interface manual, Section
                                  7.1)
+``mean_timer`` tests one pair a  with a track in every trigger at     bench runs of both levels; the
+cycle in a pipeline, and         the 1 MHz mean, 3 to 36 of 400       track case only by a copy of the
+``sl_readout`` sends up to four  triggers were withheld, and 28 to    top-level testbench (mutant record,
+candidates from a store filled   73 on top of the design hit rate     Section 10)
+by the counting pass             (Section 3.5, review finding R27)
 ================================ ==================================== ==========================================
 
 13 Second review of the plan

@@ -352,3 +352,176 @@ The list of uncovered items is the same as in Section 8, with the
 setting of the cut flag (``window_table``, line 169) among them. The top's own configuration, the
 gate-level benches and the mutants of the top were not run in this
 round.
+
+10 Readout rate with a track in every trigger
+=============================================
+
+Section 9 left the case of a track in every trigger open: at the 1 MHz
+mean, 3 to 36 of 400 triggers were withheld with the total hit rate at
+the design point. This round measured where a slot's time goes, changed
+the mean-timer and the readout after the RTL freeze (specification,
+Section 12.4, and review finding R27), and ran both benches, the
+partition's mutants and its coverage on the result.
+
+10.1 Slot time
+--------------
+
+The copy of the top-level testbench of Section 9 was extended in
+``build/probe`` (not in the repository) with a cycle count of every
+state of ``sl_readout`` and ``mean_timer`` in each partition, and with
+the times of admission, window install, window close, block start, block
+end and event completion of every trigger. The runs drew 400 triggers at
+1.04 MHz under the trigger rules with a track in every trigger. The
+means over seeds 1 to 30 at 0.066 random hits a layer and crossing are
+given in the following table. The block steps are those of ``u_sl0``.
+
+========================================= ============ ============
+Part of the slot (cycles)                 Before       After
+========================================= ============ ============
+Admission to window install               3.0          3.0
+Window open until it closes               47.3         47.1
+Wait in the readout queue                 282.5        37.6
+Block, slowest of the four partitions     105.5        70.0
+Last block end to event done (builder)    16.2         25.4
+Slot, admission to event done             454.4        183.1
+Block context and pairing loads           14.0         14.0
+Load drain                                3.0          3.0
+Counting pass of the mean-timer           26.0         15.3
+Layer headers and hits                    21.9         17.6
+Send drain                                4.0          4.0
+Candidate output                          29.3         3.7
+Superlayer trailer                        2.7          1.5
+Block of ``u_sl0``                        99.9         58.1
+Credit wait of ``u_sl0`` / ``u_sl3``      11.4 / 16.6  1.1 / 7.8
+========================================= ============ ============
+
+Before the change both passes of the mean-timer took 51 of the 100
+cycles of a block, at four cycles for each pair tested and one more for
+each candidate, and the long blocks filled the readout queue. The credit
+wait is time in which the partition holds a word for the event builder,
+which copies the four blocks in order, so it grows from ``u_sl0`` to
+``u_sl3``.
+
+10.2 Change
+-----------
+
+``mean_timer`` is now a search stage and three registered stages (pair
+indices, triplet base, accepted mask), each holding one pair, so it
+tests one pair a cycle. The triplet test and the compares are those of
+the old states, the candidate order is unchanged, and the set changes
+only once the stages have drained. ``sl_readout`` keeps the first four
+candidates of the counting pass in a store and sends them after the
+hits, so the mean-timer runs a second pass only for a block with more
+than four. The output words and their order are unchanged.
+
+The flow's synthesis of the partition (``make synth-superlayer``) gave
+the counts in the following table.
+
+=========================== ============ ============
+Figure                      Before       After
+=========================== ============ ============
+Instances                   35,516       36,381
+Buffers                     6,523        6,762
+Cells without buffers       28,993       29,619
+Scan flops                  5,615        5,753
+Clock gates                 184          184
+Standard-cell area (um2)    638,050      653,824
+=========================== ============ ============
+
+The change adds 626 cells without buffers (2.2%), 15,774 um2 of cell
+area (2.5%) and 138 flops, of which 108 are the candidate store. A
+logic-only timing run of the synthesized netlists at the slow corner (no
+placement, ideal clocks) puts the worst path into ``mean_timer`` at 3.16
+ns of slack against 3.57 ns before, with the difference in the buffer
+tree of the set select, and the worst register-to-register path of the
+partition, unchanged by this round, at 2.33 ns. A top synthesis started
+in this round also ran the partition's floorplan, placement, tree and
+global route on the new RTL before it was stopped in detailed routing.
+The flow's report after global routing gives +0.27 ns of worst setup
+slack at the slow corner, on a path from an SRAM read register into a
+clock gate of ``window_table``, so no changed path is among the worst.
+The partition was not routed or signed off in this round.
+
+10.3 Measurements
+-----------------
+
+The figures of the change are given in the following table. The rows
+at the mean rate come from 400 triggers a seed, and the densest pattern
+is that of Section 9.
+
+========================================== ======== ========================= =========================
+Case                                       Seeds    Before                    After
+========================================== ======== ========================= =========================
+1.04 MHz, track, random hits at 0.066      1-30     3 to 36 withheld,         0 withheld, at most 7 of
+                                                    mean 13.3                 8 slots in use
+1.04 MHz, track, random hits at 0.091      1-30     28 to 73 withheld,        0 withheld, at most 8 in
+                                                    mean 44.2                 use in one seed
+1.04 MHz, track, random hits at 0.110      1-30     (not run)                 1 withheld in 2 seeds
+1.28 MHz, track, random hits at 0.091      1-30     (not run)                 0 to 7 withheld, mean 0.8
+Densest pattern, 80 triggers, 0.091        1-100    first withheld the 12th   first withheld the 18th
+                                                    to 20th, 21 to 28         to 32nd, 10 to 16
+                                                    withheld (seeds 1-260)    withheld
+Densest pattern, 80 triggers, track,       1-60     first withheld the 10th   first withheld the 14th,
+random hits at 0.011                                or 11th, 45 to 47         30 or 31 withheld
+Densest pattern, 80 triggers, track,       1-60     first withheld the 9th    first withheld the 11th
+random hits at 0.091                                or 10th, 57 to 61         or 12th, 40 to 42
+Burst of 10, track, 0.011                  1-200    (not run)                 whole in 200
+Burst of 10, track, 0.091                  1-200    (not run)                 whole in 197
+Burst of 11, random hits at 0.091          1001-    whole in 600 of 600       whole in 200 of 200
+                                           1200     (seeds 1001-1600)
+Burst of 10, random hits at 0.110          1-200    whole in 200              whole in 200
+``dense_burst``, ``+burst=80``             1-30     first withheld the 14th   first withheld the 20th
+                                                    to 26th, 17 to 25         to 42nd, 5 to 12
+``dense_burst``, guaranteed burst          1-300    whole in 300              whole in 300
+Workload run, block of ``u_sl0``           1        54.0 cycles               41.8 cycles
+========================================== ======== ========================= =========================
+
+The mean-timer alone, before the store was added, gave 0 to 1 withheld
+(3 in all) at 0.066 and 0 to 11 (mean 1.4) at 0.091. Every event of
+these runs was compared with the reference model. A run that ends with
+a withheld trigger reports it as an error, because no later event
+header carries its count, and those are the only errors of the runs.
+In the burst of 10 with a track on top of the design hit rate (seed
+100), the blocks took 84 to 93 cycles, of which 13 to 22 waited for
+credits, so the event builder sets the pace there.
+
+Two scratch runs reached the paths that no bench run reaches, 10 seeds
+each at 0.066 and 1.04 MHz: a second b hit beside every track (four
+candidates a block, two accepted in one test), and two such tracks
+(eight candidates and the second pass) with the uplink ready nine cycles
+in ten. Both held the pipeline stages and waited for credits in the
+store output and in the second pass, and every event matched the
+reference model. The first withheld 0 to 2 triggers of 400 and the
+second, far beyond the design point, 113 to 143.
+
+10.4 Mutants and coverage
+-------------------------
+
+``signoff run signoff/superlayer.toml -j 3 --only
+lock,design,bench,mutants --out build/signoff/sl_mut`` caught 26 of 30,
+with one more proved equivalent, and 18 of 20 in control logic, with one
+more proved equivalent. The draw changed with the RTL. The seven mutants
+in the changed logic (4, 16, 20, 22, 29, 95, 102) were all caught. The
+survivors are 19 (``load_limit`` with bit 4 of the hit count stuck at
+1, the kind of mutant 18 before), 25, 27 and 28 (the kinds of 24, 26 and
+27 before), 93 (the reset synchronizer's ``test_mode`` select stuck at
+0, which functional runs with ``test_mode`` at 0 cannot see) and 101.
+The bar of 26 of 30 is met, so the check now fails only on the pending
+row for the partition's mutants, under which nothing fails. The
+sign-off command notes that the design's own bench alone catches 76.7%
+(23 of 30) and 75.0% in control logic.
+
+The coverage run (``--only lock,design,bench,coverage --out
+build/signoff/sl_cov``) gave 725 of 733 lines (98.9%) and 295 of 303
+branches (97.4%), 97.0% of branches with the design's own bench alone.
+The new uncovered items are the hold branches of the mean-timer's
+stages (lines 226, 281, 287 and 296 of ``mean_timer.sv``), the credit
+wait of the store output (line 426 of ``sl_readout.sv``) and the
+default branches of both state machines. No bench run has a pair with
+two accepted b hits, a block with more than four candidates under a
+credit stall, or a stored candidate that waits for a credit.
+
+The bench runs of both levels pass (``build/signoff/sl_bench`` and
+``build/signoff/top_bench``, 16 of 16 items each). The gate-level
+benches, the top's mutants and the physical flow were not run in this
+round.

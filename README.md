@@ -44,7 +44,7 @@ merged afterwards (bbcf2f1), is not in these layouts.
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.056%; top 0.45% | partition route 5; top route 10 |
 | Withdrawn cells | 0 | 0 in every netlist and database of both levels | partition route 5 and top route 10 |
 | Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run |
-| Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 3 to 36 of 400 triggers withheld | testbench workload run; track probe (mutant record, Section 9) |
+| Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld at 0.066 and at 0.091 random hits (30 seeds each, 3 to 36 and 28 to 73 before the mean-timer change) | testbench workload run; track probe on the RTL after the mean-timer change (mutant record, Section 10) |
 | Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds | partition bench run `dense_burst` |
 | Power on the workload, typical | (none) | 129.1 mW for the chip, each partition 26.0 mW | top route 10; partition route 5 |
 | Coverage, lines and branches | 90% | partition 98.7% / 98.2%; top 98.7% / 98.2% | partition route 5; top route 10 |
@@ -53,9 +53,13 @@ merged afterwards (bbcf2f1), is not in these layouts.
 ## Status
 
 RTL freeze is declared from commit 26cad3e (specification, Section
-12.4). One change followed, with its reason in the specification's
+12.4). Two changes followed, with their reasons in the specification's
 table: `evt_data` is now 0 between readout words, which the partition
-bench's run `idle_data` found.
+bench's run `idle_data` found, and the mean-timer tests one pair a
+cycle with a candidate store in the readout, so that no trigger is
+withheld with a track in every trigger (review finding R27). The
+layouts of partition route 5 and top route 10 predate the second
+change, and the partition has not been rebuilt with it.
 
 Partition route 5 ends `SIGNOFF OPEN` with 26 checks passed and only
 its mutant score open. Top route 10 ends `SIGNOFF OPEN` with 28 checks
@@ -94,10 +98,10 @@ Open, each with its figure in `signoff/pending`:
   found no honest port test for the survivors (mutant record, Sections
   6, 8 and 9). The top's levels check stays open while the partition's
   own run is open.
-- With a track in every trigger, triggers are withheld at the 1 MHz
-  mean, because each segment candidate lengthens the block readout
-  (specification, Section 3.5). Meeting the design point in that case
-  needs an RTL change to the readout and mean-timer.
+- The mean-timer change for the track case (R27) is in the RTL only:
+  the partition and the top must be synthesized, placed, routed and
+  signed off again with it, and no committed bench run drives a track
+  in every trigger (mutant record, Section 10).
 - One uninterrupted `make signoff` of the current commit.
 
 Weaknesses found and not fixed:
