@@ -477,7 +477,12 @@ Workload run, block of ``u_sl0``           1        54.0 cycles               41
 ========================================== ======== ========================= =========================
 
 The mean-timer alone, before the store was added, gave 0 to 1 withheld
-(3 in all) at 0.066 and 0 to 11 (mean 1.4) at 0.091. Every event of
+(3 in all) at 0.066 and 0 to 11 (mean 1.4) at 0.091. The slot counts
+and the rows at 0.110 and 1.28 MHz come from a later version of the
+scratch bench, which draws track tubes from 1 to 22 so that a second b
+hit fits beside a track. With it, seeds 31 to 100 of both mean-rate
+cases also gave 0 withheld, with at most 7 slots in use at 0.066 and 8
+in 2 of 70 seeds at 0.091. Every event of
 these runs was compared with the reference model. A run that ends with
 a withheld trigger reports it as an error, because no later event
 header carries its count, and those are the only errors of the runs.
