@@ -76,7 +76,8 @@
       "+test=window_close",
       "+test=backpressure_align",
       "+test=bx_reset_flush",
-      "+test=late_hold"
+      "+test=late_hold",
+      "+test=track_rate"
     ]
   },
   "spec": "doc/spec.rst",

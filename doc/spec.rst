@@ -808,6 +808,7 @@ window_close            Two triggers 3 crossings apart, a layer-3 hit at the las
 backpressure_align      Back-pressure until triggers are withheld, all partitions on one trigger
 bx_reset_flush          ``bx_rst_n`` alone with windows open and queued
 late_hold               Hits 4 crossings late at the port, at every phase of the two clocks, 7-late and 4-early probes, an exactly full buffer at latency 700
+track_rate              1 MHz triggers under the trigger rules with a straight track through every superlayer in each window, 150 kHz a tube in all; no trigger withheld
 ======================= =====================================================================================================================================
 
 The run r1_r2_directed starts its second sequence with the full reset

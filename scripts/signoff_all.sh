@@ -48,6 +48,13 @@ make --no-print-directory final-superlayer abstract-superlayer || exit 1
 check signoff_superlayer signoff_level superlayer $(( (cores + 1) / 2 )) &
 partition_run=$!
 make --no-print-directory final-concentrator || { wait "${partition_run}"; exit 1; }
+
+# The top's scan shift takes about half an hour on one thread, so it runs
+# beside the top's sign-off run
+check scan_shift_concentrator python3 scripts/scan_shift.py --top concentrator \
+  --netlist "${top}/6_final.v" --netlist "${sl}/6_final.v" --chains "${top}/scan_chains.txt" \
+  --chains "u_sl0,u_sl1,u_sl2,u_sl3=${sl}/scan_chains.txt" --out build/signoff/scan_shift_concentrator &
+shift_run=$!
 wait "${partition_run}" || failed=$((failed + 1))
 check signoff_concentrator signoff_level concentrator "${cores}"
 
@@ -63,15 +70,13 @@ check floorplan_concentrator python3 scripts/check_floorplan.py concentrator "${
 check reset_x bash scripts/reset_x.sh "${top}/6_final.v" "${sl}/6_final.v" build/signoff/reset_x
 check scan_shift_superlayer python3 scripts/scan_shift.py --top superlayer \
   --netlist "${sl}/6_final.v" --chains "${sl}/scan_chains.txt" --out build/signoff/scan_shift_superlayer
-check scan_shift_concentrator python3 scripts/scan_shift.py --top concentrator \
-  --netlist "${top}/6_final.v" --netlist "${sl}/6_final.v" --chains "${top}/scan_chains.txt" \
-  --chains "u_sl0,u_sl1,u_sl2,u_sl3=${sl}/scan_chains.txt" --out build/signoff/scan_shift_concentrator
 for mode in func shift; do for corner in slow fast; do
   check "flat_timing_${mode}_${corner}" env MODE="${mode}" CORNER="${corner}" sta -exit scripts/flat_timing.tcl
 done; done
 for corner in slow fast; do
   check "clock_report_${corner}" env CORNER="${corner}" sta -exit scripts/clock_report.tcl
 done
+wait "${shift_run}" || failed=$((failed + 1))
 
 echo "signoff_all: $(grep -c ' pass ' "${log}") passed, ${failed} failed"
 [ "${failed}" -eq 0 ]

@@ -80,7 +80,7 @@ with the commands of `scripts/signoff_all.sh`.
 
 Closed: the specification and interface manual, the review table, the
 Murphi models, the Python reference model, the full-size RTL of both
-levels, the top-level testbench (eleven runs) and the partition bench
+levels, the top-level testbench (twelve runs) and the partition bench
 (nine runs), the qualified-cell setup and check, the constraints by
 mode, scan stitching with its shift simulation and the four-state reset
 check, a routed GDS of both levels from a clean checkout, and a full
@@ -125,7 +125,7 @@ The design is not signed off.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and package, `superlayer/` partition, `concentrator/` top |
-| `tb/` | self-checking top-level testbench (eleven runs) and partition bench (nine runs) |
+| `tb/` | self-checking top-level testbench (twelve runs) and partition bench (nine runs) |
 | `model/` | Python reference model, Murphi models of the hit-buffer ordering |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow settings and scripts by level, driven by `make` on OpenROAD-flow-scripts |
