@@ -395,6 +395,12 @@ trigger, total hit rate at the design
 point
 Mean rate of 1.04 MHz, a track in every   0 of 400 withheld            top-level testbench, seeds 1 to 30
 trigger on top of the design hit rate
+Mean rate of 1.0 MHz, a track in every    0 of 400 withheld            top-level testbench, ``track_rate``,
+trigger, total hit rate at the design                                  seeds 1 to 30
+point
+Mean rate of 1.03 MHz, a track in every   0 of 400 withheld            top-level testbench, ``track_rate`` with
+trigger, total hit rate at the design                                  ``+trigger_ppm=30500 +hit_ppm=64000``,
+point                                                                  seeds 1 to 30
 Mean block time of ``u_sl0``              41.8 cycles with random      top-level testbench, workload run, seed 1,
                                           hits, 58.1 and 64.3 with a   and the two rows above
                                           track in every trigger

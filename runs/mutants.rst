@@ -530,3 +530,64 @@ The bench runs of both levels pass (``build/signoff/sl_bench`` and
 ``build/signoff/top_bench``, 16 of 16 items each). The gate-level
 benches, the top's mutants and the physical flow were not run in this
 round.
+
+11 Committed track run
+======================
+
+The top-level testbench got the run ``track_rate``, written from the
+specification and the Concentrator interface and register manual
+without reading the RTL. It draws 400 triggers at a mean of 1.0 MHz
+under the trigger rules, puts a straight track through every superlayer
+in each window (four hits and two candidates a superlayer) and adds
+random hits at 65,200 ppm a layer and crossing, so that the total is
+150 kHz a tube. It fails on any withheld or lost trigger, on any word
+that differs from the scoreboard and on a track whose two candidates
+are not predicted. The rate of 1.03 MHz is set with ``+trigger_ppm=30500
++hit_ppm=64000``. To stay within twelve runs, ``r1_pair_overflow`` and
+``r2_shared_frame`` now run as the two sequences of ``r1_r2_directed``,
+with every check of both kept (specification, Section 12.1).
+
+The run was seen to fail in the ways given in the following table.
+
+================================================= =====================================================================
+Case                                              Result
+================================================= =====================================================================
+RTL before the change, seeds 1 to 30              26 of 30 fail, 0 to 12 of 400 withheld, mean 4.0
+RTL before the change, 1.03 MHz, seeds 1 to 30     27 of 30 fail, 0 to 20 withheld, mean 6.0
+One candidate bit flipped on the uplink           candidate and CRC errors, ``BENCH FAIL``
+(``+corrupt=500``, seed 13)
+Layer-1 track hit moved (``+track_skew=20``)      ``track candidate ... is not predicted`` in every superlayer
+================================================= =====================================================================
+
+On the RTL after the change (commit b42380f) the results are given in
+the following table. The per-seed runs used the bench binary that
+``signoff run --only lock,design,bench`` builds.
+
+================================================= ===================================================================
+Case                                              Result
+================================================= ===================================================================
+Seeds 1 to 30, mean 1.006 MHz (0.926 to 1.111),   30 of 30 pass, 0 withheld, 13 track candidates lost to the pairing
+150.1 kHz a tube                                  depth in 8 seeds (flagged and counted as the interface manual says)
+Seeds 1 to 30 at 1.03 MHz                         30 of 30 pass, 0 withheld
+Both benches in CI (.ci/run on a clean clone)     10 passed, 0 failed
+================================================= ===================================================================
+
+The CI run of commit b42380f gave the mutant figures in the following
+table. The survivors of the top are 3, 8, 28 and 31, and 105 and 106 in
+control logic.
+
+================== ============ ============ ======= =======================
+Figure             Partition    Top          Bar     Run
+================== ============ ============ ======= =======================
+Mutants, all       26 / 30      26 / 30      26 / 30 .ci/run, b42380f
+Mutants, control   18 / 20      18 / 20      14 / 20 .ci/run, b42380f
+================== ============ ============ ======= =======================
+
+A track whose candidates exceed the pairing depth of a layer loses
+them, and the block sets its candidate-loss flag. That happened to 13
+of 96,000 track candidates. At a release (``signoff run --release``)
+the partition's own design bench alone counts, and it catches 23 of 30,
+below the bar. A mutant that only disables the candidate store changes
+only the readout rate and would survive. The hold paths of the
+mean-timer's stages and a stored candidate waiting for a credit are
+still reached by no committed run.
