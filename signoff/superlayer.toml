@@ -104,4 +104,4 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 [[extra_bench]]
 top      = "superlayer_tb"
 files    = ["tb/superlayer_tb.sv"]
-plusargs = ["+test=registers", "+test=readout", "+test=full_ring", "+test=discard_step", "+test=fifo_full", "+test=resets", "+test=idle_data", "+test=latency_step", "+test=dense_burst"]
+plusargs = ["+test=registers", "+test=readout", "+test=full_ring", "+test=discard_step", "+test=fifo_full", "+test=resets", "+test=idle_data", "+test=latency_step", "+test=dense_burst", "+test=dense_burst +track", "+test=candidates"]

@@ -19,6 +19,7 @@ module superlayer_tb;
   localparam int  CREDITS         = 16;
   localparam int  SLOTS           = 8;
   localparam int  PAIR_DEPTH      = 6;
+  localparam int  CANDIDATE_MAX   = 16;
   localparam int  BUFFER_WORDS    = 511;
   localparam int  UNLIMITED       = 1 << 30;
   localparam int  DESIGN_LATENCY  = 501;
@@ -26,6 +27,7 @@ module superlayer_tb;
   localparam int  DENSE_BURST     = 10;
   localparam int  BUILDER_BLOCKS  = 3;
   localparam int  BUILDER_CYCLES  = 9;
+  localparam int  TRACK_PER_MILLE = 11;
 
   // Register map
   localparam logic [7:0] ADDR_WINDOW     = 8'h00;
@@ -65,6 +67,9 @@ module superlayer_tb;
     bit truncated;
     bit dropped;
     int epoch;
+    int t0;
+    int tmax;
+    int tolerance;
   } trigger_t;
 
   typedef struct {
@@ -183,8 +188,11 @@ module superlayer_tb;
   int     first_withheld = 0;
 
   // Register model
-  int     reg_window = 16;
-  int     reg_mask   = 15;
+  int     reg_window    = 16;
+  int     reg_mask      = 15;
+  int     reg_t0        = 0;
+  int     reg_tmax      = 500;
+  int     reg_tolerance = 8;
 
   // Hit ports
   hit_t   port_queue [4][$];
@@ -211,6 +219,26 @@ module superlayer_tb;
   int          truncated_expected = 0;
   bit          idle_data_check    = 1'b0;
   bit          verbose            = 1'b0;
+  int          corrupt_candidate  = 0;
+
+  // Candidates and credit stalls
+  logic [31:0] predicted [$];
+  int          predicted_heads    = 0;
+  int          predicted_found    = 0;
+  bit          predicted_loss     = 1'b0;
+  bit          predicted_double [2];
+  int          candidates_checked = 0;
+  int          found_blocks [int];
+  int          double_blocks [2]  = '{0, 0};
+  bit          candidate_stall    = 1'b0;
+  int          credit_limit       = CREDITS;
+  int          credit_jitter      = 0;
+  int          stall_cap          = UNLIMITED;
+  int          stall_at           = 0;
+  int          stall_found        = 0;
+  int          store_waits        = 0;
+  int          second_pass_waits  = 0;
+  bit          sparse_ports       = 1'b0;
 
   // Configuration
   request_t    cfg_queue [$];
@@ -250,6 +278,7 @@ module superlayer_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.51;
     if (!$value$plusargs("errors=%d", print_limit)) print_limit = 40;
+    if (!$value$plusargs("corrupt=%d", corrupt_candidate)) corrupt_candidate = 0;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     $display("run %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
@@ -365,6 +394,9 @@ module superlayer_tb;
       record.truncated = trigger_truncate[entry];
       record.dropped   = trigger_drop[entry];
       record.epoch     = epoch;
+      record.t0        = reg_t0;
+      record.tmax      = reg_tmax;
+      record.tolerance = reg_tolerance;
       triggers.push_back(record);
       trigger_plan.delete(entry);
     end
@@ -383,6 +415,9 @@ module superlayer_tb;
     if (request.write) begin
       if (request.address == ADDR_WINDOW)     reg_window = int'(request.data[4:0]);
       if (request.address == ADDR_LAYER_MASK) reg_mask   = int'(request.data[3:0]);
+      if (request.address == ADDR_T0)         reg_t0        = int'(request.data[9:0]);
+      if (request.address == ADDR_TMAX)       reg_tmax      = int'(request.data[9:0]);
+      if (request.address == ADDR_TOLERANCE)  reg_tolerance = int'(request.data[5:0]);
     end else begin
       read_due[core_cycle + 2] = request;
     end
@@ -417,75 +452,177 @@ module superlayer_tb;
         && hit.hit_time >= record.start && hit.hit_time < record.start + record.length;
   endfunction
 
-  function automatic void check_block();
-    trigger_t    record;
-    logic [31:0] expected [$];
-    logic [31:0] hits     [4][$];
-    bit          loss;
-    bit          truncated;
+  // Expected words of a block
+  function automatic void predict_block(trigger_t record);
+    hit_t        hits   [4][$];
+    int          tubes  [4][$];
+    int          drifts [4][$];
+    logic [31:0] candidates [$];
+    bit          depth_loss;
+    int          drift;
+    int          offset;
+    int          sum;
+    int          accepted;
 
-    while (next_block < triggers.size() && triggers[next_block].dropped) next_block++;
-    if (next_block >= triggers.size()) begin
-      fail($sformatf("block of %0d words with no trigger", block.size()));
-      block.delete();
-      return;
-    end
-    record    = triggers[next_block];
-    truncated = record.truncated;
-    next_block++;
+    predicted.delete();
+    predicted_found     = 0;
+    predicted_double[0] = 1'b0;
+    predicted_double[1] = 1'b0;
+    depth_loss          = 1'b0;
 
     // Hits of each layer in crossing order
-    loss = 1'b0;
     for (int layer = 0; layer < 4; layer++) begin
-      if (!truncated) begin
-        for (int offset = 0; offset < record.length; offset++) begin
+      if (!record.truncated) begin
+        for (int step = 0; step < record.length; step++) begin
           foreach (taken[layer][index]) begin
             if (window_has(record, taken[layer][index])
-                && taken[layer][index].hit_time == record.start + offset) begin
+                && taken[layer][index].hit_time == record.start + step) begin
               if (taken[layer][index].kind == UNCERTAIN) begin
                 fail("window holds a hit of uncertain fate; the run is wrong");
               end
-              hits[layer].push_back(taken[layer][index].word);
+              hits[layer].push_back(taken[layer][index]);
             end
           end
         end
       end
-      if (hits[layer].size() > PAIR_DEPTH) loss = 1'b1;
+      if (hits[layer].size() > PAIR_DEPTH) depth_loss = 1'b1;
     end
 
+    // Pairing buffers: a drift time outside 0 to 1023 holds its entry but forms no triplet
     for (int layer = 0; layer < 4; layer++) begin
-      expected.push_back({5'd25, 2'd0, 2'(layer), truncated, 1'b0, loss, 10'd0, 10'(hits[layer].size())});
-      foreach (hits[layer][index]) expected.push_back(hits[layer][index]);
-    end
-    expected.push_back({5'd30, 4'd0, truncated, 1'b0, loss, 12'd0, 8'd0});
-    if (loss) cand_loss_expected++;
-    if (truncated) truncated_expected++;
-
-    if (block.size() != expected.size()) begin
-      fail($sformatf("block of trigger %0d has %0d words, expected %0d",
-                     record.start, block.size(), expected.size()));
-    end
-    for (int index = 0; index < block.size() && index < expected.size(); index++) begin
-      if (block[index][31:0] !== expected[index]) begin
-        fail($sformatf("block of trigger %0d word %0d is 0x%08h, expected 0x%08h",
-                       record.start, index, block[index][31:0], expected[index]));
+      foreach (hits[layer][index]) begin
+        if (index >= PAIR_DEPTH) break;
+        drift = 32 * (hits[layer][index].hit_time - record.start) + int'(hits[layer][index].word[14:10]) - record.t0;
+        if (drift >= 0 && drift <= 1023) begin
+          tubes[layer].push_back(int'(hits[layer][index].word[31:27]));
+          drifts[layer].push_back(drift);
+        end
       end
-      if (block[index][32] !== (index == expected.size() - 1)) begin
+    end
+
+    // Triplets: set 0 before set 1, then a, c and b in pairing order
+    for (int set = 0; set < 2; set++) begin
+      foreach (tubes[set][a]) begin
+        foreach (tubes[set + 2][c]) begin
+          if (tubes[set + 2][c] != tubes[set][a]) continue;
+          accepted = 0;
+          foreach (tubes[set + 1][b]) begin
+            offset = tubes[set + 1][b] - tubes[set][a];
+            if (offset != set - 1 && offset != set) continue;
+            sum = drifts[set][a] + 2 * drifts[set + 1][b] + drifts[set + 2][c] - 2 * record.tmax;
+            if (sum < -record.tolerance || sum > record.tolerance) continue;
+            accepted++;
+            predicted_found++;
+            candidates.push_back({5'd31, 1'(set), 5'(tubes[set][a]), offset != 0,
+                                  10'(drifts[set][a]), 10'(drifts[set + 2][c])});
+          end
+          if (accepted > 1) predicted_double[set] = 1'b1;
+        end
+      end
+    end
+    predicted_loss = depth_loss || predicted_found > CANDIDATE_MAX;
+
+    // Words of the block
+    for (int layer = 0; layer < 4; layer++) begin
+      predicted.push_back({5'd25, 2'd0, 2'(layer), record.truncated, 1'b0, predicted_loss, 10'd0,
+                           10'(hits[layer].size())});
+      foreach (hits[layer][index]) predicted.push_back(hits[layer][index].word);
+    end
+    predicted_heads = predicted.size();
+    foreach (candidates[index]) begin
+      if (index < CANDIDATE_MAX) predicted.push_back(candidates[index]);
+    end
+    predicted.push_back({5'd30, 4'd0, record.truncated, 1'b0, predicted_loss, 12'd0,
+                         8'(predicted.size() - predicted_heads)});
+  endfunction
+
+  function automatic int next_record();
+    while (next_block < triggers.size() && triggers[next_block].dropped) next_block++;
+    return next_block;
+  endfunction
+
+  function automatic void check_block();
+    trigger_t record;
+    int       sent;
+
+    if (next_record() >= triggers.size()) begin
+      fail($sformatf("block of %0d words with no trigger", block.size()));
+      block.delete();
+      return;
+    end
+    record = triggers[next_block];
+    next_block++;
+    predict_block(record);
+    if (predicted_loss) cand_loss_expected++;
+    if (record.truncated) truncated_expected++;
+
+    if (block.size() != predicted.size()) begin
+      fail($sformatf("block of trigger %0d has %0d words, expected %0d",
+                     record.start, block.size(), predicted.size()));
+    end
+    for (int index = 0; index < block.size() && index < predicted.size(); index++) begin
+      if (block[index][31:0] !== predicted[index]) begin
+        fail($sformatf("block of trigger %0d word %0d is 0x%08h, expected 0x%08h",
+                       record.start, index, block[index][31:0], predicted[index]));
+      end
+      if (block[index][32] !== (index == predicted.size() - 1)) begin
         fail($sformatf("block of trigger %0d word %0d has evt_last %b",
                        record.start, index, block[index][32]));
       end
     end
     blocks_checked++;
 
+    // Candidate statistics of the run
+    sent = predicted.size() - 1 - predicted_heads;
+    candidates_checked += sent;
+    if (found_blocks.exists(predicted_found)) found_blocks[predicted_found]++;
+    else                                      found_blocks[predicted_found] = 1;
+    if (predicted_double[0]) double_blocks[0]++;
+    if (predicted_double[1]) double_blocks[1]++;
+
     // The builder copies the blocks in partition order, so the bench takes this block as that of
     // u_sl0 and frees its slot after three more blocks of its size, the event trailer, the stations
     // and the admission path
     if (builder_model) release_due.push_back(core_cycle + BUILDER_BLOCKS * block.size() + BUILDER_CYCLES);
-    if (verbose) $display("%0.1f ns: block of trigger %0d, %0d words", $realtime, record.start, block.size());
+    if (verbose) $display("%0.1f ns: block of trigger %0d, %0d words, %0d candidates found",
+                          $realtime, record.start, block.size(), predicted_found);
     block.delete();
+    if (candidate_stall) choose_credit_mode();
+  endfunction
+
+  // Credits of the next block: free, paced, or few in hand
+  function automatic void choose_credit_mode();
+    case ($urandom_range(0, 2))
+      0: begin
+        credit_limit = CREDITS;
+        credit_pace  = 1;
+      end
+      1: begin
+        credit_limit = CREDITS;
+        credit_pace  = $urandom_range(2, 3);
+      end
+      default: begin
+        credit_limit = $urandom_range(1, 4);
+        credit_pace  = 1;
+      end
+    endcase
+  endfunction
+
+  // Return no credit past the block's last hit, so the first candidate finds none in hand
+  function automatic void plan_stall();
+    trigger_t record;
+    stall_at = 0;
+    if (next_record() >= triggers.size()) return;
+    record = triggers[next_block];
+    predict_block(record);
+    if (predicted.size() - 1 == predicted_heads) return;
+    stall_at    = predicted_heads;
+    stall_found = predicted_found;
+    stall_cap   = received + predicted_heads - CREDITS;
   endfunction
 
   function automatic void check_readout();
+    logic [31:0] word;
     if ($isunknown(evt_valid)) begin
       fail("evt_valid is unknown");
       return;
@@ -495,18 +632,39 @@ module superlayer_tb;
       return;
     end
     if (!core_rst_n) fail("evt_valid in reset");
+    if (candidate_stall && block.size() == 0) plan_stall();
     received++;
     if (received > CREDITS + returned) begin
       fail($sformatf("word %0d sent with %0d credits returned", received, returned));
     end
     owed++;
-    block.push_back({evt_last, evt_data});
+
+    // Bench-side fault: +corrupt=N flips one drift-time bit of the Nth candidate received
+    word = evt_data;
+    if (corrupt_candidate > 0 && word[31:27] == 5'd31) begin
+      corrupt_candidate--;
+      if (corrupt_candidate == 0) word[10] = ~word[10];
+    end
+    block.push_back({evt_last, word});
+
+    // Hold the credits while the candidates are due
+    if (stall_at > 0 && block.size() == stall_at) begin
+      if (owed == CREDITS && stall_found > 4) second_pass_waits++;
+      if (owed == CREDITS && stall_found <= 4) store_waits++;
+      stall_at    = 0;
+      stall_cap   = UNLIMITED;
+      credit_hold = $urandom_range(1, 60);
+    end
     if (evt_last === 1'b1) check_block();
   endfunction
 
   function automatic void return_credit();
     evt_credit = 1'b0;
-    if (!core_rst_n || owed == 0 || returned >= credit_cap) return;
+    if (!core_rst_n || owed == 0 || returned >= credit_cap || returned >= stall_cap) return;
+    if (CREDITS - owed >= credit_limit) return;
+    if (credit_jitter > 0 && credit_hold == 0 && $urandom_range(1, 100) <= credit_jitter) begin
+      credit_hold = $urandom_range(1, 24);
+    end
     if (credit_hold > 0) begin
       credit_hold--;
       return;
@@ -599,6 +757,44 @@ module superlayer_tb;
     send_word(layer, at, word, stamp, kind);
   endfunction
 
+  // A hit whose drift time from the window start is drift, offered in its own crossing. Random
+  // stimulus leaves out a hit with two others within two crossings, so no hit waits 5 crossings.
+  function automatic void send_drift(int layer, int start, int tube, int drift);
+    int          stamp;
+    int          near;
+    logic [31:0] word;
+    stamp = start + (drift + reg_t0) / 32;
+    near  = 0;
+    foreach (port_queue[layer][index]) begin
+      if (port_queue[layer][index].crossing >= stamp - 2 && port_queue[layer][index].crossing <= stamp + 2) near++;
+    end
+    if (sparse_ports && near >= 2) return;
+    if (tube < 0 || tube > 23) return;
+    word  = {5'(tube), 12'(stamp % ORBIT), 5'((drift + reg_t0) % 32), 10'($urandom_range(0, 1023))};
+    send_word(layer, stamp, word, stamp, reg_mask[layer] ? NORMAL : MASKED);
+  endfunction
+
+  // A straight track at a position in fine-time units. A tube is 2 Tmax wide, the wires of layers 0
+  // and 2 lie at 2 k Tmax and those of layers 1 and 3 at (2 k + 1) Tmax. Extra hits with the b hit's
+  // drift time go into the other b tube of set 0 (extra[0], layer 1) and of set 1 (extra[1], layer 2).
+  function automatic void send_track(int start, int position, int slope, bit [3:0] layers,
+                                     bit [1:0] extra = 2'b00);
+    int tube  [4];
+    int drift [4];
+    int place;
+    int shift;
+    for (int layer = 0; layer < 4; layer++) begin
+      place        = position + slope * layer;
+      shift        = (layer % 2 == 1) ? reg_tmax : 0;
+      tube[layer]  = (place - shift + reg_tmax) / (2 * reg_tmax);
+      drift[layer] = place - shift - 2 * reg_tmax * tube[layer];
+      if (drift[layer] < 0) drift[layer] = -drift[layer];
+      if (layers[layer] && tube[layer] >= 0 && tube[layer] <= 23) send_drift(layer, start, tube[layer], drift[layer]);
+    end
+    if (extra[0]) send_drift(1, start, tube[1] == tube[0] ? tube[0] - 1 : tube[0], drift[1]);
+    if (extra[1]) send_drift(2, start, tube[2] == tube[1] ? tube[1] + 1 : tube[1], drift[2]);
+  endfunction
+
   function automatic void schedule_trigger(int start, bit dropped = 1'b0, bit truncated = 1'b0);
     trigger_plan[start + latency]     = 1'b1;
     trigger_drop[start + latency]     = dropped;
@@ -656,8 +852,13 @@ module superlayer_tb;
     owed        = 0;
     next_block  = triggers.size();
     release_due.delete();
+    stall_cap   = UNLIMITED;
+    stall_at    = 0;
     reg_window  = 16;
     reg_mask    = 4'hF;
+    reg_t0        = 0;
+    reg_tmax      = 500;
+    reg_tolerance = 8;
     cand_loss_expected = 0;
     truncated_expected = 0;
     for (int layer = 0; layer < 4; layer++) begin
@@ -741,7 +942,10 @@ module superlayer_tb;
     credit_cap = UNLIMITED;
     while (waited < limit) begin
       while (next_block < triggers.size() && triggers[next_block].dropped) next_block++;
-      if (next_block >= triggers.size() && block.size() == 0 && owed == 0) break;
+      if (next_block >= triggers.size() && block.size() == 0) begin
+        credit_limit = CREDITS;
+        if (owed == 0) break;
+      end
       @(posedge bx_clk);
       waited++;
     end
@@ -923,10 +1127,10 @@ module superlayer_tb;
   // ==========================================================================
 
   // Random hits on every layer from first to last crossing, at most one a crossing
-  task automatic random_hits(int first, int last, int percent);
+  task automatic random_hits(int first, int last, int percent, int scale = 100);
     for (int at = first; at <= last; at++) begin
       for (int layer = 0; layer < 4; layer++) begin
-        if ($urandom_range(1, 100) <= percent) send_hit(layer, at, tube_for(layer, $urandom_range(0, 11)));
+        if ($urandom_range(1, scale) <= percent) send_hit(layer, at, tube_for(layer, $urandom_range(0, 11)));
       end
     end
   endtask
@@ -1266,27 +1470,230 @@ module superlayer_tb;
   // ==========================================================================
 
   // Pairs of triggers 3 crossings apart every 25 crossings, from an idle partition. No trigger of the
-  // burst may be withheld, and every block is checked word for word.
+  // burst may be withheld, and every block is checked word for word. With +track every window also
+  // holds a straight track through the superlayer, and the random hits drop to 0.011 a layer and
+  // crossing, so the hits inside the burst stay at the design rate.
   task automatic run_dense_burst();
     int burst;
     int first = 40;
     int last;
+    int start;
+    bit track;
+    int count;
 
     if (!$value$plusargs("burst=%d", burst)) burst = DENSE_BURST;
+    track = $test$plusargs("track");
     latency = DESIGN_LATENCY;
     startup();
     builder_model = 1'b1;
 
     last = first + 25 * ((burst - 1) / 2) + 3 * ((burst - 1) % 2) + 16;
-    random_hits(10, last + 20, DESIGN_PERCENT);
-    for (int index = 0; index < burst; index++) schedule_trigger(first + 25 * (index / 2) + 3 * (index % 2));
+    if (track) random_hits(10, last + 20, TRACK_PER_MILLE, 1000);
+    else       random_hits(10, last + 20, DESIGN_PERCENT);
+    for (int index = 0; index < burst; index++) begin
+      start = first + 25 * (index / 2) + 3 * (index % 2);
+      schedule_trigger(start);
+      if (track) send_track(start, $urandom_range(2 * reg_tmax, 44 * reg_tmax), 0, 4'hF);
+    end
+
+    // Hit rate inside the burst
+    count = 0;
+    for (int layer = 0; layer < 4; layer++) begin
+      foreach (port_queue[layer][index]) begin
+        if (port_queue[layer][index].crossing >= first && port_queue[layer][index].crossing < last) count++;
+      end
+    end
+    $display("%0.3f hits a layer and crossing from crossing %0d to %0d", real'(count) / (4.0 * (last - first)),
+             first, last);
 
     wait_until(last + latency + 40);
     drain(600);
     check_counters();
-    $display("burst of %0d triggers, %0d withheld, first withheld %0d", burst, withheld_count, first_withheld);
+    $display("burst of %0d triggers, %0d withheld, first withheld %0d, %0d candidates", burst, withheld_count,
+             first_withheld, candidates_checked);
+    if (track && candidates_checked < 2 * burst) fail($sformatf("%0d candidates, a track in every window gives at least %0d",
+                                                                 candidates_checked, 2 * burst));
     if (withheld_count > 0) fail($sformatf("%0d of %0d triggers withheld, the first is trigger %0d",
                                            withheld_count, burst, first_withheld));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: candidates (mean-timer candidates under credit stalls)
+  // ==========================================================================
+
+  // Tube k of set 0 with a hits at 246 and 250, b hits at 248 in both b tubes and c hits at 250 to
+  // 262, so that each of the 16 triplets sums to 992 to 1008 (t0 0, Tmax 500, tolerance 8)
+  task automatic send_sixteen(int start, int tube);
+    send_drift(0, start, tube, 246);
+    send_drift(0, start, tube, 250);
+    send_drift(1, start, tube - 1, 248);
+    send_drift(1, start, tube, 248);
+    for (int index = 0; index < 4; index++) send_drift(2, start, tube, 250 + 4 * index);
+  endtask
+
+  // Windows under the trigger rules with up to three tracks of random slope, extra b hits, and
+  // noise on every tube
+  task automatic random_windows(int first, int count, output int last);
+    int start;
+    bit near;
+    start = first;
+    near  = 1'b0;
+    sparse_ports = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      repeat ($urandom_range(0, 3)) begin
+        send_track(start, $urandom_range(2 * reg_tmax, 44 * reg_tmax), $urandom_range(0, 60) - 30, 4'hF,
+                   2'($urandom_range(0, 3)));
+      end
+      for (int at = start; at < start + reg_window; at++) begin
+        for (int layer = 0; layer < 4; layer++) begin
+          if ($urandom_range(1, 100) <= 4) begin
+            send_drift(layer, start, $urandom_range(0, 23), 32 * (at - start) + $urandom_range(0, 31) - reg_t0);
+          end
+        end
+      end
+      schedule_trigger(start);
+      last = start;
+      if (near || $urandom_range(0, 3) != 0) begin
+        start += $urandom_range(50, 80);
+        near   = 1'b0;
+      end else begin
+        start += 3;
+        near   = 1'b1;
+      end
+    end
+    sparse_ports = 1'b0;
+  endtask
+
+  task automatic run_candidates();
+    int first;
+    int start;
+    int width;
+    int last;
+
+    startup();
+    idle_data_check = 1'b1;
+    candidate_stall = 1'b1;
+    credit_jitter   = 3;
+    choose_credit_mode();
+
+    // Default settings: blocks of 1 to 6, 8, 16, 17 and 24 candidates
+    width = 2 * reg_tmax;
+    first = 20;
+    start = first;
+    send_track(start, 7 * width + 300, 0, 4'b0111);
+    start += 60;
+    send_track(start, 3 * width - 120, 0, 4'hF);
+    start += 60;
+    send_track(start, 12 * width + 40, 0, 4'hF, 2'b01);
+    start += 60;
+    send_track(start, 18 * width - 420, 0, 4'hF, 2'b11);
+    start += 60;
+    send_track(start, 9 * width + 260, 0, 4'hF, 2'b11);
+    send_track(start, 15 * width + 100, 0, 4'b1110);
+    start += 60;
+    send_track(start, 5 * width + 180, 0, 4'hF, 2'b11);
+    send_track(start, 20 * width - 60, 0, 4'hF, 2'b11);
+    start += 60;
+    send_sixteen(start, 10);
+    start += 60;
+
+    // 17: the 16 of set 0 and the set-1 triplet of layer-1 tube 8, layer-2 tube 9 and layer-3 tube 8
+    send_sixteen(start, 8);
+    send_drift(2, start, 9, 300);
+    send_drift(3, start, 8, 152);
+    start += 60;
+
+    // 24: a hits at 244 to 252, c hits at 244 to 264 and b hits at 249 in both b tubes of tube 14
+    for (int index = 0; index < 3; index++) send_drift(0, start, 14, 244 + 4 * index);
+    for (int index = 0; index < 6; index++) send_drift(2, start, 14, 244 + 4 * index);
+    send_drift(1, start, 13, 249);
+    send_drift(1, start, 14, 249);
+    start += 60;
+
+    // Sums of exactly +8 (set 0) and -8 (set 1) are taken, +9 (set 0) and -9 (set 1) are not
+    send_drift(0, start, 4, 200);
+    send_drift(1, start, 4, 304);
+    send_drift(2, start, 4, 200);
+    send_drift(1, start, 5, 296);
+    send_drift(2, start, 5, 200);
+    send_drift(3, start, 5, 296);
+    send_drift(0, start, 16, 109);
+    send_drift(1, start, 15, 400);
+    send_drift(2, start, 16, 100);
+    send_drift(1, start, 17, 300);
+    send_drift(2, start, 18, 100);
+    send_drift(3, start, 17, 491);
+    start += 60;
+
+    // b in the wrong tube: set 0 takes tube a - 1 or a, set 1 tube a or a + 1
+    send_drift(0, start, 6, 250);
+    send_drift(1, start, 7, 250);
+    send_drift(2, start, 6, 250);
+    send_drift(1, start, 11, 250);
+    send_drift(2, start, 10, 250);
+    send_drift(3, start, 11, 250);
+    start += 60;
+
+    // Tubes 0 and 23, then an empty window
+    send_track(start, 150, 0, 4'hF, 2'b10);
+    send_track(start, 23 * width + 200, 0, 4'hF, 2'b01);
+    start += 60;
+    start += 60;
+
+    // Seven layer-0 hits: the seventh would complete a set-0 triplet but is not paired
+    send_track(start, 2 * width + 100, 0, 4'hF);
+    for (int index = 0; index < 5; index++) send_drift(0, start, 20, 160 + 32 * index);
+    send_drift(0, start, 11, 360);
+    send_drift(1, start, 11, 140);
+    send_drift(2, start, 11, 360);
+
+    for (int at = first; at <= start; at += 60) schedule_trigger(at);
+    wait_until(start + reg_window + LATENCY + 20);
+    drain(3000);
+
+    // Window 20, t0 24, Tmax 560, tolerance 40
+    cfg_write_reg(ADDR_WINDOW, 16'd20);
+    cfg_write_reg(ADDR_T0, 16'd24);
+    cfg_write_reg(ADDR_TMAX, 16'd560);
+    cfg_write_reg(ADDR_TOLERANCE, 16'd40);
+    cfg_settle();
+    width = 2 * reg_tmax;
+    start = live + 10;
+    send_track(start, 8 * width + 500, 0, 4'hF, 2'b11);
+    schedule_trigger(start);
+    start += 60;
+
+    // A negative drift time holds the first layer-0 entry and would complete a triplet itself, so
+    // the layer-0 hit of the second track is the seventh and is not paired
+    send_drift(0, start, 3, -10);
+    send_drift(1, start, 3, 400);
+    send_drift(2, start, 3, 340);
+    for (int index = 0; index < 4; index++) send_drift(0, start, 21, 40 + 32 * index);
+    send_track(start, 14 * width + 200, 0, 4'hF);
+    send_track(start, 6 * width + 400, 0, 4'hF);
+    schedule_trigger(start);
+    start += 60;
+
+    random_windows(start, 40, last);
+    wait_until(last + reg_window + LATENCY + 20);
+    drain(3000);
+    check_counters();
+
+    // The run must have reached the cases that it is written for
+    $display("%0d candidates checked, stored candidates waited %0d times, the second pass %0d times",
+             candidates_checked, store_waits, second_pass_waits);
+    foreach (found_blocks[count]) $display("%0d blocks with %0d candidates found", found_blocks[count], count);
+    $display("%0d blocks with two b hits of one pair in set 0, %0d in set 1", double_blocks[0], double_blocks[1]);
+    for (int count = 1; count <= 5; count++) begin
+      if (!found_blocks.exists(count)) fail($sformatf("no block with %0d candidates", count));
+    end
+    if (!found_blocks.exists(CANDIDATE_MAX)) fail("no block at the candidate limit");
+    if (!found_blocks.exists(CANDIDATE_MAX + 1)) fail("no block one past the candidate limit");
+    if (double_blocks[0] == 0 || double_blocks[1] == 0) fail("no pair with two b hits in each set");
+    if (store_waits == 0) fail("no stored candidate waited for a credit");
+    if (second_pass_waits == 0) fail("no second pass waited for a credit");
+    if (withheld_count > 0) fail($sformatf("%0d triggers withheld; the run is wrong", withheld_count));
     finish_run();
   endtask
 
@@ -1306,6 +1713,7 @@ module superlayer_tb;
       "idle_data":    run_idle_data();
       "latency_step": run_latency_step();
       "dense_burst":  run_dense_burst();
+      "candidates":   run_candidates();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
