@@ -1511,8 +1511,10 @@ module superlayer_tb;
     check_counters();
     $display("burst of %0d triggers, %0d withheld, first withheld %0d, %0d candidates", burst, withheld_count,
              first_withheld, candidates_checked);
-    if (track && candidates_checked < 2 * burst) fail($sformatf("%0d candidates, a track in every window gives at least %0d",
-                                                                 candidates_checked, 2 * burst));
+    if (track && candidates_checked < 2 * (burst - withheld_count)) begin
+      fail($sformatf("%0d candidates, a track in every admitted window gives at least %0d", candidates_checked,
+                     2 * (burst - withheld_count)));
+    end
     if (withheld_count > 0) fail($sformatf("%0d of %0d triggers withheld, the first is trigger %0d",
                                            withheld_count, burst, first_withheld));
     finish_run();
