@@ -381,6 +381,10 @@ Burst of 11 admitted whole                200 of 200 seeds             top-level
 Burst of 10 at 0.110 hits a crossing      200 of 200 seeds             top-level testbench, seeds 1 to 200
 First trigger withheld, one partition     20th to 42nd                 partition bench, ``dense_burst`` with
                                                                        ``+burst=80``, seeds 1 to 30
+First trigger withheld, one partition,    14th to 17th                 partition bench, ``dense_burst +track``
+a track in every trigger                                               with ``+burst=80``, seeds 1 to 30
+Burst of 10 admitted whole, one           300 of 300 seeds             partition bench, ``dense_burst +track``,
+partition, a track in every trigger                                    seeds 1 to 300
 First trigger withheld, a track in every  14th                         top-level testbench, seeds 1 to 60
 trigger, total hit rate at the design
 point
@@ -416,7 +420,8 @@ also holds with a track in every trigger at the design point's total
 hit rate. A longer burst at the limit of the trigger rules has some of
 its triggers withheld once the slots are full, and each one is counted
 and reported. The partition bench's run ``dense_burst`` drives the
-guaranteed burst.
+guaranteed burst, and ``dense_burst +track`` drives it with a track in
+every trigger.
 
 With a track in every trigger at the mean rate, no trigger was withheld
 in 30 seeds at either hit rate, so the design point's rule that no
@@ -831,24 +836,34 @@ between the clocks, and makes an access in the first cycle after each
 reset ends.
 
 A second testbench drives one partition on its own ports, with the top
-replaced by the bench. It judges the outputs from the asynchronous
-assertion of each reset on. Its runs are listed in the following table.
+replaced by the bench. It predicts every block, candidates included,
+from the hits that it has sent, and judges the outputs from the
+asynchronous assertion of each reset on. Its runs are listed in the
+following table.
 
-============== =========================================================================================
-Run            Case
-============== =========================================================================================
-registers      Readback and reset value of every register
-readout        The readout word for word under credit stalls
-full_ring      All eight trigger slots in use
-discard_step   The discard search across the slot ring, with four slots in use
-fifo_full      Twelve words a layer offered before the first time entry, so the hit FIFOs fill
-resets         Each reset alone and both together
-idle_data      ``evt_data`` is 0 whenever ``evt_valid`` is 0
-latency_step   A latency step from 400 to 16 crossings; the backlog of due hits drains within
-               twice its size plus 200 cycles
-dense_burst    The guaranteed burst of Section 3.5 in the densest pattern at the design hit rate, from
-               an idle partition, with the builder's release of each slot modelled; no trigger withheld
-============== =========================================================================================
+==================== ===========================================================================================
+Run                  Case
+==================== ===========================================================================================
+registers            Readback and reset value of every register
+readout              The readout word for word under credit stalls
+full_ring            All eight trigger slots in use
+discard_step         The discard search across the slot ring, with four slots in use
+fifo_full            Twelve words a layer offered before the first time entry, so the hit FIFOs fill
+resets               Each reset alone and both together
+idle_data            ``evt_data`` is 0 whenever ``evt_valid`` is 0
+latency_step         A latency step from 400 to 16 crossings; the backlog of due hits drains within
+                     twice its size plus 200 cycles
+dense_burst          The guaranteed burst of Section 3.5 in the densest pattern at the design hit rate, from
+                     an idle partition, with the builder's release of each slot modelled; no trigger withheld
+dense_burst +track   The same burst with a straight track through the superlayer in every window and the
+                     random hits at 0.011 a layer and crossing, so that the hits inside the burst stay at
+                     the design rate; no trigger withheld, at least two candidates for each admitted trigger
+candidates           Blocks of 1 to 6, 8, 16, 17 and 24 candidates, two b hits accepted against one pair
+                     in each set, sums at the tolerance and one past it, b hits in a wrong tube, tubes 0
+                     and 23, a negative drift time and a seventh hit of a layer, at two settings, then 40
+                     random windows. Credits are held back at random and when the first candidate is due,
+                     so stored candidates and the second pass wait for credits
+==================== ===========================================================================================
 
 12.2 Ordering models
 --------------------
@@ -904,11 +919,11 @@ Change                           Reason                               Covered by
                                  the candidate-wait and trailer
                                  states (interface manual, Section
                                  7.1)
-``mean_timer`` tests one pair a  with a track in every trigger at     bench runs of both levels; the
-cycle in a pipeline, and         the 1 MHz mean, 3 to 36 of 400       track case only by a copy of the
-``sl_readout`` sends up to four  triggers were withheld, and 28 to    top-level testbench (mutant record,
-candidates from a store filled   73 on top of the design hit rate     Section 10)
-by the counting pass             (Section 3.5, review finding R27)
+``mean_timer`` tests one pair a  with a track in every trigger at     ``track_rate`` in the top-level
+cycle in a pipeline, and         the 1 MHz mean, 3 to 36 of 400       testbench, ``candidates`` and
+``sl_readout`` sends up to four  triggers were withheld, and 28 to    ``dense_burst +track`` in the partition
+candidates from a store filled   73 on top of the design hit rate     bench (mutant record, Sections 11 and
+by the counting pass             (Section 3.5, review finding R27)    12)
 ================================ ==================================== ==========================================
 
 13 Second review of the plan

@@ -591,3 +591,116 @@ below the bar. A mutant that only disables the candidate store changes
 only the readout rate and would survive. The hold paths of the
 mean-timer's stages and a stored candidate waiting for a credit are
 still reached by no committed run.
+
+12 Candidate runs of the partition bench
+========================================
+
+After the mean-timer change no committed run reached three paths of the
+new readout: a pair test that accepts two b hits at once, a block with
+more than four candidates under a credit stall, and a stored candidate
+that waits for a credit. The partition bench predicted no candidates,
+because its hits were placed so that no triplet could form, and a
+partition that sent every candidate from the second pass would have
+changed only its readout time.
+
+The partition bench now predicts the candidates of every block from the
+Concentrator interface and register manual, Section 7.2 (pairing of the
+first ``PAIR_DEPTH`` hits, the triplet and tube rules, the tolerance, the
+order of sets, a, c and b, and the limit of 16), and got two runs
+(specification, Section 12.1). The run ``candidates`` sends directed
+windows of 1 to 6, 8, 16, 17 and 24 candidates, then 40 random windows
+with up to three tracks of random slope, extra b hits and noise, at the
+default settings and at window 20, t0 24, Tmax 560 and tolerance 40. At
+the first word of a block the bench returns no credit beyond the block's
+last hit, so the partition holds none when the first candidate is due,
+and then holds the credits back for 1 to 60 cycles. Each block also
+draws a credit mode (a credit every cycle, one in two or three cycles,
+or at most 1 to 4 credits in hand), and a hold of 1 to 24 cycles starts
+in 3% of cycles. The run fails unless it reached blocks of 1 to 5, 16
+and 17 candidates, a pair with two accepted b hits in each set, and a
+stored candidate and a second pass that waited with no credit in hand.
+The run ``dense_burst +track`` drives the guaranteed burst of
+Section 3.5 of the specification with a vertical track at a random tube
+from 1 to 22 in every window and random hits at 0.011 a layer and
+crossing. Inside the burst the hits came to 0.084 to 0.116 a layer and
+crossing, 0.095 on average (seeds 1 to 300).
+
+Both runs pass on seeds 1 to 100 (``candidates``) and 1 to 300
+(``dense_burst +track``) and on their configured seeds. On the default
+seed, ``candidates`` checked 56 blocks, 1,092 words and 225 candidates,
+and a stored candidate waited 11 times and the second pass 14 times.
+
+Each new check was seen to fail on a bad input, as given in the
+following table. The bench edits were temporary and were not committed.
+
+===================================================== ====================================================================
+Bad input                                             Output
+===================================================== ====================================================================
+``+corrupt=7``, bit 10 of the 7th candidate flipped   ``block of trigger 200 word 10 is 0xfa5695a4, expected 0xfa5691a4``
+Prediction with set 1 before set 0                    ``block of trigger 80 word 8 is 0xf871e078, expected 0xfc55f17c``
+Prediction with b in reverse pairing order            ``block of trigger 140 word 9 is 0xf980a028, expected 0xf990a028``
+Prediction with one b hit a pair                      ``block of trigger 140 has 13 words, expected 12``
+Prediction with a limit of 17 candidates              ``block of trigger 440 has 31 words, expected 32``, and the
+                                                      candidate-loss flag differs in every layer header
+Prediction with the tolerance bounds excluded         ``block of trigger 560 word 16 is 0xf88320c8, expected 0xf0000000``
+Prediction pairing seven hits a layer                 ``block of trigger 800 has 19 words, expected 20``
+Prediction pairing a negative drift time              ``block of trigger 963 has 23 words, expected 24``
+No credit held when the candidates are due            ``no stored candidate waited for a credit`` and ``no second pass
+                                                      waited for a credit``
+``dense_burst +track +burst=20``                      ``2 of 20 triggers withheld, the first is trigger 16``
+Tracks without their layer-3 hit                      ``10 candidates, a track in every admitted window gives at least
+                                                      20``
+===================================================== ====================================================================
+
+The sign-off run ``signoff run signoff/superlayer.toml -j 3 --only
+lock,design,bench,coverage,mutants --out build/signoff/sl_cand`` on
+commit 7eff7b8 took 11 minutes (bench 228 s, coverage 224 s, mutants
+665 s) and gave SIGNOFF PARTIAL with every run check passed and lock
+not applicable in a worktree. The column at 390c34a comes from a
+coverage run with the bench of that commit (``build/signoff/sl_cand_before``,
+89 s), and the first column from Section 10.4, before ``track_rate``
+was added to the top-level testbench. The figures are given in the
+following table.
+
+======================================= ===================== ===================== =====================
+Figure                                  Section 10.4          390c34a               7eff7b8
+======================================= ===================== ===================== =====================
+Partition bench runs, time of all       9                     9, 0.33 s             11, 0.60 s
+Lines                                   725 / 733 (98.9%)     727 / 733 (99.2%)     727 / 733 (99.2%)
+Branches                                295 / 303 (97.4%)     297 / 303 (98.0%)     300 / 303 (99.0%)
+Mean-timer stage holds not reached      lines 226, 281, 287,  lines 226, 281 and    none
+(``mean_timer.sv``)                     296                   287
+Store output waiting for a credit       not reached           reached               reached
+(``sl_readout.sv``, line 426)
+Mutants, all                            26 / 30               26 / 30 (CI)          26 / 30
+Mutants, control                        18 / 20               18 / 20 (CI)          18 / 20
+Survivors                               19, 25, 27, 28;       the same              the same
+                                        93, 101
+======================================= ===================== ===================== =====================
+
+The three items left uncovered are the default branches of the
+mean-timer and readout state machines and the cut flag of a lag
+discard (``window_table.sv``, line 169), which no specified input
+reaches (Section 6). The draw is unchanged and so are the survivors.
+Mutant 19 is of the kind of mutant 18 in Section 6, which only holds
+port B longer, and 25, 27, 28, 93 and 101 are those of Sections 6 and
+10.4. The design's own bench alone, which binds at a
+release, still catches 23 of 30 (76.7%) and 75.0% in control logic,
+with 99.2% of lines and 97.7% of branches.
+
+A probe built a copy of ``sl_readout`` in the build folder that sends
+every block with candidates through the second pass, with the RTL left
+as it is. Every partition run passed on it. ``dense_burst +track``
+admitted the burst whole in 300 of 300 seeds, and with ``+burst=80`` the
+first trigger withheld moved from the 14th to 17th to the 12th to 14th
+and the triggers withheld from 23.4 to 32.0 of 80 on average (seeds 1 to
+30). The guaranteed burst therefore does not tell a partition without
+its candidate store from one with it, and no figure that the
+specification states as a guarantee does. Such a mutant would survive.
+The block-time figures of Section 3.5 are estimates and are not
+checked.
+
+The sign-off's bench check runs the top-level testbench alone. The
+partition bench runs inside the coverage and mutant checks, where all
+11 runs passed with no mutant on. The gate-level benches, the top's
+mutants and the physical flow were not run in this round.
