@@ -12,6 +12,7 @@ read_routed $::env(OBJECTS_DIR)/5_4_eco_routed.odb
 source [file join [file dirname [info script]] route_layers.tcl]
 set block [ord::get_db_block]
 
+file delete -force $::env(REPORTS_DIR)/5_5_eco_drc.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1 -droute_end_iter 30]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)
@@ -208,6 +209,20 @@ if { [dict size $violated] > 0 } {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# The last detailed route must end clean, or the stage stops before
+# streaming a layout with shorts (partition route 7 went on with 84 left).
+# Without a route in this session the reroute session's report stands.
+set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+if { ![file exists $drc_report] } {
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+}
+set stream [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+if { $violations > 0 } {
+  error "eco: $violations router violations left in [file tail $drc_report]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
