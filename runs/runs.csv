@@ -29,3 +29,5 @@ route 5 (diode at the hold buffer),superlayer,GDS and sign-off,+0.198 at sign-of
 route bands (tree by bands),superlayer,GDS; sign-off of lock / design / equiv / crossings,+0.110 after the ECO,0,+0.075 after the ECO,0,0 (router),719124,superlayer_cts_bands2.rst
 route 9 (SRAM clock delay in make),concentrator,GDS and full sign-off with the deck,+0.545 at sign-off,0,+0.029 at sign-off; -0.006 flat,0,0 (router); 0 (deck),591585,concentrator_route9.rst
 route 10 (downlink hold in the ECO),concentrator,GDS and full sign-off with the deck,+0.545 at sign-off,0,+0.077 at sign-off; +0.051 flat,0,0 (router); 0 (deck),591727,concentrator_route9.rst
+route 6 (make signoff at 64b8753),superlayer,GDS and views; stopped during the top's route after the RTL change,+0.110 after the ECO,0,+0.075 after the ECO,0,0 (router),-,superlayer_route7.rst
+route 7 (make signoff at b42380f),superlayer,GDS and full sign-off: FAIL on routing and LVS,+0.097 at sign-off,0,+0.064 at sign-off,0,43 shorts of one net (router); 0 (deck),731350,superlayer_route7.rst
