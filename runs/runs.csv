@@ -1,5 +1,5 @@
 Run,Level,Stage reached,WNS core_clk (ns),TNS core_clk (ns),Hold WNS (ns),GR overflow,DRC count,Cell area (um2),Record
-synth_pair_depth,superlayer,synthesis,-,-,-,-,-,458428 (depth 6; 28,704 cells in the flow),synth_pair_depth.rst
+synth_pair_depth,superlayer,synthesis,-,-,-,-,-,"458428 (depth 6; 28,704 cells in the flow)",synth_pair_depth.rst
 place first RTL,superlayer,global placement,+0.738 (ideal clocks),0,-0.60 (ideal clocks),-,-,629125,superlayer_place.rst
 place PAIR_DEPTH 6,superlayer,global placement,+0.652 (ideal clocks),0,-0.60 (ideal clocks),-,-,612112 (53.1% of free core),superlayer_place.rst
 route 1,superlayer,GDS,+0.538 after tree; -1.072 at sign-off,0 / -2.628 at sign-off,-0.018 at sign-off,0,0 (router); 177 opens at sign-off,1315447 (design),superlayer_route.rst; superlayer_signoff.rst
