@@ -110,10 +110,10 @@ built at the tree step and topped up on global-route parasitics.
 
 The budgets at the slow corner are 3.2 ns for the trunk, 1.6 ns inside
 the partition and 0.3 ns of margin against the 5.1 ns insertion limit.
-The figures below come from the top's route 10 and partition route 5,
-each from its own sign-off run's netlist and extracted parasitics,
-linked flat by ``scripts/clock_report.tcl``. Neither was built with the
-balance by band of Section 1.1. The arrivals at the registers of each
+The figures below come from the top's route 11 and partition route 7,
+built by one ``make signoff`` with the balance by band of Section 1.1,
+from the sign-off runs' netlists and extracted parasitics linked flat
+by ``scripts/clock_report.tcl``. The arrivals at the registers of each
 level, from the clock ports, are given in the following table. The
 top's column includes the clock pins of the two event SRAMs.
 
@@ -121,22 +121,19 @@ top's column includes the clock pins of the two event SRAMs.
 Clock      Corner Top (ns)     Partitions   Insertion  Skew     Result
                                (ns)         (ns)       (ns)
 ========== ====== ============ ============ ========== ======== ========
-core_clk   slow   3.86 to 4.19 3.55 to 4.42 4.415      0.869    fail
-bx_clk     slow   3.91 to 4.10 3.64 to 3.97 4.095      0.451    pass
-core_clk   fast   1.81 to 1.99 1.69 to 2.23 2.231      0.541    pass
-bx_clk     fast   1.87 to 1.95 1.77 to 1.94 1.951      0.177    pass
+core_clk   slow   3.91 to 4.26 3.91 to 4.28 4.283      0.376    pass
+bx_clk     slow   3.88 to 4.09 3.70 to 3.97 4.089      0.390    pass
+core_clk   fast   1.85 to 1.99 1.87 to 2.06 2.062      0.216    pass
+bx_clk     fast   1.82 to 1.92 1.78 to 1.92 1.924      0.140    pass
 ========== ====== ============ ============ ========== ======== ========
 
-Inside the partition the ``core_clk`` registers arrive 1.750 ns after
+Inside the partition the ``core_clk`` registers arrive 1.803 ns after
 the partition's clock port on average at the slow corner, with a spread
-of 0.719 ns, which alone exceeds the 0.6 ns limit. The event SRAMs'
-clock pins lie inside the band of the top's registers since route 8.
-In a routed trial of the partition with the balance by band, the spread
-fell to 0.442 ns and the mean rose to 1.925 ns
-(``runs/superlayer_cts_bands2.rst``). Applied to the table above, that
-would give about 0.56 ns over all levels (estimate). The flat timing of
-route 10 and partition route 5 passes in both modes, with setup
-+0.198 ns and hold +0.051 ns.
+of 0.303 ns (partition route 7 sign-off), against 1.750 ns and 0.719 ns
+without the balance by band (route 5, over all levels 0.869 ns at slow).
+The mean exceeds the partition's 1.6 ns share, while the insertion over
+all levels stays 0.82 ns inside its limit. The flat timing of routes 11
+and 7 passes in both modes, with setup +0.097 ns and hold +0.058 ns.
 
 3 Measurement scripts
 =====================

@@ -20,24 +20,29 @@ concentrator,setup_slack_ns,0.544667
 concentrator,synth_cells,13733
 concentrator,timed_endpoints,32292
 concentrator,wire_length_um,2.9328e+06
-superlayer,bench_cycles,45978
+superlayer,bench_cycles,45823
 superlayer,bench_lost_hits,0
 superlayer,bench_lost_triggers,0
+superlayer,bench_track_lost_hits,0
+superlayer,bench_track_lost_triggers,0
+superlayer,bench_track_trigger_rate_khz,993.6
+superlayer,bench_track_tube_rate_khz,150.4
+superlayer,bench_track_withheld,0
 superlayer,bench_traffic_end_ns,373309
 superlayer,bench_traffic_start_ns,14129
 superlayer,bench_trigger_rate_khz,1113.6
 superlayer,bench_tube_rate_khz,154.6
 superlayer,bench_window_bx,16
-superlayer,cell_area_um2,720297
+superlayer,cell_area_um2,731350
 superlayer,core_area_um2,1.82938e+06
 superlayer,die_area_um2,1.88806e+06
-superlayer,excepted_endpoints,12198
+superlayer,excepted_endpoints,12478
 superlayer,exceptions,16
-superlayer,hold_slack_ns,0.070454
+superlayer,hold_slack_ns,0.064396
 superlayer,max_delays_ns,8.51
 superlayer,period_ns,8.51
-superlayer,power_mw,26.0101
-superlayer,setup_slack_ns,0.19849
-superlayer,synth_cells,35512
-superlayer,timed_endpoints,34608
-superlayer,wire_length_um,2.20402e+06
+superlayer,power_mw,28.2365
+superlayer,setup_slack_ns,0.097183
+superlayer,synth_cells,36377
+superlayer,timed_endpoints,35458
+superlayer,wire_length_um,2.23188e+06

@@ -1,0 +1,77 @@
+===========================================
+Top route 11: make signoff of the new RTL
+===========================================
+
+1 Run
+=====
+
+Route 11 is the top built by the same ``make signoff`` as partition
+route 7 (fresh clone of commit b42380f, 8 threads), on that partition's
+views, while the partition's own sign-off ran beside it at 4 threads.
+Synthesis to GDS took 57 minutes. Detailed routing ended with 0
+violations, and the ECO read setup +0.907 ns and hold -0.007 ns and left
+setup +0.907 ns and hold +0.080 ns by its own extraction, against
++0.545 ns and +0.077 ns on route 10.
+
+2 Sign-off
+==========
+
+``signoff run signoff/concentrator.toml -j 8 --record`` started at
+13:31 by ``date``. At the session's stop it had passed 26 checks
+(design, size, structure, equiv, antenna, placement, parasitics,
+electrical, slack, grid, corners, crossings, bench, routing, clocks,
+constrained, exceptions, sdc, power, coverage, macros, rtl, gatesim, ir
+and mutants, 26 of 30 and 18 of 20), while the deck and LVS were still
+running after 35 minutes. The deck took 14 minutes on route 10, when
+the partition's own run had passed and the partition was a black box.
+The partition's run of route 7 failed, so the levels check will fail,
+and the deck probably runs through the partitions as well. No verdict
+and no report were written.
+
+3 Project checks
+================
+
+``make signoff`` runs the project's checks after the top's sign-off, so
+they had not started. The clock report, flat timing and the
+withdrawn-cell check only read the two levels' final databases and the
+sign-off runs' parasitics, which existed, so they were run by hand in
+the clone with the commands of ``scripts/signoff_all.sh``. All seven
+passed. The top's scan shift, started by the script beside the top's
+sign-off, was still running, and the floorplan and reset checks were
+not run.
+
+::
+
+   core_clk   all          21715 insertion 4.283 (limit 5.1) skew 0.376 (limit 0.6) PASS
+   bx_clk     all           6327 insertion 4.089 (limit 5.1) skew 0.390 (limit 0.6) PASS
+   clock_report: PASS at slow
+
+The results are given in the following table against routes 10 and 5.
+
+======================== ================================ ================================
+Check                    Routes 10 and 5                  Routes 11 and 7
+======================== ================================ ================================
+core_clk skew, slow      0.869 ns (fail)                  0.376 ns
+core_clk skew, fast      0.541 ns                         0.216 ns
+bx_clk skew, slow / fast 0.451 / 0.177 ns                 0.390 / 0.140 ns
+insertion, slow          4.415 ns                         4.283 ns
+partition registers,     3.546 to 4.415 ns                3.913 to 4.283 ns
+core_clk slow
+top registers, core_clk  3.864 to 4.190 ns                3.907 to 4.263 ns
+slow
+flat setup (func, slow)  +0.198 ns                        +0.097 ns
+flat hold (fast)         +0.051 ns                        +0.058 ns
+withdrawn cells          pass                             pass (synthesis netlists and
+                                                          final databases)
+======================== ================================ ================================
+
+The tree by bands closed the skew over all levels. It is the first
+layout pair within the specification's 0.6 ns at both corners.
+
+4 Open
+======
+
+The top's deck, LVS and scan shift, its verdict, the floorplan and
+reset checks and the time of an uninterrupted ``make signoff`` are not
+recorded. The levels check stays open until the partition's routing is
+fixed.

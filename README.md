@@ -12,43 +12,44 @@ each) under a top `concentrator` (two event SRAMs).
 <img src="runs/superlayer_routed.png" width="360" alt="Routed superlayer partition: four SRAMs in two rows facing a central logic band">
 
 The routed `superlayer` partition (1452 x 1300 um), from partition
-route 4 (route 5 adds one diode); the routed top (route 10) is in
+route 7; the routed top (route 10) is in
 [runs/concentrator_routed.png](runs/concentrator_routed.png).
 
 ## Targets and results
 
 The targets of the specification against the measured results are
 given below. Each figure names the run that made it; the run records
-are in [runs/](runs/README.rst). Partition route 5 was built by `make`
-in a clean checkout at commit 6a3c64e and signed off at 3f93594. Top
-route 9 was built there at fcc66df and route 10 at d2ae585, each signed
-off in full, the DRC deck included. The partition's tree by bands,
-merged afterwards (bbcf2f1), is not in these layouts.
+are in [runs/](runs/README.rst). Partition route 7 and top route 11 were
+built and signed off by one `make signoff` in a fresh clone of commit
+b42380f, whose RTL is that of the current commit (later commits change the
+benches, the ECO's stop on router leftovers and the records). Partition
+route 5 and top route 10, the last layouts signed off `OPEN`, predate
+the mean-timer change and the tree by bands.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.198 ns; top +0.545 ns | partition route 5 sign-off; top route 10 sign-off |
-| Hold at the fast corner | >= 0 | partition +0.070 ns; top +0.077 ns | partition route 5; top route 10 |
-| Flat timing across both levels | >= 0 | setup +0.198 ns; hold +0.051 ns (bx_clk, fast), in both modes | flat timing on top route 10 and partition route 5 |
-| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.869 ns at slow (partition registers 3.546 to 4.415 ns, top 3.864 to 4.190 ns), 0.541 ns at fast; bx_clk 0.451 / 0.177 ns | clock report on top route 10 and partition route 5 |
-| Insertion delay | <= 5.1 ns | 4.415 ns core_clk, 4.095 ns bx_clk at slow | clock report on top route 10 |
-| Partition's share of insertion (plan) | 1.6 ns | mean 1.750 ns from the clock port, spread 0.719 ns (tree by bands, routed trial: 1.925 ns, spread 0.442 ns) | partition route 5 sign-off; bands trial |
-| Clock-pin slew (sign-off) | 150 ps | partition 41 ps; top 140.8 ps | partition route 5; top route 10 |
-| Electrical limits | Liberty | pass at both levels | partition route 5; top route 10 |
-| Antenna ratio | 200 | pass at both levels | partition route 5; top route 10 |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.097 ns; top +0.907 ns (ECO's extraction) | partition route 7 sign-off; top route 11 ECO |
+| Hold at the fast corner | >= 0 | partition +0.064 ns; top +0.080 ns (ECO's extraction) | partition route 7 sign-off; top route 11 ECO |
+| Flat timing across both levels | >= 0 | setup +0.097 ns; hold +0.058 ns (bx_clk, fast), in both modes | flat timing on routes 7 and 11 |
+| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.376 ns at slow, 0.216 ns at fast; bx_clk 0.390 / 0.140 ns | clock report on routes 7 and 11 |
+| Insertion delay | <= 5.1 ns | 4.283 ns core_clk, 4.089 ns bx_clk at slow | clock report on routes 7 and 11 |
+| Partition's share of insertion (plan) | 1.6 ns | mean 1.803 ns from the clock port, spread 0.303 ns | partition route 7 sign-off |
+| Clock-pin slew (sign-off) | 150 ps | partition 53.3 ps; top pass (clocks check) | partition route 7; top route 11 |
+| Electrical limits | Liberty | pass at both levels | partition route 7; top route 11 |
+| Antenna ratio | 200 | pass at both levels | partition route 7; top route 11 |
 | Starting utilization in partitions | 52% | 53.6% placed | partition run D |
 | Channels between partitions | <= 50 um | 40 um | top route 3 |
 | Die | about 4:1 | 6,000 x 1,712.34 um (3.5:1) | top route 10 |
-| Routing and DRC | clean | both levels 0 router violations; partition deck 0 markers with the extra rules; top deck 0 markers without them | partition route 5; top route 10 |
-| LVS | clean | pass at both levels | partition route 5; top route 10 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.056%; top 0.45% | partition route 5; top route 10 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | partition route 5 and top route 10 |
+| Routing and DRC | clean | partition: 43 shorts of one net with the supply straps (fail), deck 0 markers with the extra rules; top: routing pass, deck not finished at the stop | partition route 7; top route 11 |
+| LVS | clean | partition fail, one short (same net); top not finished at the stop | partition route 7; top route 11 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.052%; top pass | partition route 7; top route 11 |
+| Withdrawn cells | 0 | 0 in the synthesis netlists and final databases of both levels | routes 7 and 11 |
 | Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run |
-| Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld at 0.066 and at 0.091 random hits (30 seeds each, 3 to 36 and 28 to 73 before the mean-timer change) | testbench workload run; track probe on the RTL after the mean-timer change (mutant record, Section 10) |
-| Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds | partition bench run `dense_burst` |
-| Power on the workload, typical | (none) | 129.1 mW for the chip, each partition 26.0 mW | top route 10; partition route 5 |
-| Coverage, lines and branches | 90% | partition 98.7% / 98.2%; top 98.7% / 98.2% | partition route 5; top route 10 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 26 / 30, 18 / 20; partition 25 / 30, 19 / 20 | top route 10 sign-off; partition route 5 sign-off |
+| Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld, seeds 1 to 30 at 1.0 and 1.03 MHz (26 and 27 of 30 seeds withheld some before the mean-timer change) | testbench runs `workload` and `track_rate` |
+| Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds, also with a track in every trigger | partition bench runs `dense_burst` and `dense_burst +track` |
+| Power on the workload, typical | (none) | each partition 28.2 mW; chip 129.1 mW before the change | partition route 7; top route 10 |
+| Coverage, lines and branches | 90% | partition 99.2% / 98.0%; top pass | partition route 7; top route 11 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 26 / 30, 18 / 20; top 26 / 30, 18 / 20 | partition route 7 sign-off; top route 11 sign-off |
 
 ## Status
 
@@ -57,52 +58,44 @@ RTL freeze is declared from commit 26cad3e (specification, Section
 table: `evt_data` is now 0 between readout words, which the partition
 bench's run `idle_data` found, and the mean-timer tests one pair a
 cycle with a candidate store in the readout, so that no trigger is
-withheld with a track in every trigger (review finding R27). The
-layouts of partition route 5 and top route 10 predate the second
-change, and the partition has not been rebuilt with it.
+withheld with a track in every trigger (review finding R27, run
+`track_rate`).
 
-Partition route 5 ends `SIGNOFF OPEN` with 26 checks passed and only
-its mutant score open. Top route 10 ends `SIGNOFF OPEN` with 28 checks
-passed, the DRC deck and LVS among them, and only the levels check open,
-because the partition's own run is open. The project's checks on route
-10 and partition route 5 pass except the slow-corner clock report:
-withdrawn cells, floorplan of both levels, reset_x, scan shift through
-every chain of both levels, and flat timing in both modes at both
-corners. The top's DRC deck leaves out the kit's extra rules, as a
-release run does above 10,000 cells, because their part needs more than
-35 GB at the top. The partition's run applies them.
-
-`make signoff` ran once from a clean checkout (4.9 hours at 8 threads,
-top route 5, record in `runs/concentrator_route3.rst`). Partition route
-5 and top routes 9 and 10 came from a clean checkout by `make` stage by
-stage, with stages reused by their input digests, and were signed off
-with the commands of `scripts/signoff_all.sh`.
+`make signoff` of commit b42380f built both levels with the new RTL and
+the partition's tree by bands (partition route 7, top route 11). The
+partition's run ended `SIGNOFF FAIL` with 25 checks passed: routing and
+LVS fail on one net (`net1196`, from the `time_bx[2]` input to a
+register 1 mm north), which the ECO's full reroute laid across the
+supply straps over an SRAM row. Timing, the deck, IR drop, mutants
+(26 of 30) and coverage pass. The ECO now stops when the router leaves
+violations (commit 9e5cc57). The top's run had passed every check but
+the deck, LVS and levels when the session stopped, and its mutant
+score is 26 of 30. The clock report over all levels now passes at both
+corners (core_clk skew 0.376 ns at slow against 0.6 ns), and flat
+timing and the withdrawn-cell check pass on these layouts (run by hand
+with the commands of `scripts/signoff_all.sh`, since the script's own
+run had not reached them).
 
 Closed: the specification and interface manual, the review table, the
 Murphi models, the Python reference model, the full-size RTL of both
 levels, the top-level testbench (twelve runs) and the partition bench
-(nine runs), the qualified-cell setup and check, the constraints by
+(eleven runs), the qualified-cell setup and check, the constraints by
 mode, scan stitching with its shift simulation and the four-state reset
-check, a routed GDS of both levels from a clean checkout, and a full
-`signoff run` of each level with its DRC deck.
+check, the clock trees within the skew and insertion limits over all
+levels, flat timing, and a routed GDS of both levels from one `make
+signoff`.
 
 Open, each with its figure in `signoff/pending`:
 
-- Flat `core_clk` skew is 0.869 ns at the slow corner against 0.6 ns,
-  set by the partition's own tree (spread 0.719 ns). The tree by bands,
-  now in the flow, narrowed the partition's spread to 0.442 ns in a
-  routed trial at 4 threads (`runs/superlayer_cts_bands2.rst`), an
-  estimated 0.56 ns over all levels. Neither level has been rebuilt or
-  signed off with it, and its setup margin was +0.110 ns.
-- The partition misses the mutant bar by one (25 of 30). Three rounds
-  found no honest port test for the survivors (mutant record, Sections
-  6, 8 and 9). The top's levels check stays open while the partition's
-  own run is open.
-- The mean-timer change for the track case (R27) is in the RTL only:
-  the partition and the top must be synthesized, placed, routed and
-  signed off again with it, and no committed bench run drives a track
-  in every trigger (mutant record, Section 10).
-- One uninterrupted `make signoff` of the current commit.
+- The partition's routing and LVS (one net shorted to the supplies by
+  the ECO's reroute), and the top's levels check with them. The net
+  needs a route around the SRAM rows; rerouting it alone from a new
+  guide left it shorted (partition route 7 record).
+- The partition's mean clock arrival is 1.803 ns against the plan's
+  1.6 ns share, while the limits over all levels pass.
+- `make signoff` has not run to its end; the top's deck, LVS and the
+  scan shift, floorplan and reset checks of routes 7 and 11 were not
+  finished when the session stopped.
 
 Weaknesses found and not fixed:
 
@@ -111,6 +104,13 @@ Weaknesses found and not fixed:
   with one.
 - No specified input reaches a lag discard (the largest lag found is 988
   of 1024 crossings), so the cut flag is only seen at 0.
+- A readout with its candidate store disabled passes every bench run,
+  since no limit of the specification separates it (mutant record,
+  Section 12). At a release, where only the design's own bench counts,
+  the partition's mutant score is 23 of 30.
+- A track whose candidates exceed the pairing depth of a layer loses
+  them, flagged as the interface manual says (13 of 96,000 track
+  candidates in `track_rate`, seeds 1 to 30).
 - Stage digests include absolute paths, so a checkout at another path
   reruns every stage once.
 - The top ECO's extraction reads some trunk leaves up to 0.33 ns early
@@ -125,7 +125,7 @@ The design is not signed off.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and package, `superlayer/` partition, `concentrator/` top |
-| `tb/` | self-checking top-level testbench (twelve runs) and partition bench (nine runs) |
+| `tb/` | self-checking top-level testbench (twelve runs) and partition bench (eleven runs) |
 | `model/` | Python reference model, Murphi models of the hit-buffer ordering |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow settings and scripts by level, driven by `make` on OpenROAD-flow-scripts |
