@@ -12,7 +12,7 @@ each) under a top `concentrator` (two event SRAMs).
 <img src="runs/superlayer_routed.png" width="360" alt="Routed superlayer partition: four SRAMs in two rows facing a central logic band">
 
 The routed `superlayer` partition (1452 x 1300 um), from partition
-route 7; the routed top (route 10) is in
+route 7; the routed top (route 11) is in
 [runs/concentrator_routed.png](runs/concentrator_routed.png).
 
 ## Targets and results
