@@ -35,10 +35,11 @@ and no report were written.
 they had not started. The clock report, flat timing and the
 withdrawn-cell check only read the two levels' final databases and the
 sign-off runs' parasitics, which existed, so they were run by hand in
-the clone with the commands of ``scripts/signoff_all.sh``. All seven
-passed. The top's scan shift, started by the script beside the top's
-sign-off, was still running, and the floorplan and reset checks were
-not run.
+the clone with the commands of ``scripts/signoff_all.sh``, and so were
+the floorplan checks of both levels, reset_x and the partition's scan
+shift. All passed. The top's scan shift, started by the script beside
+the top's sign-off, passed through every chain in 2,621 s (28,006 flops
+in 5 chains).
 
 ::
 
@@ -71,7 +72,6 @@ layout pair within the specification's 0.6 ns at both corners.
 4 Open
 ======
 
-The top's deck, LVS and scan shift, its verdict, the floorplan and
-reset checks and the time of an uninterrupted ``make signoff`` are not
-recorded. The levels check stays open until the partition's routing is
+The top's deck and LVS, its verdict and the time of an uninterrupted
+``make signoff`` are not recorded. The levels check stays open until the partition's routing is
 fixed.

@@ -71,10 +71,12 @@ supply straps over an SRAM row. Timing, the deck, IR drop, mutants
 violations (commit 9e5cc57). The top's run had passed 26 checks, its
 mutant score of 26 of 30 among them, with the deck and LVS still
 running, when the session stopped. The clock report over all levels now passes at both
-corners (core_clk skew 0.376 ns at slow against 0.6 ns), and flat
-timing and the withdrawn-cell check pass on these layouts (run by hand
-with the commands of `scripts/signoff_all.sh`, since the script's own
-run had not reached them).
+corners (core_clk skew 0.376 ns at slow against 0.6 ns). Flat timing,
+withdrawn cells, the floorplan of both levels, reset_x and the scan
+shift through every chain of both levels pass on these layouts (the
+top's scan shift in the script's own run, 2,621 s, the others by hand
+with the commands of `scripts/signoff_all.sh`, since the script had not
+reached them).
 
 Closed: the specification and interface manual, the review table, the
 Murphi models, the Python reference model, the full-size RTL of both
@@ -93,9 +95,8 @@ Open, each with its figure in `signoff/pending`:
   guide left it shorted (partition route 7 record).
 - The partition's mean clock arrival is 1.803 ns against the plan's
   1.6 ns share, while the limits over all levels pass.
-- `make signoff` has not run to its end; the top's deck, LVS and the
-  scan shift, floorplan and reset checks of routes 7 and 11 were not
-  finished when the session stopped.
+- `make signoff` has not run to its end; the top's deck and LVS on
+  route 11 had not finished when the session stopped.
 
 Weaknesses found and not fixed:
 
