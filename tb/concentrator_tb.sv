@@ -293,11 +293,15 @@ module concentrator_tb;
   // ==========================================================================
 
   function automatic bit trigger_rules_ok(int frame);
+    return trigger_rules_allow(frame, recent_triggers);
+  endfunction
+
+  function automatic bit trigger_rules_allow(int frame, int history [$]);
     int close_count;
     close_count = 0;
-    foreach (recent_triggers[index]) begin
-      if (frame - recent_triggers[index] < 3) return 0;
-      if (frame - recent_triggers[index] < 25) close_count++;
+    foreach (history[index]) begin
+      if (frame - history[index] < 3) return 0;
+      if (frame - history[index] < 25) close_count++;
     end
     return close_count <= 1;
   endfunction
@@ -2499,19 +2503,11 @@ module concentrator_tb;
     hits_from    = hits_taken();
     hits_to      = 0;
     while (scheduled < target_triggers) begin
-      int  frame;
-      bit  allowed;
-      int  close_count;
+      int frame;
       frame = crossing + latency + 4;
       if (crossing == measure_from) hits_from = hits_taken();
       while (recent.size() > 0 && frame - recent[0] >= 25) void'(recent.pop_front());
-      close_count = 0;
-      allowed     = 1'b1;
-      foreach (recent[index]) begin
-        if (frame - recent[index] < 3) allowed = 1'b0;
-        close_count++;
-      end
-      if (allowed && close_count <= 1 && $urandom_range(0, 999_999) < attempt_ppm) begin
+      if (trigger_rules_allow(frame, recent) && $urandom_range(0, 999_999) < attempt_ppm) begin
         schedule_trigger(frame);
         if (tracks != 0) send_track(frame, skew);
         recent.push_back(frame);
