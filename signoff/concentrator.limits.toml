@@ -70,3 +70,8 @@ max = 0
 [[goal]]
 figure = "bench_lost_triggers"
 max = 0
+
+# Outline at 52% starting utilization in the partitions (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 10400000

@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 52% starting utilization (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 1900000
