@@ -56,6 +56,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL  = $(FLOW_ROOT)/flow/superlayer/macros.tcl
 export MACRO_PLACE_HALO     = 10 10
 export PDN_TCL              = $(FLOW_ROOT)/flow/superlayer/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_ROOT)/flow/superlayer/sram_keepout.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
