@@ -68,6 +68,8 @@ The protocol models, the testbench and the first physical runs found
 further faults in the plan as written. They are listed in the following
 table in the same form. R24 and R25 change the floorplan of the plan,
 and R27 changes the mean-timer and the readout after the RTL freeze.
+R28 was found by comparing the readout RTL with the interface manual,
+and it changes the manual alone.
 
 ==== ============================================== ========= ======================================================== ============================================
 ID   Failing case                                   Severity  Fix or reason                                            Covered by
@@ -104,4 +106,12 @@ R27  With a track in every trigger at the 1 MHz     high      The mean-timer tes
      mean, 3 to 36 of 400 triggers were withheld,             registered stages, and the counting pass keeps its first in every trigger, 30 seeds at 0.066 and
      because each candidate lengthened both passes            four candidates for output, so a block with one track    0.091 hits a layer and crossing (mutant
      of the mean-timer to blocks of about 89 cycles           takes about 64 cycles instead of 89                      record, Section 10); track_rate
+R28  With the event builder holding all 16 credits, low       None in the RTL. A pairing load sends no word, and       full_ring, whose sixth window is loaded with
+     the readout loaded a window's first hits into            a window has at most ``PAIR_DEPTH`` loads a layer,       every credit held and read out after a flood
+     the pairing buffers over SRAM port B, which              made before the mean-timer starts. The readout then      of its layer, and candidates
+     the interface manual allowed only with a                 issues no read until a credit returns for its first
+     credit                                                   layer header, so no word is lost, reordered or sent
+                                                              without a credit, and the discard pointer never passes
+                                                              the window's words. The manual now gives the credit
+                                                              rule for hit reads alone
 ==== ============================================== ========= ======================================================== ============================================

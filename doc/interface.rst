@@ -603,7 +603,7 @@ given in the following table.
 ============================================ ========================================================================
 Case                                         Outcome
 ============================================ ========================================================================
-SRAM port B, matcher and readout             The readout wins. The matcher's read is issued again later; no hit is skipped. The readout issues a read only with a credit in hand for its word, so a stalled uplink never holds the port.
+SRAM port B, matcher and readout             The readout wins. The matcher's read is issued again later; no hit is skipped. A hit read is issued only with a credit in hand for its word. A pairing load sends no word and takes no credit, and there are at most ``PAIR_DEPTH`` of them a layer, made once for each window before the mean-timer starts. The readout issues no read while it waits for a credit, so a stalled uplink never holds the port.
 A read and a write to one SRAM address       A read is valid only if its address was written before the cycle in which the read was issued. The matcher never uses an invalid read, and the SRAM wrapper asserts that no valid read meets a write.
 Trigger and BCR in one frame                 Both act. The trigger's crossing is taken before the BCR (Section 4.2).
 Trigger and configuration frame              Both act, since the trigger is bit 15 of any frame.

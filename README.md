@@ -100,9 +100,6 @@ Open, each with its figure in `signoff/pending`:
 
 Weaknesses found and not fixed:
 
-- The readout reads SRAM port B for pairing loads without a credit in
-  hand, while the interface manual (Section 11) says port B is read only
-  with one.
 - No specified input reaches a lag discard (the largest lag found is 988
   of 1024 crossings), so the cut flag is only seen at 0.
 - A readout with its candidate store disabled passes every bench run,
