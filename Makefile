@@ -46,6 +46,20 @@ ci:
 	bash .ci/run
 
 # ----------------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------------
+
+# Pin and supply tables of the integration notes, from the routed databases
+PIN_TOP_ODB       ?= $(call results,concentrator)/6_final.odb
+PIN_PARTITION_ODB ?= $(call results,superlayer)/6_final.odb
+
+.PHONY: pin-table
+
+pin-table:
+	TOP_ODB=$(PIN_TOP_ODB) PARTITION_ODB=$(PIN_PARTITION_ODB) OUTPUT=doc/pin_table.rst \
+	  openroad -no_splash -exit -threads 1 scripts/pin_table.tcl
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
