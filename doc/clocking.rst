@@ -108,14 +108,17 @@ built at the tree step and topped up on global-route parasitics.
 2 Measured figures
 ==================
 
-The budgets at the slow corner are 3.2 ns for the trunk, 1.6 ns inside
-the partition and 0.3 ns of margin against the 5.1 ns insertion limit.
-The figures below come from the top's route 11 and partition route 7,
-built by one ``make signoff`` with the balance by band of Section 1.1,
-from the sign-off runs' netlists and extracted parasitics linked flat
-by ``scripts/clock_report.tcl``. The arrivals at the registers of each
-level, from the clock ports, are given in the following table. The
-top's column includes the clock pins of the two event SRAMs.
+2.1 Arrivals by level
+---------------------
+
+The figures of this section come from partition route 7 and top route
+11, which one ``make signoff`` of commit b42380f built with the balance
+by band of Section 1.1. They were read from the sign-off runs'
+netlists and extracted parasitics, linked flat by
+``scripts/clock_report.tcl``, as late arrivals with the 5% derate of
+the functional mode. The arrivals at the registers of each level, from
+the clock ports, are given in the following table. The top's column
+includes the clock pins of the two event SRAMs.
 
 ========== ====== ============ ============ ========== ======== ========
 Clock      Corner Top (ns)     Partitions   Insertion  Skew     Result
@@ -127,13 +130,61 @@ core_clk   fast   1.85 to 1.99 1.87 to 2.06 2.062      0.216    pass
 bx_clk     fast   1.82 to 1.92 1.78 to 1.92 1.924      0.140    pass
 ========== ====== ============ ============ ========== ======== ========
 
-Inside the partition the ``core_clk`` registers arrive 1.803 ns after
-the partition's clock port on average at the slow corner, with a spread
-of 0.303 ns (partition route 7 sign-off), against 1.750 ns and 0.719 ns
-without the balance by band (route 5, over all levels 0.869 ns at slow).
-The mean exceeds the partition's 1.6 ns share, while the insertion over
-all levels stays 0.82 ns inside its limit. The flat timing of routes 11
-and 7 passes in both modes, with setup +0.097 ns and hold +0.058 ns.
+The flat timing of the same layouts passes in both modes, with setup
++0.097 ns and hold +0.058 ns.
+
+2.2 Split of the insertion
+--------------------------
+
+The insertion and skew limits apply over all levels, so they bind the
+sum of the top's trunk and the partition's own tree, and neither part
+has a limit of its own. The plan divided the 5.1 ns at the slow corner
+into 3.2 ns of trunk, 1.6 ns inside the partition and 0.3 ns of margin.
+The split as built is given in the following table. The trunk is the
+arrival at the input of each partition's root clock buffer, which
+stands beside the clock pin (for ``bx_clk`` the earlier of its two root
+buffers). The partition is the rest of the way to its registers, as a
+range over all four instances with the mean in parentheses. The
+figures were read in an ``sta`` session that links both levels as
+``scripts/flat_design.tcl`` does, with the arrivals at the root buffers
+printed beside those at the registers, one corner per session.
+
+======== ====== ============ ==================== ============ ========= ========== ====== ==========
+Clock    Corner Trunk (ns)   Partition from pin   Top          Insertion Margin to  Skew   Margin to
+                             (ns)                 registers    (ns)      5.1 ns     (ns)   0.6 ns
+                                                  (ns)
+======== ====== ============ ==================== ============ ========= ========== ====== ==========
+core_clk slow   2.45 to 2.50 1.47 to 1.79 (1.60)  3.91 to 4.26 4.283     0.817      0.376  0.224
+bx_clk   slow   2.44 to 2.54 1.25 to 1.43 (1.35)  3.88 to 4.09 4.089     1.011      0.390  0.210
+core_clk fast   1.23 to 1.25 0.64 to 0.81 (0.70)  1.85 to 1.99 2.062     3.038      0.216  0.384
+bx_clk   fast   1.22 to 1.27 0.56 to 0.66 (0.63)  1.82 to 1.92 1.924     3.176      0.140  0.460
+======== ====== ============ ==================== ============ ========= ========== ====== ==========
+
+At the slow corner the trunk takes 2.50 ns of the plan's 3.2 ns, and
+the partition's latest register takes its edge 1.79 ns after the pin,
+0.19 ns beyond the plan's 1.6 ns, with a mean of 1.60 ns. The shorter trunk
+more than pays for the partition, so the insertion of ``core_clk`` is
+4.283 ns and leaves 0.817 ns of margin instead of 0.3 ns. The latest
+``bx_clk`` registers are the top's own, which the balance of Section
+1.3 aims at the partition's mean arrival.
+
+Skew is the tighter limit, with 0.224 ns of ``core_clk`` margin and
+0.210 ns of ``bx_clk`` margin at the slow corner. Most of it is the
+spread inside one partition (0.318 ns for ``core_clk``, 0.165 to 0.176 ns
+for ``bx_clk``), and the four trunk leaves differ by at most 0.09 ns.
+The trunk and the partition's tree may therefore trade delay freely
+within the insertion margin, while a change of either must keep the
+partition's spread, the leaf difference and the offset of the top's
+registers together under 0.6 ns at both corners. The clock report of Section 3 holds both limits.
+
+The partition's own sign-off reads a later mean, 1.803 ns for
+``core_clk`` at the slow corner, because its constraints drive the
+clock pin with an ``sg13g2_buf_4``. That driver and its wire reach the
+root buffer 0.231 ns after the pin with a 288 ps edge, where the top's
+trunk delivers a 141 to 150 ps edge. The sign-off figure is also the
+mean of the early and late arrivals, where the table above uses the
+late ones. The partition's figures for chip integration are given in
+the Concentrator chip integration notes, Section 3.
 
 3 Measurement scripts
 =====================
@@ -224,9 +275,9 @@ layer of every trunk net must be checked after global routing.
 5 Runs
 ======
 
-The figures of Section 2 come from routed and extracted layouts of both
-levels (top route 10, partition route 5). The clock-pin slew that
-sign-off reads at the typical corner was 41 ps in the partition and
-140.8 ps in the top (route 7: 128.6 ps). The script ran at the slow and
-fast corners in the functional mode only, and the typical corner was
-not measured over both levels.
+The figures of Section 2 come from partition route 7 and top route 11
+(``make signoff`` at commit b42380f). The clock-pin slew that sign-off
+reads at the typical corner was 53.3 ps in the partition and 56.0 ps
+in the top. The flat scripts ran at the slow and fast corners in the
+functional mode only, and the typical corner was not measured over both
+levels.
