@@ -184,7 +184,7 @@ root buffer 0.231 ns after the pin with a 288 ps edge, where the top's
 trunk delivers a 141 to 150 ps edge. The sign-off figure is also the
 mean of the early and late arrivals, where the table above uses the
 late ones. The partition's figures for chip integration are given in
-the Concentrator chip integration notes, Section 3.
+the Concentrator chip integration notes, Section 3.3.
 
 3 Measurement scripts
 =====================

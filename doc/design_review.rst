@@ -33,9 +33,9 @@ R7   A BCR at crossing 2000 gave triggers in flight medium    Trigger counter on
      the new numbering and left events empty                  taking the BCR one latency later
 R8   Shifting a 0 into a reset synchronizer cleared high      Reset synchronizer passes its input through under        Scan shift simulation with all-zero, all-one
      the domain in mid-shift                                  ``test_mode``, which is constant in shift                and alternating patterns
-R9   At 1470 x 920 um the partition started near    high      Partition outline raised to about 1,100 um high and die  Floorplan report of the first synthesized
-     70% utilization                                          to about 1.45 mm (4.1:1), both set again from the first  netlist, with utilization from the floorplan
-                                                              synthesis                                                check
+R9   At 1470 x 920 um the partition started near    high      Partition outline set from the first synthesis at 52%,   Floorplan report of the first synthesized
+     70% utilization                                          1,452 x 1,300.32 um, and die 6,000 x 1,712.34 um (3.5:1) netlist, with utilization from the floorplan
+                                                                                                                       check
 R10  The top's TopMetal2 straps reached neither its high      TopMetal1 straps and Metal1 rails in the top, a Metal5   Grid check of the top and the early sign-off
      cell rails nor the event SRAMs' supply pins              grid over each event SRAM, trunks above the SRAM pin     run
                                                               edge
@@ -52,8 +52,8 @@ R14  A BCR away from the orbit wrap broke modulo    high      Ordering and match
 R15  Under uplink back-pressure the partitions      high      At most 8 outstanding triggers and 8 slots in every      backpressure_align and r6_uplink_stall
      answered different triggers                              partition, withheld triggers counted and reported
 R16  Insertion delay seemed to exceed the 4.25 ns   medium    None in the block, judged wrong because budgets count    Port-budget check after clock tree synthesis
-     uplink output budget                                     from the mean clock arrival, and a serializer insertion
-                                                              rule added
+     uplink output budget                                     from the mean clock arrival, and a serializer clock
+                                                              rule added to the integration notes
 R17  ``bx_rst_n`` alone left hits and windows of    high      Crossing reset empties reorder stages, moves read        bx_reset_flush
      the old time base in the core                            pointers, closes open windows as truncated, reads queued
                                                               ones out
@@ -86,10 +86,12 @@ R22  A hit of the first crossings after a BCR was   high      The hit FIFO's wri
      dropped                                                  first
 R23  Event SRAM read data passed a select before    medium    Each macro's read data is registered at its pins and     Top placement run
      its register and missed setup by 40 ps                   the select follows a cycle later
-R24  The 60 um channel between the SRAM columns     high      The cell rows level with the SRAM rows are removed, so   Partition routing runs B to D
-     holds 169 tracks a vertical layer against 265            no rail via stacks block the channel's tracks. Global
+R24  The 60 um channel between the SRAM columns     high      The cell rows level with the SRAM rows are removed, so   Partition routing runs B to D; partition
+     holds 169 tracks a vertical layer against 265            no rail via stacks block the channel's tracks. Global    route 7
      crossing nets                                            routing reaches 0 overflow with no layer adjustment
-                                                              and detailed routing 0 violations
+                                                              and detailed routing 0 violations. The outline of
+                                                              1,452 x 1,300.32 um is kept and held to the outline
+                                                              goal of 1,900,000 um2
 R25  The south strip is the top's only horizontal   high      Both event SRAMs stand side by side under u_sl0 and the  Top routing runs 2 and 3
      channel and cannot carry the readout and                 strip is 359 um high (die 6,000 x 1,712.34 um), so the
      configuration traffic (global routing                    logic east of u_sl0 meets no SRAM. Global routing

@@ -27,25 +27,29 @@ superlayer and is hardened once and placed four times (``u_sl0`` to
 ``u_sl3``). It has no parameter override and no identity pins, because
 the top tags every record with its source. The top ``concentrator``
 holds the downlink decoder, the time and configuration distribution,
-the event builder, the event buffer and the uplink. The planned sizes
-are given in the following table.
+the event builder, the event buffer and the uplink. The sizes of both
+levels are given in the following table.
 
-=========================== ========= ===================== ===================== ========= ==================
-Level                       Instances Cells each (estimate) After first synthesis SRAMs     Locked cell ceiling
-=========================== ========= ===================== ===================== ========= ==================
-``superlayer``              4         16,000                about 28,700          4 each    32,000
-``concentrator``, own logic 1         12,000                about 12,500          2         24,000
-Chamber                                about 76,000 in all   about 127,000         18
-=========================== ========= ===================== ===================== ========= ==================
+=========================== ========= ================ =============== =================== ========= ==================
+Level                       Instances Estimate (plan)  First synthesis Routes 7 and 11     SRAMs     Locked cell ceiling
+=========================== ========= ================ =============== =================== ========= ==================
+``superlayer``              4         16,000           28,704          29,612              4 each    32,000
+``concentrator``, own logic 1         12,000           12,475          12,810              2         24,000
+Chamber                               about 76,000     about 127,000   about 131,000       18
+=========================== ========= ================ =============== =================== ========= ==================
 
-The ceilings are twice the estimates because synthesis settings alone
-move a cell count by about half. The first synthesis onto the qualified
-cells, with scan flops and ABC buffers left out, gave the counts of the
-third column (run record of the first synthesis): the partition has
-5,579 flops against the 3,200 of the estimate, so the planned size of
-the partition is corrected to about 28,700 cells, within its ceiling. The estimates are the sizes that the
-design is held to, and the pairing-buffer depth is set against them
-(Section 4.4).
+The estimates are those of the plan. Both synthesis columns leave out
+buffers, and the second also tie cells. They give the first synthesis
+onto the
+qualified cells (run record of the first synthesis), and the size check
+of the sign-off runs of partition route 7 and top route 11, which
+``make signoff`` of commit b42380f built with the pipelined mean-timer
+of review finding R27. The partition has 5,753 scan flops on route 7
+against the 3,200 of the estimate, most of them in the window table,
+the reorder stages and the hit FIFOs that this specification requires,
+so it is nearly twice its estimate. The design is held to the locked
+ceilings, which both levels meet, and to the outline goals of Section
+8. The pairing-buffer depth is set against the estimate (Section 4.4).
 
 1.2 Partition units
 -------------------
@@ -515,28 +519,22 @@ Gray-coded FIFO pointer. These paths keep a maximum delay of one
 Each clock has its own trunk in the south strip of the top, built by
 script from placed buffers on Metal5 at double width and double
 spacing. The trunk runs from the southwest corner to the middle of the
-strip, about 3.0 mm, and branches from there as an H-tree, first
-1.5 mm each way and then 0.75 mm each way to the clock pins at the
-middle of each partition's south edge. Every partition pin therefore
-sees equal wire and buffer depth at every corner. The top's registers
-take the tree at the same leaves, behind a delay that matches the
-partition's own tree.
+strip, about 3.0 mm, and branches from there as an H-tree, first about
+1.5 mm each way and then about 0.75 mm each way to the clock pins on
+each partition's south edge. Every partition pin therefore sees equal
+wire and buffer depth at every corner. Each partition builds its own
+tree from its clock pin. The top's registers take the tree at the same
+leaves, behind a delay that matches the partition's own tree.
 
-The insertion budget at the slow corner is given in the following
-table.
-
-=============================== ==========
-Part                            Delay (ns)
-=============================== ==========
-Trunk and H-tree in the top     3.2
-Tree inside the partition       1.6
-Margin                          0.3
-Insertion limit                 5.1
-=============================== ==========
-
-Skew is held within 0.6 ns in each domain across the four partitions and
-the top. Because the sign-off command counts only the registers of the
-level under test, the project's own script measures insertion and skew
+The insertion limit of 5.1 ns and the skew limit of 0.6 ns apply in
+each domain over the four partitions and the top together, from the
+clock port to every register. They bind the sum of the trunk and the
+partition's tree, so neither part has a budget of its own, and the two
+may trade delay within the margin. The plan's starting split, the
+split as built at both corners and the margins left against both
+limits are derived in Clocking, Section 2.2.
+Because the sign-off command counts only the registers of the level
+under test, the project's own clock report measures insertion and skew
 over both levels on the flat layout.
 
 6 Resets
@@ -629,9 +627,10 @@ sit. A 60 um channel between the SRAM columns carries the vertical nets
 past the SRAMs and takes no cells. Each SRAM has a 10 um halo, and the
 columns stand flush with the core edges, so that no sliver of rows lies
 beside an SRAM where no strap would reach its rails. The input
-stages sit in a north band under the layer ports, and the readout,
-time-stream and configuration pins are on the south edge with the clock
-pins at its middle.
+stages sit in a north band under the layer ports. The time-stream,
+configuration and readout pins are on the south edge, west to east,
+with the clock, reset and test pins between the configuration and
+readout pins (x 828 to 958 um).
 
 Utilization is the standard-cell area over the core less the SRAMs,
 their halos and the channel. The first outline follows from at least
@@ -671,21 +670,28 @@ Die, with core margins of 10.08 and 11.34 um       1,452.00 x 1,300.32 um
 
 The floorplan check measured 49.7% at the floorplan and 53.1% after
 global placement on this outline (run record of the partition
-placement). The routing run showed that the 60 um channel is too narrow
-for the nets that cross the SRAM rows (review finding R24), so this
-outline is not final.
+placement). Routing then showed that the 60 um channel could not carry
+the nets that cross the SRAM rows while cell rows stood beside the
+SRAMs (review finding R24). Those rows were removed, and the outline
+was kept. It is final, and its die area of 1,888,065 um2 (partition
+route 7 sign-off) is held to the locked outline goal of at most
+1,900,000 um2. After the tree, repair and routing, the floorplan check
+of route 7 measured 63.4% (731,350 um2 of cells in 1,152,755 um2 of
+free core).
 
 8.2 Top
 -------
 
-The die of the plan was about 5.93 x 1.45 mm (4.1:1), from partitions
-of about 1,450 x 1,100 um. With the partition outline of the first
-synthesis and a south strip of 359 um it is 6,000.00 x 1,712.34 um
-(3.5:1). The four partitions stand in a row with 40 um channels between
-them, which gives a row of 4 x 1,452 + 3 x 40 = 5,928 um and a partition
-pitch of 1,492 um, about 1.5 mm. The height is made up of a 30 um north
-strip, 1,300.32 um of partitions and the south strip, with the core
-margins.
+The die is 6,000.00 x 1,712.34 um (3.5:1). Its area of 10,274,040 um2
+(top route 11 sign-off) is held to the locked outline goal of at most
+10,400,000 um2. The four partitions stand in a row with 40 um channels
+between them, which gives a row of 4 x 1,452 + 3 x 40 = 5,928 um and a
+partition pitch of 1,492 um, about 1.5 mm. The height is made up of a
+30 um north strip, 1,300.32 um of partitions and a south strip of
+359 um, with the core margins. The plan's die of about 5.93 x 1.45 mm
+(4.1:1) grew with the partition's height from the first synthesis and
+with the south strip of review finding R25, so the aspect is 3.5:1
+against the outline's 4:1.
 
 The south strip is the top's only horizontal channel, because the
 partitions block Metal1 to Metal5 and their TopMetal1 is supply. The
@@ -963,10 +969,11 @@ R16, uplink output budget against insertion delay (medium)
     arrival at the block's registers, the convention of the sign-off
     limits, so the insertion delay does not enter the budget
     (Section 7.1). The case is judged wrong under that convention. The
-    integration notes add the rule that makes it hold at the serializer,
-    whose ``core_clk`` insertion must match that of the block's uplink
-    registers within the 0.6 ns skew. Run: the port-budget check after
-    clock tree synthesis.
+    Concentrator chip integration notes, Section 3.4, add the rule that
+    makes it hold at the serializer: its ``core_clk`` registers take
+    their edge at the block's mean arrival, and any difference is taken
+    from the serializer's side of the budget. Run: the port-budget check
+    after clock tree synthesis.
 
 R17, reset of ``bx_clk`` alone (high)
     A crossing reset restarted the counters but left hits and windows
