@@ -39,17 +39,17 @@ Chamber                               about 76,000     about 127,000   about 131
 =========================== ========= ================ =============== =================== ========= ==================
 
 The estimates are those of the plan. Both synthesis columns leave out
-buffers, and the second also tie cells. They give the first synthesis
-onto the
-qualified cells (run record of the first synthesis), and the size check
-of the sign-off runs of partition route 7 and top route 11, which
-``make signoff`` of commit b42380f built with the pipelined mean-timer
-of review finding R27. The partition has 5,753 scan flops on route 7
-against the 3,200 of the estimate, most of them in the window table,
-the reorder stages and the hit FIFOs that this specification requires,
-so it is nearly twice its estimate. The design is held to the locked
-ceilings, which both levels meet, and to the outline goals of Section
-8. The pairing-buffer depth is set against the estimate (Section 4.4).
+buffers, and the second also tie cells. The first is the synthesis onto
+the qualified cells (run record of the first synthesis), and the second
+the size check of the sign-off runs of partition route 7 and top route
+11, which ``make signoff`` of commit b42380f built with the pipelined
+mean-timer of review finding R27. The partition has 5,753 scan flops on
+route 7 against the 3,200 of the estimate, most of them in the window
+table, the reorder stages and the hit FIFOs that this specification
+requires, so it is nearly twice its estimate. The design is held to the
+locked ceilings, which both levels meet, and to the outline goals of
+Section 8. The pairing-buffer depth is set against the estimate (Section
+4.4).
 
 1.2 Partition units
 -------------------
@@ -970,7 +970,7 @@ R16, uplink output budget against insertion delay (medium)
     limits, so the insertion delay does not enter the budget
     (Section 7.1). The case is judged wrong under that convention. The
     Concentrator chip integration notes, Section 3.4, add the rule that
-    makes it hold at the serializer: its ``core_clk`` registers take
+    makes it hold at the serializer. Its ``core_clk`` registers must take
     their edge at the block's mean arrival, and any difference is taken
     from the serializer's side of the budget. Run: the port-budget check
     after clock tree synthesis.
