@@ -679,6 +679,22 @@ route 7 sign-off) is held to the locked outline goal of at most
 of route 7 measured 63.4% (731,350 um2 of cells in 1,152,755 um2 of
 free core).
 
+Nets between the bands cross the SRAM rows in the channel only. Over an
+SRAM, Metal3 and about 95% of Metal4 are the macro's own obstruction and
+supply, and the SRAM grid's Metal5 straps take a quarter of Metal5, so
+the global router's count of tracks there is not one that the detailed
+router can use. Metal4 and Metal5 are therefore closed to signal wires
+over every SRAM from the floorplan on, and only the Metal2 pin access
+enters an SRAM's outline. The floorplan check holds the rule on every
+database it reads: both keep-outs over each SRAM, no signal wire above
+Metal2 over an SRAM, and no more nets crossing a row than the channel
+has Metal2 and Metal4 tracks (288). On the placed database of partition
+route 7, 279 nets cross the south row and 235 the north row, 97% and 82%
+of the channel. Route 7's own detailed route kept every wire off the
+SRAMs, and its ECO, which then routed every net again with congestion
+allowed, laid four nets over them, one of which (``net1196``, from
+``time_bx[2]`` to its entry register) shorted to the straps.
+
 8.2 Top
 -------
 

@@ -32,6 +32,8 @@ HALO_UM           = 10.0
 CHANNEL_UM        = 60.0
 TOP_CHANNEL_MAX   = 50.0
 SIGNAL_TOP        = {"superlayer": "Metal5", "concentrator": "TopMetal1"}
+SRAM_KEEPOUT_LAYERS = ["Metal4", "Metal5"]
+CHANNEL_LAYERS    = ["Metal2", "Metal4"]
 LAYER_ORDER       = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -64,6 +66,11 @@ def um(value, dbu):
 
 def overlap(box, x1, y1, x2, y2):
     return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
+
+
+def overlap_open(box, other):
+    x1, y1, x2, y2 = box
+    return min(x2, other.xMax()) > max(x1, other.xMin()) and min(y2, other.yMax()) > max(y1, other.yMin())
 
 
 def layer_of(name):
@@ -367,6 +374,97 @@ def check_superlayer(report, block, macros):
     order = sorted(centers, key=centers.get)
     report.check(order == [0, 2, 3, 1], "layer ports west to east in the order %s (expected 0 2 3 1)"
                  % " ".join(str(lane) for lane in order))
+    check_sram_rows(report, block, macros)
+
+
+def net_pins(net, dbu):
+    points = []
+    for iterm in net.getITerms():
+        box = iterm.getInst().getBBox()
+        points.append(((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0))
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        points.append(((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0))
+    return points
+
+
+def wire_boxes(net):
+    boxes = []
+    wire = net.getWire()
+    if wire is None:
+        return boxes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            if not shape.isVia():
+                boxes.append((piece.layer.getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return boxes
+
+
+def check_sram_rows(report, block, macros):
+    """Nets between the bands cross the SRAM rows in the centre channel only."""
+    dbu = block.getDbUnitsPerMicron()
+    srams = [m.getBBox() for m in macros if m.getMaster().getName() == SRAM]
+    if len(srams) != 4:
+        report.check(False, "SRAM rows: %d SRAMs, 4 expected" % len(srams))
+        return
+
+    # Keep-outs on Metal4 and Metal5 over every SRAM
+    for layer in SRAM_KEEPOUT_LAYERS:
+        covered = 0
+        for sram in srams:
+            for obstruction in block.getObstructions():
+                box = obstruction.getBBox()
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == layer and \
+                        box.xMin() <= sram.xMin() and box.yMin() <= sram.yMin() and \
+                        box.xMax() >= sram.xMax() and box.yMax() >= sram.yMax():
+                    covered += 1
+                    break
+        report.check(covered == len(srams), "%s routing keep-out over %d of %d SRAMs" % (layer, covered, len(srams)))
+
+    # Signal wires over an SRAM above its Metal2 pin access
+    over = set()
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        for layer, x1, y1, x2, y2 in wire_boxes(net):
+            if layer in ("Metal1", "Metal2"):
+                continue
+            if any(overlap_open((x1, y1, x2, y2), s) for s in srams):
+                over.add(net.getName())
+                break
+    report.check(not over, "%d signal nets with wires over an SRAM above Metal2 %s"
+                 % (len(over), " ".join(sorted(over)[:4])))
+
+    # Crossing nets against the vertical tracks of the channel
+    rows = {}
+    for sram in srams:
+        rows.setdefault(sram.yMin(), []).append(sram)
+    for bottom, pair in sorted(rows.items()):
+        pair.sort(key=lambda b: b.xMin())
+        top = pair[0].yMax()
+        x1, x2 = pair[0].xMax(), pair[1].xMin()
+        crossing = 0
+        for net in block.getNets():
+            if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            points = net_pins(net, dbu)
+            if any(y < bottom for _, y in points) and any(y > top for _, y in points):
+                crossing += 1
+        tracks = 0
+        for layer in CHANNEL_LAYERS:
+            grid = block.findTrackGrid(block.getDataBase().getTech().findLayer(layer))
+            if grid is None:
+                report.check(False, "no %s track grid" % layer)
+                continue
+            tracks += sum(1 for x in grid.getGridX() if x1 < x < x2)
+        report.check(0 < tracks and crossing <= tracks,
+                     "SRAM row at y %.0f um: %d nets cross it, %d vertical tracks in the channel (%.0f%%)"
+                     % (um(bottom, dbu), crossing, tracks, 100.0 * crossing / max(tracks, 1)))
 
 
 # ----------------------------------------------------------------------------

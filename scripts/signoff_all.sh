@@ -78,5 +78,5 @@ for corner in slow fast; do
 done
 wait "${shift_run}" || failed=$((failed + 1))
 
-echo "signoff_all: $(grep -c ' pass ' "${log}") passed, ${failed} failed"
+echo "signoff_all: $(grep -c ' pass ' "${log}") passed, ${failed} failed in ${SECONDS} s" | tee -a "${log}"
 [ "${failed}" -eq 0 ]
