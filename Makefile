@@ -55,3 +55,12 @@ signoff:
 
 clean-signoff:
 	rm -rf build/signoff
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/views,
+# written from the signed-off databases and read back, and the
+# qualified-cell list
+include flow/views/views.mk
