@@ -84,7 +84,8 @@ def session_verdict(results, level, check, text, completed, log_path):
     lines = warnings(text)
     found = figures(text)
     if not completed or "done" not in found:
-        results.add(level, check, False, "session did not complete, see " + log_path)
+        first = lines[0].strip() if lines else "see " + log_path
+        results.add(level, check, False, "session did not complete: " + first)
         return None
     if lines:
         results.add(level, check, False, "%d warning or error lines, first: %s" % (len(lines), lines[0].strip()))
@@ -231,7 +232,8 @@ def check_netlist(results, views, level, platform, work, name, pins):
     cells = re.search(r"^\s*(\d+) cells$", stat, re.M)
     ports = re.search(r"^\s*(\d+) port bits$", stat, re.M)
     if not completed or not cells or not ports:
-        results.add(level, check, False, "not read, see " + log_path)
+        first = lines[0] if lines else "see " + log_path
+        results.add(level, check, False, "not read: " + first)
         return
     if lines:
         results.add(level, check, False, "%d warning or error lines, first: %s" % (len(lines), lines[0]))
