@@ -39,7 +39,7 @@ setup: $(PLATFORM_QC)/config.mk
 
 $(PLATFORM_QC)/config.mk: $(call inputs,platform,setup,$(FLOW_ROOT)/scripts/qualified_cells.py)
 	cd $(FLOW_ROOT) && python3 scripts/qualified_cells.py \
-	  --platform $(PLATFORM_QC) --list flow/qualified_cells.csv
+	  --platform $(PLATFORM_QC) --list $(PLATFORM_QC)/cells.csv
 
 # ----------------------------------------------------------------------------
 # Stages

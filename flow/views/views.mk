@@ -64,6 +64,7 @@ $(VIEWS)/qualified_cells.csv: $(FLOW_ROOT)/flow/qualified_cells.csv
 	cp $< $@
 
 views: $(foreach level,$(VIEW_LEVELS),$(call level_views,$(level))) $(VIEWS)/qualified_cells.csv
+	cd $(FLOW_ROOT) && python3 scripts/cell_list.py --platform $(PLATFORM_QC) --output $(VIEWS)/qualified_cells.csv --check
 	cd $(FLOW_ROOT) && python3 scripts/read_views.py $(VIEWS) --platform $(PLATFORM_QC) --jobs $(NUM_CORES)
 
 # The list is generated from the kit, the specification and the qualified
