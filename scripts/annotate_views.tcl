@@ -38,6 +38,7 @@ set report [sta::redirect_string_end]
 # load (an unused SRAM output, a tree's dummy load, an unread input)
 set loaded 0
 set unloaded 0
+set unresolved 0
 set section ""
 foreach line [split $report "\n"] {
   if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section] } {
@@ -50,8 +51,12 @@ foreach line [split $report "\n"] {
   set pin [get_pins -quiet $name]
   if { $pin != "" } {
     set nets [get_nets -quiet -of_objects $pin]
-  } else {
+  } elseif { [get_ports -quiet $name] != "" } {
     set nets [get_nets -quiet $name]
+  } else {
+    incr unresolved
+    puts "unannotated driver not found: $name"
+    continue
   }
   set loads 0
   foreach net $nets {
@@ -63,13 +68,16 @@ foreach line [split $report "\n"] {
   }
   if { $loads > 0 } {
     incr loaded
-    puts "view spef.unannotated_net_with_load $name"
+    if { $loaded <= 20 } {
+      puts "unannotated net with load at $name"
+    }
   } else {
     incr unloaded
   }
 }
 puts "view spef.unannotated_with_load $loaded"
 puts "view spef.unannotated_without_load $unloaded"
+puts "view spef.unannotated_not_found $unresolved"
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -254,11 +254,12 @@ def check_annotation(results, views, level, platform, work, corner, mode):
     if found is None:
         return
     passed = (int(found["spef.unannotated_with_load"]) == 0 and int(found["spef.partially_unannotated"]) == 0
-              and int(found["sdc.clocks"]) == 2)
+              and int(found["spef.unannotated_not_found"]) == 0 and int(found["sdc.clocks"]) == 2)
     results.add(level, check, passed,
-                "%s unannotated with load, %s partially, %s drivers without load, %s clocks"
+                "%s unannotated with load, %s partially, %s drivers without load, %s not found, %s clocks"
                 % (found["spef.unannotated_with_load"], found["spef.partially_unannotated"],
-                   found["spef.unannotated_without_load"], found["sdc.clocks"]))
+                   found["spef.unannotated_without_load"], found["spef.unannotated_not_found"],
+                   found["sdc.clocks"]))
 
 
 def check_level(views, level, platform, jobs):
