@@ -32,3 +32,4 @@ route 10 (downlink hold in the ECO),concentrator,GDS and full sign-off with the 
 route 6 (make signoff at 64b8753),superlayer,GDS and views; stopped during the top's route after the RTL change,+0.110 after the ECO,0,+0.075 after the ECO,0,0 (router),-,superlayer_route7.rst
 route 7 (make signoff at b42380f),superlayer,GDS and full sign-off: FAIL on routing and LVS,+0.097 at sign-off,0,+0.064 at sign-off,0,43 shorts of one net (router); 0 (deck),731350,superlayer_route7.rst
 route 11 (make signoff at b42380f),concentrator,GDS; sign-off not finished at the stop (26 checks passed; deck and LVS running),+0.907 after the ECO; flat +0.097,0,+0.080 after the ECO; flat +0.058,0,0 (router),-,concentrator_route11.rst
+views 1 (databases of make signoff at b42380f),both,hand-off views built and read back: PASS,-,-,-,-,-,-,views.rst
