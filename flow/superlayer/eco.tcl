@@ -4,12 +4,13 @@
 
 source [file join [file dirname [info script]] eco_views.tcl]
 
-# The router's own result stays untouched, so this step can run again
+# The router's own result stays untouched, so this step can run again. Its
+# parasitics come from a session of their own (eco_extract.tcl).
 read_routed $results/5_3_fillcell.odb
+read_scaled_parasitics eco_before
 set block [ord::get_db_block]
-
-extract_and_read eco_before
 report_state "routed database"
+file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 # The timer's own figures are in seconds
 set setup_slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
@@ -18,9 +19,11 @@ set electrical  [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
   $setup_slack $hold_slack $electrical]
 
+# With nothing to repair the router's own report stands for this step
 if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 } {
   puts "eco: nothing to repair"
   file copy -force $results/5_3_fillcell.odb $::env(OBJECTS_DIR)/5_4_eco_routed.odb
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   exit
 }
 
@@ -29,9 +32,14 @@ if { $setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 } {
 # ----------------------------------------------------------------------------
 
 # Fill cells come out so that new and resized cells find room. The masters
-# of the other cells are recorded, so that only what changed is legalized.
+# of the other cells and the pin count of every net are recorded, so that
+# only what changed is legalized and routed again.
 remove_fillers
 set before [cell_masters]
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
 
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
@@ -46,34 +54,40 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set changed [legalize_changed $before]
 puts "eco: [llength $changed] cells added or resized"
 
-# The channel between the SRAM columns has no spare tracks, and the maze
-# router's overflow rounds over it ran for over 20 minutes on a few hundred
-# nets. Leftover overflow is left to the detailed router.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
-
-# Diodes go in on the new guides before the detailed route, as at global
-# route in the flow. Repaired after the detailed route only, 34 nets took
-# 79 diodes and the router then stalled at 75 violations.
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -allow_congestion -diode_only
-
-# Every signal wire is rebuilt from the new guides. An incremental detailed
-# route here cannot read back its own planar access wires at the SRAM pins
-# and the ports (DRT-1010, non-orthogonal wire), and with those nets routed
-# again it laid new wires over the kept ones of every other net (448,820
-# violations after its first round).
-set rerouted 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# Only the nets at added or resized cells, and nets that gained or lost
+# pins, lose their wires. The rest keep the router's wiring.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
   }
 }
-puts "eco: $rerouted nets routed again"
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && [dict exists $pins_before $name]
+       && [dict get $pins_before $name] != [llength [$net getITerms]] } {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Antenna diodes wait for the last session. Placed on the new guides ahead
+# of this route, one left a kept clock buffer's output with no access point
+# (DRT-1231 on clkbuf_leaf_13_clock_band_root_0_net/X, partition route 7).
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [info exists ::env(OR_SEED)] } {
   lappend route_args -or_seed $::env(OR_SEED)

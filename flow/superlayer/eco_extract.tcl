@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_extract.tcl : parasitics of the rerouted partition
+# eco_extract.tcl : parasitics of a routed partition for its ECO
 # ============================================================================
 
 # A session of its own, since the extraction rewrites the routed wires:
@@ -7,6 +7,6 @@
 # (DRT-1010) and the minimum-area patches are lost
 source [file join [file dirname [info script]] eco_views.tcl]
 
-read_routed $::env(OBJECTS_DIR)/5_4_eco_routed.odb
-extract_and_read eco_rerouted
-report_state "after the reroute"
+read_routed $::env(ECO_DATABASE)
+extract_and_read $::env(ECO_PARASITICS)
+report_state "extracted $::env(ECO_PARASITICS)"

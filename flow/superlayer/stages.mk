@@ -65,16 +65,20 @@ $(call stamp,superlayer,route): $(call inputs,superlayer,route,$(call stamp,supe
 	touch $@
 
 # Setup, hold and electrical misses left after routing are repaired on the
-# routed database. The first session reads the router's 5_3_fillcell.odb
-# and reroutes. The rerouted wires are extracted in a session of their
-# own, and the last one repairs on them, routes the touched nets again,
+# routed database. The router's 5_3_fillcell.odb is extracted in a session
+# of its own, and the next one repairs on those parasitics and routes the
+# touched nets again. The result is extracted once more, and the last
+# session repairs SRAM input slews on it, routes the touched nets again,
 # repairs antennas, places fill and writes 5_route.odb for the finishing
-# stage. The reroute has a stamp of its own, so an edit of the later
+# stage. The repair has a stamp of its own, so an edit of the later
 # sessions does not run it again.
 $(call stamp,superlayer,eco): $(call inputs,superlayer,eco,$(call stamp,superlayer,route) $(SL_DIR)/eco.tcl \
-  $(SL_DIR)/eco_views.tcl $(FLOW_ROOT)/flow/common/eco_common.tcl $(SL_DIR)/route_layers.tcl \
-  $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
-	rm -f $(SL_OBJECTS)/5_4_eco_routed.odb
+  $(SL_DIR)/eco_extract.tcl $(SL_DIR)/eco_views.tcl $(FLOW_ROOT)/flow/common/eco_common.tcl \
+  $(SL_DIR)/route_layers.tcl $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
+	rm -f $(SL_OBJECTS)/5_4_eco_routed.odb $(SL_OBJECTS)/eco_before_slow.spef $(SL_OBJECTS)/eco_before_fast.spef
+	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_DATABASE=$(SL_RESULTS)/5_3_fillcell.odb ECO_PARASITICS=eco_before)
+	test -f $(SL_OBJECTS)/eco_before_fast.spef
 	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	test -f $(SL_OBJECTS)/5_4_eco_routed.odb
 	touch $@
@@ -84,7 +88,8 @@ $(call stamp,superlayer,eco_finish): $(call inputs,superlayer,eco_finish,$(call 
   $(FLOW_ROOT)/flow/common/eco_common.tcl $(SL_DIR)/route_layers.tcl \
   $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
 	rm -f $(SL_RESULTS)/5_4_eco.odb $(SL_OBJECTS)/eco_rerouted_slow.spef $(SL_OBJECTS)/eco_rerouted_fast.spef
-	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract)
+	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	  ECO_DATABASE=$(SL_OBJECTS)/5_4_eco_routed.odb ECO_PARASITICS=eco_rerouted)
 	test -f $(SL_OBJECTS)/eco_rerouted_fast.spef
 	$(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=5_6_eco_finish)
 	test -f $(SL_RESULTS)/5_4_eco.odb
