@@ -25,8 +25,21 @@ and mutants, 26 of 30 and 18 of 20), while the deck and LVS were still
 running after 35 minutes. The deck took 14 minutes on route 10, when
 the partition's own run had passed and the partition was a black box.
 The partition's run of route 7 failed, so the levels check will fail,
-and the deck probably runs through the partitions as well. No verdict
-and no report were written.
+and the deck probably runs through the partitions as well.
+
+The run went on after the stop of that session and ended with a verdict
+(``build/signoff/signoff_concentrator.log`` of the run):
+
+::
+
+   ERROR lvs          11 of 12 items passed, 716 s
+           error inside/superlayer: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   PASS  drc          3 of 3 items passed, 3312 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL concentrator (not signed off): 27 passed; failed: lvs, levels; not applicable: lock, frozen, rebuilt, faults, record
+
+The deck passed with the main rules in 55 minutes. LVS stopped at the
+partition, whose own run had failed, so the top's LVS was not judged.
 
 3 Project checks
 ================
@@ -72,6 +85,6 @@ layout pair within the specification's 0.6 ns at both corners.
 4 Open
 ======
 
-The top's deck and LVS, its verdict and the time of an uninterrupted
-``make signoff`` are not recorded. The levels check stays open until the partition's routing is
-fixed.
+The top's LVS and its levels check stay open until the partition's own
+run passes. The time of an uninterrupted ``make signoff`` is not
+recorded for this run.

@@ -31,5 +31,7 @@ route 9 (SRAM clock delay in make),concentrator,GDS and full sign-off with the d
 route 10 (downlink hold in the ECO),concentrator,GDS and full sign-off with the deck,+0.545 at sign-off,0,+0.077 at sign-off; +0.051 flat,0,0 (router); 0 (deck),591727,concentrator_route9.rst
 route 6 (make signoff at 64b8753),superlayer,GDS and views; stopped during the top's route after the RTL change,+0.110 after the ECO,0,+0.075 after the ECO,0,0 (router),-,superlayer_route7.rst
 route 7 (make signoff at b42380f),superlayer,GDS and full sign-off: FAIL on routing and LVS,+0.097 at sign-off,0,+0.064 at sign-off,0,43 shorts of one net (router); 0 (deck),731350,superlayer_route7.rst
-route 11 (make signoff at b42380f),concentrator,GDS; sign-off not finished at the stop (26 checks passed; deck and LVS running),+0.907 after the ECO; flat +0.097,0,+0.080 after the ECO; flat +0.058,0,0 (router),-,concentrator_route11.rst
+route 11 (make signoff at b42380f),concentrator,GDS and full sign-off: FAIL on LVS (the partition not shown clean) and levels; deck clean after 3312 s,+0.907 after the ECO; flat +0.097,0,+0.080 after the ECO; flat +0.058,0,0 (router),-,concentrator_route11.rst
 views 1 (databases of make signoff at b42380f),both,hand-off views built and read back: PASS,-,-,-,-,-,-,views.rst
+keep-out trial (commit 3390857),superlayer,global route,+0.010 after the route's repair,0,+0.080 after the route's repair,0,-,-,superlayer_sram_rows.rst
+incremental ECO trial (route 7's routed database),superlayer,ECO and its last session,+0.127 (ECO extraction),0,+0.080 (ECO extraction),-,0 (router),-,superlayer_sram_rows.rst
