@@ -69,7 +69,8 @@ further faults in the plan as written. They are listed in the following
 table in the same form. R24 and R25 change the floorplan of the plan,
 and R27 changes the mean-timer and the readout after the RTL freeze.
 R28 was found by comparing the readout RTL with the interface manual,
-and it changes the manual alone.
+and it changes the manual alone. R29, R30 and R32 come from a review of
+the routed design of partition route 7 and top route 11.
 
 ==== ============================================== ========= ======================================================== ============================================
 ID   Failing case                                   Severity  Fix or reason                                            Covered by
@@ -116,4 +117,19 @@ R28  With the event builder holding all 16 credits, low       None in the RTL. A
                                                               without a credit, and the discard pointer never passes
                                                               the window's words. The manual now gives the credit
                                                               rule for hit reads alone
+R29  Route 7's ECO laid net1196 (time_bx[2] to its  high      Metal4 and Metal5 are closed to signal wires over every  Floorplan check on every partition database
+     entry register) over the south SRAM row, where           SRAM after the power grid, so every crossing takes the   (fails on route 7's); SRAM-row record;
+     the global router counted gaps in Metal4 and             channel. The floorplan check holds both keep-outs, no    partition route 8
+     Metal5, and the router left 43 shorts with the           signal wire above Metal2 over an SRAM, and at most as
+     straps                                                   many crossing nets as the channel's 288 Metal2 and
+                                                              Metal4 tracks
+R30  The partition ECO removed every signal wire    medium    The router's database is extracted in a session of its   ECO trial on route 7's database (SRAM-row
+     and routed all 39,009 nets again from guides             own and the ECO routes only the nets at added or resized record); partition route 8
+     laid with congestion allowed (43 min), which             cells (595 on route 7's database, 0 violations after 5
+     is how net1196 left the channel                          rounds). Antenna diodes wait for the last session, which
+                                                              stops on any router violation
+R32  The die is 6,000 x 1,712 um (3.5:1) against    low       Open. A 4:1 die needs partitions of about 1,560 x 1,210  Pending list, row outline
+     the plan's outline of about 4:1                          um, which would also widen the channel to about 170 um.
+                                                              The trial at global route of both levels has not been
+                                                              run, and the 3.5:1 outline stays
 ==== ============================================== ========= ======================================================== ============================================
