@@ -26,10 +26,12 @@ results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 # ORFS follows file times, and a new checkout gives every file a new time.
 # Each stage therefore depends on a digest of the repository files that it
 # reads, which is rewritten only when their content changes, and on the
-# build files before it by time. Stages run through ORFS's do- targets,
-# which do not look at file times.
-inputs = $(shell python3 $(FLOW_ROOT)/scripts/input_digest.py $(FLOW_BUILD)/digests/$(1).$(2) \
-  $(filter-out $(FLOW_BUILD)/%,$(3))) $(filter $(FLOW_BUILD)/%,$(3))
+# build files before it by time. The digest holds names relative to the
+# repository, so a checkout at another path that shares the build folder
+# reuses its stages. Stages run through ORFS's do- targets, which do not
+# look at file times.
+inputs = $(shell python3 $(FLOW_ROOT)/scripts/input_digest.py --root $(FLOW_ROOT) \
+  $(FLOW_BUILD)/digests/$(1).$(2) $(filter-out $(FLOW_BUILD)/%,$(3))) $(filter $(FLOW_BUILD)/%,$(3))
 
 # ----------------------------------------------------------------------------
 # Qualified platform

@@ -3,37 +3,53 @@
 # input_digest.py : content digest of a flow stage's inputs
 # ============================================================================
 
+import argparse
 import hashlib
 import os
-import sys
+
+
+def input_name(path, root):
+    # Only the name inside the repository counts, so that a checkout at
+    # another path gives the same digest. A file outside it (partition views
+    # given as PARTITION) is known by its file name and its content.
+    relative = os.path.relpath(path, root)
+    if relative == os.pardir or relative.startswith(os.pardir + os.sep):
+        return "outside/" + os.path.basename(path)
+    return relative.replace(os.sep, "/")
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: input_digest.py DIGEST_FILE [INPUT ...]")
-    digest_path = sys.argv[1]
-    inputs = sorted(set(sys.argv[2:]))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", required=True, help="repository root")
+    parser.add_argument("digest_path")
+    parser.add_argument("inputs", nargs="*")
+    args = parser.parse_args()
 
-    digest = hashlib.sha256()
-    for path in inputs:
-        digest.update(path.encode() + b"\0")
+    root = os.path.abspath(args.root)
+    entries = []
+    for path in {os.path.abspath(path) for path in args.inputs}:
         if os.path.isfile(path):
             with open(path, "rb") as handle:
-                digest.update(hashlib.sha256(handle.read()).digest())
+                content = hashlib.sha256(handle.read()).digest()
         else:
-            digest.update(b"missing")
+            content = b"missing"
+        entries.append((input_name(path, root), content))
+
+    digest = hashlib.sha256()
+    for name, content in sorted(entries):
+        digest.update(name.encode() + b"\0" + content)
     text = digest.hexdigest() + "\n"
 
     # Rewritten only on a change, so that make sees the content, not the date
     old = None
-    if os.path.isfile(digest_path):
-        with open(digest_path) as handle:
+    if os.path.isfile(args.digest_path):
+        with open(args.digest_path) as handle:
             old = handle.read()
     if old != text:
-        os.makedirs(os.path.dirname(digest_path), exist_ok=True)
-        with open(digest_path, "w") as handle:
+        os.makedirs(os.path.dirname(args.digest_path), exist_ok=True)
+        with open(args.digest_path, "w") as handle:
             handle.write(text)
-    print(digest_path)
+    print(args.digest_path)
 
 
 if __name__ == "__main__":
