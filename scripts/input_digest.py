@@ -40,15 +40,19 @@ def main():
         digest.update(name.encode() + b"\0" + content)
     text = digest.hexdigest() + "\n"
 
-    # Rewritten only on a change, so that make sees the content, not the date
+    # Rewritten only on a change, so that make sees the content, not the
+    # date. The new file is renamed into place, because CI runs two makes
+    # on one build folder and either may read it while the other writes.
     old = None
     if os.path.isfile(args.digest_path):
         with open(args.digest_path) as handle:
             old = handle.read()
     if old != text:
         os.makedirs(os.path.dirname(args.digest_path), exist_ok=True)
-        with open(args.digest_path, "w") as handle:
+        partial = "%s.%d" % (args.digest_path, os.getpid())
+        with open(partial, "w") as handle:
             handle.write(text)
+        os.replace(partial, args.digest_path)
     print(args.digest_path)
 
 
