@@ -28,6 +28,11 @@ module superlayer_tb;
   localparam int  BUILDER_BLOCKS  = 3;
   localparam int  BUILDER_CYCLES  = 9;
   localparam int  TRACK_PER_MILLE = 11;
+  localparam int  CANDIDATE_STORE = 4;
+  localparam int  STORE_CYCLES    = 10;
+  localparam int  FREE_OWED       = 8;
+  localparam int  LAG_LIMIT       = 1024;
+  localparam int  LAG_LATENCY     = 1100;
 
   // Register map
   localparam logic [7:0] ADDR_WINDOW     = 8'h00;
@@ -65,6 +70,7 @@ module superlayer_tb;
     int start;
     int length;
     bit truncated;
+    bit cut;
     bit dropped;
     int epoch;
     int t0;
@@ -182,6 +188,7 @@ module superlayer_tb;
   bit     trigger_plan     [int];
   bit     trigger_drop     [int];
   bit     trigger_truncate [int];
+  bit     trigger_cut      [int];
   int     epoch = 0;
   int     trigger_count  = 0;
   int     withheld_count = 0;
@@ -201,6 +208,7 @@ module superlayer_tb;
   hit_t   taken      [4][$];
   int     transfers  [4];
   int     overflow_expected [4];
+  int     lag_expected      [4];
 
   // Readout
   trigger_t    triggers [$];
@@ -240,6 +248,11 @@ module superlayer_tb;
   int          second_pass_waits  = 0;
   bit          sparse_ports       = 1'b0;
 
+  // Block time
+  longint      block_first        = 0;
+  int          owed_peak          = 0;
+  int          timed_blocks       = 0;
+
   // Configuration
   request_t    cfg_queue [$];
   request_t    read_due  [longint];
@@ -252,6 +265,7 @@ module superlayer_tb;
       presenting[layer]        = 1'b0;
       transfers[layer]         = 0;
       overflow_expected[layer] = 0;
+      lag_expected[layer]      = 0;
     end
   end
 
@@ -392,6 +406,7 @@ module superlayer_tb;
       record.start     = start;
       record.length    = reg_window;
       record.truncated = trigger_truncate[entry];
+      record.cut       = trigger_cut.exists(entry) && trigger_cut[entry];
       record.dropped   = trigger_drop[entry];
       record.epoch     = epoch;
       record.t0        = reg_t0;
@@ -524,7 +539,7 @@ module superlayer_tb;
 
     // Words of the block
     for (int layer = 0; layer < 4; layer++) begin
-      predicted.push_back({5'd25, 2'd0, 2'(layer), record.truncated, 1'b0, predicted_loss, 10'd0,
+      predicted.push_back({5'd25, 2'd0, 2'(layer), record.truncated, record.cut, predicted_loss, 10'd0,
                            10'(hits[layer].size())});
       foreach (hits[layer][index]) predicted.push_back(hits[layer][index].word);
     end
@@ -532,7 +547,7 @@ module superlayer_tb;
     foreach (candidates[index]) begin
       if (index < CANDIDATE_MAX) predicted.push_back(candidates[index]);
     end
-    predicted.push_back({5'd30, 4'd0, record.truncated, 1'b0, predicted_loss, 12'd0,
+    predicted.push_back({5'd30, 4'd0, record.truncated, record.cut, predicted_loss, 12'd0,
                          8'(predicted.size() - predicted_heads)});
   endfunction
 
@@ -544,6 +559,8 @@ module superlayer_tb;
   function automatic void check_block();
     trigger_t record;
     int       sent;
+    int       span;
+    int       limit;
 
     if (next_record() >= triggers.size()) begin
       fail($sformatf("block of %0d words with no trigger", block.size()));
@@ -571,6 +588,19 @@ module superlayer_tb;
       end
     end
     blocks_checked++;
+
+    // A block with its candidates in the store, and a credit in hand for every word, may take at
+    // most N + C + 10 cycles from its first layer header to its trailer
+    if (predicted_found <= CANDIDATE_STORE && owed_peak <= FREE_OWED) begin
+      span  = int'(core_cycle - block_first) + 1;
+      limit = (predicted_heads - 4) + (predicted.size() - 1 - predicted_heads) + STORE_CYCLES;
+      timed_blocks++;
+      if (span > limit) begin
+        fail($sformatf("block of trigger %0d took %0d cycles, at most %0d with %0d candidates in the store",
+                       record.start, span, limit, predicted_found));
+      end
+    end
+    owed_peak = owed;
 
     // Candidate statistics of the run
     sent = predicted.size() - 1 - predicted_heads;
@@ -638,6 +668,7 @@ module superlayer_tb;
       fail($sformatf("word %0d sent with %0d credits returned", received, returned));
     end
     owed++;
+    if (owed > owed_peak) owed_peak = owed;
 
     // Bench-side fault: +corrupt=N flips one drift-time bit of the Nth candidate received
     word = evt_data;
@@ -646,6 +677,7 @@ module superlayer_tb;
       if (corrupt_candidate == 0) word[10] = ~word[10];
     end
     block.push_back({evt_last, word});
+    if (block.size() == 1) block_first = core_cycle;
 
     // Hold the credits while the candidates are due
     if (stall_at > 0 && block.size() == stall_at) begin
@@ -850,6 +882,7 @@ module superlayer_tb;
     received    = 0;
     returned    = 0;
     owed        = 0;
+    owed_peak   = 0;
     next_block  = triggers.size();
     release_due.delete();
     stall_cap   = UNLIMITED;
@@ -865,6 +898,7 @@ module superlayer_tb;
       taken[layer].delete();
       transfers[layer] = 0;
       overflow_expected[layer] = 0;
+      lag_expected[layer] = 0;
     end
   endfunction
 
@@ -984,7 +1018,7 @@ module superlayer_tb;
       late_read = int'(value);
       read_reg(ADDR_OVERFLOW + 8'(layer), value);
       overflow_read = int'(value);
-      expect_reg(ADDR_LAG + 8'(layer), 16'd0);
+      expect_reg(ADDR_LAG + 8'(layer), 16'(lag_expected[layer]));
       $display("layer %0d: %0d taken, hits %0d, late %0d, overflow %0d",
                layer, transfers[layer], hits_read, late_read, overflow_read);
       if (hits_read + late_read + overflow_read != transfers[layer] - masked) begin
@@ -1011,7 +1045,8 @@ module superlayer_tb;
 
   task automatic finish_run();
     wait_cycles(4);
-    $display("%0d blocks checked, %0d words, %0d errors", blocks_checked, received, error_count);
+    $display("%0d blocks checked, %0d words, %0d timed with candidates in the store, %0d errors",
+             blocks_checked, received, timed_blocks, error_count);
     if (error_count == 0) $display("BENCH PASS");
     else                  $display("BENCH FAIL");
     $finish;
@@ -1154,6 +1189,14 @@ module superlayer_tb;
     send_word(3, 160, {5'd26, 12'd160, 15'd0}, 160, LATE);
     send_word(1, 170, {5'd31, 12'd170, 15'h7FFF}, 170, LATE);
 
+    // Words far outside the range: 514 late, below crossing 512 so that the number wraps the orbit and
+    // above it, and at crossing 1024 the number one below the orbit length, 1025 late
+    for (int layer = 0; layer < 4; layer++) begin
+      send_hit(layer, 180 + layer, tube_for(layer, 4), LATE, 514);
+      send_hit(layer, 530 + layer, tube_for(layer, 5), LATE, 514);
+      send_word(layer, 1024 + 2 * layer, {5'(tube_for(layer, 6)), 12'(ORBIT - 1), 15'(layer)}, -1, LATE);
+    end
+
     wait_until(200);
     credit_hold = 120;
     wait_until(420);
@@ -1206,6 +1249,18 @@ module superlayer_tb;
     send_word(2, 970, {5'd5, 12'd970, 5'd10, 10'd43}, 970, NORMAL);
     schedule_trigger(950);
     wait_until(970 + LATENCY + 30);
+
+    // Hits 4 late behind the held ones: every fourth crossing carries the word of the crossing
+    // four before it, which the reorder stage must place ahead of up to six held hits
+    for (int at = 1041; at < 1080; at++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        if (at % 4 != 0) send_hit(layer, at, tube_for(layer, at));
+        else if (at >= 1044) send_hit(layer, at, tube_for(layer, at + 5), NORMAL, 4);
+      end
+    end
+    schedule_trigger(1040);
+    schedule_trigger(1058);
+    wait_until(1080 + LATENCY + 30);
 
     drain(400);
     check_counters();
@@ -1462,7 +1517,64 @@ module superlayer_tb;
 
     drain(400);
     check_counters();
+    lag_step();
     finish_run();
+  endtask
+
+  // A step from a latency of 1100, above the specified range of 16 to 1000, is the only input found
+  // that gives a lag of 1024 crossings. The due hits of 41 crossings then lag by at least 1037 and
+  // are discarded, and the window installed two entries after the step is open while they are. Of
+  // the two windows closed before the step, the first is read out up to its credits and the second
+  // waits in the readout queue, so neither is cut.
+  task automatic lag_step();
+    int          low = 16;
+    int          base;
+    int          step;
+    int          held;
+    logic [15:0] value;
+
+    latency = LAG_LATENCY;
+    base    = live + 10;
+    step    = base + LAG_LATENCY + 80;
+    held    = received;
+    credit_cap = returned;
+
+    // Windows at base and base + 30 close before the step
+    for (int index = 0; index < 5; index++) begin
+      for (int layer = 0; layer < 4; layer++) send_hit(layer, base + 1 + 3 * index, tube_for(layer, index));
+    end
+    for (int layer = 0; layer < 4; layer++) send_hit(layer, base + 32 + layer, tube_for(layer, layer + 2));
+    schedule_trigger(base);
+    schedule_trigger(base + 30);
+
+    // Hits that fall due only after the step, far behind it
+    for (int at = base + 85; at <= base + 125; at++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        send_hit(layer, at, tube_for(layer, at));
+        lag_expected[layer]++;
+      end
+    end
+
+    // Hits of the window that the discards cut
+    for (int layer = 0; layer < 4; layer++) send_hit(layer, step - 10 + 2 * layer, tube_for(layer, layer + 6));
+
+    wait_until(step);
+    if (received - held != CREDITS) begin
+      fail($sformatf("%0d words of the first window before the step, expected %0d", received - held, CREDITS));
+    end
+    latency = low;
+    schedule_trigger(step - 14);
+    trigger_cut[step - 14 + latency] = 1'b1;
+
+    wait_until(step + 40);
+    credit_cap = UNLIMITED;
+    wait_until(step + 80);
+    drain(400);
+    check_counters();
+    for (int layer = 0; layer < 4; layer++) begin
+      read_reg(ADDR_LAG + 8'(layer), value);
+      $display("layer %0d: %0d lag discards after the step from latency %0d", layer, value, LAG_LATENCY);
+    end
   endtask
 
   // ==========================================================================
