@@ -710,8 +710,14 @@ module superlayer_tb;
   always @(negedge core_clk) begin
     core_cycle++;
 
+    // The entry fields carry noise between entries, since only time_valid qualifies them
     time_valid   = 1'b0;
-    time_trigger = 1'b0;
+    time_t       = 12'($urandom);
+    time_bx      = 12'($urandom);
+    time_bx_prev = 12'($urandom);
+    time_trigger = 1'($urandom);
+    time_trig_t  = 12'($urandom);
+    time_trig_bx = 12'($urandom);
     if (entry_queue.size() > 0 && entry_due[0] <= core_cycle) begin
       drive_entry(entry_queue.pop_front());
       void'(entry_due.pop_front());
@@ -1260,7 +1266,12 @@ module superlayer_tb;
     end
     schedule_trigger(1040);
     schedule_trigger(1058);
-    wait_until(1080 + LATENCY + 30);
+
+    // Words 7 late, at every phase of the two clocks, are dropped
+    for (int at = 1084; at < 1116; at++) begin
+      for (int layer = 0; layer < 4; layer++) send_hit(layer, at, tube_for(layer, at), LATE, 7);
+    end
+    wait_until(1116 + LATENCY + 30);
 
     drain(400);
     check_counters();
@@ -1286,7 +1297,7 @@ module superlayer_tb;
     end
     credit_cap = 5 * 7 - CREDITS;
 
-    // Eight more triggers fill the ring; the first holds hits in layer 1
+    // Eight more triggers fill the ring; the first holds hits in layers 1 and 3
     for (int index = 0; index < 8; index++) begin
       start = 85 + 13 * index;
       schedule_trigger(start);
@@ -1294,6 +1305,10 @@ module superlayer_tb;
       if (index == 0 || index == 3) begin
         send_hit(1, start + 5, tube_for(1, index + 2));
         send_hit(1, start + 11, tube_for(1, index + 7));
+      end
+      if (index == 0) begin
+        send_hit(3, start + 6, tube_for(3, 1));
+        send_hit(3, start + 10, tube_for(3, 2));
       end
       send_hit(2, start + 7, tube_for(2, index));
     end
@@ -1306,6 +1321,10 @@ module superlayer_tb;
     // Flood layer 1 until the buffer is full; the oldest slot still holds two of its hits
     for (int at = 200; at < 200 + 530; at++) send_hit(1, at, tube_for(1, at));
     overflow_expected[1] = 4 + 530 - BUFFER_WORDS;
+
+    // Layer 3 as well, behind its two window hits and the hit of the dropped trigger
+    for (int at = 200; at < 200 + 530; at++) send_hit(3, at, tube_for(3, at));
+    overflow_expected[3] = 3 + 530 - BUFFER_WORDS;
 
     wait_until(200 + 530 + 20);
     if (received != 5 * 7) fail($sformatf("%0d words before the ring was read, expected 35", received));
@@ -1517,16 +1536,18 @@ module superlayer_tb;
 
     drain(400);
     check_counters();
-    lag_step();
+    lag_step(1'b1);
+    lag_step(1'b0);
     finish_run();
   endtask
 
   // A step from a latency of 1100, above the specified range of 16 to 1000, is the only input found
   // that gives a lag of 1024 crossings. The due hits of 41 crossings then lag by at least 1037 and
-  // are discarded, and the window installed two entries after the step is open while they are. Of
-  // the two windows closed before the step, the first is read out up to its credits and the second
-  // waits in the readout queue, so neither is cut.
-  task automatic lag_step();
+  // are discarded, while the four windows installed two to five entries after the step are open.
+  // The first step cuts slots 3 to 6 and the second slots 7 to 2. Before the first, two windows
+  // close: one is read out up to its credits and the other waits in the readout queue, so neither
+  // is cut.
+  task automatic lag_step(bit queued);
     int          low = 16;
     int          base;
     int          step;
@@ -1537,15 +1558,17 @@ module superlayer_tb;
     base    = live + 10;
     step    = base + LAG_LATENCY + 80;
     held    = received;
-    credit_cap = returned;
 
     // Windows at base and base + 30 close before the step
-    for (int index = 0; index < 5; index++) begin
-      for (int layer = 0; layer < 4; layer++) send_hit(layer, base + 1 + 3 * index, tube_for(layer, index));
+    if (queued) begin
+      credit_cap = returned;
+      for (int index = 0; index < 5; index++) begin
+        for (int layer = 0; layer < 4; layer++) send_hit(layer, base + 1 + 3 * index, tube_for(layer, index));
+      end
+      for (int layer = 0; layer < 4; layer++) send_hit(layer, base + 32 + layer, tube_for(layer, layer + 2));
+      schedule_trigger(base);
+      schedule_trigger(base + 30);
     end
-    for (int layer = 0; layer < 4; layer++) send_hit(layer, base + 32 + layer, tube_for(layer, layer + 2));
-    schedule_trigger(base);
-    schedule_trigger(base + 30);
 
     // Hits that fall due only after the step, far behind it
     for (int at = base + 85; at <= base + 125; at++) begin
@@ -1555,16 +1578,18 @@ module superlayer_tb;
       end
     end
 
-    // Hits of the window that the discards cut
+    // Hits of the windows that the discards cut
     for (int layer = 0; layer < 4; layer++) send_hit(layer, step - 10 + 2 * layer, tube_for(layer, layer + 6));
 
     wait_until(step);
-    if (received - held != CREDITS) begin
+    if (queued && received - held != CREDITS) begin
       fail($sformatf("%0d words of the first window before the step, expected %0d", received - held, CREDITS));
     end
     latency = low;
-    schedule_trigger(step - 14);
-    trigger_cut[step - 14 + latency] = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      schedule_trigger(step - 14 + index);
+      trigger_cut[step - 14 + index + latency] = 1'b1;
+    end
 
     wait_until(step + 40);
     credit_cap = UNLIMITED;
@@ -1629,6 +1654,45 @@ module superlayer_tb;
     end
     if (withheld_count > 0) fail($sformatf("%0d of %0d triggers withheld, the first is trigger %0d",
                                            withheld_count, burst, first_withheld));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: workload (the design point, sustained)
+  // ==========================================================================
+
+  // Random hits at 150 kHz a tube and triggers at a mean of 1 MHz under the trigger rules, at least
+  // 3 crossings apart and at most 2 in any 25, for 4000 crossings. No trigger may be withheld. The
+  // gaps are drawn with a mean of 38 crossings, which the rules stretch to about 40.
+  task automatic run_workload();
+    int  first = 40;
+    int  last  = 4000;
+    int  start;
+    int  previous;
+    real gap;
+
+    latency = DESIGN_LATENCY;
+    startup();
+    builder_model = 1'b1;
+    random_hits(10, last + 20, DESIGN_PERCENT);
+
+    start    = first;
+    previous = -1000;
+    while (start < last) begin
+      schedule_trigger(start);
+      gap = -38.0 * $ln(1.0 - real'($urandom_range(0, 999_999)) / 1_000_000.0);
+      if (gap < 3.0) gap = 3.0;
+      if (start + int'(gap) < previous + 25) gap = previous + 25 - start;
+      previous = start;
+      start += int'(gap);
+    end
+
+    wait_until(last + latency + 40);
+    drain(600);
+    check_counters();
+    $display("%0d triggers in %0d crossings (%0.1f kHz), %0d withheld", trigger_count, last - first,
+             1.0e6 * trigger_count / ((last - first) * BX_PERIOD_NS), withheld_count);
+    if (withheld_count > 0) fail($sformatf("%0d of %0d triggers withheld", withheld_count, trigger_count));
     finish_run();
   endtask
 
@@ -1761,6 +1825,14 @@ module superlayer_tb;
     send_drift(0, start, 11, 360);
     send_drift(1, start, 11, 140);
     send_drift(2, start, 11, 360);
+    start += 60;
+
+    // b as the sixth hit of its layer in both sets, behind five hits on tube 20 in layers 1 and 2
+    for (int index = 1; index <= 5; index++) begin
+      send_drift(1, start, 20, 32 * index + 10);
+      send_drift(2, start, 20, 32 * index + 10);
+    end
+    send_track(start, 3 * width + 250, 0, 4'hF);
 
     for (int at = first; at <= start; at += 60) schedule_trigger(at);
     wait_until(start + reg_window + LATENCY + 20);
@@ -1828,6 +1900,7 @@ module superlayer_tb;
       "latency_step": run_latency_step();
       "dense_burst":  run_dense_burst();
       "candidates":   run_candidates();
+      "workload":     run_workload();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
