@@ -296,8 +296,9 @@ it has none in the layer yet) and as its last address in the layer.
 
 A due hit whose distance behind ``time_trig_t`` is 1024 crossings or
 more is discarded unmatched, counted as a lag discard, and every open
-window sets its cut flag. This only happens if the matcher is starved
-of its SRAM port for that long.
+window sets its cut flag. No input within the specified latency range
+was found that does this. A step down from a latency above that range
+(from 1100 to 16 crossings, for example) does.
 
 6.3 Closing windows
 -------------------

@@ -309,6 +309,17 @@ block with at most four candidates sends them from the store after its
 hits. A block with more runs the mean-timer a second time to send them,
 which takes about A + P + C + 3 S + 6 cycles in place of C + 1.
 
+At the readout port the store gives a fixed block time. With a credit
+in hand for every word, a block with N hits and C candidates, C at most
+four, takes at most N + C + 10 cycles from its first layer header to
+its trailer, both included. These are the N + C + 14 cycles of the
+steps from the layer headers to the trailer in the table above, less
+the 4 that the read pipeline adds ahead of the first header and not
+behind the trailer. The count follows the readout's sequence exactly
+and is not an estimate. A block that took the second pass instead would
+take A + P + 3 S + 5 cycles more, so at least 5. The partition bench
+holds every such block to this bound (Section 12.1).
+
 A 16-crossing window at the design point holds 1.44 hits a layer, so N
 and M are about 5.8 and A about 2.9, while P, C and S are usually 0. A
 block then takes about 44 cycles (0.37 us), and the partition sustains
@@ -801,8 +812,9 @@ from those documents and compares it with the word received. The Python
 reference model follows the same documents but is not run by the
 testbench, because the sign-off's benches may not use DPI or write
 files. It is checked by its own cases (``make test-model``). The
-testbench runs on the RTL and on the netlists of both levels. Its runs
-are listed in the following table.
+testbench runs on the RTL of both levels and on the top's netlists,
+with the partitions as RTL. Its runs are listed in the following
+table.
 
 ======================= =====================================================================================================================================
 Run                     Case
@@ -838,21 +850,34 @@ reset ends.
 A second testbench drives one partition on its own ports, with the top
 replaced by the bench. It predicts every block, candidates included,
 from the hits that it has sent, and judges the outputs from the
-asynchronous assertion of each reset on. Its runs are listed in the
-following table.
+asynchronous assertion of each reset on. Between time entries it drives
+noise on every field of the time stream except ``time_valid``. Every
+block with at most four candidates whose credits never ran short is held
+to the block time of Section 3.5. This bench is the partition's own
+bench in sign-off, so it runs on the partition's netlists and alone
+decides the partition's mutant score at a release. The top-level
+testbench counts there as a second bench for coverage and mutants. The
+partition bench's runs are listed in the following table.
 
 ==================== ===========================================================================================
 Run                  Case
 ==================== ===========================================================================================
+workload             150 kHz a tube and 1 MHz triggers under the trigger rules for 4000 crossings, with the
+                     builder's release of each slot modelled; no trigger withheld. The configured seed (15)
+                     gives 1,002 kHz, and the run gives the partition's activity for power
 registers            Readback and reset value of every register
-readout              The readout word for word under credit stalls
-full_ring            All eight trigger slots in use
+readout              The readout word for word under credit stalls. Words 514 and 1025 crossings late and
+                     7 late are dropped and counted, and hits 4 late are placed ahead of the held ones
+full_ring            All eight trigger slots in use, with the hit buffers of layers 1 and 3 exactly full
 discard_step         The discard search across the slot ring, with four slots in use
 fifo_full            Twelve words a layer offered before the first time entry, so the hit FIFOs fill
 resets               Each reset alone and both together
 idle_data            ``evt_data`` is 0 whenever ``evt_valid`` is 0
 latency_step         A latency step from 400 to 16 crossings; the backlog of due hits drains within
-                     twice its size plus 200 cycles
+                     twice its size plus 200 cycles. Then two steps from 1100 to 16, above the specified
+                     range, discard 41 hits a layer by lag. The lag counters count them, the four windows
+                     open at each step are cut, in all eight slots over both steps, and a window waiting
+                     in the readout queue is not
 dense_burst          The guaranteed burst of Section 3.5 in the densest pattern at the design hit rate, from
                      an idle partition, with the builder's release of each slot modelled; no trigger withheld
 dense_burst +track   The same burst with a straight track through the superlayer in every window and the
@@ -860,7 +885,8 @@ dense_burst +track   The same burst with a straight track through the superlayer
                      the design rate; no trigger withheld, at least two candidates for each admitted trigger
 candidates           Blocks of 1 to 6, 8, 16, 17 and 24 candidates, two b hits accepted against one pair
                      in each set, sums at the tolerance and one past it, b hits in a wrong tube, tubes 0
-                     and 23, a negative drift time and a seventh hit of a layer, at two settings, then 40
+                     and 23, a negative drift time, a seventh hit of a layer and a b hit that is the sixth
+                     of its layer in each set, at two settings, then 40
                      random windows. Credits are held back at random and when the first candidate is due,
                      so stored candidates and the second pass wait for credits
 ==================== ===========================================================================================

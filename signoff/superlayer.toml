@@ -100,8 +100,21 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 # Benches
 # ----------------------------------------------------------------------------
 
-# The partition's own ports: resets, readback, readout with credits
+# The top-level testbench with the partition where it stands (u_sl0 to u_sl3)
 [[extra_bench]]
-top      = "superlayer_tb"
-files    = ["tb/superlayer_tb.sv"]
-plusargs = ["+test=registers", "+test=readout", "+test=full_ring", "+test=discard_step", "+test=fifo_full", "+test=resets", "+test=idle_data", "+test=latency_step", "+test=dense_burst", "+test=dense_burst +track", "+test=candidates"]
+top      = "concentrator_tb"
+files    = ["rtl/concentrator/register_station.sv",
+            "rtl/concentrator/evt_station.sv",
+            "rtl/concentrator/sync_fifo.sv",
+            "rtl/concentrator/crc16_word.sv",
+            "rtl/concentrator/trigger_admission.sv",
+            "rtl/concentrator/dl_decoder.sv",
+            "rtl/concentrator/bx_timer.sv",
+            "rtl/concentrator/time_fanout.sv",
+            "rtl/concentrator/cfg_master.sv",
+            "rtl/concentrator/event_builder.sv",
+            "rtl/concentrator/event_buffer.sv",
+            "rtl/concentrator/ul_tx.sv",
+            "rtl/concentrator/concentrator.sv",
+            "tb/concentrator_tb.sv"]
+plusargs = ["+test=workload", "+test=r1_r2_directed", "+test=r3_window_edges", "+test=r4_empty_buffer", "+test=r5_resets", "+test=r6_uplink_stall", "+test=r7_bcr_offset", "+test=window_close", "+test=backpressure_align", "+test=bx_reset_flush", "+test=late_hold", "+test=track_rate"]
