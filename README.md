@@ -81,7 +81,7 @@ reached them).
 Closed: the specification and interface manual, the review table, the
 Murphi models, the Python reference model, the full-size RTL of both
 levels, the top-level testbench (twelve runs) and the partition bench
-(eleven runs), the qualified-cell setup and check, the constraints by
+(twelve runs), the qualified-cell setup and check, the constraints by
 mode, scan stitching with its shift simulation and the four-state reset
 check, the clock trees within the skew and insertion limits over all
 levels, flat timing, and a routed GDS of both levels from one `make
@@ -103,12 +103,15 @@ Weaknesses found and not fixed:
 - The readout reads SRAM port B for pairing loads without a credit in
   hand, while the interface manual (Section 11) says port B is read only
   with one.
-- No specified input reaches a lag discard (the largest lag found is 988
-  of 1024 crossings), so the cut flag is only seen at 0.
-- A readout with its candidate store disabled passes every bench run,
-  since no limit of the specification separates it (mutant record,
-  Section 12). At a release, where only the design's own bench counts,
-  the partition's mutant score is 23 of 30.
+- No input within the specified latency range reaches a lag discard
+  (the largest lag found is 988 of 1024 crossings). The partition bench
+  reaches it with a latency step from 1100, above the range, to 16
+  crossings (mutant record, Section 13).
+- The partition bench is the partition's own bench in sign-off, so the
+  top-level testbench no longer runs on the partition's netlists, and
+  the partition's power comes from the partition bench's workload run
+  (29.42 mW on partition route 7 against 28.24 mW recorded, so the
+  record check needs a new `--record` run; mutant record, Section 13).
 - A track whose candidates exceed the pairing depth of a layer loses
   them, flagged as the interface manual says (13 of 96,000 track
   candidates in `track_rate`, seeds 1 to 30).
@@ -126,7 +129,7 @@ The design is not signed off.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and package, `superlayer/` partition, `concentrator/` top |
-| `tb/` | self-checking top-level testbench (twelve runs) and partition bench (eleven runs) |
+| `tb/` | self-checking top-level testbench (twelve runs) and partition bench (twelve runs) |
 | `model/` | Python reference model, Murphi models of the hit-buffer ordering |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow settings and scripts by level, driven by `make` on OpenROAD-flow-scripts |
