@@ -69,7 +69,7 @@ further faults in the plan as written. They are listed in the following
 table in the same form. R24 and R25 change the floorplan of the plan,
 and R27 changes the mean-timer and the readout after the RTL freeze.
 R28 was found by comparing the readout RTL with the interface manual,
-and it changes the manual alone. R29, R30 and R32 come from a review of
+and it changes the manual alone. R29 to R32 come from a review of
 the routed design of partition route 7 and top route 11.
 
 ==== ============================================== ========= ======================================================== ============================================
@@ -128,6 +128,14 @@ R30  The partition ECO removed every signal wire    medium    The router's datab
      laid with congestion allowed (43 min), which             cells (595 on route 7's database, 0 violations after 5
      is how net1196 left the channel                          rounds). Antenna diodes wait for the last session, which
                                                               stops on any router violation
+R31  At a release only the partition's own bench    medium    The partition bench (twelve runs) is the partition's     Partition bench runs latency_step,
+     counts for mutants, and it caught 23 of 30: a            design bench. Every block whose candidates fit the store candidates, readout and workload; mutant
+     readout with its candidate store disabled and            is held to N + C + 10 cycles from its first layer header record, Section 13
+     a lag discard that no run reached both                   to its trailer, and latency_step steps the latency down
+     survived                                                 from 1,100 crossings, above the specified range, to 16,
+                                                              so each step discards hits and cuts the open windows.
+                                                              The partition bench alone catches 27 of 30 (16 of 20 in
+                                                              control logic)
 R32  The die is 6,000 x 1,712 um (3.5:1) against    low       Open. A 4:1 die needs partitions of about 1,560 x 1,210  Pending list, row outline
      the plan's outline of about 4:1                          um, which would also widen the channel to about 170 um.
                                                               The trial at global route of both levels has not been
