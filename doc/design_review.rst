@@ -70,7 +70,8 @@ table in the same form. R24 and R25 change the floorplan of the plan,
 and R27 changes the mean-timer and the readout after the RTL freeze.
 R28 was found by comparing the readout RTL with the interface manual,
 and it changes the manual alone. R29 to R32 come from a review of
-the routed design of partition route 7 and top route 11.
+the routed design of partition route 7 and top route 11, and R33 from
+the review of R29's change to the floorplan.
 
 ==== ============================================== ========= ======================================================== ============================================
 ID   Failing case                                   Severity  Fix or reason                                            Covered by
@@ -118,11 +119,11 @@ R28  With the event builder holding all 16 credits, low       None in the RTL. A
                                                               the window's words. The manual now gives the credit
                                                               rule for hit reads alone
 R29  Route 7's ECO laid net1196 (time_bx[2] to its  high      Metal4 and Metal5 are closed to signal wires over every  Floorplan check on every partition database
-     entry register) over the south SRAM row, where           SRAM after the power grid, so every crossing takes the   (fails on route 7's); SRAM-row record;
-     the global router counted gaps in Metal4 and             channel. The floorplan check holds both keep-outs, no    partition route 8
-     Metal5, and the router left 43 shorts with the           signal wire above Metal2 over an SRAM, and at most as
-     straps                                                   many crossing nets as the channel's 288 Metal2 and
-                                                              Metal4 tracks
+     entry register) over the south SRAM row, where           SRAM after the power grid, so every crossing passes      (fails on route 7's); SRAM-row record;
+     the global router counted gaps in Metal4 and             beside the SRAMs. The floorplan check holds both keep-   partition route 8
+     Metal5, and the router left 43 shorts with the           outs, no signal wire above Metal2 over an SRAM, and at
+     straps                                                   most as many crossing nets as the 376 usable Metal2 and
+                                                              Metal4 tracks of the channel and the core margins
 R30  The partition ECO removed every signal wire    medium    The router's database is extracted in a session of its   ECO trial on route 7's database (SRAM-row
      and routed all 39,009 nets again from guides             own and the ECO routes only the nets at added or resized record); partition route 8
      laid with congestion allowed (43 min), which             cells (595 on route 7's database, 0 violations after 5
@@ -140,4 +141,12 @@ R32  The die is 6,000 x 1,712 um (3.5:1) against    low       Open. A 4:1 die ne
      the plan's outline of about 4:1                          um, which would also widen the channel to about 170 um.
                                                               The trial at global route of both levels has not been
                                                               run, and the 3.5:1 outline stays
+R33  The capacity rule of R29 as first written      medium    Tracks count only where a wire clears an SRAM and the    Floorplan check on the databases of routes 7
+     counted 288 channel tracks, two a layer too              die edge by 0.31 um, in the channel and both margins     and 8 and of the database that routed clean
+     close to the SRAMs to use, placed every macro            (376), and macro pins stand at their own positions.
+     pin at the SRAM's centre, so 20 write-data               Section 8.1 names the database of each count
+     nets that cross a row were missed, and left
+     out the core margins, which the router used
+     for 67 nets of a row: it failed a database
+     that routed clean (312 crossings)
 ==== ============================================== ========= ======================================================== ============================================

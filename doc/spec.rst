@@ -690,21 +690,35 @@ route 7 sign-off) is held to the locked outline goal of at most
 of route 7 measured 63.4% (731,350 um2 of cells in 1,152,755 um2 of
 free core).
 
-Nets between the bands cross the SRAM rows in the channel only. Over an
-SRAM, Metal3 and about 95% of Metal4 are the macro's own obstruction and
-supply, and the SRAM grid's Metal5 straps take a quarter of Metal5, so
-the global router's count of tracks there is not one that the detailed
-router can use. Metal4 and Metal5 are therefore closed to signal wires
-over every SRAM from the floorplan on, and only the Metal2 pin access
-enters an SRAM's outline. The floorplan check holds the rule on every
-database it reads: both keep-outs over each SRAM, no signal wire above
-Metal2 over an SRAM, and no more nets crossing a row than the channel
-has Metal2 and Metal4 tracks (288). On the placed database of partition
-route 7, 279 nets cross the south row and 235 the north row, 97% and 82%
-of the channel. Route 7's own detailed route kept every wire off the
-SRAMs, and its ECO, which then routed every net again with congestion
-allowed, laid four nets over them, one of which (``net1196``, from
-``time_bx[2]`` to its entry register) shorted to the straps.
+Nets between the bands cross the SRAM rows beside the SRAMs only, in
+the channel or in the core margins between the SRAM columns and the die
+edges. Over an SRAM, Metal3 and about 95% of Metal4 are the macro's own
+obstruction and supply, and the SRAM grid's Metal5 straps take a quarter
+of Metal5, so the global router's count of tracks there is not one that
+the detailed router can use. Metal4 and Metal5 are therefore closed to
+signal wires over every SRAM from the floorplan on, and only the Metal2
+pin access enters an SRAM's outline. The floorplan check holds the rule
+on every database that it reads: both keep-outs over each SRAM, no signal
+wire above Metal2 over an SRAM, and no more nets crossing a row than the
+vertical tracks beside it. Those are the Metal2 and Metal4 tracks of the
+channel and the two margins that clear an SRAM and the die edge by
+0.31 um, 376 in all (284 in the channel). A net counts as crossing when
+it has pins on both sides of the row, each macro pin at its own
+position, so the clock tree adds crossings after placement. The counts
+of partition routes 7 and 8 are given in the following table.
+
+================================ =============== ===============
+Database                         South row       North row
+================================ =============== ===============
+Route 7, placed                  269 (72%)       214 (57%)
+Route 7, final                   279 (74%)       235 (62%)
+Route 8, placed                  273 (73%)       205 (55%)
+================================ =============== ===============
+
+Route 7's own detailed route kept every wire off the SRAMs, and its ECO,
+which then routed every net again with congestion allowed, laid four
+nets over them, one of which (``net1196``, from ``time_bx[2]`` to its
+entry register) shorted to the straps.
 
 8.2 Top
 -------

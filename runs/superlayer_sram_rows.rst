@@ -156,3 +156,30 @@ Antenna violations              0              0
 The floorplan check on the trial's ``5_4_eco.odb`` passes, with both
 keep-outs over every SRAM and no signal wire above Metal2 over one.
 The trial was not streamed, extracted for sign-off or signed off.
+
+6 Review of the rule
+====================
+
+A review of the changed floorplan (requirements and Section 8.1 alone)
+measured the rule on an older partition build whose detailed route was
+clean, and showed that the first form of the capacity count failed it
+(``312 nets cross it, 288 vertical tracks``). The count had three
+faults: two tracks a layer at the channel's edges lie within 0.07 and
+0.10 um of the SRAMs and were never used, every macro pin stood at the
+SRAM's centre, so 20 write-data nets that cross the north row were
+missed, and the core margins, where the router took 67 crossings of the
+south row, were left out. The check now counts tracks that clear an SRAM
+and the die edge by 0.31 um, in the channel and both margins (376), with
+each macro pin at its own position (review finding R33).
+
+=============================== ============== ============== ==============
+Database                        South row      North row      Check
+=============================== ============== ============== ==============
+Route 7, placed                 269 (72%)      214 (57%)      fails, no keep-outs
+Route 7, final                  279 (74%)      235 (62%)      fails, 4 nets over SRAMs
+Route 8, placed                 273 (73%)      205 (55%)      passes
+Older build, routed clean       312 (83%)      248 (66%)      fails, no keep-outs
+=============================== ============== ============== ==============
+
+``make signoff`` at commit 480bc9f runs the first form of the check on
+its final database.

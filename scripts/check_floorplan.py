@@ -34,6 +34,7 @@ TOP_CHANNEL_MAX   = 50.0
 SIGNAL_TOP        = {"superlayer": "Metal5", "concentrator": "TopMetal1"}
 SRAM_KEEPOUT_LAYERS = ["Metal4", "Metal5"]
 CHANNEL_LAYERS    = ["Metal2", "Metal4"]
+TRACK_CLEARANCE_UM = 0.31
 LAYER_ORDER       = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -380,8 +381,11 @@ def check_superlayer(report, block, macros):
 def net_pins(net, dbu):
     points = []
     for iterm in net.getITerms():
-        box = iterm.getInst().getBBox()
-        points.append(((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0))
+        found, x, y = iterm.getAvgXY()
+        if not found:
+            box = iterm.getInst().getBBox()
+            x, y = (box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0
+        points.append((x, y))
     for bterm in net.getBTerms():
         box = bterm.getBBox()
         points.append(((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0))
@@ -440,14 +444,19 @@ def check_sram_rows(report, block, macros):
     report.check(not over, "%d signal nets with wires over an SRAM above Metal2 %s"
                  % (len(over), " ".join(sorted(over)[:4])))
 
-    # Crossing nets against the vertical tracks of the channel
+    # Crossing nets against the vertical tracks beside the SRAMs
+    # A wire on a track within 0.31 um of an SRAM or the die edge would break
+    # the spacing to the SRAM's Metal2 obstruction and keep-out, so the
+    # channel and both core margins count only the tracks clear of them.
+    die = block.getDieArea()
+    clearance = int(TRACK_CLEARANCE_UM * dbu)
     rows = {}
     for sram in srams:
         rows.setdefault(sram.yMin(), []).append(sram)
     for bottom, pair in sorted(rows.items()):
         pair.sort(key=lambda b: b.xMin())
         top = pair[0].yMax()
-        x1, x2 = pair[0].xMax(), pair[1].xMin()
+        gaps = [(die.xMin(), pair[0].xMin()), (pair[0].xMax(), pair[1].xMin()), (pair[1].xMax(), die.xMax())]
         crossing = 0
         for net in block.getNets():
             if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -461,9 +470,10 @@ def check_sram_rows(report, block, macros):
             if grid is None:
                 report.check(False, "no %s track grid" % layer)
                 continue
-            tracks += sum(1 for x in grid.getGridX() if x1 < x < x2)
+            tracks += sum(1 for x in grid.getGridX()
+                          if any(x1 + clearance <= x <= x2 - clearance for x1, x2 in gaps))
         report.check(0 < tracks and crossing <= tracks,
-                     "SRAM row at y %.0f um: %d nets cross it, %d vertical tracks in the channel (%.0f%%)"
+                     "SRAM row at y %.0f um: %d nets cross it, %d vertical tracks in the channel and margins (%.0f%%)"
                      % (um(bottom, dbu), crossing, tracks, 100.0 * crossing / max(tracks, 1)))
 
 

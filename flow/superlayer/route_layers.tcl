@@ -5,10 +5,10 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The SRAMs block Metal2 and Metal4, so every net between the bands passes
-# the SRAM rows in the 60 um channel or the core margins. About 250 nets
-# cross each row there, which leaves no room for spare capacity on the
-# vertical layers (0.2 gave 1,100 overflows and 0.05 two, at the mouth of
-# the channel under the south row).
+# the SRAM rows in the 60 um channel or the core margins. 270 to 310 nets
+# cross the south row there, which leaves no room for spare capacity on
+# the vertical layers (0.2 gave 1,100 overflows and 0.05 two, at the mouth
+# of the channel under the south row).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
 
 # ----------------------------------------------------------------------------
