@@ -137,10 +137,12 @@ R31  At a release only the partition's own bench    medium    The partition benc
                                                               so each step discards hits and cuts the open windows.
                                                               The partition bench alone catches 27 of 30 (16 of 20 in
                                                               control logic)
-R32  The die is 6,000 x 1,712 um (3.5:1) against    low       Open. A 4:1 die needs partitions of about 1,560 x 1,210  Pending list, row outline
-     the plan's outline of about 4:1                          um, which would also widen the channel to about 170 um.
-                                                              The trial at global route of both levels has not been
-                                                              run, and the 3.5:1 outline stays
+R32  The die is 6,000 x 1,712 um (3.5:1) against    low       The 4:1 outline (partitions 1,560 x 1,209.6 um, channel  Outline trial record; pending list, row
+     the plan's outline of about 4:1                          168 um) was tried at global route of both levels. The    outline
+                                                              partition was no worse, but the top's setup at global
+                                                              route fell from +0.86 to +0.30 ns, its wirelength grew
+                                                              by 10% and the trunk reached the partitions 40 to 50 ps
+                                                              later, so 3.5:1 is kept
 R33  The capacity rule of R29 as first written      medium    Tracks count only where a wire clears an SRAM and the    Floorplan check on the databases of routes 7
      counted 288 channel tracks, two a layer too              die edge by 0.31 um, in the channel and both margins     and 8 and of the database that routed clean
      close to the SRAMs to use, placed every macro            (376), and macro pins stand at their own positions.

@@ -734,6 +734,14 @@ partition pitch of 1,492 um, about 1.5 mm. The height is made up of a
 with the south strip of review finding R25, so the aspect is 3.5:1
 against the outline's 4:1.
 
+A 4:1 die of the same area (partitions of 1,560 x 1,209.6 um, die
+6,400.32 x 1,621.62 um) was tried at global route of both levels (run
+record of the outline trial). The partition was no worse, with a 168 um
+channel and setup 50 ps better, but the top's partition pitch grew to
+1,600 um, its wirelength by 10% and its trunk by 40 to 50 ps, and its
+setup at global route fell from +0.86 to +0.30 ns. The 3.5:1 outline is
+therefore kept (review finding R32).
+
 The south strip is the top's only horizontal channel, because the
 partitions block Metal1 to Metal5 and their TopMetal1 is supply. The
 top's cells take about 0.43 mm2 before the tree, which at a placement
