@@ -314,7 +314,7 @@ def check_scan(report, block, require_chains):
 # Partition
 # ----------------------------------------------------------------------------
 
-def check_superlayer(report, block, macros):
+def check_superlayer(report, block, macros, stage):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     center_y = (die.yMin() + die.yMax()) / 2.0
@@ -375,7 +375,7 @@ def check_superlayer(report, block, macros):
     order = sorted(centers, key=centers.get)
     report.check(order == [0, 2, 3, 1], "layer ports west to east in the order %s (expected 0 2 3 1)"
                  % " ".join(str(lane) for lane in order))
-    check_sram_rows(report, block, macros)
+    check_sram_rows(report, block, macros, stage)
 
 
 def net_pins(net, dbu):
@@ -409,7 +409,7 @@ def wire_boxes(net):
     return boxes
 
 
-def check_sram_rows(report, block, macros):
+def check_sram_rows(report, block, macros, stage):
     """Nets between the bands cross the SRAM rows in the centre channel only."""
     dbu = block.getDbUnitsPerMicron()
     srams = [m.getBBox() for m in macros if m.getMaster().getName() == SRAM]
@@ -445,6 +445,9 @@ def check_sram_rows(report, block, macros):
                  % (len(over), " ".join(sorted(over)[:4])))
 
     # Crossing nets against the vertical tracks beside the SRAMs
+    if stage == "floorplan":
+        report.note("crossing nets not counted at the floorplan, where the cells have no places")
+        return
     # A wire on a track within 0.31 um of an SRAM or the die edge would break
     # the spacing to the SRAM's Metal2 obstruction and keep-out, so the
     # channel and both core margins count only the tracks clear of them.
@@ -569,7 +572,7 @@ def main():
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check_cells(report, block, level, stage, macros)
     if level == "superlayer":
-        check_superlayer(report, block, macros)
+        check_superlayer(report, block, macros, stage)
     else:
         check_concentrator(report, block, macros)
     check_supplies_and_macros(report, block, macros)
