@@ -36,3 +36,4 @@ views 1 (databases of make signoff at b42380f),both,hand-off views built and rea
 keep-out trial (commit 3390857),superlayer,global route,+0.010 after the route's repair,0,+0.080 after the route's repair,0,-,-,superlayer_sram_rows.rst
 incremental ECO trial (route 7's routed database),superlayer,ECO and its last session,+0.127 (ECO extraction),0,+0.080 (ECO extraction),-,0 (router),-,superlayer_sram_rows.rst
 outline trial (4:1 at global route),both,global route of both levels,partition +0.060; top +0.30 after the route's repair,0,partition +0.053; top +0.08,0,-,-,outline_trial.rst
+route 8 (make signoff at 480bc9f),superlayer,GDS and full sign-off: SIGNOFF PASS,+0.143 at sign-off,0,+0.079 at sign-off,0,0 (router); 0 (deck),733453,superlayer_route8.rst
