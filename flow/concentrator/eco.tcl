@@ -21,6 +21,59 @@ proc report_figures { title } {
 lassign [report_figures "before"] setup_slack hold_slack electrical
 
 # ----------------------------------------------------------------------------
+# Registers far from their leaf
+# ----------------------------------------------------------------------------
+
+# The register balance delays whole leaf nets, and on route 12 one leaf
+# still held u_ul_tx.ul_data[11] 818 um from its buffer, with 253 ps of
+# clock slew at the slow corner and 170 ps at typical against 150 ps. A
+# register more than 400 um from its leaf buffer moves to the leaf of the
+# nearest register of the same clock that lies close to its own buffer.
+# The next farthest register of route 12 was 313 um away.
+set far_limit 400.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    set box [[$iterm getInst] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list $x $y]
+}
+
+proc pin_clock { iterm } {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+  if { $pin == "" } {
+    return ""
+  }
+  return [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+}
+
+set near_sinks {}
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if { ![string match "sg13g2_sdf*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if { $net == "NULL" || [$net getFirstOutput] == "NULL" } {
+    continue
+  }
+  lassign [pin_xy $clock_pin] x y
+  lassign [pin_xy [$net getFirstOutput]] driver_x driver_y
+  set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }]
+  if { $distance > $far_limit } {
+    lappend far_sinks [list $clock_pin $x $y $distance]
+  } elseif { $distance < $far_limit / 2 } {
+    lappend near_sinks [list $clock_pin $x $y]
+  }
+}
+puts "eco: [llength $far_sinks] registers more than $far_limit um from their leaf buffer"
+
+# ----------------------------------------------------------------------------
 # Margins
 # ----------------------------------------------------------------------------
 
@@ -40,7 +93,7 @@ set shift_hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $shift_hold >= $hold_margin
-     && $electrical == 0 } {
+     && $electrical == 0 && [llength $far_sinks] == 0 } {
   puts "eco: nothing to repair"
   file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
   exit
@@ -62,6 +115,30 @@ foreach net [$block getNets] {
 
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
+
+# Far registers join the nearest close leaf of their clock
+foreach sink $far_sinks {
+  lassign $sink clock_pin x y distance
+  set clock [pin_clock $clock_pin]
+  set best ""
+  set best_distance 1e12
+  foreach near $near_sinks {
+    lassign $near other other_x other_y
+    set gap [expr { abs($x - $other_x) + abs($y - $other_y) }]
+    if { $gap < $best_distance && [pin_clock $other] == $clock } {
+      set best [$other getNet]
+      set best_distance $gap
+    }
+  }
+  if { $best == "" } {
+    error "eco: no leaf of $clock near [[$clock_pin getInst] getName]"
+  }
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "eco: %s moved from %s (%.0f um) to %s" [[$clock_pin getInst] getName] [$old getName] \
+    $distance [$best getName]]
+}
 
 # The extracted parasitics of untouched nets stay
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
