@@ -27,9 +27,9 @@ lassign [report_figures "before"] setup_slack hold_slack electrical
 # The register balance delays whole leaf nets, and on route 12 one leaf
 # still held u_ul_tx.ul_data[11] 818 um from its buffer, with 253 ps of
 # clock slew at the slow corner and 170 ps at typical against 150 ps. A
-# register more than 400 um from its leaf buffer moves to the leaf of the
-# nearest register of the same clock that lies close to its own buffer.
-# The next farthest register of route 12 was 313 um away.
+# register more than 400 um from its leaf buffer gets a buffer of the
+# leaf's own cell beside it, which keeps its leaf, gating and balance
+# delay. The next farthest register of route 12 was 313 um away.
 set far_limit 400.0
 set dbu [$block getDbUnitsPerMicron]
 
@@ -43,15 +43,6 @@ proc pin_xy { iterm } {
   return [list $x $y]
 }
 
-proc pin_clock { iterm } {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
-  if { $pin == "" } {
-    return ""
-  }
-  return [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
-}
-
-set near_sinks {}
 set far_sinks {}
 foreach inst [$block getInsts] {
   if { ![string match "sg13g2_sdf*" [[$inst getMaster] getName]] } {
@@ -67,8 +58,6 @@ foreach inst [$block getInsts] {
   set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) }]
   if { $distance > $far_limit } {
     lappend far_sinks [list $clock_pin $x $y $distance]
-  } elseif { $distance < $far_limit / 2 } {
-    lappend near_sinks [list $clock_pin $x $y]
   }
 }
 puts "eco: [llength $far_sinks] registers more than $far_limit um from their leaf buffer"
@@ -116,28 +105,27 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
-# Far registers join the nearest close leaf of their clock
+# Far registers get a buffer beside them
+set count 0
 foreach sink $far_sinks {
   lassign $sink clock_pin x y distance
-  set clock [pin_clock $clock_pin]
-  set best ""
-  set best_distance 1e12
-  foreach near $near_sinks {
-    lassign $near other other_x other_y
-    set gap [expr { abs($x - $other_x) + abs($y - $other_y) }]
-    if { $gap < $best_distance && [pin_clock $other] == $clock } {
-      set best [$other getNet]
-      set best_distance $gap
-    }
+  set leaf [$clock_pin getNet]
+  set master [[[$leaf getFirstOutput] getInst] getMaster]
+  if { [$master findMTerm A] == "NULL" || [$master findMTerm X] == "NULL" } {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
   }
-  if { $best == "" } {
-    error "eco: no leaf of $clock near [[$clock_pin getInst] getName]"
-  }
-  set old [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $master eco_clock_buffer_$count]
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block eco_clock_net_$count]
+  $net setSigType CLOCK
   $clock_pin disconnect
-  $clock_pin connect $best
-  puts [format "eco: %s moved from %s (%.0f um) to %s" [[$clock_pin getInst] getName] [$old getName] \
-    $distance [$best getName]]
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  puts [format "eco: %s %.0f um from its leaf buffer on %s, now behind %s" \
+    [[$clock_pin getInst] getName] $distance [$leaf getName] [$buffer getName]]
+  incr count
 }
 
 # The extracted parasitics of untouched nets stay
