@@ -37,3 +37,6 @@ keep-out trial (commit 3390857),superlayer,global route,+0.010 after the route's
 incremental ECO trial (route 7's routed database),superlayer,ECO and its last session,+0.127 (ECO extraction),0,+0.080 (ECO extraction),-,0 (router),-,superlayer_sram_rows.rst
 outline trial (4:1 at global route),both,global route of both levels,partition +0.060; top +0.30 after the route's repair,0,partition +0.053; top +0.08,0,-,-,outline_trial.rst
 route 8 (make signoff at 480bc9f),superlayer,GDS and full sign-off: SIGNOFF PASS,+0.143 at sign-off,0,+0.079 at sign-off,0,0 (router); 0 (deck),733453,superlayer_route8.rst
+route 12 (make signoff at 480bc9f),concentrator,GDS and full sign-off: FAIL on one clock pin's slew (170.2 ps against 150),+0.369 at sign-off,0,+0.081 at sign-off,0,0 (router); 0 (deck),583760,concentrator_route12.rst
+route 12 second run (ECO moves the far register),concentrator,GDS and full sign-off: FAIL on a clock leaf's fanout (9 against 8),+0.335 after the ECO,0,+0.073 after the ECO,0,0 (router),-,concentrator_route12.rst
+route 12 third run (ECO buffers the far register),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels FAIL at slow (skew 0.722 ns),+0.369 at sign-off; flat +0.143,0,+0.081 at sign-off; flat +0.079,0,0 (router); 0 (deck),583790,concentrator_route12.rst
