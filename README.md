@@ -162,7 +162,7 @@ models. Python packages are installed by `.ci/run` (pytest).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command (about 16 minutes on 7 cores): reference-model tests, `signoff run --only lock,design,bench,coverage` and `--only lock,design,mutants` at both levels side by side, the flow through global placement of the partition with the floorplan and scan check, `signoff run --early` at both levels, and the station count of the top netlist |
+| `bash .ci/run` | the test command (about 8 minutes on 15 idle cores, 13 to 16 on 7 beside other runs): reference-model tests, `signoff run --only lock,design,bench,coverage` and `--only lock,design,mutants` at both levels side by side, the flow through global placement of the partition with the floorplan and scan check, `signoff run --early` at both levels, and the station count of the top netlist |
 | `make setup` | copies the platform outside the repository and removes the withdrawn cells |
 | `make place-superlayer` | synthesis, floorplan and global placement of the partition |
 | `make model` | runs the Murphi models (outside CI) |
