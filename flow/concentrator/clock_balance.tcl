@@ -80,11 +80,15 @@ proc delay_net { net stages prefix } {
 # ----------------------------------------------------------------------------
 
 # Least margin to the aim over the registers below a net, and the nets of
-# the branch in order from the top, each with its own least margin and the
-# net above it
+# the branch in order from the top, each with its own least margin, the net
+# above it, and the registers that the net clocks directly when it also
+# drives buffers or gates: those lie a stage or more ahead of the leaves
+# below them
 proc branch_margin { net aim arrivals {parent 0} } {
   set least 1e9
   set below {}
+  set direct {}
+  set branches 0
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getIoType] != "INPUT" } {
       continue
@@ -102,11 +106,55 @@ proc branch_margin { net aim arrivals {parent 0} } {
       lassign [branch_margin $child $aim $arrivals [$net getId]] margin nets
       set least [expr { min($least, $margin) }]
       lappend below {*}$nets
+      incr branches
     } elseif { [dict exists $arrivals [$iterm getId]] } {
-      set least [expr { min($least, $aim - [dict get $arrivals [$iterm getId]]) }]
+      set margin [expr { $aim - [dict get $arrivals [$iterm getId]] }]
+      set least [expr { min($least, $margin) }]
+      if { ![[$inst getMaster] isBlock] } {
+        lappend direct [list $iterm $margin]
+      }
     }
   }
-  return [list $least [linsert $below 0 [list $net $least $parent]]]
+  if { $branches == 0 } {
+    set direct {}
+  }
+  return [list $least [linsert $below 0 [list $net $least $parent $direct]]]
+}
+
+# Registers on a net that also drives branches get delay of their own
+# beside them, as far as their own margin goes past the delay that the net
+# took. Registers of one net with the same number of stages share a chain.
+# Route 12 left u_ul_tx.ul_data[12] on the third level of a tap tree, 0.27
+# ns ahead of every other register.
+proc delay_direct_registers { direct above stage_delay prefix } {
+  set groups [dict create]
+  foreach entry $direct {
+    lassign $entry iterm margin
+    set stages [expr { int(floor(($margin - $above) / $stage_delay)) }]
+    if { $stages > 0 } {
+      dict lappend groups $stages $iterm
+    }
+  }
+  set inserted 0
+  dict for {stages iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set x [expr { $x / [llength $iterms] }]
+    set y [expr { $y / [llength $iterms] }]
+    set pins [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    delay_loads $pins $x $y $stages $prefix
+    foreach iterm $iterms {
+      puts [format "clock_balance: %s/%s clocked from a branching net, %d stages of its own" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $stages]
+    }
+    incr inserted [expr { $stages }]
+  }
+  return $inserted
 }
 
 # Delay goes in from each leaf downwards, on every net as much as the
@@ -128,7 +176,7 @@ proc balance_top_registers { stage_delays prefix update } {
 
         set added [dict create 0 0.0]
         foreach entry $nets {
-          lassign $entry net margin parent
+          lassign $entry net margin parent direct
           set above [dict get $added $parent]
           set stages [expr { $margin < 1e8 && $parent != 0 ? int(floor(($margin - $above) / $stage_delay)) : 0 }]
           if { $stages > 0 } {
@@ -136,6 +184,7 @@ proc balance_top_registers { stage_delays prefix update } {
             set above [expr { $above + $stages * $stage_delay }]
             incr inserted $stages
           }
+          incr inserted [delay_direct_registers $direct $above $stage_delay $prefix]
           dict set added [$net getId] $above
         }
       }

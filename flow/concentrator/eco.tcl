@@ -27,11 +27,12 @@ lassign [report_figures "before"] setup_slack hold_slack electrical
 # The register balance delays whole leaf nets, and on route 12 one leaf
 # still held u_ul_tx.ul_data[11] 818 um from its buffer, with 253 ps of
 # clock slew at the slow corner and 170 ps at typical against 150 ps. A
-# register more than 400 um from its leaf buffer gets a buffer of the
-# leaf's own cell beside it, which keeps its leaf, gating and balance
-# delay. The next farthest register of route 12 was 313 um away.
+# register more than 400 um from its leaf buffer gets a buffer stage
+# beside it, which keeps its leaf, gating and balance delay. The next
+# farthest register of route 12 was 313 um away.
+source [file join [file dirname [info script]] clock_balance.tcl]
 set far_limit 400.0
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
 
 proc pin_xy { iterm } {
   lassign [$iterm getAvgXY] found x y
@@ -63,6 +64,49 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $far_sinks] registers more than $far_limit um from their leaf buffer"
 
 # ----------------------------------------------------------------------------
+# Early registers
+# ----------------------------------------------------------------------------
+
+# The clock report over all levels allows 0.6 ns of skew. On route 12 the
+# register u_ul_tx.ul_data[12], clocked from the third level of a tap
+# tree, arrived 0.68 ns before the latest register of the top at the slow
+# corner and failed it (0.722 ns with the partitions). A register of the
+# top more than 0.45 ns ahead of the top's latest register of its clock
+# gets buffer stages of its own beside it, one at a time, until it is
+# within that window; 0.15 ns stays for the partitions' registers and the
+# difference to sign-off's extraction.
+set early_window 0.45
+set early_rounds 6
+
+proc early_registers { window } {
+  set early {}
+  foreach clock {core_clk bx_clk} {
+    set entries {}
+    foreach pin [get_pins -of [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set arrival [get_property $pin arrival_max_rise]
+      if { $iterm == "NULL" || abs($arrival) > 1e6 || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      lappend entries [list $pin $iterm $arrival]
+    }
+    if { [llength $entries] == 0 } {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap entry $entries { lindex $entry 2 }]]
+    foreach entry $entries {
+      if { [lindex $entry 2] < $latest - $window } {
+        lappend early [list {*}$entry $latest]
+      }
+    }
+  }
+  return $early
+}
+
+set early_sinks [early_registers $early_window]
+puts "eco: [llength $early_sinks] registers more than $early_window ns ahead of the latest of their clock"
+
+# ----------------------------------------------------------------------------
 # Margins
 # ----------------------------------------------------------------------------
 
@@ -82,7 +126,7 @@ set shift_hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $shift_hold >= $hold_margin
-     && $electrical == 0 && [llength $far_sinks] == 0 } {
+     && $electrical == 0 && [llength $far_sinks] == 0 && [llength $early_sinks] == 0 } {
   puts "eco: nothing to repair"
   file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
   exit
@@ -106,26 +150,28 @@ source [file join [file dirname [info script]] route_layers.tcl]
 global_route -start_incremental
 
 # Far registers get a buffer beside them
-set count 0
 foreach sink $far_sinks {
   lassign $sink clock_pin x y distance
   set leaf [$clock_pin getNet]
-  set master [[[$leaf getFirstOutput] getInst] getMaster]
-  if { [$master findMTerm A] == "NULL" || [$master findMTerm X] == "NULL" } {
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
+  delay_loads [list [sta::find_pin "[[$clock_pin getInst] getName]/CLK"]] $x $y 1 eco_clock_buffer
+  puts [format "eco: %s %.0f um from its leaf buffer on %s, now behind a buffer beside it" \
+    [[$clock_pin getInst] getName] $distance [$leaf getName]]
+}
+
+# Early registers get one stage at a time beside them. The new nets carry
+# no parasitics, so a stage counts its cell delay and pin loads only.
+for {set round 0} {$round < $early_rounds && [llength $early_sinks] > 0} {incr round} {
+  foreach sink $early_sinks {
+    lassign $sink pin iterm arrival latest
+    lassign [pin_xy $iterm] x y
+    delay_loads [list $pin] $x $y 1 eco_clock_delay
+    puts [format "eco: round %d: %s at %.3f ns against the latest %.3f ns, one stage added" \
+      $round [get_full_name $pin] $arrival $latest]
   }
-  set buffer [odb::dbInst_create $block $master eco_clock_buffer_$count]
-  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block eco_clock_net_$count]
-  $net setSigType CLOCK
-  $clock_pin disconnect
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm X] connect $net
-  $clock_pin connect $net
-  puts [format "eco: %s %.0f um from its leaf buffer on %s, now behind %s" \
-    [[$clock_pin getInst] getName] $distance [$leaf getName] [$buffer getName]]
-  incr count
+  set early_sinks [early_registers $early_window]
+}
+if { [llength $early_sinks] > 0 } {
+  utl::error FLW 46 "eco: [llength $early_sinks] registers still more than $early_window ns ahead after $early_rounds rounds"
 }
 
 # The extracted parasitics of untouched nets stay

@@ -75,6 +75,7 @@ $(call stamp,concentrator,route): $(call inputs,concentrator,route,$(call stamp,
 TOP_OBJECTS := $(FLOW_BUILD)/concentrator/objects/ihp-sg13g2/concentrator/base
 $(call stamp,concentrator,eco): $(call inputs,concentrator,eco,$(call stamp,concentrator,route) \
   $(TOP_DIR)/eco_extract.tcl $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_views.tcl $(FLOW_ROOT)/flow/common/eco_common.tcl \
+  $(TOP_DIR)/clock_balance.tcl \
   $(TOP_DIR)/route_layers.tcl \
   $(TOP_DIR)/route.mk $(TOP_DIR)/cts.mk \
   $(TOP_SDC))
