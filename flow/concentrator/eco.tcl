@@ -179,18 +179,13 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Downlink inputs
-# Flat timing over both levels takes the downlink's input budget from the
-# register nearest the mean bx_clk arrival of every level, which lies
-# earlier at the fast corner than in this view of the top (route 9:
-# dl_frame[6] at +0.029 ns in sign-off and -0.006 ns flat). Their hold is
-# repaired once more with the minimum input delay 0.1 ns earlier, and the
-# budget is then set back.
-set dl_inputs  [get_ports {dl_frame[*]}]
-set bx_outside [at_mean_arrival bx_clk]
-set_input_delay {*}$bx_outside -min -0.1 $dl_inputs
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_input_delay {*}$bx_outside -min 0.0 $dl_inputs
+# Downlink inputs: no budget of their own. Route 9's ECO read the downlink
+# hold 0.035 ns apart from flat timing and repaired it once more with the
+# minimum input delay 0.1 ns earlier. On route 12 the ECO's extraction
+# equals sign-off's (both SPEF files alike but for their date line), and
+# dl_frame[5] read +0.309 ns at the fast corner here and +0.301 ns flat:
+# the hold margin of 0.08 ns covers the 8 ps, so the downlink takes the
+# same repair as every other input.
 
 # Hold in scan shift, as at the tree step
 set_case_analysis 1 [get_ports {scan_en test_mode}]
