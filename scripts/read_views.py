@@ -167,19 +167,71 @@ def check_lef_liberty(results, views, level, platform, work):
     return pins
 
 
+def clock_tree_arcs(text):
+    """Clock tree path figures of every clock pin, by pin, kind and edge."""
+    arcs = {}
+    for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
+        depth = 0
+        for index in range(match.end() - 1, len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        body = text[match.end():index]
+        if not re.search(r"^\s*clock : true;", body, re.M):
+            continue
+        figures = {}
+        for arc in re.finditer(r"timing_type : (min|max)_clock_tree_path;\s*"
+                               r'cell_rise\(scalar\)\s*\{\s*values\("([^"]*)"\);\s*\}\s*'
+                               r'cell_fall\(scalar\)\s*\{\s*values\("([^"]*)"\);', body):
+            for edge, value in (("rise", arc.group(2)), ("fall", arc.group(3))):
+                try:
+                    figures[(arc.group(1), edge)] = float(value)
+                except ValueError:
+                    pass
+        arcs[match.group(1)] = figures
+    return arcs
+
+
 # A view written with several corners loaded gets the slow delays at every
-# corner, so the corners must come out in order
+# corner, and one written from a macro's pin arrival without its own tree can
+# put a clock's minimum above its maximum
 def check_corner_order(results, views, level):
-    insertion = {}
+    arcs = {}
     for corner in CORNERS:
         with open(os.path.join(views, level, "%s_%s.lib" % (level, corner)), encoding="utf-8") as handle:
-            text = handle.read()
-        match = re.search(r'pin\("core_clk"\)\s*\{.*?timing_type : max_clock_tree_path;\s*'
-                          r'cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)', text, re.S)
-        insertion[corner] = float(match.group(1)) if match else None
-    ordered = None not in insertion.values() and insertion["slow"] > insertion["typ"] > insertion["fast"]
-    results.add(level, "liberty corner order", ordered, "core_clk insertion %s ns"
-                % ", ".join("%s %s" % (corner, insertion[corner]) for corner in CORNERS))
+            arcs[corner] = clock_tree_arcs(handle.read())
+    clocks = sorted(set().union(*(arcs[corner].keys() for corner in CORNERS)))
+    if not clocks:
+        results.add(level, "liberty clock tree", False, "no clock pin in the views")
+    keys = [(kind, edge) for edge in ("rise", "fall") for kind in ("min", "max")]
+    for clock in clocks:
+        faults = []
+        for corner in CORNERS:
+            missing = [kind + " " + edge for kind, edge in keys if (kind, edge) not in arcs[corner].get(clock, {})]
+            if missing:
+                faults.append("%s has no %s" % (corner, ", ".join(missing)))
+        if not faults:
+            figure = {corner: arcs[corner][clock] for corner in CORNERS}
+            for corner in CORNERS:
+                for edge in ("rise", "fall"):
+                    if figure[corner][("min", edge)] > figure[corner][("max", edge)]:
+                        faults.append("%s %s min %.3f above max %.3f" % (corner, edge, figure[corner][("min", edge)],
+                                                                         figure[corner][("max", edge)]))
+            for kind, edge in keys:
+                slow, typical, fast = (figure[corner][(kind, edge)] for corner in CORNERS)
+                if not slow > typical > fast:
+                    faults.append("%s %s not slow > typ > fast (%.3f, %.3f, %.3f)" % (kind, edge, slow, typical, fast))
+        if faults:
+            detail = "; ".join(faults)
+        else:
+            detail = ", ".join("%s %s" % (edge, " ".join("%s %.3f/%.3f" % (corner, figure[corner][("min", edge)],
+                                                                           figure[corner][("max", edge)])
+                                                         for corner in CORNERS))
+                               for edge in ("rise", "fall")) + " ns min/max"
+        results.add(level, "liberty clock tree " + clock, not faults, detail)
 
 
 def yosys_script(level, views, platform, netlist):
