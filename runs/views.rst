@@ -137,12 +137,9 @@ script and the specification differ on: sg13g2_mux4_1"), and with
   capacitance, with no ``pg_pin`` group, and writes the cell area
   without its semicolon. OpenROAD and OpenSTA read both, and other
   readers were not tried.
-- The top's clock tree path figures do not match its clock tree. At the
-  fast corner its Liberty gives ``core_clk`` a minimum of 1.75 ns and a
-  maximum of 1.15 ns (rise), while ``report_clock_latency`` on the same
-  session state gives 1.66 to 1.98 ns at the top's registers. The cause
-  was not found, so these figures must not be used to balance the chip's
-  clock.
+- The top's clock tree arcs as ``write_timing_model`` writes them leave
+  out the partition's own tree, so the timing model script rewrites them
+  (see 5.1).
 - The partition's Liberty views differ from the ones the top was closed
   with, which the abstract stage writes from the unscaled SPEF at every
   corner. The typical views are equal. At the slow corner the ``bx_clk``
@@ -153,5 +150,91 @@ script and the specification differ on: sg13g2_mux4_1"), and with
 - The port delays of each SDC name a register clock pin inside the level
   as ``-reference_pin``, so the SDC reads with the level's netlist and
   not with its abstract.
-- Timing views are written for the functional mode only, and the corner
-  order check looks at the ``core_clk`` insertion alone.
+- Timing views are written for the functional mode only.
+
+5.1 Clock tree arcs of the top
+------------------------------
+
+The top's clock tree arcs were found wrong on the databases of partition
+route 8 and top route 12. For each clock, ``write_timing_model`` chooses the
+earliest and latest sink by the latency that includes the internal tree of
+a hard macro's clock pin (the ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the partition's view), but it writes only the
+arrival at that sink's pin. At the fast corner it took ``u_sl1/core_clk``
+as the latest ``core_clk`` sink and wrote 1.085 ns (rise), although its
+latency through the partition's tree is 1.085 + 0.837 = 1.922 ns. The
+minimum stayed at 1.585 ns from ``u_ul_tx.ul_data[12]``, so the view gave
+a minimum above its maximum. Every ``bx_clk`` minimum is the arrival at
+``u_sl3/bx_clk`` alone (slow 2.140 ns against 3.263 ns). The view is
+written without the derates of the constraints. The same session gave
+these figures with ``report_clock_latency -include_internal_latency``
+after ``unset_timing_derate``:
+
+.. code-block:: text
+
+   Clock core_clk
+   rise -> rise
+       min     max
+     0.000   0.000 source latency
+     1.585         network latency u_ul_tx.ul_data[12]$_DFFE_PN0P_/CLK
+             1.085 network latency u_sl1/core_clk
+     0.000   0.837 internal clock latency
+   ---------------
+     1.585   1.922 latency
+
+``flow/views/timing_model.tcl`` now writes the model into the level's
+work folder, takes each clock's minimum and maximum latency for rise and
+fall from that report, and rewrites the clock pin's two arcs where they
+differ from it by more than the written rounding. The view is written
+only after every arc has been found and every figure read, and otherwise
+the session exits 1 and writes no view. Both levels go through the same
+code. The partition's arcs already equal the report, and its three views
+came out byte for byte as before. In the top, 2, 3 and 4 figures were
+rewritten at slow, typical and fast, and the rest of each file is
+unchanged.
+
+The top's arcs before and after the rewrite are given in the following
+table, in ns. A rewritten figure is shown as the written one and then
+the new one.
+
+======== ======= ============= ============= ============= =============
+Clock    Corner  Min rise      Min fall      Max rise      Max fall
+======== ======= ============= ============= ============= =============
+core_clk slow    3.338         3.378         3.986         4.022
+core_clk typical 2.222         2.272         1.495 / 2.679 2.696
+core_clk fast    1.585         1.615         1.085 / 1.922 1.095 / 1.920
+bx_clk   slow    2.140 / 3.263 2.136 / 3.294 3.781         3.799
+bx_clk   typical 1.456 / 2.194 1.465 / 2.237 2.498         2.541
+bx_clk   fast    1.054 / 1.576 1.064 / 1.606 1.760         1.800
+======== ======= ============= ============= ============= =============
+
+The corner-order check of ``scripts/read_views.py`` now reads both arcs
+of every clock pin of each level at every corner. It requires the
+minimum at most the maximum for rise and fall at each corner, and slow
+above typical above fast for each of the four figures. A missing arc or
+an unread figure fails it. It used to read the ``core_clk`` maximum rise
+alone, which passed on the top's views as first written (3.986, 1.495
+and 1.085 ns). With the top's fast view as first written in a copy of the
+new views, the read-back failed with exit status 1 on this line:
+
+.. code-block:: text
+
+   FAIL concentrator  liberty clock tree core_clk        fast rise min 1.585 above max 1.085; fast fall min 1.615 above max 1.095
+
+On the check's own function, the partition's slow view copied over its
+fast one failed every figure of both clocks, and a top view without its
+``bx_clk`` maximum arc failed as missing. The timing model script was run
+with ``write_timing_model`` wrapped to drop the maximum arcs from its
+output and, in a second run, to replace one figure with ``nan``. Both
+sessions exited 1 with the pin or figure named, and no view was written.
+
+The views of this section were written by hand, in the sessions that
+``make views`` runs, from the route 8 and route 12 final databases with
+four threads. The SPEF came from an extraction of the same databases by
+the same ``extract.tcl``, the SDC from ``constraints.tcl``, and the GDS
+was copied from the final databases. ``scripts/cell_list.py --check`` and
+``scripts/read_views.py`` then passed on both levels. ``make views``
+itself was not run. The check cannot see a minimum that is too low while
+it stays below the maximum and in corner order, and the ``bx_clk``
+minimums as first written pass it, so only the rewrite guards against
+them. No parent design was timed with the new views.
