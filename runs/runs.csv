@@ -42,3 +42,5 @@ route 12 second run (ECO moves the far register),concentrator,GDS and full sign-
 route 12 third run (ECO buffers the far register),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels FAIL at slow (skew 0.722 ns),+0.369 at sign-off; flat +0.143,0,+0.081 at sign-off; flat +0.079,0,0 (router); 0 (deck),583790,concentrator_route12.rst
 early-register trial: tree and global route (scratch from route 12's placement),concentrator,global route,+0.38 after repair,0,+0.08 after repair,0,-,-,concentrator_early_register.rst
 early-register trial: ECO on route 12's routed database,concentrator,ECO (routed),+0.341 after the ECO,0,+0.081 after the ECO,0,0 (router),-,concentrator_early_register.rst
+route 9 (make signoff at 9ebfd13 from a clean checkout),superlayer,GDS and full sign-off: SIGNOFF PASS,+0.143 at sign-off,0,+0.079 at sign-off,0,0 (router); 0 (deck),733453,superlayer_route9.rst
+route 13 (make signoff at 9ebfd13 from a clean checkout),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels PASS (core_clk skew 0.457 ns slow),+0.406 at sign-off; flat +0.143,0,+0.076 at sign-off; flat +0.078,0,0 (router); 0 (deck),582818,concentrator_route13.rst

@@ -12,32 +12,19 @@ concentrator,bench_traffic_start_ns,14129
 concentrator,bench_trigger_rate_khz,1113.6
 concentrator,bench_tube_rate_khz,154.6
 concentrator,bench_window_bx,16
-concentrator,cell_area_um2,583785
+concentrator,cell_area_um2,582818
 concentrator,core_area_um2,1.01039e+07
 concentrator,die_area_um2,1.0274e+07
 concentrator,excepted_endpoints,10806
 concentrator,exceptions,16
-concentrator,hold_slack_ns,0.08055
+concentrator,hold_slack_ns,0.075871
 concentrator,max_delays_ns,8.51
 concentrator,period_ns,8.51
-concentrator,power_mw,140.69
-concentrator,setup_slack_ns,0.368502
+concentrator,power_mw,145.359
+concentrator,setup_slack_ns,0.405923
 concentrator,synth_cells,13733
 concentrator,timed_endpoints,32292
-concentrator,wire_length_um,2.77315e+06
-superlayer,bench_cycles,45823
-superlayer,bench_lost_hits,0
-superlayer,bench_lost_triggers,0
-superlayer,bench_track_lost_hits,0
-superlayer,bench_track_lost_triggers,0
-superlayer,bench_track_trigger_rate_khz,993.6
-superlayer,bench_track_tube_rate_khz,150.4
-superlayer,bench_track_withheld,0
-superlayer,bench_traffic_end_ns,373309
-superlayer,bench_traffic_start_ns,14129
-superlayer,bench_trigger_rate_khz,1113.6
-superlayer,bench_tube_rate_khz,154.6
-superlayer,bench_window_bx,16
+concentrator,wire_length_um,2.76765e+06
 superlayer,cell_area_um2,733453
 superlayer,core_area_um2,1.82938e+06
 superlayer,die_area_um2,1.88806e+06
@@ -46,7 +33,7 @@ superlayer,exceptions,16
 superlayer,hold_slack_ns,0.078792
 superlayer,max_delays_ns,8.51
 superlayer,period_ns,8.51
-superlayer,power_mw,28.8225
+superlayer,power_mw,30.0041
 superlayer,setup_slack_ns,0.143031
 superlayer,synth_cells,36377
 superlayer,timed_endpoints,35492
