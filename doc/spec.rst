@@ -31,7 +31,7 @@ the event builder, the event buffer and the uplink. The sizes of both
 levels are given in the following table.
 
 =========================== ========= ================ =============== =================== ========= ==================
-Level                       Instances Estimate (plan)  First synthesis Routes 7 and 11     SRAMs     Locked cell ceiling
+Level                       Instances Estimate (plan)  First synthesis Routes 9 and 13     SRAMs     Locked cell ceiling
 =========================== ========= ================ =============== =================== ========= ==================
 ``superlayer``              4         16,000           28,704          29,612              4 each    32,000
 ``concentrator``, own logic 1         12,000           12,475          12,810              2         24,000
@@ -41,10 +41,11 @@ Chamber                               about 76,000     about 127,000   about 131
 The estimates are those of the plan. Both synthesis columns leave out
 buffers, and the second also tie cells. The first is the synthesis onto
 the qualified cells (run record of the first synthesis), and the second
-the size check of the sign-off runs of partition route 7 and top route
-11, which ``make signoff`` of commit b42380f built with the pipelined
-mean-timer of review finding R27. The partition has 5,753 scan flops on
-route 7 against the 3,200 of the estimate, most of them in the window
+the size check of the sign-off runs of partition route 9 and top route
+13, which one ``make signoff`` from a clean checkout of commit 9ebfd13
+built, with the pipelined mean-timer of review finding R27. The
+partition has 5,753 scan flops on route 9 against the 3,200 of the
+estimate, most of them in the window
 table, the reorder stages and the hit FIFOs that this specification
 requires, so it is nearly twice its estimate. The design is held to the
 locked ceilings, which both levels meet, and to the outline goals of
@@ -685,9 +686,9 @@ placement). Routing then showed that the 60 um channel could not carry
 the nets that cross the SRAM rows while cell rows stood beside the
 SRAMs (review finding R24). Those rows were removed, and the outline
 was kept. It is final, and its die area of 1,888,065 um2 (partition
-route 7 sign-off) is held to the locked outline goal of at most
+route 9 sign-off) is held to the locked outline goal of at most
 1,900,000 um2. After the tree, repair and routing, the floorplan check
-of route 7 measured 63.4% (731,350 um2 of cells in 1,152,755 um2 of
+of route 9 measured 63.6% (733,453 um2 of cells in 1,152,755 um2 of
 free core).
 
 Nets between the bands cross the SRAM rows beside the SRAMs only, in
@@ -705,7 +706,7 @@ channel and the two margins that clear an SRAM and the die edge by
 0.31 um, 376 in all (284 in the channel). A net counts as crossing when
 it has pins on both sides of the row, each macro pin at its own
 position, so the clock tree adds crossings after placement. The counts
-of partition routes 7 and 8 are given in the following table.
+of partition routes 7, 8 and 9 are given in the following table.
 
 ================================ =============== ===============
 Database                         South row       North row
@@ -713,18 +714,20 @@ Database                         South row       North row
 Route 7, placed                  269 (72%)       214 (57%)
 Route 7, final                   279 (74%)       235 (62%)
 Route 8, placed                  273 (73%)       205 (55%)
+Route 9, final                   283 (75%)       233 (62%)
 ================================ =============== ===============
 
 Route 7's own detailed route kept every wire off the SRAMs, and its ECO,
 which then routed every net again with congestion allowed, laid four
 nets over them, one of which (``net1196``, from ``time_bx[2]`` to its
-entry register) shorted to the straps.
+entry register) shorted to the straps. On the final database of route 9
+the floorplan check finds no signal wire above Metal2 over an SRAM.
 
 8.2 Top
 -------
 
 The die is 6,000.00 x 1,712.34 um (3.5:1). Its area of 10,274,040 um2
-(top route 11 sign-off) is held to the locked outline goal of at most
+(top route 13 sign-off) is held to the locked outline goal of at most
 10,400,000 um2. The four partitions stand in a row with 40 um channels
 between them, which gives a row of 4 x 1,452 + 3 x 40 = 5,928 um and a
 partition pitch of 1,492 um, about 1.5 mm. The height is made up of a
