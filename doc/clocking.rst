@@ -98,6 +98,20 @@ earliest register below it allows, aimed at the pin arrival plus the
 partition's own insertion from ``clock_latency.txt``. The balance runs
 again on global-route parasitics before the repair of that stage.
 
+A register clocked directly from a net that also drives buffers or
+clock gates would keep that net's early arrival, because the walk
+delays whole nets. Such a register gets delay stages of its own beside
+it (``delay_direct_registers`` in ``flow/concentrator/clock_balance.tcl``).
+The top ECO (``flow/concentrator/eco.tcl``) then gives every register
+of the top more than 0.45 ns ahead of the latest register of its clock
+``sg13g2_buf_8`` stages of its own, and stops with an error if one is
+still early after six. On top route 13 the tree step gave two registers
+a stage of their own (``u_ul_tx.ul_data[12]`` and
+``u_time_fanout.u_time_station_2.out_data[45]``), and the ECO found
+none early (``eco: 0 registers more than 0.45 ns ahead of the latest of
+their clock``). The cause is recorded in Top clock: early registers and
+the ECO's parasitics, Section 1.
+
 The clock pins of the event SRAMs share leaf nets with clock gates, so
 the walk above stops at the gated registers and leaves them early.
 Each SRAM's early pins on one net therefore get a chain of
@@ -111,27 +125,31 @@ built at the tree step and topped up on global-route parasitics.
 2.1 Arrivals by level
 ---------------------
 
-The figures of this section come from partition route 7 and top route
-11, which one ``make signoff`` of commit b42380f built with the balance
-by band of Section 1.1. They were read from the sign-off runs'
-netlists and extracted parasitics, linked flat by
-``scripts/clock_report.tcl``, as late arrivals with the 5% derate of
-the functional mode. The arrivals at the registers of each level, from
-the clock ports, are given in the following table. The top's column
-includes the clock pins of the two event SRAMs.
+The figures of this section come from partition route 9 and top route
+13, which one ``make signoff`` from a clean checkout of commit 9ebfd13
+built with the balance by band of Section 1.1 and the register rules of
+Section 1.3. They were read from the sign-off runs' netlists and
+extracted parasitics, linked flat by ``scripts/clock_report.tcl``, as
+late arrivals with the 5% derate of the functional mode. The arrivals
+at the registers of each level, from the clock ports, are given in the
+following table. The top's column covers 4,087 ``core_clk`` pins, the
+four clock pins of the two event SRAMs included, and 911 ``bx_clk``
+registers.
 
 ========== ====== ============ ============ ========== ======== ========
 Clock      Corner Top (ns)     Partitions   Insertion  Skew     Result
                                (ns)         (ns)       (ns)
 ========== ====== ============ ============ ========== ======== ========
-core_clk   slow   3.91 to 4.26 3.91 to 4.28 4.283      0.376    pass
-bx_clk     slow   3.88 to 4.09 3.70 to 3.97 4.089      0.390    pass
-core_clk   fast   1.85 to 1.99 1.87 to 2.06 2.062      0.216    pass
-bx_clk     fast   1.82 to 1.92 1.78 to 1.92 1.924      0.140    pass
+core_clk   slow   3.88 to 4.26 3.92 to 4.34 4.336      0.457    pass
+bx_clk     slow   3.88 to 4.09 3.65 to 3.98 4.086      0.435    pass
+core_clk   fast   1.83 to 2.00 1.88 to 2.11 2.112      0.283    pass
+bx_clk     fast   1.85 to 1.93 1.79 to 1.95 1.947      0.161    pass
 ========== ====== ============ ============ ========== ======== ========
 
-The flat timing of the same layouts passes in both modes, with setup
-+0.097 ns and hold +0.058 ns.
+The flat timing of the same layouts passes in both modes at both
+corners, with a worst setup slack of +0.143 ns (``core_clk``, functional
+mode, slow corner) and a worst hold slack of +0.078 ns (``bx_clk``, fast
+corner, both modes).
 
 2.2 Split of the insertion
 --------------------------
@@ -140,51 +158,73 @@ The insertion and skew limits apply over all levels, so they bind the
 sum of the top's trunk and the partition's own tree, and neither part
 has a limit of its own. The plan divided the 5.1 ns at the slow corner
 into 3.2 ns of trunk, 1.6 ns inside the partition and 0.3 ns of margin.
-The split as built is given in the following table. The trunk is the
-arrival at the input of each partition's root clock buffer, which
-stands beside the clock pin (for ``bx_clk`` the earlier of its two root
-buffers). The partition is the rest of the way to its registers, as a
-range over all four instances with the mean in parentheses. The
-figures were read in an ``sta`` session that links both levels as
-``scripts/flat_design.tcl`` does, with the arrivals at the root buffers
-printed beside those at the registers, one corner per session.
 
-======== ====== ============ ==================== ============ ========= ========== ====== ==========
-Clock    Corner Trunk (ns)   Partition from pin   Top          Insertion Margin to  Skew   Margin to
-                             (ns)                 registers    (ns)      5.1 ns     (ns)   0.6 ns
-                                                  (ns)
-======== ====== ============ ==================== ============ ========= ========== ====== ==========
-core_clk slow   2.45 to 2.50 1.47 to 1.79 (1.60)  3.91 to 4.26 4.283     0.817      0.376  0.224
-bx_clk   slow   2.44 to 2.54 1.25 to 1.43 (1.35)  3.88 to 4.09 4.089     1.011      0.390  0.210
-core_clk fast   1.23 to 1.25 0.64 to 0.81 (0.70)  1.85 to 1.99 2.062     3.038      0.216  0.384
-bx_clk   fast   1.22 to 1.27 0.56 to 0.66 (0.63)  1.82 to 1.92 1.924     3.176      0.140  0.460
-======== ====== ============ ==================== ============ ========= ========== ====== ==========
+The split was last measured on partition route 7 and top route 11
+(``make signoff`` at commit b42380f), and that measurement was not
+repeated on routes 9 and 13. The trunk is the arrival at the input of
+each partition's root clock buffer, which stands beside the clock pin
+(for ``bx_clk`` the earlier of its two root buffers). The partition is
+the rest of the way to its registers, as a range over all four
+instances with the mean in parentheses. The figures were read in an
+``sta`` session that links both levels as ``scripts/flat_design.tcl``
+does, with the arrivals at the root buffers printed beside those at the
+registers, one corner per session. The split of routes 7 and 11 is
+given in the following table.
 
-At the slow corner the trunk takes 2.50 ns of the plan's 3.2 ns, and
-the partition's latest register takes its edge 1.79 ns after the pin,
-0.19 ns beyond the plan's 1.6 ns, with a mean of 1.60 ns. The shorter trunk
-more than pays for the partition, so the insertion of ``core_clk`` is
-4.283 ns and leaves 0.817 ns of margin instead of 0.3 ns. The latest
-``bx_clk`` registers are the top's own, which the balance of Section
-1.3 aims at the partition's mean arrival.
+======== ====== ============ ====================
+Clock    Corner Trunk (ns)   Partition from pin
+                             (ns)
+======== ====== ============ ====================
+core_clk slow   2.45 to 2.50 1.47 to 1.79 (1.60)
+bx_clk   slow   2.44 to 2.54 1.25 to 1.43 (1.35)
+core_clk fast   1.23 to 1.25 0.64 to 0.81 (0.70)
+bx_clk   fast   1.22 to 1.27 0.56 to 0.66 (0.63)
+======== ====== ============ ====================
 
-Skew is the tighter limit, with 0.224 ns of ``core_clk`` margin and
-0.210 ns of ``bx_clk`` margin at the slow corner. Most of it is the
-spread inside one partition (0.318 ns for ``core_clk``, 0.165 to 0.176 ns
-for ``bx_clk``), and the four trunk leaves differ by at most 0.09 ns.
-The trunk and the partition's tree may therefore trade delay freely
-within the insertion margin, while a change of either must keep the
-partition's spread, the leaf difference and the offset of the top's
-registers together under 0.6 ns at both corners. The clock report of Section 3 holds both limits.
+On routes 7 and 11 the trunk took 2.50 ns of the plan's 3.2 ns at the
+slow corner, and the partition's latest register took its edge 1.79 ns
+after the pin, 0.19 ns beyond the plan's 1.6 ns, with a mean of
+1.60 ns. The shorter trunk more than pays for the partition. The
+margins of routes 9 and 13, from the clock report of Section 2.1, are
+given in the following table.
 
-The partition's own sign-off reads a later mean, 1.803 ns for
-``core_clk`` at the slow corner, because its constraints drive the
-clock pin with an ``sg13g2_buf_4``. That driver and its wire reach the
-root buffer 0.231 ns after the pin with a 288 ps edge, where the top's
-trunk delivers a 141 to 150 ps edge. The sign-off figure is also the
-mean of the early and late arrivals, where the table above uses the
-late ones. The partition's figures for chip integration are given in
-the Concentrator chip integration notes, Section 3.3.
+======== ====== ========= ========== ====== ==========
+Clock    Corner Insertion Margin to  Skew   Margin to
+                (ns)      5.1 ns     (ns)   0.6 ns
+======== ====== ========= ========== ====== ==========
+core_clk slow   4.336     0.764      0.457  0.143
+bx_clk   slow   4.086     1.014      0.435  0.165
+core_clk fast   2.112     2.988      0.283  0.317
+bx_clk   fast   1.947     3.153      0.161  0.439
+======== ====== ========= ========== ====== ==========
+
+Skew is the tighter limit, with 0.143 ns of ``core_clk`` margin and
+0.165 ns of ``bx_clk`` margin at the slow corner. At that corner most of
+it is the spread inside one partition, the latest less the earliest
+register of each instance in the clock report: 0.320 to 0.321 ns for
+``core_clk`` and 0.252 to 0.264 ns for ``bx_clk``. The mean arrivals of
+the four instances differ by at most 0.10 ns for ``core_clk`` and
+0.07 ns for ``bx_clk``. The latest ``core_clk`` register is in
+``u_sl0`` and the earliest is one of the top's own, 0.04 ns ahead of
+the earliest partition register. The latest ``bx_clk`` registers are
+the top's own, which the balance of Section 1.3 aims at the partition's
+mean arrival, and the earliest are in ``u_sl3``. The trunk and the partition's tree
+may therefore trade delay freely within the insertion margin, while a
+change of either must keep the partition's spread, the difference
+between the instances and the offset of the top's registers together
+under 0.6 ns at both corners. The clock report of Section 3 holds both
+limits.
+
+The partition's own sign-off reads a later mean than the table of
+routes 7 and 11, 1.838 ns for ``core_clk`` at the slow corner on
+partition route 9 (1.803 ns on route 7), because its constraints drive
+the clock pin with an ``sg13g2_buf_4``. On route 7 that driver and its
+wire reached the root buffer 0.231 ns after the pin with a 288 ps edge,
+where the top's trunk of route 11 delivered a 141 to 150 ps edge. The
+sign-off figure is also the mean of the early and late arrivals, where
+the tables above use the late ones. The partition's figures for chip
+integration are given in the Concentrator chip integration notes,
+Section 3.3.
 
 3 Measurement scripts
 =====================
@@ -275,9 +315,13 @@ layer of every trunk net must be checked after global routing.
 5 Runs
 ======
 
-The figures of Section 2 come from partition route 7 and top route 11
-(``make signoff`` at commit b42380f). The clock-pin slew that sign-off
-reads at the typical corner was 53.3 ps in the partition and 56.0 ps
-in the top. The flat scripts ran at the slow and fast corners in the
-functional mode only, and the typical corner was not measured over both
-levels.
+The figures of Section 2 come from partition route 9 and top route 13
+(``make signoff`` from a clean checkout of commit 9ebfd13), except the
+split of the insertion in Section 2.2, which comes from partition route
+7 and top route 11 (``make signoff`` at commit b42380f). The clock-pin
+slew that sign-off reads at the typical corner is 53.4 ps in the
+partition and 106.9 ps in the top (at ``u_event_buffer.read_pointer[5]``),
+against 53.3 ps and 56.0 ps on routes 7 and 11 and a limit of 150 ps.
+The clock report ran in the functional mode at the slow and fast
+corners, and flat timing in both modes at both corners. The typical
+corner was not measured over both levels.
