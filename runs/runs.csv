@@ -44,3 +44,4 @@ early-register trial: tree and global route (scratch from route 12's placement),
 early-register trial: ECO on route 12's routed database,concentrator,ECO (routed),+0.341 after the ECO,0,+0.081 after the ECO,0,0 (router),-,concentrator_early_register.rst
 route 9 (make signoff at 9ebfd13 from a clean checkout),superlayer,GDS and full sign-off: SIGNOFF PASS,+0.143 at sign-off,0,+0.079 at sign-off,0,0 (router); 0 (deck),733453,superlayer_route9.rst
 route 13 (make signoff at 9ebfd13 from a clean checkout),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels PASS (core_clk skew 0.457 ns slow),+0.406 at sign-off; flat +0.143,0,+0.076 at sign-off; flat +0.078,0,0 (router); 0 (deck),582818,concentrator_route13.rst
+release 1.0 (signoff run --release on routes 9 and 13),both,release sign-off: SIGNOFF PASS at both levels,partition +0.143; top +0.406,0,partition +0.079; top +0.076,0,0 (router); 0 (deck),-,release_1_0.rst
