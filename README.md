@@ -56,7 +56,7 @@ not the RTL or what the flow computes.
 | Nets crossing an SRAM row | within the tracks beside the SRAMs, none over an SRAM | 273 and 205 of 376 tracks placed; 0 wires over an SRAM | floorplan check, routes 8 and 9 |
 | Channels between partitions | <= 50 um | 40 um | top route 13 |
 | Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,000 x 1,712.34 um (3.5:1), 10,274,040 um2; partition 1,888,065 um2 | sign-off goals; outline trial |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels (synthesis, placed with scan, tree, route, ECO, final) | `check_withdrawn.py` on routes 9 and 13 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels: synthesis netlist, placed with scan and tie-offs, tree with its repair, the partition's global route after repair, routed before and after the ECO, final | `check_withdrawn.py` after each stage and in the project checks of routes 9 and 13 |
 | Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run |
 | Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld, seeds 1 to 30 at 1.0 and 1.03 MHz | testbench runs `workload` and `track_rate` |
 | Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds, also with a track in every trigger | partition bench runs `dense_burst` and `dense_burst +track` |
