@@ -39,7 +39,7 @@ outline trial (4:1 at global route),both,global route of both levels,partition +
 route 8 (make signoff at 480bc9f),superlayer,GDS and full sign-off: SIGNOFF PASS,+0.143 at sign-off,0,+0.079 at sign-off,0,0 (router); 0 (deck),733453,superlayer_route8.rst
 route 12 (make signoff at 480bc9f),concentrator,GDS and full sign-off: FAIL on one clock pin's slew (170.2 ps against 150),+0.369 at sign-off,0,+0.081 at sign-off,0,0 (router); 0 (deck),583760,concentrator_route12.rst
 route 12 second run (ECO moves the far register),concentrator,GDS and full sign-off: FAIL on a clock leaf's fanout (9 against 8),+0.335 after the ECO,0,+0.073 after the ECO,0,0 (router),-,concentrator_route12.rst
-route 12 third run (ECO buffers the far register),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels FAIL at slow (skew 0.722 ns),+0.369 at sign-off; flat +0.143,0,+0.081 at sign-off; flat +0.079,0,0 (router); 0 (deck),583790,concentrator_route12.rst
+route 12 third run (ECO buffers the far register),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels FAIL at slow (skew 0.722 ns),+0.369 at sign-off; flat +0.143,0,+0.081 at sign-off; flat +0.079,0,0 (router); 0 (deck),583785,concentrator_route12.rst
 early-register trial: tree and global route (scratch from route 12's placement),concentrator,global route,+0.38 after repair,0,+0.08 after repair,0,-,-,concentrator_early_register.rst
 early-register trial: ECO on route 12's routed database,concentrator,ECO (routed),+0.341 after the ECO,0,+0.081 after the ECO,0,0 (router),-,concentrator_early_register.rst
 route 9 (make signoff at 9ebfd13 from a clean checkout),superlayer,GDS and full sign-off: SIGNOFF PASS,+0.143 at sign-off,0,+0.079 at sign-off,0,0 (router); 0 (deck),733453,superlayer_route9.rst
