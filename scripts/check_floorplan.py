@@ -33,6 +33,7 @@ PLACED_MAXIMUM    = 70.0
 HALO_UM           = 10.0
 CHANNEL_UM        = 60.0
 TOP_CHANNEL_MAX   = 50.0
+WIRE_STRIP_UM     = 40.0
 SIGNAL_TOP        = {"superlayer": "Metal5", "concentrator": "TopMetal1"}
 SRAM_KEEPOUT_LAYERS = ["Metal4", "Metal5"]
 CHANNEL_LAYERS    = ["Metal2", "Metal4"]
@@ -317,6 +318,17 @@ def check_scan(report, block, require_chains):
 # Partition
 # ----------------------------------------------------------------------------
 
+def channel_lanes(block, west, x1, x2, halo):
+    """Row boxes of the cell lane in the channel between the SRAM columns."""
+    lanes = []
+    for row in block.getRows():
+        box = row.getBBox()
+        if box.xMin() >= x1 and box.xMax() <= x2 and \
+                any(box.yMin() >= b.yMin() - halo and box.yMax() <= b.yMax() + halo for b in west):
+            lanes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return lanes
+
+
 def check_superlayer(report, block, macros, stage):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -344,17 +356,25 @@ def check_superlayer(report, block, macros, stage):
         x1 = max(b.xMax() for b in west)
         x2 = min(b.xMin() for b in east)
         halo = int(HALO_UM * dbu)
+        lanes = channel_lanes(block, west, x1, x2, halo)
+        if lanes:
+            strip = um(min(min(l[0] for l in lanes) - x1, x2 - max(l[2] for l in lanes)), dbu)
+            report.check(strip >= WIRE_STRIP_UM - 0.5, "cell lane in the channel: %d rows, wire strips of %.2f um "
+                         "beside the columns, at least %.0f" % (len(lanes), strip, WIRE_STRIP_UM))
         intruders = []
         for inst in block.getInsts():
             if inst.getMaster().isBlock() or not inst.isPlaced():
                 continue
             box = inst.getBBox()
             in_channel = any(overlap(box, x1, b.yMin() - halo, x2, b.yMax() + halo) for b in west)
+            in_lane = any(box.xMin() >= l[0] and box.yMin() >= l[1] and box.xMax() <= l[2] and box.yMax() <= l[3]
+                          for l in lanes)
             in_halo = any(overlap(box, b.xMin() - halo, b.yMin() - halo, b.xMax() + halo, b.yMax() + halo)
                           for b in west + east)
-            if in_channel or in_halo:
+            if (in_channel and not in_lane) or in_halo:
                 intruders.append(inst.getName())
-        report.check(not intruders, "%d cells in the channel or a halo %s" % (len(intruders), " ".join(intruders[:5])))
+        report.check(not intruders, "%d cells in the channel's wire strips or a halo %s"
+                     % (len(intruders), " ".join(intruders[:5])))
 
     # Pin sides and lane order
     misplaced = []
@@ -474,6 +494,10 @@ def check_sram_rows(report, block, macros, stage):
                 ys = [y for _, y in points]
                 CROSSINGS.append((net.getName(), "%.2f" % um(bottom, dbu), net.getSigType(), len(points),
                                   "%.1f" % um(max(xs) - min(xs) + max(ys) - min(ys), dbu)))
+        # Tracks over the channel's cell lane are not counted, since its
+        # rails' via stacks and the repeaters' pins take part of them
+        lanes = [(l[0], l[2]) for l in channel_lanes(block, [pair[0]], pair[0].xMax(), pair[1].xMin(),
+                                                       int(HALO_UM * dbu))]
         tracks = 0
         for layer in CHANNEL_LAYERS:
             grid = block.findTrackGrid(block.getDataBase().getTech().findLayer(layer))
@@ -481,10 +505,11 @@ def check_sram_rows(report, block, macros, stage):
                 report.check(False, "no %s track grid" % layer)
                 continue
             tracks += sum(1 for x in grid.getGridX()
-                          if any(x1 + clearance <= x <= x2 - clearance for x1, x2 in gaps))
+                          if any(x1 + clearance <= x <= x2 - clearance for x1, x2 in gaps)
+                          and not any(l1 - clearance < x < l2 + clearance for l1, l2 in lanes))
         report.check(0 < tracks and crossing <= tracks,
-                     "SRAM row at y %.0f um: %d nets cross it, %d vertical tracks in the channel and margins (%.0f%%)"
-                     % (um(bottom, dbu), crossing, tracks, 100.0 * crossing / max(tracks, 1)))
+                     "SRAM row at y %.0f um: %d nets cross it, %d vertical tracks in the channel's wire strips "
+                     "and margins (%.0f%%)" % (um(bottom, dbu), crossing, tracks, 100.0 * crossing / max(tracks, 1)))
 
 
 # ----------------------------------------------------------------------------

@@ -55,11 +55,8 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Four partitions, three 40 um channels and 36 um margins across. Up, the
-# die is as tall as an aspect of 3.5:1 allows, so that the south strip
-# under the partition row is 359 um high.
-export DIE_AREA  = 0 0 6000.00 1712.34
-export CORE_AREA = 10.08 11.34 5989.92 1701.00
+include $(FLOW_ROOT)/flow/outline.mk
+include $(FLOW_ROOT)/flow/concentrator/outline_$(OUTLINE).mk
 
 export PRE_FLOORPLAN_TCL     = $(FLOW_ROOT)/flow/common/scan_enable.tcl
 export FOOTPRINT_TCL         = $(FLOW_ROOT)/flow/concentrator/pins.tcl

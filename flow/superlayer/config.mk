@@ -46,9 +46,8 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the first synthesis at 52% starting utilization
-export DIE_AREA  = 0 0 1452.00 1300.32
-export CORE_AREA = 10.08 11.34 1441.92 1288.98
+include $(FLOW_ROOT)/flow/outline.mk
+include $(FLOW_ROOT)/flow/superlayer/outline_$(OUTLINE).mk
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/common/scan_enable.tcl
 export FOOTPRINT_TCL        = $(FLOW_ROOT)/flow/superlayer/pins.tcl

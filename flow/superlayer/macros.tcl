@@ -10,6 +10,8 @@ set north_band 250.0
 set south_band 150.0
 set channel    60.0
 set halo       10.0
+set wire_strip 40.0
+set lane_min   40.0
 set site_x     0.48
 set row_y      3.78
 
@@ -91,29 +93,60 @@ foreach entry $srams {
     [expr { [$box xMax] / double($dbu) + $halo }] [expr { [$box yMax] / double($dbu) + $halo }]
 }
 
-# The channel carries the vertical nets past the SRAMs and takes no cells
+# The channel carries the vertical nets past the SRAMs. A wide one keeps a
+# lane of rows at its centre for their repeaters, with a wire strip beside
+# each column; a narrow one takes no cells.
+set lane [expr { [info exists ::env(SRAM_CHANNEL_LANE)] && $::env(SRAM_CHANNEL_LANE) }]
+set channel_x1 [expr { $left_x + $width }]
+set channel_x2 $right_x
+if { $lane } {
+  set lane_x1 [expr { $core_left + ceil(($channel_x1 + $wire_strip - $core_left) / $site_x) * $site_x }]
+  set lane_x2 [expr { $core_left + floor(($channel_x2 - $wire_strip - $core_left) / $site_x) * $site_x }]
+  if { $lane_x2 - $lane_x1 < $lane_min } {
+    utl::error FLW 15 "channel of [format %.2f [expr { $channel_x2 - $channel_x1 }]] um too narrow for a cell lane"
+  }
+  set strips [list [list $channel_x1 $lane_x1] [list $lane_x2 $channel_x2]]
+  puts [format "macros: cell lane %.2f to %.2f um in the channel" $lane_x1 $lane_x2]
+} else {
+  set strips [list [list $channel_x1 $channel_x2]]
+}
 foreach y [list $north_y $south_y] {
-  hard_blockage $block $dbu [expr { $left_x + $width }] [expr { $y - $halo }] \
-    $right_x [expr { $y + $height + $halo }]
+  foreach strip $strips {
+    hard_blockage $block $dbu [lindex $strip 0] [expr { $y - $halo }] \
+      [lindex $strip 1] [expr { $y + $height + $halo }]
+  }
 }
 
 # Rows level with the SRAM rows are removed. Beside the SRAMs they lie only
 # in the channel, where no cell may go, yet their Metal1 rails would take
 # via stacks up to every TopMetal1 strap across the channel, and those
 # stacks block the Metal2 and Metal4 tracks that the crossing nets need.
+# The lane's rows are cut from them, clear of the wire strips, where the
+# rails' via stacks stand away from the crossing nets.
 set removed_rows 0
+set lane_rows 0
 foreach y [list $north_y $south_y] {
   set low  [expr { round(($y - $halo) * $dbu) }]
   set high [expr { round(($y + $height + $halo) * $dbu) }]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if { [$box yMin] >= $low && [$box yMax] <= $high } {
+      set site   [$row getSite]
+      set name   [$row getName]
+      set orient [$row getOrient]
+      set row_y  [lindex [$row getOrigin] 1]
       odb::dbRow_destroy $row
       incr removed_rows
+      if { $lane } {
+        set sites [expr { int(round(($lane_x2 - $lane_x1) / $site_x)) }]
+        odb::dbRow_create $block ${name}_lane $site [expr { round($lane_x1 * $dbu) }] $row_y \
+          $orient HORIZONTAL $sites [$site getWidth]
+        incr lane_rows
+      }
     }
   }
 }
-puts "macros: $removed_rows rows level with the SRAM rows removed"
+puts "macros: $removed_rows rows level with the SRAM rows removed, $lane_rows lane rows kept"
 
 # ----------------------------------------------------------------------------
 # Stock macro placer

@@ -7,7 +7,7 @@ $(eval $(call stage_rule,superlayer,synth,synth,$(PLATFORM_QC)/config.mk $(SL_DI
   $(FLOW_ROOT)/designs/superlayer.json $(call design_files,superlayer)))
 $(eval $(call stage_rule,superlayer,floorplan,floorplan,$(call stamp,superlayer,synth) \
   $(FLOW_ROOT)/flow/common/scan_enable.tcl $(SL_DIR)/pins.tcl $(SL_DIR)/macros.tcl $(SL_DIR)/pdn.tcl \
-  $(SL_DIR)/sram_keepout.tcl))
+  $(SL_DIR)/sram_keepout.tcl $(FLOW_ROOT)/flow/outline.mk $(SL_DIR)/outline_$(OUTLINE).mk))
 $(eval $(call stage_rule,superlayer,place,place,$(call stamp,superlayer,floorplan) \
   $(FLOW_ROOT)/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl))
 
@@ -98,15 +98,21 @@ $(call stamp,superlayer,eco_finish): $(call inputs,superlayer,eco_finish,$(call 
 
 $(eval $(call stage_rule,superlayer,final,finish,$(call stamp,superlayer,eco_finish)))
 
-# Views for the top, one corner per session
-$(call stamp,superlayer,abstract): $(call inputs,superlayer,abstract,$(call stamp,superlayer,final) $(SL_DIR)/abstract.tcl \
+# Views for the top. They are the hand-off views of make views, written
+# from the same extraction as sign-off's parasitics, one corner a session,
+# so that the top closes against what is handed off. The view files stay
+# in build/views, where make views finds them current.
+SL_VIEWS := $(FLOW_BUILD)/views/superlayer
+$(call stamp,superlayer,abstract): $(call inputs,superlayer,abstract,$(call stamp,superlayer,final) \
+  $(FLOW_ROOT)/flow/views/extract.tcl $(FLOW_ROOT)/flow/views/timing_model.tcl \
+  $(FLOW_ROOT)/flow/views/views.mk $(FLOW_ROOT)/flow/common/eco_common.tcl \
   $(FLOW_ROOT)/constraints/superlayer/func.sdc)
-	rm -f $(SL_RESULTS)/superlayer.lef $(SL_RESULTS)/superlayer_*.lib
+	rm -f $(SL_RESULTS)/superlayer.lef $(SL_RESULTS)/superlayer_*.lib $(SL_VIEWS)/work/extract.done
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) $(foreach corner,slow typ fast,$(SL_VIEWS)/superlayer_$(corner).lib)
 	for corner in slow typ fast; do \
-	  $(call orfs,superlayer,run RUN_SCRIPT=$(SL_DIR)/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner ABSTRACT_CORNER=$$corner); \
-	  test -f $(SL_RESULTS)/superlayer_$$corner.lib || exit 1; \
+	  cp $(SL_VIEWS)/superlayer_$$corner.lib $(SL_RESULTS)/superlayer_$$corner.lib || exit 1; \
 	done
-	test -f $(SL_RESULTS)/superlayer.lef
+	cp $(SL_VIEWS)/superlayer.lef $(SL_RESULTS)/superlayer.lef
 	touch $@
 
 .PHONY: cts-superlayer grt-superlayer route-superlayer eco-superlayer final-superlayer
