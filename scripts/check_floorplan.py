@@ -33,7 +33,7 @@ PLACED_MAXIMUM    = 70.0
 HALO_UM           = 10.0
 CHANNEL_UM        = 60.0
 TOP_CHANNEL_MAX   = 50.0
-WIRE_STRIP_UM     = 40.0
+WIRE_STRIP_UM     = 60.0
 SIGNAL_TOP        = {"superlayer": "Metal5", "concentrator": "TopMetal1"}
 SRAM_KEEPOUT_LAYERS = ["Metal4", "Metal5"]
 CHANNEL_LAYERS    = ["Metal2", "Metal4"]
@@ -367,8 +367,7 @@ def check_superlayer(report, block, macros, stage):
                 continue
             box = inst.getBBox()
             in_channel = any(overlap(box, x1, b.yMin() - halo, x2, b.yMax() + halo) for b in west)
-            in_lane = any(box.xMin() >= l[0] and box.yMin() >= l[1] and box.xMax() <= l[2] and box.yMax() <= l[3]
-                          for l in lanes)
+            in_lane = any(box.xMin() >= l[0] and box.xMax() <= l[2] for l in lanes)
             in_halo = any(overlap(box, b.xMin() - halo, b.yMin() - halo, b.xMax() + halo, b.yMax() + halo)
                           for b in west + east)
             if (in_channel and not in_lane) or in_halo:

@@ -10,7 +10,7 @@ set north_band 250.0
 set south_band 150.0
 set channel    60.0
 set halo       10.0
-set wire_strip 40.0
+set wire_strip 60.0
 set lane_min   40.0
 set site_x     0.48
 set row_y      3.78

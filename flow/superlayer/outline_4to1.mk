@@ -9,5 +9,5 @@ export CORE_AREA = 10.08 11.34 1549.92 1198.26
 
 # The 168 um channel between the SRAM columns keeps a lane of rows at its
 # centre for the repeaters of the nets that cross the SRAM rows, with
-# 40 um wire strips beside each column (see macros.tcl)
+# 60 um wire strips beside each column (see macros.tcl)
 export SRAM_CHANNEL_LANE = 1
