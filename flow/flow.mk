@@ -7,8 +7,6 @@ FLOW_BUILD  := $(FLOW_ROOT)/build
 PLATFORM_QC := $(FLOW_BUILD)/platform/ihp-sg13g2
 NUM_CORES   ?= 8
 
-include $(FLOW_ROOT)/flow/outline.mk
-
 # One ORFS invocation per level, each with its own work area under build/
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \

@@ -136,68 +136,67 @@ reason = "scan inputs, which reach only the first scan flop of each chain inside
 
 # The block is fed from the chip's core ring at both ends of every TopMetal2
 # strap, the west and east die edges, and not along the straps. VDD straps
-# lie at y = 56.34 um plus multiples of 60 um, VSS straps 30 um lower.
+# lie at y = 56.34 um plus multiples of 60 um, VSS straps 30 um lower,
+# up to the core's top edge at 1,610.28 um.
 [power]
 sources.VDD = [
-  ["TopMetal2", 3.0, 56.34], ["TopMetal2", 5997.0, 56.34],
-  ["TopMetal2", 3.0, 116.34], ["TopMetal2", 5997.0, 116.34],
-  ["TopMetal2", 3.0, 176.34], ["TopMetal2", 5997.0, 176.34],
-  ["TopMetal2", 3.0, 236.34], ["TopMetal2", 5997.0, 236.34],
-  ["TopMetal2", 3.0, 296.34], ["TopMetal2", 5997.0, 296.34],
-  ["TopMetal2", 3.0, 356.34], ["TopMetal2", 5997.0, 356.34],
-  ["TopMetal2", 3.0, 416.34], ["TopMetal2", 5997.0, 416.34],
-  ["TopMetal2", 3.0, 476.34], ["TopMetal2", 5997.0, 476.34],
-  ["TopMetal2", 3.0, 536.34], ["TopMetal2", 5997.0, 536.34],
-  ["TopMetal2", 3.0, 596.34], ["TopMetal2", 5997.0, 596.34],
-  ["TopMetal2", 3.0, 656.34], ["TopMetal2", 5997.0, 656.34],
-  ["TopMetal2", 3.0, 716.34], ["TopMetal2", 5997.0, 716.34],
-  ["TopMetal2", 3.0, 776.34], ["TopMetal2", 5997.0, 776.34],
-  ["TopMetal2", 3.0, 836.34], ["TopMetal2", 5997.0, 836.34],
-  ["TopMetal2", 3.0, 896.34], ["TopMetal2", 5997.0, 896.34],
-  ["TopMetal2", 3.0, 956.34], ["TopMetal2", 5997.0, 956.34],
-  ["TopMetal2", 3.0, 1016.34], ["TopMetal2", 5997.0, 1016.34],
-  ["TopMetal2", 3.0, 1076.34], ["TopMetal2", 5997.0, 1076.34],
-  ["TopMetal2", 3.0, 1136.34], ["TopMetal2", 5997.0, 1136.34],
-  ["TopMetal2", 3.0, 1196.34], ["TopMetal2", 5997.0, 1196.34],
-  ["TopMetal2", 3.0, 1256.34], ["TopMetal2", 5997.0, 1256.34],
-  ["TopMetal2", 3.0, 1316.34], ["TopMetal2", 5997.0, 1316.34],
-  ["TopMetal2", 3.0, 1376.34], ["TopMetal2", 5997.0, 1376.34],
-  ["TopMetal2", 3.0, 1436.34], ["TopMetal2", 5997.0, 1436.34],
-  ["TopMetal2", 3.0, 1496.34], ["TopMetal2", 5997.0, 1496.34],
-  ["TopMetal2", 3.0, 1556.34], ["TopMetal2", 5997.0, 1556.34],
-  ["TopMetal2", 3.0, 1616.34], ["TopMetal2", 5997.0, 1616.34],
-  ["TopMetal2", 3.0, 1676.34], ["TopMetal2", 5997.0, 1676.34]
+  ["TopMetal2", 3.0, 56.34], ["TopMetal2", 6397.32, 56.34],
+  ["TopMetal2", 3.0, 116.34], ["TopMetal2", 6397.32, 116.34],
+  ["TopMetal2", 3.0, 176.34], ["TopMetal2", 6397.32, 176.34],
+  ["TopMetal2", 3.0, 236.34], ["TopMetal2", 6397.32, 236.34],
+  ["TopMetal2", 3.0, 296.34], ["TopMetal2", 6397.32, 296.34],
+  ["TopMetal2", 3.0, 356.34], ["TopMetal2", 6397.32, 356.34],
+  ["TopMetal2", 3.0, 416.34], ["TopMetal2", 6397.32, 416.34],
+  ["TopMetal2", 3.0, 476.34], ["TopMetal2", 6397.32, 476.34],
+  ["TopMetal2", 3.0, 536.34], ["TopMetal2", 6397.32, 536.34],
+  ["TopMetal2", 3.0, 596.34], ["TopMetal2", 6397.32, 596.34],
+  ["TopMetal2", 3.0, 656.34], ["TopMetal2", 6397.32, 656.34],
+  ["TopMetal2", 3.0, 716.34], ["TopMetal2", 6397.32, 716.34],
+  ["TopMetal2", 3.0, 776.34], ["TopMetal2", 6397.32, 776.34],
+  ["TopMetal2", 3.0, 836.34], ["TopMetal2", 6397.32, 836.34],
+  ["TopMetal2", 3.0, 896.34], ["TopMetal2", 6397.32, 896.34],
+  ["TopMetal2", 3.0, 956.34], ["TopMetal2", 6397.32, 956.34],
+  ["TopMetal2", 3.0, 1016.34], ["TopMetal2", 6397.32, 1016.34],
+  ["TopMetal2", 3.0, 1076.34], ["TopMetal2", 6397.32, 1076.34],
+  ["TopMetal2", 3.0, 1136.34], ["TopMetal2", 6397.32, 1136.34],
+  ["TopMetal2", 3.0, 1196.34], ["TopMetal2", 6397.32, 1196.34],
+  ["TopMetal2", 3.0, 1256.34], ["TopMetal2", 6397.32, 1256.34],
+  ["TopMetal2", 3.0, 1316.34], ["TopMetal2", 6397.32, 1316.34],
+  ["TopMetal2", 3.0, 1376.34], ["TopMetal2", 6397.32, 1376.34],
+  ["TopMetal2", 3.0, 1436.34], ["TopMetal2", 6397.32, 1436.34],
+  ["TopMetal2", 3.0, 1496.34], ["TopMetal2", 6397.32, 1496.34],
+  ["TopMetal2", 3.0, 1556.34], ["TopMetal2", 6397.32, 1556.34]
 ]
 sources.VSS = [
-  ["TopMetal2", 3.0, 26.34], ["TopMetal2", 5997.0, 26.34],
-  ["TopMetal2", 3.0, 86.34], ["TopMetal2", 5997.0, 86.34],
-  ["TopMetal2", 3.0, 146.34], ["TopMetal2", 5997.0, 146.34],
-  ["TopMetal2", 3.0, 206.34], ["TopMetal2", 5997.0, 206.34],
-  ["TopMetal2", 3.0, 266.34], ["TopMetal2", 5997.0, 266.34],
-  ["TopMetal2", 3.0, 326.34], ["TopMetal2", 5997.0, 326.34],
-  ["TopMetal2", 3.0, 386.34], ["TopMetal2", 5997.0, 386.34],
-  ["TopMetal2", 3.0, 446.34], ["TopMetal2", 5997.0, 446.34],
-  ["TopMetal2", 3.0, 506.34], ["TopMetal2", 5997.0, 506.34],
-  ["TopMetal2", 3.0, 566.34], ["TopMetal2", 5997.0, 566.34],
-  ["TopMetal2", 3.0, 626.34], ["TopMetal2", 5997.0, 626.34],
-  ["TopMetal2", 3.0, 686.34], ["TopMetal2", 5997.0, 686.34],
-  ["TopMetal2", 3.0, 746.34], ["TopMetal2", 5997.0, 746.34],
-  ["TopMetal2", 3.0, 806.34], ["TopMetal2", 5997.0, 806.34],
-  ["TopMetal2", 3.0, 866.34], ["TopMetal2", 5997.0, 866.34],
-  ["TopMetal2", 3.0, 926.34], ["TopMetal2", 5997.0, 926.34],
-  ["TopMetal2", 3.0, 986.34], ["TopMetal2", 5997.0, 986.34],
-  ["TopMetal2", 3.0, 1046.34], ["TopMetal2", 5997.0, 1046.34],
-  ["TopMetal2", 3.0, 1106.34], ["TopMetal2", 5997.0, 1106.34],
-  ["TopMetal2", 3.0, 1166.34], ["TopMetal2", 5997.0, 1166.34],
-  ["TopMetal2", 3.0, 1226.34], ["TopMetal2", 5997.0, 1226.34],
-  ["TopMetal2", 3.0, 1286.34], ["TopMetal2", 5997.0, 1286.34],
-  ["TopMetal2", 3.0, 1346.34], ["TopMetal2", 5997.0, 1346.34],
-  ["TopMetal2", 3.0, 1406.34], ["TopMetal2", 5997.0, 1406.34],
-  ["TopMetal2", 3.0, 1466.34], ["TopMetal2", 5997.0, 1466.34],
-  ["TopMetal2", 3.0, 1526.34], ["TopMetal2", 5997.0, 1526.34],
-  ["TopMetal2", 3.0, 1586.34], ["TopMetal2", 5997.0, 1586.34],
-  ["TopMetal2", 3.0, 1646.34], ["TopMetal2", 5997.0, 1646.34]
+  ["TopMetal2", 3.0, 26.34], ["TopMetal2", 6397.32, 26.34],
+  ["TopMetal2", 3.0, 86.34], ["TopMetal2", 6397.32, 86.34],
+  ["TopMetal2", 3.0, 146.34], ["TopMetal2", 6397.32, 146.34],
+  ["TopMetal2", 3.0, 206.34], ["TopMetal2", 6397.32, 206.34],
+  ["TopMetal2", 3.0, 266.34], ["TopMetal2", 6397.32, 266.34],
+  ["TopMetal2", 3.0, 326.34], ["TopMetal2", 6397.32, 326.34],
+  ["TopMetal2", 3.0, 386.34], ["TopMetal2", 6397.32, 386.34],
+  ["TopMetal2", 3.0, 446.34], ["TopMetal2", 6397.32, 446.34],
+  ["TopMetal2", 3.0, 506.34], ["TopMetal2", 6397.32, 506.34],
+  ["TopMetal2", 3.0, 566.34], ["TopMetal2", 6397.32, 566.34],
+  ["TopMetal2", 3.0, 626.34], ["TopMetal2", 6397.32, 626.34],
+  ["TopMetal2", 3.0, 686.34], ["TopMetal2", 6397.32, 686.34],
+  ["TopMetal2", 3.0, 746.34], ["TopMetal2", 6397.32, 746.34],
+  ["TopMetal2", 3.0, 806.34], ["TopMetal2", 6397.32, 806.34],
+  ["TopMetal2", 3.0, 866.34], ["TopMetal2", 6397.32, 866.34],
+  ["TopMetal2", 3.0, 926.34], ["TopMetal2", 6397.32, 926.34],
+  ["TopMetal2", 3.0, 986.34], ["TopMetal2", 6397.32, 986.34],
+  ["TopMetal2", 3.0, 1046.34], ["TopMetal2", 6397.32, 1046.34],
+  ["TopMetal2", 3.0, 1106.34], ["TopMetal2", 6397.32, 1106.34],
+  ["TopMetal2", 3.0, 1166.34], ["TopMetal2", 6397.32, 1166.34],
+  ["TopMetal2", 3.0, 1226.34], ["TopMetal2", 6397.32, 1226.34],
+  ["TopMetal2", 3.0, 1286.34], ["TopMetal2", 6397.32, 1286.34],
+  ["TopMetal2", 3.0, 1346.34], ["TopMetal2", 6397.32, 1346.34],
+  ["TopMetal2", 3.0, 1406.34], ["TopMetal2", 6397.32, 1406.34],
+  ["TopMetal2", 3.0, 1466.34], ["TopMetal2", 6397.32, 1466.34],
+  ["TopMetal2", 3.0, 1526.34], ["TopMetal2", 6397.32, 1526.34],
+  ["TopMetal2", 3.0, 1586.34], ["TopMetal2", 6397.32, 1586.34]
 ]
+
 
 # ----------------------------------------------------------------------------
 # Decks

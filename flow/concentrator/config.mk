@@ -55,8 +55,11 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-include $(FLOW_ROOT)/flow/outline.mk
-include $(FLOW_ROOT)/flow/concentrator/outline_$(OUTLINE).mk
+# Four 1,560 um partitions, three 40 um channels and 19.68 um margins
+# across; up, a 30 um north strip, the 1,209.6 um partitions and a 359 um
+# south strip. Aspect 3.95.
+export DIE_AREA  = 0 0 6400.32 1621.62
+export CORE_AREA = 10.08 11.34 6390.24 1610.28
 
 export PRE_FLOORPLAN_TCL     = $(FLOW_ROOT)/flow/common/scan_enable.tcl
 export FOOTPRINT_TCL         = $(FLOW_ROOT)/flow/concentrator/pins.tcl

@@ -32,7 +32,7 @@ $(eval $(call stage_rule,concentrator,synth,synth,$(PLATFORM_QC)/config.mk $(TOP
   $(PARTITION_VIEWS)))
 $(eval $(call stage_rule,concentrator,floorplan,floorplan,$(call stamp,concentrator,synth) \
   $(FLOW_ROOT)/flow/common/scan_enable.tcl $(TOP_DIR)/pins.tcl $(TOP_DIR)/macros.tcl $(TOP_DIR)/rows.tcl \
-  $(TOP_DIR)/pdn.tcl $(FLOW_ROOT)/flow/outline.mk $(TOP_DIR)/outline_$(OUTLINE).mk))
+  $(TOP_DIR)/pdn.tcl))
 $(eval $(call stage_rule,concentrator,place,place,$(call stamp,concentrator,floorplan) \
   $(TOP_DIR)/place.mk $(TOP_DIR)/global_place_post.tcl $(FLOW_ROOT)/scripts/scan_stitch.tcl))
 override NUM_CORES := $(OTHER_CORES)

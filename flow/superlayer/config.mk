@@ -46,8 +46,10 @@ export SYNTH_HIERARCHICAL     = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-include $(FLOW_ROOT)/flow/outline.mk
-include $(FLOW_ROOT)/flow/superlayer/outline_$(OUTLINE).mk
+# Same free area as the first outline, at 52% starting utilization, on the
+# 4:1 die: 3,208 sites by 314 rows
+export DIE_AREA  = 0 0 1560.00 1209.60
+export CORE_AREA = 10.08 11.34 1549.92 1198.26
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_ROOT)/flow/common/scan_enable.tcl
 export FOOTPRINT_TCL        = $(FLOW_ROOT)/flow/superlayer/pins.tcl

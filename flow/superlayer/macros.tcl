@@ -93,23 +93,18 @@ foreach entry $srams {
     [expr { [$box xMax] / double($dbu) + $halo }] [expr { [$box yMax] / double($dbu) + $halo }]
 }
 
-# The channel carries the vertical nets past the SRAMs. A wide one keeps a
-# lane of rows at its centre for their repeaters, with a wire strip beside
-# each column; a narrow one takes no cells.
-set lane [expr { [info exists ::env(SRAM_CHANNEL_LANE)] && $::env(SRAM_CHANNEL_LANE) }]
+# The channel carries the vertical nets past the SRAMs in a wire strip
+# beside each column, and keeps a lane of rows at its centre for their
+# repeaters.
 set channel_x1 [expr { $left_x + $width }]
 set channel_x2 $right_x
-if { $lane } {
-  set lane_x1 [expr { $core_left + ceil(($channel_x1 + $wire_strip - $core_left) / $site_x) * $site_x }]
-  set lane_x2 [expr { $core_left + floor(($channel_x2 - $wire_strip - $core_left) / $site_x) * $site_x }]
-  if { $lane_x2 - $lane_x1 < $lane_min } {
-    utl::error FLW 15 "channel of [format %.2f [expr { $channel_x2 - $channel_x1 }]] um too narrow for a cell lane"
-  }
-  set strips [list [list $channel_x1 $lane_x1] [list $lane_x2 $channel_x2]]
-  puts [format "macros: cell lane %.2f to %.2f um in the channel" $lane_x1 $lane_x2]
-} else {
-  set strips [list [list $channel_x1 $channel_x2]]
+set lane_x1 [expr { $core_left + ceil(($channel_x1 + $wire_strip - $core_left) / $site_x) * $site_x }]
+set lane_x2 [expr { $core_left + floor(($channel_x2 - $wire_strip - $core_left) / $site_x) * $site_x }]
+if { $lane_x2 - $lane_x1 < $lane_min } {
+  utl::error FLW 15 "channel of [format %.2f [expr { $channel_x2 - $channel_x1 }]] um too narrow for a cell lane"
 }
+set strips [list [list $channel_x1 $lane_x1] [list $lane_x2 $channel_x2]]
+puts [format "macros: cell lane %.2f to %.2f um in the channel" $lane_x1 $lane_x2]
 foreach y [list $north_y $south_y] {
   foreach strip $strips {
     hard_blockage $block $dbu [lindex $strip 0] [expr { $y - $halo }] \
@@ -137,12 +132,10 @@ foreach y [list $north_y $south_y] {
       set row_y  [lindex [$row getOrigin] 1]
       odb::dbRow_destroy $row
       incr removed_rows
-      if { $lane } {
-        set sites [expr { int(round(($lane_x2 - $lane_x1) / $site_x)) }]
-        odb::dbRow_create $block ${name}_lane $site [expr { round($lane_x1 * $dbu) }] $row_y \
-          $orient HORIZONTAL $sites [$site getWidth]
-        incr lane_rows
-      }
+      set sites [expr { int(round(($lane_x2 - $lane_x1) / $site_x)) }]
+      odb::dbRow_create $block ${name}_lane $site [expr { round($lane_x1 * $dbu) }] $row_y \
+        $orient HORIZONTAL $sites [$site getWidth]
+      incr lane_rows
     }
   }
 }

@@ -7,7 +7,7 @@ $(eval $(call stage_rule,superlayer,synth,synth,$(PLATFORM_QC)/config.mk $(SL_DI
   $(FLOW_ROOT)/designs/superlayer.json $(call design_files,superlayer)))
 $(eval $(call stage_rule,superlayer,floorplan,floorplan,$(call stamp,superlayer,synth) \
   $(FLOW_ROOT)/flow/common/scan_enable.tcl $(SL_DIR)/pins.tcl $(SL_DIR)/macros.tcl $(SL_DIR)/pdn.tcl \
-  $(SL_DIR)/sram_keepout.tcl $(FLOW_ROOT)/flow/outline.mk $(SL_DIR)/outline_$(OUTLINE).mk))
+  $(SL_DIR)/sram_keepout.tcl))
 $(eval $(call stage_rule,superlayer,place,place,$(call stamp,superlayer,floorplan) \
   $(FLOW_ROOT)/scripts/scan_stitch.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl))
 
