@@ -288,9 +288,93 @@ clock_tree_synthesis \
   -apply_ndr                    none \
   -repair_clock_nets
 
-# Liberty's fanout limit of 8 holds on clock nets too, and the tree builder
-# left some branch buffers with 16 loads. Their loads are split into groups
-# of eight, west to east, each behind a buffer of the driver's kind.
+# Loads of a buffer that drives only registers and gates, with the
+# centres of their cells, or none for any other net
+proc leaf_loads { net } {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
+    return {}
+  }
+  set inst [$driver getInst]
+  if { ![string match "sg13g2_buf_*" [[$inst getMaster] getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { [[$iterm getMTerm] getIoType] != "INPUT" } {
+      continue
+    }
+    if { [string match "sg13g2_buf_*" [[$load getMaster] getName]] || [[$load getMaster] isBlock] } {
+      return {}
+    }
+    set box [$load getBBox]
+    lappend loads [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] $iterm]
+  }
+  return $loads
+}
+
+proc centroid { points } {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]]
+}
+
+# The builder divides the 100 um cluster diameter by the shorter side of
+# the sink region. A tap's band is about 100 um high and 1560 um long, so
+# along the band the limit comes to 1600 um, and on routes 12 and 13
+# u_ul_tx.ul_data[11] at the west edge shared a leaf with seven registers
+# 800 to 1000 um east of it. Loads more than 200 um from the median of
+# their leaf are therefore moved, west and east apart, to a new buffer of
+# the leaf's cell beside them. It is driven from the leaf's input, so they
+# keep the leaf's depth.
+set far_groups 0
+set far_distance [expr { 200 * $dbu }]
+foreach net [$block getNets] {
+  set loads [leaf_loads $net]
+  if { [llength $loads] < 2 } {
+    continue
+  }
+  set middle [expr { [llength $loads] / 2 }]
+  set median_x [lindex [lsort -integer -index 0 $loads] $middle 0]
+  set median_y [lindex [lsort -integer -index 1 $loads] $middle 1]
+  set near 0
+  set far [dict create west {} east {}]
+  foreach load $loads {
+    lassign $load x y
+    if { abs($x - $median_x) + abs($y - $median_y) <= $far_distance } {
+      incr near
+    } else {
+      dict lappend far [expr { $x < $median_x ? "west" : "east" }] $load
+    }
+  }
+  if { $near == 0 } {
+    continue
+  }
+  set leaf [[$net getFirstOutput] getInst]
+  dict for {side group} $far {
+    if { [llength $group] == 0 } {
+      continue
+    }
+    set far_net [add_net clock_far_${far_groups}_net]
+    add_buffer clock_far_${far_groups} [$leaf getMaster] {*}[centroid $group] [[$leaf findITerm A] getNet] $far_net
+    foreach load $group {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $far_net
+    }
+    incr far_groups
+  }
+}
+puts "top_trunk: $far_groups far groups on buffers of their own"
+
+# Liberty's fanout limit of 8 holds on clock nets too. The tree builder
+# left some branch buffers with 16 loads, and a far group's buffer can be
+# the ninth load of its branch. Such loads are split into groups of eight,
+# west to east, each behind a buffer of the driver's kind.
 set split 0
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
@@ -328,42 +412,21 @@ puts "top_trunk: $split buffers split clock nets over eight loads"
 # centroid of their pins when one lies over 100 um away.
 set moved 0
 foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if { [$net getSigType] != "CLOCK" || $driver == "NULL" } {
+  set loads [leaf_loads $net]
+  if { [llength $loads] == 0 } {
     continue
   }
-  set inst [$driver getInst]
-  if { ![string match "sg13g2_buf_*" [[$inst getMaster] getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
-    continue
-  }
+  set inst [[$net getFirstOutput] getInst]
   lassign [$inst getLocation] from_x from_y
-  set points {}
   set farthest 0
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    if { [[$iterm getMTerm] getIoType] != "INPUT" } {
-      continue
-    }
-    if { [string match "sg13g2_buf_*" [[$load getMaster] getName]] || [[$load getMaster] isBlock] } {
-      set points {}
-      break
-    }
-    set box [$load getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    lappend points [list $x $y]
+  foreach load $loads {
+    lassign $load x y
     set farthest [expr { max($farthest, abs($x - $from_x) + abs($y - $from_y)) }]
   }
-  if { [llength $points] == 0 || $farthest < 100 * $dbu } {
+  if { $farthest < 100 * $dbu } {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    incr sum_x [lindex $point 0]
-    incr sum_y [lindex $point 1]
-  }
-  $inst setLocation [expr { $sum_x / [llength $points] }] [expr { $sum_y / [llength $points] }]
+  $inst setLocation {*}[centroid $loads]
   incr moved
 }
 puts "top_trunk: $moved leaf buffers moved to their registers"
