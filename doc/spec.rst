@@ -186,7 +186,7 @@ link. Readback records are rare and are left out.
 
 The readout of each partition reaches the event builder through one
 register station under every partition that it passes, so no path is
-longer than one partition pitch (1.5 mm, Section 8.2). Flow control is
+longer than one partition pitch (1.6 mm, Section 8.2). Flow control is
 by credits (Concentrator interface and register manual, Section 7.3),
 so no ready signal runs the length of the block. The longest credit
 loop is that of ``u_sl3``, with the output register, four stations out,
@@ -635,141 +635,115 @@ partition stand in two rows of two. The north row (layers 0 and 1) is
 placed R0 with its pins facing down, and the south row (layers 2 and 3)
 MX with its pins facing up, so that all four pin edges face one central
 logic band, in which the matchers, the window table and the readout
-sit. A 60 um channel between the SRAM columns carries the vertical nets
-past the SRAMs and takes no cells. Each SRAM has a 10 um halo, and the
-columns stand flush with the core edges, so that no sliver of rows lies
-beside an SRAM where no strap would reach its rails. The input
-stages sit in a north band under the layer ports. The time-stream,
-configuration and readout pins are on the south edge, west to east,
-with the clock, reset and test pins between the configuration and
-readout pins (x 828 to 958 um).
+sit. The north row's top edge stands 250 um under the core's top and
+the south row's bottom edge 150 um over the core's bottom, each on the
+row grid. Each SRAM has a 10 um halo, and the columns stand flush with
+the core's west and east edges, so that no sliver of rows lies beside
+an SRAM where no strap would reach its rails. The input stages sit in a
+north band under the layer ports.
 
-Utilization is the standard-cell area over the core less the SRAMs,
-their halos and the channel. The first outline follows from at least
-3,200 scan flops at 63.5 um2 and 52% utilization, as derived in the
-following table.
+The pins of the north edge are the layer ports, each layer's group in
+one quarter of the edge, layers 0, 2, 3 and 1 from west to east, so
+that layers 2 and 3, whose nets cross both SRAM rows, take the quarters
+nearest the channel. The time-stream, configuration and readout pins
+are on the south edge, west to east, with the clock, reset and test
+pins between the configuration and readout pins (57% to 67% of the
+edge's span, x 885 to 1,035 um). Both edges keep 30 um clear at each
+end, and every pin is on Metal4.
 
-================================================== ===================================
-Quantity                                           Value
-================================================== ===================================
-Core width, 2 x 685.49 + 60 channel                1,431 um
-Four SRAMs with halos in the core, 695.49 x 239.77 0.667 mm2
-Channel beyond the halos, 40 x 2 x 239.77          0.019 mm2
-Scan flops, 3,200 x 63.5 um2                       0.203 mm2
-Other cells, 12,800 at about 19 um2 (estimate)     0.243 mm2
-Free area at 52%, 0.446 / 0.52                     0.858 mm2
-Core area, 0.858 + 0.686                           1.544 mm2
-Core height, 1.544 mm2 / 1.431 mm                  1,079 um
-Outline with a 10 um core margin                   about 1,450 x 1,100 um
-================================================== ===================================
+The channel between the SRAM columns is 168.37 um wide. It carries the
+nets that cross the SRAM rows, in a wire strip of 60 um beside each
+column that takes no cells, and it keeps a lane of rows 48 um wide at
+its centre (x 756.00 to 804.00 um, 124 rows in the two SRAM rows), where
+the repeaters of those nets stand. The rows level with an SRAM row are
+removed everywhere else. The lane was 88 um wide with 40 um strips at
+first; the floorplan review of the outline (finding R34) found that it
+held twice the cell area that the crossing nets need and took the
+tracks of the strips, so the strips were widened.
 
-The outline was set again from the first synthesized netlist, which has
-5,579 scan flops and 583,824 um2 of cells without ABC buffers, as
-derived in the following table. The core width stays fixed by the SRAM
-columns, so only the height grows.
-
-================================================== ===================================
-Quantity                                           Value
-================================================== ===================================
-Free area at 52%, 583,824 / 0.52                   1,122,738 um2
-Four SRAMs with 10 um halos, 4 x 705.49 x 239.77   676,620 um2
-Channel beside the SRAMs, 2 x 60.43 x 239.77       28,979 um2
-Core area                                          1,828,337 um2
-Core width, 2 x 685.49 + 60.43 (2,983 sites)       1,431.84 um
-Core height, 338 rows of 3.78 um                   1,277.64 um
-Die, with core margins of 10.08 and 11.34 um       1,452.00 x 1,300.32 um
-================================================== ===================================
-
-The floorplan check measured 49.7% at the floorplan and 53.1% after
-global placement on this outline (run record of the partition
-placement). Routing then showed that the 60 um channel could not carry
-the nets that cross the SRAM rows while cell rows stood beside the
-SRAMs (review finding R24). Those rows were removed, and the outline
-was kept. It is final, and its die area of 1,888,065 um2 (partition
-route 9 sign-off) is held to the locked outline goal of at most
-1,900,000 um2. After the tree, repair and routing, the floorplan check
-of route 9 measured 63.6% (733,453 um2 of cells in 1,152,755 um2 of
-free core).
-
-Nets between the bands cross the SRAM rows beside the SRAMs only, in
-the channel or in the core margins between the SRAM columns and the die
-edges. Over an SRAM, Metal3 and about 95% of Metal4 are the macro's own
-obstruction and supply, and the SRAM grid's Metal5 straps take a quarter
-of Metal5, so the global router's count of tracks there is not one that
-the detailed router can use. Metal4 and Metal5 are therefore closed to
+Nets between the bands cross the SRAM rows beside the SRAMs only. Over
+an SRAM, Metal3 and about 95% of Metal4 are the macro's own obstruction
+and supply, and the SRAM grid's Metal5 straps take a quarter of Metal5,
+so the global router's count of tracks there is not one that the
+detailed router can use. Metal4 and Metal5 are therefore closed to
 signal wires over every SRAM from the floorplan on, and only the Metal2
-pin access enters an SRAM's outline. The floorplan check holds the rule
-on every database that it reads: both keep-outs over each SRAM, no signal
-wire above Metal2 over an SRAM, and no more nets crossing a row than the
-vertical tracks beside it. Those are the Metal2 and Metal4 tracks of the
-channel and the two margins that clear an SRAM and the die edge by
-0.31 um, 376 in all (284 in the channel). A net counts as crossing when
-it has pins on both sides of the row, each macro pin at its own
-position, so the clock tree adds crossings after placement. The counts
-of partition routes 7, 8 and 9 are given in the following table.
+pin access enters an SRAM's outline (review findings R29 and R33). The
+floorplan check holds the rule on every database that it reads: both
+keep-outs over each SRAM, no signal wire above Metal2 over an SRAM, no
+cell in a wire strip or a halo, and no more nets crossing a row than
+the vertical tracks beside it. Those are the Metal2 and Metal4 tracks of
+the two wire strips and the two core margins that clear an SRAM and the
+die edge by 0.31 um; the tracks over the lane are not counted, since
+its rails' via stacks and the repeaters' pins take part of them. A net
+counts as crossing when it has pins on both sides of the row, each
+macro pin at its own position, so a net with a repeater in the lane
+counts as two nets that each stop in the channel.
 
-================================ =============== ===============
-Database                         South row       North row
-================================ =============== ===============
-Route 7, placed                  269 (72%)       214 (57%)
-Route 7, final                   279 (74%)       235 (62%)
-Route 8, placed                  273 (73%)       205 (55%)
-Route 9, final                   283 (75%)       233 (62%)
-================================ =============== ===============
+Utilization is the standard-cell area over the free core, which is the
+core less the SRAMs, their halos and the removed rows. The 1.0 outline
+(1,452.00 x 1,300.32 um, 3.5:1 at the top) was set from the first
+synthesized netlist at 52% starting utilization. The 4:1 outline keeps
+that free area on a wider, lower partition, as derived in the following
+table.
 
-Route 7's own detailed route kept every wire off the SRAMs, and its ECO,
-which then routed every net again with congestion allowed, laid four
-nets over them, one of which (``net1196``, from ``time_bx[2]`` to its
-entry register) shorted to the straps. On the final database of route 9
-the floorplan check finds no signal wire above Metal2 over an SRAM.
+================================================== ===================================
+Quantity                                           Value
+================================================== ===================================
+Die of the top at about 4:1, 10,400,000 um2 goal   about 6,400 x 1,620 um
+Partition width, (6,400 - 3 x 40 - 2 x 20) / 4     1,560 um
+Core width, 1,560 - 2 x 10.08 (3,208 sites)        1,539.84 um
+Channel, 1,539.84 - 2 x 685.49, on the site grid   168.37 um
+Partition height, 1,621.62 - 30 - 359 - margins    about 1,210 um, 1,209.60 on the grid
+Core height, 314 rows of 3.78 um                   1,186.92 um
+Die                                                1,560.00 x 1,209.60 um, 1,886,976 um2
+Free core at the floorplan (floorplan check)       1,151,046 um2
+Starting utilization, 590,007 um2 of cells         51.3% (target 52% +- 3)
+================================================== ===================================
+
+The die area of 1,886,976 um2 is held to the locked outline goal of at
+most 1,900,000 um2.
 
 8.2 Top
 -------
 
-The die is 6,000.00 x 1,712.34 um (3.5:1). Its area of 10,274,040 um2
-(top route 13 sign-off) is held to the locked outline goal of at most
-10,400,000 um2. The four partitions stand in a row with 40 um channels
-between them, which gives a row of 4 x 1,452 + 3 x 40 = 5,928 um and a
-partition pitch of 1,492 um, about 1.5 mm. The height is made up of a
-30 um north strip, 1,300.32 um of partitions and a south strip of
-359 um, with the core margins. The plan's die of about 5.93 x 1.45 mm
-(4.1:1) grew with the partition's height from the first synthesis and
-with the south strip of review finding R25, so the aspect is 3.5:1
-against the outline's 4:1.
-
-A 4:1 die of the same area (partitions of 1,560 x 1,209.6 um, die
-6,400.32 x 1,621.62 um) was tried at global route of both levels (run
-record of the outline trial). The partition was no worse, with a 168 um
-channel and setup 50 ps better, but the top's partition pitch grew to
-1,600 um, its wirelength by 10% and its trunk by 40 to 50 ps, and its
-setup at global route fell from +0.86 to +0.30 ns. The 3.5:1 outline is
-therefore kept (review finding R32).
+The die is 6,400.32 x 1,621.62 um, an aspect of 3.95, and its area of
+10,378,889 um2 is held to the locked outline goal of at most
+10,400,000 um2. The four partitions stand in a row with 40.32 um
+channels between them, which gives a partition pitch of 1,600.32 um and
+a row of 6,360.96 um centred in the die, with 19.68 um from the first
+and last partition to the die's west and east edges. The height is made
+up of a 30 um north strip, 1,209.60 um of partitions and a south strip
+of 359 um, with the core margins. Release 1.0 had a 6,000.00 x
+1,712.34 um die (3.5:1) with 1,452 um partitions at a 1,492 um pitch;
+the 4:1 outline is the chip's slot under the TDC row.
 
 The south strip is the top's only horizontal channel, because the
-partitions block Metal1 to Metal5 and their TopMetal1 is supply. The
-top's cells take about 0.43 mm2 before the tree, which at a placement
-density of 0.65 fills the strip under two to three partitions. The plan
-placed one event SRAM under ``u_sl0`` and one under ``u_sl1`` in a strip
-of 291 um, and the logic spread over the second SRAM, where only Metal5
-and a 52 um band were free: global routing overflowed by 16,278 (review
-finding R25). Both SRAMs now stand side by side under ``u_sl0``, flush
-with its east edge and mirrored with their pins up, and the strip is
-359 um high, so the logic east of ``u_sl0`` meets no SRAM and the band
-above the SRAMs is about 100 um. Global routing then ends with no
-overflow (run record of the top's second routing).
+partitions block Metal1 to Metal5 and their TopMetal1 is supply. Both
+event SRAMs stand side by side under ``u_sl0``, flush with its east
+edge and mirrored with their pins up, so that the logic east of
+``u_sl0`` meets no SRAM and the band above the SRAMs is about 100 um
+(review finding R25).
 
-The north strip holds the TDC port buffers, above each partition's
-north-edge pins. The south strip holds the top logic and the two event
-SRAMs under ``u_sl0``. Clocks,
-resets, downlink and uplink enter at the southwest corner, where the
-PLL and the link transceiver sit, so the downlink decoder, the time
-counters and ``ul_tx`` are placed at the west end of the strip.
+The north strip holds the TDC port buffers, each top TDC port straight
+above its partition pin. Clocks, resets, test, downlink and uplink
+enter on Metal3 at the south end of the west edge, where the PLL and the
+link transceiver sit, so the downlink decoder, the time counters and
+``ul_tx`` are placed at the west end of the strip.
 
 The time and configuration streams run east through one register
 station under each partition, and each partition takes its inputs from
 the station beneath it. The readout runs west to the event builder
-through its own station under each partition. No path between registers is longer
-than one partition pitch.
+through its own station under each partition. Each station's flops are
+placed in the ten rows under the partition's halo, under the partition
+pin that their bit serves, so no path between registers is longer than
+one partition pitch, 1,600.32 um, and the readout from ``u_sl3`` reaches
+the event builder in three station hops.
+
+Each clock has its own trunk in the south strip from the southwest
+corner, with a tap under each partition that rises to its clock pins
+(Clock trees, Section 1). The longer pitch makes the trunk to ``u_sl3``
+about 430 um longer than at 3.5:1; the insertion and skew over all
+levels are given in the clocking chapter from the build of release 1.1.
 
 9 Power grid and routing
 ========================

@@ -75,6 +75,7 @@ for mode in func shift; do for corner in slow fast; do
 done; done
 for corner in slow fast; do
   check "clock_report_${corner}" env CORNER="${corner}" sta -exit scripts/clock_report.tcl
+  check "insertion_split_${corner}" env CORNER="${corner}" sta -exit scripts/insertion_split.tcl
 done
 wait "${shift_run}" || failed=$((failed + 1))
 
