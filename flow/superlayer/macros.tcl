@@ -112,12 +112,10 @@ foreach y [list $north_y $south_y] {
   }
 }
 
-# Rows level with the SRAM rows are removed. Beside the SRAMs they lie only
-# in the channel, where no cell may go, yet their Metal1 rails would take
-# via stacks up to every TopMetal1 strap across the channel, and those
-# stacks block the Metal2 and Metal4 tracks that the crossing nets need.
-# The lane's rows are cut from them, clear of the wire strips, where the
-# rails' via stacks stand away from the crossing nets.
+# Rows level with the SRAM rows are cut down to the lane. In the wire
+# strips their Metal1 rails would take via stacks up to every TopMetal1
+# strap, and those stacks block the Metal2 and Metal4 tracks that the
+# crossing nets need.
 set removed_rows 0
 set lane_rows 0
 foreach y [list $north_y $south_y] {
