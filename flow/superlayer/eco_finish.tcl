@@ -19,7 +19,7 @@ if { [info exists ::env(OR_SEED)] } {
 }
 
 # ----------------------------------------------------------------------------
-# Electrical repair on the rerouted wires
+# Timing and electrical repair on the rerouted wires
 # ----------------------------------------------------------------------------
 
 # The full reroute lengthens some nets beyond the first session's estimate
@@ -44,6 +44,24 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 
 global_route -start_incremental
+
+# Setup and hold on the rerouted wires. The first session repairs on the
+# router's wires, and its reroute can lengthen a net past what it repaired
+# for: on partition route 10 a path through g_layer[1].u_reorder went from
+# +0.10 ns before the reroute to -0.32 ns after it.
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+set setup_slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
+set hold_slack  [expr { [sta::worst_slack_cmd min] * 1e9 }]
+puts [format "eco: rerouted wires: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+if { $setup_slack < 0.05 } {
+  repair_timing -setup -setup_margin 0.1 -verbose
+}
+if { $hold_slack < 0 } {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 # SRAM input slew
 set sram_slew_limit 0.5952
@@ -81,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 
 set changed [legalize_changed $before]
-puts "eco: [llength $changed] cells added or resized after the reroute"
+puts "eco: [llength $changed] cells added or resized on the rerouted wires"
 
 if { [llength $changed] > 0 || [llength $reroute_nets] > 0 } {
   set touched [dict create]
@@ -98,6 +116,13 @@ if { [llength $changed] > 0 || [llength $reroute_nets] > 0 } {
       if { $net != "NULL" && ![$net isSpecial] } {
         dict set touched [$net getName] $net
       }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { ![$net isSpecial] && [dict exists $pins_before $name]
+         && [dict get $pins_before $name] != [llength [$net getITerms]] } {
+      dict set touched $name $net
     }
   }
   dict for {name net} $touched {
@@ -238,3 +263,10 @@ write_db $results/5_4_eco.odb
 
 extract_and_read eco_after
 report_state "after the ECO"
+
+# A miss here would reach sign-off (partition route 10 went on at -0.32 ns)
+set setup_slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
+set hold_slack  [expr { [sta::worst_slack_cmd min] * 1e9 }]
+if { $setup_slack < 0 || $hold_slack < 0 } {
+  error [format "eco: setup %.3f ns, hold %.3f ns after the ECO" $setup_slack $hold_slack]
+}
