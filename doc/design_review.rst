@@ -70,8 +70,10 @@ table in the same form. R24 and R25 change the floorplan of the plan,
 and R27 changes the mean-timer and the readout after the RTL freeze.
 R28 was found by comparing the readout RTL with the interface manual,
 and it changes the manual alone. R29 to R32 come from a review of
-the routed design of partition route 7 and top route 11, and R33 from
-the review of R29's change to the floorplan.
+the routed design of partition route 7 and top route 11, R33 from
+the review of R29's change to the floorplan, and R34 to R37 from the
+review of the 4:1 outline of release 1.1, made by a reviewer who read
+only the requirements and the changed plan.
 
 ==== ============================================== ========= ======================================================== ============================================
 ID   Failing case                                   Severity  Fix or reason                                            Covered by
@@ -151,4 +153,26 @@ R33  The capacity rule of R29 as first written      medium    Tracks count only 
      out the core margins, which the router used
      for 67 nets of a row: it failed a database
      that routed clean (312 crossings)
+R34  Floorplan review of the 4:1 outline, partition medium    The lane is 48 um (x 756.00 to 804.00 um) with 60 um     Floorplan check on the partition databases
+     channel: an 88 um cell lane with 40 um wire              wire strips beside the columns, held by the floorplan    of the 4:1 global-route run and of partition
+     strips left 410 counted tracks for about 270             check (no cell in a strip or halo, tracks over the lane  route 10
+     crossing nets (66%), while the repeaters need            not counted): 235 and 217 crossing nets against 658
+     about 40 um of lane                                      tracks on the final database
+R35  Floorplan review of the 4:1 outline, top: the  medium    Both levels were run to global route on the 4:1 outline  4:1 global-route record; top route 14; flat
+     outline trial read the top against 3.5:1                 before detailed routing, the top against the new         timing of make signoff
+     partition timing views, so its setup (+0.30 ns           partition's views; the worst top paths were grouped by
+     at global route) and trunk figures did not               cause (uplink input and event SRAM reads at the
+     stand for the new outline, and the worst path            southwest corner, +0.66 ns), and none called for a
+     was not named                                            change of stations, pin order, SRAM place or trunk
+R36  Floorplan review of the 4:1 outline, clocks:   medium    The trunk and the register balance are balanced on the   Clock report and insertion split of make
+     the trunk to the far partition is about 430 um           routed lengths as before; skew and insertion of both     signoff at 6322c08
+     longer; with 1.0's skew of 0.457 ns the review           clocks over all levels at both corners are read by the
+     estimated 0.535 to 0.592 ns of core_clk skew             clock report, and the split between trunk and partition
+     if nothing were balanced, and asked for a                by the insertion split, on the release build
+     bx_clk figure over all levels
+R37  Floorplan review of the 4:1 outline, streams   low       Flow control is by credits, so no ready signal runs the  Top route 14 sign-off (timing, IR drop);
+     and power: a station hop grows to 1,600.32 um;           row (interface manual, Section 7.3). Station paths are   flat timing of make signoff
+     a ready signal over the whole row would be               timed by the top's sign-off and flat timing; the rule is
+     combinational; the TopMetal2 straps fed at               one partition pitch, not a fixed length. IR drop is
+     both ends grow to 6,394 um                               judged by sign-off with the strap ends as sources
 ==== ============================================== ========= ======================================================== ============================================
