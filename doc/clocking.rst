@@ -90,9 +90,20 @@ Metal5 only, so that branches of one level get the same layers.
 1.3 Top registers
 -----------------
 
-The tree builder builds the trees under the trunk's leaves, and branch
-buffers that it left with 16 loads are split to eight. The top's
-registers are then balanced by ``flow/concentrator/clock_balance.tcl``.
+The tree builder builds the trees under the trunk's leaves. It bounds a
+leaf cluster by a diameter that it divides by the shorter side of the
+sink region, so along the band of about 100 um under a partition a leaf
+could stretch to about 1,600 um. In release 1.0 the register
+``u_ul_tx.ul_data[11]`` at the west edge shared a leaf with seven
+registers 800 to 1,000 um east of it, 818 um from its leaf buffer, and
+the top ECO had to mend it. The tree step therefore moves the loads of
+a leaf that lie more than 200 um from the median of its loads, west and
+east apart, to a new buffer of the leaf's cell beside them. The new
+buffer is driven from the leaf's input, so the loads keep the leaf's
+depth. Branch buffers that the builder left with 16 loads, or that a
+far group's buffer made the ninth load of, are split to eight. The
+top's registers are then balanced by
+``flow/concentrator/clock_balance.tcl``.
 It walks each leaf downward and puts delay on every net as far as the
 earliest register below it allows, aimed at the pin arrival plus the
 partition's own insertion from ``clock_latency.txt``. The balance runs
@@ -105,12 +116,14 @@ it (``delay_direct_registers`` in ``flow/concentrator/clock_balance.tcl``).
 The top ECO (``flow/concentrator/eco.tcl``) then gives every register
 of the top more than 0.45 ns ahead of the latest register of its clock
 ``sg13g2_buf_8`` stages of its own, and stops with an error if one is
-still early after six. On top route 13 the tree step gave two registers
-a stage of their own (``u_ul_tx.ul_data[12]`` and
-``u_time_fanout.u_time_station_2.out_data[45]``), and the ECO found
-none early (``eco: 0 registers more than 0.45 ns ahead of the latest of
-their clock``). The cause is recorded in Top clock: early registers and
-the ECO's parasitics, Section 1.
+still early after six. The same ECO gives a register more than 400 um
+from its leaf buffer a buffer stage beside it. On top route 15 the tree
+step put FIG{far groups on buffers of their own, 4_1_cts.log of top
+route 15} and gave FIG{registers clocked from a branching net with
+stages of their own, 4_1_cts.log of top route 15}, and the ECO found
+FIG{registers more than 400 um from their leaf buffer and registers
+more than 0.45 ns early, 5_4_eco.log of top route 15}. The cause of the early-register rule is recorded in Top
+clock: early registers and the ECO's parasitics, Section 1.
 
 The clock pins of the event SRAMs share leaf nets with clock gates, so
 the walk above stops at the gated registers and leaves them early.
@@ -125,31 +138,30 @@ built at the tree step and topped up on global-route parasitics.
 2.1 Arrivals by level
 ---------------------
 
-The figures of this section come from partition route 9 and top route
-13, which one ``make signoff`` from a clean checkout of commit 9ebfd13
-built with the balance by band of Section 1.1 and the register rules of
-Section 1.3. They were read from the sign-off runs' netlists and
-extracted parasitics, linked flat by ``scripts/clock_report.tcl``, as
-late arrivals with the 5% derate of the functional mode. The arrivals
-at the registers of each level, from the clock ports, are given in the
-following table. The top's column covers 4,087 ``core_clk`` pins, the
-four clock pins of the two event SRAMs included, and 911 ``bx_clk``
-registers.
+The figures of this section come from partition route 11 and top route
+15, which one ``make signoff`` at commit 43bb237 built on the 4:1
+outline. They were read by ``scripts/clock_report.tcl`` on the sign-off
+runs' netlists and extracted parasitics, linked flat. The report counts
+late rising arrivals with the 5% derate of the functional mode, from
+the clock port to every register clock pin of both levels, the SRAMs'
+included. The arrivals at the registers of each level are given in the
+following table. The top's column covers FIG{core_clk top register
+count with the four event SRAM clock pins, clock_report_slow.log}
+``core_clk`` pins and FIG{bx_clk top register count,
+clock_report_slow.log} ``bx_clk`` registers.
 
-========== ====== ============ ============ ========== ======== ========
-Clock      Corner Top (ns)     Partitions   Insertion  Skew     Result
-                               (ns)         (ns)       (ns)
-========== ====== ============ ============ ========== ======== ========
-core_clk   slow   3.88 to 4.26 3.92 to 4.34 4.336      0.457    pass
-bx_clk     slow   3.88 to 4.09 3.65 to 3.98 4.086      0.435    pass
-core_clk   fast   1.83 to 2.00 1.88 to 2.11 2.112      0.283    pass
-bx_clk     fast   1.85 to 1.93 1.79 to 1.95 1.947      0.161    pass
-========== ====== ============ ============ ========== ======== ========
+======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
+Clock    Corner Top (ns)                                            Partitions (ns)                                         Insertion (ns)                                 Skew (ns)                                 Result
+======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
+core_clk slow   FIG{core_clk top min to max, clock_report_slow.log} FIG{core_clk u_sl0-3 min to max, clock_report_slow.log} FIG{core_clk insertion, clock_report_slow.log} FIG{core_clk skew, clock_report_slow.log} FIG{pass or fail, clock_report_slow.log}
+bx_clk   slow   FIG{bx_clk top min to max, clock_report_slow.log}   FIG{bx_clk u_sl0-3 min to max, clock_report_slow.log}   FIG{bx_clk insertion, clock_report_slow.log}   FIG{bx_clk skew, clock_report_slow.log}   FIG{pass or fail, clock_report_slow.log}
+core_clk fast   FIG{core_clk top min to max, clock_report_fast.log} FIG{core_clk u_sl0-3 min to max, clock_report_fast.log} FIG{core_clk insertion, clock_report_fast.log} FIG{core_clk skew, clock_report_fast.log} FIG{pass or fail, clock_report_fast.log}
+bx_clk   fast   FIG{bx_clk top min to max, clock_report_fast.log}   FIG{bx_clk u_sl0-3 min to max, clock_report_fast.log}   FIG{bx_clk insertion, clock_report_fast.log}   FIG{bx_clk skew, clock_report_fast.log}   FIG{pass or fail, clock_report_fast.log}
+======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
 
-The flat timing of the same layouts passes in both modes at both
-corners, with a worst setup slack of +0.143 ns (``core_clk``, functional
-mode, slow corner) and a worst hold slack of +0.078 ns (``bx_clk``, fast
-corner, both modes).
+The flat timing of the same layouts FIG{result in both modes at both
+corners, worst setup slack with its clock, mode and corner, worst hold
+slack with its clock, corner and modes, flat_timing_*.log}.
 
 2.2 Split of the insertion
 --------------------------
@@ -159,79 +171,99 @@ sum of the top's trunk and the partition's own tree, and neither part
 has a limit of its own. The plan divided the 5.1 ns at the slow corner
 into 3.2 ns of trunk, 1.6 ns inside the partition and 0.3 ns of margin.
 
-The split was last measured on partition route 7 and top route 11
-(``make signoff`` at commit b42380f), and that measurement was not
-repeated on routes 9 and 13. The trunk is the arrival at the input of
-each partition's root clock buffer, which stands beside the clock pin
-(for ``bx_clk`` the earlier of its two root buffers). The partition is
-the rest of the way to its registers, as a range over all four
-instances with the mean in parentheses. The figures were read in an
-``sta`` session that links both levels as ``scripts/flat_design.tcl``
-does, with the arrivals at the root buffers printed beside those at the
-registers, one corner per session. The split of routes 7 and 11 is
-given in the following table.
+The split is measured by ``scripts/insertion_split.tcl``, which ``make
+signoff`` runs at both corners on the same netlists and parasitics as
+the clock report. A root buffer is a buffer on the net of a partition
+instance's clock pin. The trunk is the late arrival at the input of the
+instance's earliest root buffer, and the partition is the rest of the
+way to every register clock pin of the instance, the SRAMs' included.
+Both use the late rising arrivals and 5% derates of the clock report.
+The split of partition route 11 and top route 15 over all four
+instances, with the partition's mean in parentheses, is given in the
+following table.
 
-======== ====== ============ ====================
-Clock    Corner Trunk (ns)   Partition from pin
-                             (ns)
-======== ====== ============ ====================
-core_clk slow   2.45 to 2.50 1.47 to 1.79 (1.60)
-bx_clk   slow   2.44 to 2.54 1.25 to 1.43 (1.35)
-core_clk fast   1.23 to 1.25 0.64 to 0.81 (0.70)
-bx_clk   fast   1.22 to 1.27 0.56 to 0.66 (0.63)
-======== ====== ============ ====================
+======== ====== =================================================== ============================================================== ====================================================
+Clock    Corner Trunk (ns)                                          Partition from root buffer (ns)                                Spread in one partition (ns)
+======== ====== =================================================== ============================================================== ====================================================
+core_clk slow   FIG{core_clk trunk range, insertion_split_slow.log} FIG{core_clk partition range (mean), insertion_split_slow.log} FIG{core_clk spread range, insertion_split_slow.log}
+bx_clk   slow   FIG{bx_clk trunk range, insertion_split_slow.log}   FIG{bx_clk partition range (mean), insertion_split_slow.log}   FIG{bx_clk spread range, insertion_split_slow.log}
+core_clk fast   FIG{core_clk trunk range, insertion_split_fast.log} FIG{core_clk partition range (mean), insertion_split_fast.log} FIG{core_clk spread range, insertion_split_fast.log}
+bx_clk   fast   FIG{bx_clk trunk range, insertion_split_fast.log}   FIG{bx_clk partition range (mean), insertion_split_fast.log}   FIG{bx_clk spread range, insertion_split_fast.log}
+======== ====== =================================================== ============================================================== ====================================================
 
-On routes 7 and 11 the trunk took 2.50 ns of the plan's 3.2 ns at the
-slow corner, and the partition's latest register took its edge 1.79 ns
-after the pin, 0.19 ns beyond the plan's 1.6 ns, with a mean of
-1.60 ns. The shorter trunk more than pays for the partition. The
-margins of routes 9 and 13, from the clock report of Section 2.1, are
-given in the following table.
+At the slow corner the trunk took FIG{latest core_clk trunk, slow} of
+the plan's 3.2 ns, and the partition's latest register took its edge
+FIG{latest core_clk partition arrival, slow} after its root buffer
+against the plan's 1.6 ns, with a mean of FIG{core_clk partition mean,
+slow}. The margins of routes 11 and 15, from the clock report of
+Section 2.1, are given in the following table.
 
-======== ====== ========= ========== ====== ==========
-Clock    Corner Insertion Margin to  Skew   Margin to
-                (ns)      5.1 ns     (ns)   0.6 ns
-======== ====== ========= ========== ====== ==========
-core_clk slow   4.336     0.764      0.457  0.143
-bx_clk   slow   4.086     1.014      0.435  0.165
-core_clk fast   2.112     2.988      0.283  0.317
-bx_clk   fast   1.947     3.153      0.161  0.439
-======== ====== ========= ========== ====== ==========
+======== ====== ============================================== ======================= ========================================= ==================
+Clock    Corner Insertion (ns)                                 Margin to 5.1 ns        Skew (ns)                                 Margin to 0.6 ns
+======== ====== ============================================== ======================= ========================================= ==================
+core_clk slow   FIG{core_clk insertion, clock_report_slow.log} FIG{5.1 less insertion} FIG{core_clk skew, clock_report_slow.log} FIG{0.6 less skew}
+bx_clk   slow   FIG{bx_clk insertion, clock_report_slow.log}   FIG{5.1 less insertion} FIG{bx_clk skew, clock_report_slow.log}   FIG{0.6 less skew}
+core_clk fast   FIG{core_clk insertion, clock_report_fast.log} FIG{5.1 less insertion} FIG{core_clk skew, clock_report_fast.log} FIG{0.6 less skew}
+bx_clk   fast   FIG{bx_clk insertion, clock_report_fast.log}   FIG{5.1 less insertion} FIG{bx_clk skew, clock_report_fast.log}   FIG{0.6 less skew}
+======== ====== ============================================== ======================= ========================================= ==================
 
-Skew is the tighter limit, with 0.143 ns of ``core_clk`` margin and
-0.165 ns of ``bx_clk`` margin at the slow corner. At that corner most of
-it is the spread inside one partition, the latest less the earliest
-register of each instance in the clock report: 0.320 to 0.321 ns for
-``core_clk`` and 0.252 to 0.264 ns for ``bx_clk``. The mean arrivals of
-the four instances differ by at most 0.10 ns for ``core_clk`` and
-0.07 ns for ``bx_clk``. The latest ``core_clk`` register is in
-``u_sl0`` and the earliest is one of the top's own, 0.04 ns ahead of
-the earliest partition register. The latest ``bx_clk`` registers are
-the top's own, which the balance of Section 1.3 aims at the partition's
-mean arrival, and the earliest are in ``u_sl3``. The trunk and the partition's tree
-may therefore trade delay freely within the insertion margin, while a
-change of either must keep the partition's spread, the difference
-between the instances and the offset of the top's registers together
-under 0.6 ns at both corners. The clock report of Section 3 holds both
-limits.
+FIG{which limit is tighter at the slow corner and its margin for each
+clock}. At that corner most of the skew is the spread inside one
+partition, FIG{core_clk and bx_clk spread range, insertion_split_slow.log}.
+The mean arrivals of the four instances differ by at most
+FIG{core_clk and bx_clk difference of instance means,
+clock_report_slow.log}. FIG{level of the latest and earliest register
+of each clock at the slow corner, clock_report_slow.log}. The trunk and
+the partition's tree may therefore trade delay freely within the
+insertion margin, while a change of either must keep the partition's
+spread, the difference between the instances and the offset of the
+top's registers together under 0.6 ns at both corners. The clock report
+of Section 3 holds both limits.
 
-The partition's own sign-off reads a later mean than the table of
-routes 7 and 11, 1.838 ns for ``core_clk`` at the slow corner on
-partition route 9 (1.803 ns on route 7), because its constraints drive
-the clock pin with an ``sg13g2_buf_4``. On route 7 that driver and its
-wire reached the root buffer 0.231 ns after the pin with a 288 ps edge,
-where the top's trunk of route 11 delivered a 141 to 150 ps edge. The
-sign-off figure is also the mean of the early and late arrivals, where
-the tables above use the late ones. The partition's figures for chip
-integration are given in the Concentrator chip integration notes,
-Section 3.3.
+The spread inside one instance is the same by both scripts, because
+taking away the trunk moves every register of the instance by the same
+amount. Both read the same late, derated arrivals over the same
+registers, and the top's registers never enter a partition's spread.
+The two agree to the 1 ps of rounding, since the clock report prints
+the earliest and latest arrival and the split their difference. The
+root-buffer figures that release 1.0 carried from routes 7 and 11 were
+smaller for ``bx_clk`` (0.165 to 0.176 ns against 0.252 to 0.264 ns in
+the clock report of routes 9 and 13) for a reason of method. The
+partition's ``bx_clk`` has two root buffers on its clock-pin net. A
+delay buffer near the pin (``delaybuf_2_bx_clk``) drives the
+partition's earliest registers, 74 on release 1.0, and the tree
+builder's root (``clkbuf_0_bx_clk``) takes its edge about 0.13 ns later
+on the same net and drives the other 1,280. Counting each register from
+the buffer that drives it, or leaving out the 74, gives 0.156 to
+0.160 ns at the slow corner on the build of release 1.0, where counting
+all from the earlier buffer gives the clock report's spread. Leaving out
+the derates or taking early arrivals changes that spread by only about
+5% each, so neither explains the gap. The session of routes 7 and 11 was
+not kept, so which variant it used cannot be shown, and its figures are
+not carried forward. The insertion split counts every register from the
+earlier buffer. ``core_clk`` has a single root buffer, so the methods
+agree there (0.318 ns on routes 7 and 11, 0.320 ns on routes 9 and
+13). On partition route 11 the ``bx_clk`` root buffers are
+FIG{bx_clk root buffers, their arrivals and edges, root-buffer listing
+of insertion_split_slow.log}.
+
+The partition's own sign-off reads a later mean, FIG{partition core_clk
+mean at slow, superlayer/report.json clock_arrival_core_clk_func_slow},
+because its constraints drive the clock pin with an ``sg13g2_buf_4``
+where the top's trunk delivers FIG{core_clk root edge range at slow,
+insertion_split_slow.log}. The sign-off figure is also the mean of the
+early and late arrivals, where the tables above use the late ones. The
+partition's figures for chip integration are given in the Concentrator
+chip integration notes, Section 3.3.
 
 3 Measurement scripts
 =====================
 
-Two scripts time both levels together, because sign-off counts only the
-registers of the level under test. Each runs in ``sta`` from the
-checkout root, with one corner and one mode per session. Each reads the
+Three scripts time both levels together, because sign-off counts only
+the registers of the level under test: ``scripts/clock_report.tcl``,
+``scripts/insertion_split.tcl`` and ``scripts/flat_timing.tcl``. Each
+runs in ``sta`` from the checkout root, with one corner and one mode per
+session. Each reads the
 top's netlist and the partition's netlist, links the partition into
 ``u_sl0`` to ``u_sl3``, reads the top's parasitics and the partition's
 once for each instance (``read_spef -path``), and reads the top's
@@ -258,13 +290,22 @@ and skew over all levels. It exits with 1 when a skew exceeds 0.6 ns, an
 insertion exceeds 5.1 ns or a level has no clocked register, and with 2
 when an input is missing.
 
+``scripts/insertion_split.tcl`` lists the root clock buffers of each
+instance with their arrival and edge, then prints for each clock and
+instance the register count, the SRAM clock pins among them, the trunk,
+the edge at the root buffer, and the earliest, mean and latest register
+arrival from the root buffer with their spread (Section 2.2). It exits
+with 1 when an instance has no root buffer or no register of a clock,
+or a clock-pin net drives anything but buffers, and with 2 when an
+input is missing. It holds no limit.
+
 ``scripts/flat_timing.tcl`` prints the worst slack, the total negative
 slack and the number of failing endpoints for setup and hold of each
 clock, and the worst slack over all path groups, the reset recovery and
 removal checks included. It exits with 1 on any negative slack and with
 2 when an input is missing.
 
-Both scripts were checked against a top netlist in which the clock pin
+The clock report and flat timing were checked against a top netlist in which the clock pin
 of ``u_sl3`` was moved from its leaf to a net three levels down the
 top's own tree at leaf 3. At the fast corner, the skew of ``core_clk``
 rose from 0.466 ns (pass) to 0.824 ns (fail), and the worst hold slack
@@ -277,19 +318,20 @@ scripts exited with 1.
 The partition's step replaces the stock tree step and writes
 ``4_1_cts.odb`` and ``4_cts.sdc`` into the results folder, so that the
 stock ``cts`` target then only copies the database. The partition's
-timing views must be written from that database or a later one, one
-corner per session, before the top's step runs, because a view written
-before the tree gives the clock pin the capacitance of the whole
-unbuffered net (4.46 pF). The top's step reads those views and ``clock_latency.txt``
-from the partition's results folder.
+timing views for the top are the hand-off views of ``make views``,
+written from the final database with the same extraction as the
+partition's sign-off, one corner per session, and copied into the
+partition's results folder. The top's step reads those views and
+``clock_latency.txt`` from there.
 
 ============================== ==============================================================================
 Step                           Command, from the checkout root
 ============================== ==============================================================================
 Partition tree                 ``RESULTS_DIR=build/superlayer/results/ihp-sg13g2/superlayer/base openroad -exit flow/clock/partition_cts.tcl``
-Partition views                the level's abstract step on ``4_cts`` or a later database, one corner per session
+Partition views                ``make abstract-superlayer``, after the partition's final stage
 Top trunks and trees           ``RESULTS_DIR=build/concentrator/results/ihp-sg13g2/concentrator/base openroad -exit flow/clock/top_trunk.tcl``
 Skew and insertion             ``CORNER=slow sta -exit scripts/clock_report.tcl``, then ``CORNER=fast``
+Insertion split                ``CORNER=slow sta -exit scripts/insertion_split.tcl``, then ``CORNER=fast``
 Flat timing                    ``MODE=func CORNER=slow sta -exit scripts/flat_timing.tcl``, for both modes and both corners
 ============================== ==============================================================================
 
@@ -315,13 +357,13 @@ layer of every trunk net must be checked after global routing.
 5 Runs
 ======
 
-The figures of Section 2 come from partition route 9 and top route 13
-(``make signoff`` from a clean checkout of commit 9ebfd13), except the
-split of the insertion in Section 2.2, which comes from partition route
-7 and top route 11 (``make signoff`` at commit b42380f). The clock-pin
-slew that sign-off reads at the typical corner is 53.4 ps in the
-partition and 106.9 ps in the top (at ``u_event_buffer.read_pointer[5]``),
-against 53.3 ps and 56.0 ps on routes 7 and 11 and a limit of 150 ps.
-The clock report ran in the functional mode at the slow and fast
+The figures of Section 2 come from partition route 11 and top route 15
+(``make signoff`` at commit 43bb237). The clock-pin slew that sign-off
+reads at the typical corner is FIG{clock-pin slew typical,
+superlayer/report.json clock_slew_ps} in the partition and FIG{clock-pin
+slew typical and its pin, concentrator/report.json clock_slew_ps and
+clocks check log} in the top, against 53.4 ps and 106.9 ps on routes 9
+and 13 of release 1.0 and a limit of 150 ps. The clock report and the
+insertion split ran in the functional mode at the slow and fast
 corners, and flat timing in both modes at both corners. The typical
 corner was not measured over both levels.
