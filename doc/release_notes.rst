@@ -1,9 +1,182 @@
-==========================================
-Concentrator release notes, release 1.0
-==========================================
+===========================
+Concentrator release notes
+===========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 of the drift-tube TDC hit concentrator is the design of
+commit 43bb237 on the 4:1 outline, built by ``make signoff NUM_CORES=8``,
+and its hand-off views. Its figures come from that build: partition
+route 11 and top route 15. Later commits of the release change only the
+documents and the run records. The release build reused the partition's
+stages up to the first session of its ECO from the first build of the
+4:1 outline (commit 6322c08, partition route 10), whose flow inputs to
+those stages are the same as those of commit 43bb237, and rebuilt the
+partition from the ECO's last session on and the whole top.
+
+The release contains the same items as release 1.0 (Section 2.1), built
+from the repository at commit 43bb237. The hand-off views, the views'
+read-back and the release runs are recorded in the Release 1.1 record.
+
+1.2 Changes from release 1.0
+----------------------------
+
+The changes from release 1.0 and their reasons are given below.
+
+- Outline. The chip's slot for the block under the TDC row is about
+  4:1, the outline that the specification asks for, and the 3.5:1 die of
+  release 1.0 did not fit it. The top is now 6,400.32 x 1,621.62 um
+  (aspect 3.95, 10,378,889 um2), and the partition 1,560.00 x
+  1,209.60 um (1,886,976 um2). The partitions stand at a pitch of
+  1,600.32 um with channels of 40.32 um and 19.68 um from the outer
+  partitions to the die edges, and the south strip stays 359 um high.
+  The partition keeps the free area of release 1.0 on a wider, lower
+  outline. Its SRAM-column channel grows from 60.43 um without cells to
+  168.37 um, with a 48 um lane of rows at x 756.00 to 804.00 um for the
+  repeaters of the nets that cross the SRAM rows and a 60 um wire strip
+  beside each column. The TopMetal2 straps end at the new die edges, and
+  the top's IR drop sources stand at x 3.0 and 6,397.32 um (Concentrator
+  chip integration notes, Section 8).
+- Partition views. The top is built and closed against the hand-off
+  views of ``make views``, written from the same extraction as the
+  partition's sign-off. In release 1.0 the top read views from the
+  flow's unscaled parasitics, which differed from the hand-off views at
+  the slow and fast corners.
+- Far register. The top's tree step moves the loads of a leaf that lie
+  more than 200 um from the median of its loads to a buffer of their
+  own at the leaf's depth. In release 1.0 the register
+  ``u_ul_tx.ul_data[11]`` lay 818 um from its leaf buffer and was
+  mended by the top ECO (Clocking, Section 1.3).
+- Insertion split. ``make signoff`` runs ``scripts/insertion_split.tcl``
+  at the slow and fast corners beside the clock report. It divides the
+  insertion at each partition's root clock buffers into the top's trunk
+  and the partition's tree. The root-buffer figures that release 1.0
+  carried from routes 7 and 11 are withdrawn (Clocking, Section 2.2).
+- Partition ECO. The ECO's last session repairs setup and hold again on
+  the rerouted wires and stops with an error if either still misses. On
+  the first build of the 4:1 outline the reroute left a setup miss of
+  -0.320 ns that only sign-off found (record of partition route 10).
+
+1.3 Verdicts
+------------
+
+The verdicts of the release build are given in the following table.
+
+=================================== ========================================================
+Run                                 Verdict
+=================================== ========================================================
+``signoff run`` partition, route 11 FIG{verdict and checks passed, superlayer/report.json}
+``signoff run`` top, route 15       FIG{verdict and checks passed, concentrator/report.json}
+Project checks of ``make signoff``  FIG{passed of 14, summary.txt}
+``make views`` read-back            FIG{read_views result, Release 1.1 record}
+``signoff run --release`` partition FIG{verdict and checks passed, Release 1.1 record}
+``signoff run --release`` top       FIG{verdict and checks passed, Release 1.1 record}
+=================================== ========================================================
+
+1.4 Rebuilding
+--------------
+
+A release is rebuilt from a clean clone of the repository on a machine
+with the tools that the README lists (the ``signoff`` command,
+OpenROAD-flow-scripts in ``$FLOW_HOME``, the IHP SG13G2 kit in
+``$PDK_ROOT``), with an empty build folder. Release 1.1 is rebuilt as
+given below.
+
+.. code-block:: sh
+
+   git clone <repository> concentrator && cd concentrator
+   git checkout 43bb237
+   make signoff NUM_CORES=8          # both levels to GDS, sign-off and project checks
+   make views                        # hand-off views into build/views, read back
+   signoff run signoff/superlayer.toml --release -j 4 --out build/signoff/superlayer.release
+   signoff run signoff/concentrator.toml --release -j 4 --out build/signoff/concentrator.release
+
+Release 1.0 is rebuilt with the same commands at commit 9ebfd13, except
+that the clone is brought to commit 309854f before ``make views``,
+because the views of release 1.0 were written with the views' scripts
+of that commit (Section 2.1). The release runs must be made in a
+checkout where ``signoff lock`` applies. In a clone elsewhere the lock
+check is not applicable, as the Release 1.0 run records.
+
+The thread count is pinned at 8 (the top's stages at 6), since the
+flow's results repeat exactly only at a fixed count. The release build
+of 1.1 was not made from a clean checkout in one run, as Section 1.1
+says, so the time of a clean rebuild of 1.1 was not measured.
+FIG{time of the partition's rebuilt stages and sign-off, the top's
+build and sign-off and the project checks, rel11b log and summary.txt}.
+
+1.5 Figures
+-----------
+
+The main figures of both releases are given in the following tables.
+Slack is at the slow corner for setup and at the fast corner for hold,
+with 5% derates. Mutants and coverage are those of each level's own
+bench in the release runs. The figures of each level are given in the
+first table.
+
+===================================== ======================= ============================================================== ================== ================================================================
+Figure                                Partition 1.0 (route 9) Partition 1.1 (route 11)                                       Top 1.0 (route 13) Top 1.1 (route 15)
+===================================== ======================= ============================================================== ================== ================================================================
+Setup slack                           +0.143 ns               FIG{setup_slack_ns, superlayer/report.json}                    +0.406 ns          FIG{setup_slack_ns, concentrator/report.json}
+Hold slack                            +0.079 ns               FIG{hold_slack_ns, superlayer/report.json}                     +0.076 ns          FIG{hold_slack_ns, concentrator/report.json}
+Clock-pin slew, typical               53.4 ps                 FIG{clock_slew_ps, superlayer/report.json}                     106.9 ps           FIG{clock_slew_ps, concentrator/report.json}
+Static IR drop                        0.044%                  FIG{ir_drop_pct, superlayer/report.json}                       0.46%              FIG{ir_drop_pct, concentrator/report.json}
+Power on the workload, typical        30.0 mW                 FIG{power_mw, superlayer/report.json}                          145.4 mW (chip)    FIG{power_mw, concentrator/report.json}
+Die                                   1,452 x 1,300 um        1,560 x 1,209.6 um                                             6,000 x 1,712 um   6,400 x 1,622 um
+Cells after synthesis                 36,377                  FIG{synth_cells, superlayer/report.json}                       13,733             FIG{synth_cells, concentrator/report.json}
+Cell area                             733,453 um2             FIG{cell_area_um2, superlayer/report.json}                     582,818 um2        FIG{cell_area_um2, concentrator/report.json}
+Router violations, deck markers       0, 0                    FIG{router_violations, drc_violations, superlayer/report.json} 0, 0               FIG{router_violations, drc_violations, concentrator/report.json}
+Mutants, own bench (all, control)     27 / 30, 16 / 20        FIG{partition release run, Release 1.1 record}                 26 / 30, 18 / 20   FIG{top release run, Release 1.1 record}
+Coverage, own bench (lines, branches) 98.8% / 98.0%           FIG{partition release run, Release 1.1 record}                 99.0% / 98.1%      FIG{top release run, Release 1.1 record}
+===================================== ======================= ============================================================== ================== ================================================================
+
+The figures over both levels, from the project's flat timing and clock
+report, are given in the following table.
+
+============================== ===================== ===============================================
+Figure, both levels            1.0 (routes 9 and 13) 1.1 (routes 11 and 15)
+============================== ===================== ===============================================
+Flat setup / hold              +0.143 / +0.078 ns    FIG{worst setup / hold, flat_timing_*.log}
+core_clk skew, slow / fast     0.457 / 0.283 ns      FIG{core_clk skew, clock_report_slow/fast.log}
+bx_clk skew, slow / fast       0.435 / 0.161 ns      FIG{bx_clk skew, clock_report_slow/fast.log}
+Insertion, slow (core, bx)     4.336 / 4.086 ns      FIG{insertion core / bx, clock_report_slow.log}
+============================== ===================== ===============================================
+
+1.6 Known misses and weaknesses
+-------------------------------
+
+The items below are open in this release, each with its figure.
+
+- A track whose candidates exceed the pairing depth of a layer loses
+  them, flagged as the interface manual says (13 of 96,000 track
+  candidates in the top-level bench's run ``track_rate`` of release
+  1.0; the RTL is unchanged).
+- No input within the specified latency range reaches a lag discard.
+  The partition bench reaches it only with a latency step from 1100 to
+  16 crossings, above the range.
+- The top's deck runs the kit's main rules only. The extra rules are
+  left out at the top, as the sign-off command does for a design of
+  over 10,000 cells, and run in the partition.
+- FIG{far register: closed if 5_4_eco.log of top route 15 reports 0
+  registers more than 400 um from their leaf buffer, else the register
+  and its distance}.
+- The partition's SRAM-row channel carries FIG{crossing nets of the
+  south and north SRAM rows against the counted tracks,
+  floorplan_superlayer.log}.
+- A clean rebuild of release 1.1 from commit 43bb237 in one run was not
+  made (Section 1.1).
+- Insertion and skew over both levels were not measured at the typical
+  corner.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 of the drift-tube TDC hit concentrator is the design of
 commit 9ebfd13, built by one ``make signoff`` from a clean checkout, and
@@ -31,29 +204,19 @@ The release contains the following, all built from the repository:
   notes, the clocking chapter, the scan chapter and the design review
   table.
 
-2 Rebuilding
-============
+2.2 Rebuilding
+--------------
 
-The release is rebuilt from a clean checkout of the repository on a
-machine with the tools that the README lists (the ``signoff`` command,
-OpenROAD-flow-scripts in ``$FLOW_HOME``, the IHP SG13G2 kit in
-``$PDK_ROOT``) as given below. The build folder should start empty.
-
-.. code-block:: sh
-
-   git clone <repository> concentrator && cd concentrator
-   make signoff NUM_CORES=8          # both levels to GDS, sign-off and project checks
-   make -j4 views NUM_CORES=4        # hand-off views into build/views, read back
-   signoff run signoff/superlayer.toml --release -j 4 --out build/signoff/superlayer.release
-   signoff run signoff/concentrator.toml --release -j 4 --out build/signoff/concentrator.release
+Release 1.0 is rebuilt with the commands of Section 1.4, as given
+there.
 
 The thread count is pinned at 8 (the top's stages at 6), since the
 flow's results repeat exactly only at a fixed count. On a 15-core
 machine ``make signoff`` took 8,817 s (2 h 27 min), ``make views`` 2
 minutes and the release runs 12 minutes (partition) and 24 minutes (top) side by side at 4 threads each.
 
-3 Verdicts
-==========
+2.3 Verdicts
+------------
 
 The verdicts of the release build are given in the following table.
 
@@ -71,8 +234,8 @@ Project checks of ``make signoff``          12 of 12 pass (scan shift of both le
 ``signoff run --release`` top               SIGNOFF PASS, 30 checks passed (lock not applicable in a clone)
 =========================================== ============================================
 
-4 Figures
-=========
+2.4 Figures
+-----------
 
 The main figures of the release build are given in the following
 table. Slack is at the slow corner for setup and at the fast corner for
@@ -101,8 +264,8 @@ Coverage, own bench (lines,         98.8% / 98.0%          99.0% / 98.1%
 branches)
 =================================== ====================== ======================
 
-5 Known misses and weaknesses
-=============================
+2.5 Known misses and weaknesses
+-------------------------------
 
 The items below are open in this release, each with its figure.
 

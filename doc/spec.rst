@@ -30,22 +30,22 @@ holds the downlink decoder, the time and configuration distribution,
 the event builder, the event buffer and the uplink. The sizes of both
 levels are given in the following table.
 
-=========================== ========= ================ =============== =================== ========= ==================
-Level                       Instances Estimate (plan)  First synthesis Routes 9 and 13     SRAMs     Locked cell ceiling
-=========================== ========= ================ =============== =================== ========= ==================
-``superlayer``              4         16,000           28,704          29,612              4 each    32,000
-``concentrator``, own logic 1         12,000           12,475          12,810              2         24,000
-Chamber                               about 76,000     about 127,000   about 131,000       18
-=========================== ========= ================ =============== =================== ========= ==================
+=========================== ========= =============== =============== ========================================== ====== ===================
+Level                       Instances Estimate (plan) First synthesis Routes 11 and 15                           SRAMs  Locked cell ceiling
+=========================== ========= =============== =============== ========================================== ====== ===================
+``superlayer``              4         16,000          28,704          FIG{logic_cells, superlayer/report.json}   4 each 32,000
+``concentrator``, own logic 1         12,000          12,475          FIG{logic_cells, concentrator/report.json} 2      24,000
+Chamber                               about 76,000    about 127,000   FIG{4 x partition + top, about}            18
+=========================== ========= =============== =============== ========================================== ====== ===================
 
 The estimates are those of the plan. Both synthesis columns leave out
 buffers, and the second also tie cells. The first is the synthesis onto
 the qualified cells (run record of the first synthesis), and the second
-the size check of the sign-off runs of partition route 9 and top route
-13, which one ``make signoff`` from a clean checkout of commit 9ebfd13
-built, with the pipelined mean-timer of review finding R27. The
-partition has 5,753 scan flops on route 9 against the 3,200 of the
-estimate, most of them in the window
+the size check of the sign-off runs of partition route 11 and top route
+15, which one ``make signoff`` at commit 43bb237 built on the 4:1
+outline, with the pipelined mean-timer of review finding R27. The
+partition has FIG{registers, superlayer/report.json} scan flops on
+route 11 against the 3,200 of the estimate, most of them in the window
 table, the reorder stages and the hit FIFOs that this specification
 requires, so it is nearly twice its estimate. The design is held to the
 locked ceilings, which both levels meet, and to the outline goals of
@@ -531,8 +531,8 @@ Gray-coded FIFO pointer. These paths keep a maximum delay of one
 Each clock has its own trunk in the south strip of the top, built by
 script from placed buffers on Metal5 at double width and double
 spacing. The trunk runs from the southwest corner to the middle of the
-strip, about 3.0 mm, and branches from there as an H-tree, first about
-1.5 mm each way and then about 0.75 mm each way to the clock pins on
+strip, about 3.2 mm, and branches from there as an H-tree, first about
+1.6 mm each way and then about 0.8 mm each way to the clock pins on
 each partition's south edge. Every partition pin therefore sees equal
 wire and buffer depth at every corner. Each partition builds its own
 tree from its clock pin. The top's registers take the tree at the same
