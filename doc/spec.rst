@@ -708,10 +708,13 @@ most 1,900,000 um2.
 
 The die is 6,400.32 x 1,621.62 um, an aspect of 3.95, and its area of
 10,378,889 um2 is held to the locked outline goal of at most
-10,400,000 um2. The four partitions stand in a row with 40.32 um
-channels between them, which gives a partition pitch of 1,600.32 um and
-a row of 6,360.96 um centred in the die, with 19.68 um from the first
-and last partition to the die's west and east edges. The height is made
+10,400,000 um2. The four partitions stand in a row at a pitch of
+1,600.32 um with 40.32 um channels between them, a row of 6,360.96 um
+centred in the die. The macro placement puts each partition on its own
+grid, up to 0.36 um from the script's place, so as built the channels
+are 40.62, 40.20 and 40.20 um and the outer partitions stand 19.74 um
+from the die's west edge and 19.56 um from its east edge (Concentrator
+chip integration notes, Section 1). The height is made
 up of a 30 um north strip, 1,209.60 um of partitions and a south strip
 of 359 um, with the core margins. Release 1.0 had a 6,000.00 x
 1,712.34 um die (3.5:1) with 1,452 um partitions at a 1,492 um pitch;
