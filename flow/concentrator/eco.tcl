@@ -107,6 +107,42 @@ set early_sinks [early_registers $early_window]
 puts "eco: [llength $early_sinks] registers more than $early_window ns ahead of the latest of their clock"
 
 # ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The global route balances the partitions' clock pins in stages of
+# 0.10 ns and more on its own wire estimate. On top route 14 the trunk's
+# west half came out slower once extracted, u_sl2 and u_sl3 took their
+# edges 0.14 and 0.17 ns before u_sl1, and with each partition's own
+# spread of 0.37 ns the core_clk skew over all levels read 0.594 ns
+# against 0.6. A pin more than 0.10 ns ahead of the latest pin of its clock
+# gets stages ahead of it here, on the extracted wires.
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "superlayer" } {
+    lappend partitions [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set pin_stage 0.10
+set early_pins 0
+foreach clock {core_clk bx_clk} {
+  set arrivals {}
+  for {set index 0} {$index < [llength $partitions]} {incr index} {
+    lappend arrivals [partition_arrival $clock $index]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  for {set index 0} {$index < [llength $partitions]} {incr index} {
+    set arrival [lindex $arrivals $index]
+    puts [format "eco: %s at %s/%s %.3f ns" $clock [[lindex $partitions $index] getName] $clock $arrival]
+    if { $latest - $arrival >= $pin_stage } {
+      incr early_pins
+    }
+  }
+}
+puts "eco: $early_pins partition clock pins $pin_stage ns or more ahead of the latest of their clock"
+
+# ----------------------------------------------------------------------------
 # Margins
 # ----------------------------------------------------------------------------
 
@@ -126,7 +162,7 @@ set shift_hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $shift_hold >= $hold_margin
-     && $electrical == 0 && [llength $far_sinks] == 0 && [llength $early_sinks] == 0 } {
+     && $electrical == 0 && [llength $far_sinks] == 0 && [llength $early_sinks] == 0 && $early_pins == 0 } {
   puts "eco: nothing to repair"
   file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
   exit
@@ -156,6 +192,20 @@ foreach sink $far_sinks {
   delay_loads [list [sta::find_pin "[[$clock_pin getInst] getName]/CLK"]] $x $y 1 eco_clock_buffer
   puts [format "eco: %s %.0f um from its leaf buffer on %s, now behind a buffer beside it" \
     [[$clock_pin getInst] getName] $distance [$leaf getName]]
+}
+
+# Early partition pins first, since the top's registers are aimed at the
+# partitions
+if { $early_pins > 0 } {
+  set pin_stages [balance_partition_pins [list $pin_stage] eco_clock_pin_delay {}]
+  puts "eco: $pin_stages stages ahead of partition clock pins"
+  for {set index 0} {$index < [llength $partitions]} {incr index} {
+    foreach clock {core_clk bx_clk} {
+      puts [format "eco: %s at %s/%s now %.3f ns" $clock [[lindex $partitions $index] getName] $clock \
+        [partition_arrival $clock $index]]
+    }
+  }
+  set early_sinks [early_registers $early_window]
 }
 
 # Early registers get one stage at a time beside them. The new nets carry
