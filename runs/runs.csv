@@ -45,3 +45,6 @@ early-register trial: ECO on route 12's routed database,concentrator,ECO (routed
 route 9 (make signoff at 9ebfd13 from a clean checkout),superlayer,GDS and full sign-off: SIGNOFF PASS,+0.143 at sign-off,0,+0.079 at sign-off,0,0 (router); 0 (deck),733453,superlayer_route9.rst
 route 13 (make signoff at 9ebfd13 from a clean checkout),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels PASS (core_clk skew 0.457 ns slow),+0.406 at sign-off; flat +0.143,0,+0.076 at sign-off; flat +0.078,0,0 (router); 0 (deck),582818,concentrator_route13.rst
 release 1.0 (signoff run --release on routes 9 and 13),both,release sign-off: SIGNOFF PASS at both levels,partition +0.143; top +0.406,0,partition +0.079; top +0.076,0,0 (router); 0 (deck),-,release_1_0.rst
+4:1 outline at global route (commits 5449692 and 6322c08),both,global route (partition also to GDS),partition +0.006; top +0.66 after the route's repair,0,+0.08 (top),0 / 0,0 (partition router),631500 placed (partition),outline_4to1_global_route.rst
+"route 10 (make signoff at 6322c08, /work/rel11, empty build folder)",superlayer,GDS and full sign-off: SIGNOFF FAIL (slack),-0.320 at sign-off,-0.856,+0.078 at sign-off,0,0 (router); 0 (deck),734847,superlayer_route10.rst
+"route 14 (make signoff at 6322c08, on partition route 10)",concentrator,"GDS and full sign-off: SIGNOFF FAIL (levels, from the partition); clock report PASS (core_clk skew 0.594 ns slow); flat func slow FAIL (-0.32, partition path)",+0.541 at sign-off,0,+0.072 at sign-off,0,0 (router); 0 (deck),597723,release_1_1.rst
