@@ -226,6 +226,36 @@ if { [llength $early_sinks] > 0 } {
 
 # The extracted parasitics of untouched nets stay
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+# repair_design sizes and buffers on its own estimate of a net's wire. On
+# top route 15 it left the write data net of u_event_sram_0's A_DIN[31],
+# about 1.5 mm from its sg13g2_buf_8, at 0.961 ns on the extracted wires
+# against the SRAM's 0.595 ns. An SRAM input past 90% of that limit gets a
+# buffer halfway from its driver.
+set sram_slew_limit 0.5952
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] == "superlayer" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] || [$net getFirstOutput] == "NULL" } {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if { $slew < 0.9 * $sram_slew_limit } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    lassign [pin_xy $driver] x1 y1
+    lassign [pin_xy $iterm] x2 y2
+    delay_loads [list $pin] [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }] 1 eco_sram_buffer
+    puts [format "eco: %s at %.3f ns, buffer halfway from %s" [get_full_name $pin] $slew \
+      [[$driver getInst] getName]]
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -314,92 +344,10 @@ write_db $results/5_4_eco.odb
 write_scaled_parasitics eco_after
 read_scaled_parasitics eco_after
 report_state "after the ECO"
-report_figures "after"
+lassign [report_figures "after"] setup_slack hold_slack electrical
 
-# ----------------------------------------------------------------------------
-# SRAM inputs on the extracted wires
-# ----------------------------------------------------------------------------
-
-# The resizer sees the nets that it changes without wires. On top route 15
-# the write data net of u_event_sram_0's A_DIN[31] kept about 1.5 mm of
-# wire from its sg13g2_buf_8, 0.961 ns on the extracted wires against the
-# SRAM's 0.595 ns. An SRAM input past 90% of that limit gets a buffer
-# halfway from its driver, the nets at the buffer are routed again, and the
-# session stops if a slew or capacitance violation is left.
-set sram_slew_limit 0.5952
-set slow_inputs {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] == "superlayer" } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] || [$net getFirstOutput] == "NULL" } {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if { $slew >= 0.9 * $sram_slew_limit } {
-      lappend slow_inputs [list $iterm $pin $slew]
-    }
-  }
-}
-puts "eco: [llength $slow_inputs] SRAM inputs past 90% of their slew limit on the extracted wires"
-
-if { [llength $slow_inputs] > 0 } {
-  remove_fillers
-  set before [cell_masters]
-  global_route -start_incremental
-  foreach entry $slow_inputs {
-    lassign $entry iterm pin slew
-    set driver [[$iterm getNet] getFirstOutput]
-    lassign [pin_xy $driver] x1 y1
-    lassign [pin_xy $iterm] x2 y2
-    delay_loads [list $pin] [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }] 1 eco_sram_buffer
-    puts [format "eco: %s at %.3f ns, buffer halfway from %s" [get_full_name $pin] $slew \
-      [[$driver getInst] getName]]
-  }
-  set changed [legalize_changed $before]
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  set touched [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $changed] cells added, [dict size $touched] nets routed again"
-  global_route -end_incremental -allow_congestion
-  detailed_route {*}$route_args
-
-  set rounds 0
-  while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-    remove_fillers
-    repair_antennas -diode_only
-    detailed_route {*}$route_args
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    incr rounds
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-  check_placement -verbose
-
-  write_db $results/5_4_eco.odb
-  write_scaled_parasitics eco_after
-  read_scaled_parasitics eco_after
-  report_state "after the SRAM inputs"
-  report_figures "after"
-}
-
-set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+# The database goes, so that the stage stops rather than hand a miss on
 if { $electrical > 0 } {
+  file delete $results/5_4_eco.odb
   utl::error FLW 47 "eco: $electrical slew and capacitance violations left after the ECO"
 }
