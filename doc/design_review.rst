@@ -139,12 +139,12 @@ R31  At a release only the partition's own bench    medium    The partition benc
                                                               so each step discards hits and cuts the open windows.
                                                               The partition bench alone catches 27 of 30 (16 of 20 in
                                                               control logic)
-R32  The die is 6,000 x 1,712 um (3.5:1) against    low       The 4:1 outline (partitions 1,560 x 1,209.6 um, channel  Outline trial record; pending list, row
-     the plan's outline of about 4:1                          168 um) was tried at global route of both levels. The    outline
-                                                              partition was no worse, but the top's setup at global
-                                                              route fell from +0.86 to +0.30 ns, its wirelength grew
-                                                              by 10% and the trunk reached the partitions 40 to 50 ps
-                                                              later, so 3.5:1 is kept
+R32  The die is 6,000 x 1,712 um (3.5:1) against    low       Release 1.1 is on the 4:1 outline (die 6,400.32 x        Outline trial record; 4:1 global-route
+     the plan's outline of about 4:1                          1,621.62 um, partitions 1,560 x 1,209.6 um, channel 168  record; make signoff at 2cf9944 (partition
+                                                              um with a cell lane). The 1.0 trial at global route had  route 11, top route 15)
+                                                              kept 3.5:1 because the top was worse; read against the
+                                                              new partition's views, the top at 4:1 was better (+0.66
+                                                              against +0.38 ns at global route)
 R33  The capacity rule of R29 as first written      medium    Tracks count only where a wire clears an SRAM and the    Floorplan check on the databases of routes 7
      counted 288 channel tracks, two a layer too              die edge by 0.31 um, in the channel and both margins     and 8 and of the database that routed clean
      close to the SRAMs to use, placed every macro            (376), and macro pins stand at their own positions.
@@ -155,23 +155,26 @@ R33  The capacity rule of R29 as first written      medium    Tracks count only 
      that routed clean (312 crossings)
 R34  Floorplan review of the 4:1 outline, partition medium    The lane is 48 um (x 756.00 to 804.00 um) with 60 um     Floorplan check on the partition databases
      channel: an 88 um cell lane with 40 um wire              wire strips beside the columns, held by the floorplan    of the 4:1 global-route run and of partition
-     strips left 410 counted tracks for about 270             check (no cell in a strip or halo, tracks over the lane  route 10
+     strips left 410 counted tracks for about 270             check (no cell in a strip or halo, tracks over the lane  route 11
      crossing nets (66%), while the repeaters need            not counted): 235 and 217 crossing nets against 658
      about 40 um of lane                                      tracks on the final database
-R35  Floorplan review of the 4:1 outline, top: the  medium    Both levels were run to global route on the 4:1 outline  4:1 global-route record; top route 14; flat
-     outline trial read the top against 3.5:1                 before detailed routing, the top against the new         timing of make signoff
+R35  Floorplan review of the 4:1 outline, top: the  medium    Both levels were run to global route on the 4:1 outline  4:1 global-route record; top route 15; flat
+     outline trial read the top against 3.5:1                 before detailed routing, the top against the new         timing of make signoff at 2cf9944
      partition timing views, so its setup (+0.30 ns           partition's views; the worst top paths were grouped by
      at global route) and trunk figures did not               cause (uplink input and event SRAM reads at the
      stand for the new outline, and the worst path            southwest corner, +0.66 ns), and none called for a
      was not named                                            change of stations, pin order, SRAM place or trunk
-R36  Floorplan review of the 4:1 outline, clocks:   medium    The trunk and the register balance are balanced on the   Clock report and insertion split of make
-     the trunk to the far partition is about 430 um           routed lengths as before; skew and insertion of both     signoff at 6322c08
-     longer; with 1.0's skew of 0.457 ns the review           clocks over all levels at both corners are read by the
-     estimated 0.535 to 0.592 ns of core_clk skew             clock report, and the split between trunk and partition
-     if nothing were balanced, and asked for a                by the insertion split, on the release build
-     bx_clk figure over all levels
-R37  Floorplan review of the 4:1 outline, streams   low       Flow control is by credits, so no ready signal runs the  Top route 14 sign-off (timing, IR drop);
-     and power: a station hop grows to 1,600.32 um;           row (interface manual, Section 7.3). Station paths are   flat timing of make signoff
+R36  Floorplan review of the 4:1 outline, clocks:   medium    The routed trunk reached u_sl2 and u_sl3 0.14 to 0.17 ns Clock report and insertion split of make
+     the trunk to the far partition is about 430 um           early on top route 14 (core_clk skew 0.594 ns). The top  signoff at 2cf9944 (top route 15)
+     longer; with 1.0's skew of 0.457 ns the review           ECO now gives a partition pin more than 0.10 ns ahead of
+     estimated 0.535 to 0.592 ns of core_clk skew             the latest pin of its clock delay stages on the
+     if nothing were balanced, and asked for a                extracted wires (7 stages on route 15), and the clock
+     bx_clk figure over all levels                            report over all levels and the insertion split read both
+                                                              clocks at both corners on the release build: core_clk
+                                                              skew 0.443 ns at slow and 0.219 ns at fast, insertion
+                                                              4.269 ns; bx_clk 0.338 and 0.138 ns
+R37  Floorplan review of the 4:1 outline, streams   low       Flow control is by credits, so no ready signal runs the  Top route 15 sign-off (timing, IR drop);
+     and power: a station hop grows to 1,600.32 um;           row (interface manual, Section 7.3). Station paths are   flat timing of make signoff at 2cf9944
      a ready signal over the whole row would be               timed by the top's sign-off and flat timing; the rule is
      combinational; the TopMetal2 straps fed at               one partition pitch, not a fixed length. IR drop is
      both ends grow to 6,394 um                               judged by sign-off with the strap ends as sources

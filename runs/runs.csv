@@ -48,3 +48,6 @@ release 1.0 (signoff run --release on routes 9 and 13),both,release sign-off: SI
 4:1 outline at global route (commits 5449692 and 6322c08),both,global route (partition also to GDS),partition +0.006; top +0.66 after the route's repair,0,+0.08 (top),0 / 0,0 (partition router),631500 placed (partition),outline_4to1_global_route.rst
 "route 10 (make signoff at 6322c08, /work/rel11, empty build folder)",superlayer,GDS and full sign-off: SIGNOFF FAIL (slack),-0.320 at sign-off,-0.856,+0.078 at sign-off,0,0 (router); 0 (deck),734847,superlayer_route10.rst
 "route 14 (make signoff at 6322c08, on partition route 10)",concentrator,"GDS and full sign-off: SIGNOFF FAIL (levels, from the partition); clock report PASS (core_clk skew 0.594 ns slow); flat func slow FAIL (-0.32, partition path)",+0.541 at sign-off,0,+0.072 at sign-off,0,0 (router); 0 (deck),597723,release_1_1.rst
+"route 11 (make signoff at 43bb237 and 2cf9944, /work/rel11b, partition rebuilt from the ECO finish)",superlayer,"GDS and full sign-off: SIGNOFF PASS (29 checks, lock applied)",+0.017 at sign-off,0,+0.075 at sign-off,0,0 (router); 0 (deck),735189,release_1_1.rst
+"route 15 (make signoff at 2cf9944, top rebuilt from its ECO)",concentrator,"GDS and full sign-off: SIGNOFF PASS (30 checks, lock applied); clock report over all levels PASS (core_clk skew 0.443 ns slow)",+0.584 at sign-off; flat +0.017,0,+0.064 at sign-off; flat +0.051,0,0 (router); 0 (deck),612260,release_1_1.rst
+views 1.1 (make views on routes 11 and 15),both,hand-off views: read_views PASS; partition views equal to those the top was closed with,-,-,-,-,-,-,release_1_1.rst

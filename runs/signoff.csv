@@ -12,29 +12,29 @@ concentrator,bench_traffic_start_ns,14129
 concentrator,bench_trigger_rate_khz,1113.6
 concentrator,bench_tube_rate_khz,154.6
 concentrator,bench_window_bx,16
-concentrator,cell_area_um2,582818
-concentrator,core_area_um2,1.01039e+07
-concentrator,die_area_um2,1.0274e+07
-concentrator,excepted_endpoints,10806
+concentrator,cell_area_um2,612260
+concentrator,core_area_um2,1.02015e+07
+concentrator,die_area_um2,1.03789e+07
+concentrator,excepted_endpoints,10818
 concentrator,exceptions,16
-concentrator,hold_slack_ns,0.075871
+concentrator,hold_slack_ns,0.064232
 concentrator,max_delays_ns,8.51
 concentrator,period_ns,8.51
-concentrator,power_mw,145.359
-concentrator,setup_slack_ns,0.405923
+concentrator,power_mw,146.016
+concentrator,setup_slack_ns,0.583651
 concentrator,synth_cells,13733
-concentrator,timed_endpoints,32292
-concentrator,wire_length_um,2.76765e+06
-superlayer,cell_area_um2,733453
-superlayer,core_area_um2,1.82938e+06
-superlayer,die_area_um2,1.88806e+06
-superlayer,excepted_endpoints,12482
+concentrator,timed_endpoints,32298
+concentrator,wire_length_um,3.03365e+06
+superlayer,cell_area_um2,735189
+superlayer,core_area_um2,1.82767e+06
+superlayer,die_area_um2,1.88698e+06
+superlayer,excepted_endpoints,12478
 superlayer,exceptions,16
-superlayer,hold_slack_ns,0.078792
+superlayer,hold_slack_ns,0.075383
 superlayer,max_delays_ns,8.51
 superlayer,period_ns,8.51
-superlayer,power_mw,30.0041
-superlayer,setup_slack_ns,0.143031
+superlayer,power_mw,29.1367
+superlayer,setup_slack_ns,0.01716
 superlayer,synth_cells,36377
-superlayer,timed_endpoints,35492
-superlayer,wire_length_um,2.27984e+06
+superlayer,timed_endpoints,35466
+superlayer,wire_length_um,2.25781e+06
