@@ -139,8 +139,8 @@ built at the tree step and topped up on global-route parasitics.
 ---------------------
 
 The figures of this section come from partition route 11 and top route
-15, which one ``make signoff`` at commit 43bb237 built on the 4:1
-outline. They were read by ``scripts/clock_report.tcl`` on the sign-off
+15 on the 4:1 outline, the release build of commit 2cf9944 (Concentrator
+release notes, Section 1.1). They were read by ``scripts/clock_report.tcl`` on the sign-off
 runs' netlists and extracted parasitics, linked flat. The report counts
 late rising arrivals with the 5% derate of the functional mode, from
 the clock port to every register clock pin of both levels, the SRAMs'
@@ -358,7 +358,7 @@ layer of every trunk net must be checked after global routing.
 ======
 
 The figures of Section 2 come from partition route 11 and top route 15
-(``make signoff`` at commit 43bb237). The clock-pin slew that sign-off
+(the release build of commit 2cf9944). The clock-pin slew that sign-off
 reads at the typical corner is FIG{clock-pin slew typical,
 superlayer/report.json clock_slew_ps} in the partition and FIG{clock-pin
 slew typical and its pin, concentrator/report.json clock_slew_ps and

@@ -9,17 +9,33 @@ Concentrator release notes
 -----------
 
 Release 1.1 of the drift-tube TDC hit concentrator is the design of
-commit 43bb237 on the 4:1 outline, built by ``make signoff NUM_CORES=8``,
-and its hand-off views. Its figures come from that build: partition
-route 11 and top route 15. Later commits of the release change only the
-documents and the run records. The release build reused the partition's
-stages up to the first session of its ECO from the first build of the
-4:1 outline (commit 6322c08, partition route 10), whose flow inputs to
-those stages are the same as those of commit 43bb237, and rebuilt the
-partition from the ECO's last session on and the whole top.
+commit 2cf9944 on the 4:1 outline, built by ``make signoff
+NUM_CORES=14`` in a clone where ``signoff lock`` applies, and its
+hand-off views. Its figures come from that build: partition route 11
+and top route 15. Later commits of the release change only the
+documents and the run records.
 
+The run at commit 2cf9944 reused, from the same build folder, every
+stage whose inputs had not changed since it was built. Those stages came
+from two earlier runs, as given in the following table.
+
+===================================== =========================================
+Stages                                Built by
+===================================== =========================================
+Partition to the ECO's first session  ``make signoff`` at commit 6322c08
+Partition ECO finish, final and views ``make signoff`` at commit 43bb237
+Top to detailed route                 ``make signoff`` at commit 43bb237
+Top ECO to final                      ``make signoff`` at commit 2cf9944
+Sign-off runs and project checks      ``make signoff`` at commit 2cf9944
+===================================== =========================================
+
+The run at commit 6322c08 was the first build of the 4:1 outline. Its
+partition, route 10, failed sign-off on setup at -0.320 ns, so commit
+43bb237 added setup and hold repair on the rerouted wires to the ECO
+finish, and its run built the partition of 1.1 from there. The top of
+1.1 differs from the top of that run only in its ECO (Section 1.2).
 The release contains the same items as release 1.0 (Section 2.1), built
-from the repository at commit 43bb237. The hand-off views, the views'
+from the repository at commit 2cf9944. The hand-off views, the views'
 read-back and the release runs are recorded in the Release 1.1 record.
 
 1.2 Changes from release 1.0
@@ -51,6 +67,19 @@ The changes from release 1.0 and their reasons are given below.
   own at the leaf's depth. In release 1.0 the register
   ``u_ul_tx.ul_data[11]`` lay 818 um from its leaf buffer and was
   mended by the top ECO (Clocking, Section 1.3).
+- Top ECO. The top's ECO has two passes on the extracted wires that
+  release 1.0 did not have. A partition clock pin more than 0.10 ns
+  ahead of the latest pin of its clock gets delay stages (commit
+  37b543b). On top route 14, built on partition route 10, the pins of
+  ``u_sl2`` and ``u_sl3`` took their edges 0.14 and 0.17 ns ahead of
+  ``u_sl1`` once extracted, and the ``core_clk`` skew over all levels
+  read 0.594 ns against the limit of 0.6 ns. An SRAM input past 90% of
+  its 0.595 ns slew limit gets a buffer halfway from its driver within
+  the ECO's one repair (commits 3e98373 and 2cf9944). On top route 15
+  the routed database's extraction read 0.961 ns at ``A_DIN[31]`` of
+  ``u_event_sram_0``. A slew or capacitance violation left after the
+  ECO now stops the stage. Top route 14 passed every check of its own
+  sign-off but ``levels``, which failed with the partition.
 - Insertion split. ``make signoff`` runs ``scripts/insertion_split.tcl``
   at the slow and fast corners beside the clock report. It divides the
   insertion at each partition's root clock buffers into the top's trunk
@@ -84,13 +113,15 @@ A release is rebuilt from a clean clone of the repository on a machine
 with the tools that the README lists (the ``signoff`` command,
 OpenROAD-flow-scripts in ``$FLOW_HOME``, the IHP SG13G2 kit in
 ``$PDK_ROOT``), with an empty build folder. Release 1.1 is rebuilt as
-given below.
+given below. Such a rebuild of release 1.1 from an empty build folder in
+one run was not made, because the release build reused the stages of
+two earlier runs (Section 1.1).
 
 .. code-block:: sh
 
    git clone <repository> concentrator && cd concentrator
-   git checkout 43bb237
-   make signoff NUM_CORES=8          # both levels to GDS, sign-off and project checks
+   git checkout 2cf9944
+   make signoff NUM_CORES=8          # or 14; both levels to GDS, sign-off and project checks
    make views                        # hand-off views into build/views, read back
    signoff run signoff/superlayer.toml --release -j 4 --out build/signoff/superlayer.release
    signoff run signoff/concentrator.toml --release -j 4 --out build/signoff/concentrator.release
@@ -102,12 +133,12 @@ of that commit (Section 2.1). The release runs must be made in a
 checkout where ``signoff lock`` applies. In a clone elsewhere the lock
 check is not applicable, as the Release 1.0 run records.
 
-The thread count is pinned at 8 (the top's stages at 6), since the
-flow's results repeat exactly only at a fixed count. The release build
-of 1.1 was not made from a clean checkout in one run, as Section 1.1
-says, so the time of a clean rebuild of 1.1 was not measured.
-FIG{time of the partition's rebuilt stages and sign-off, the top's
-build and sign-off and the project checks, rel11b log and summary.txt}.
+The partition's stages run on ``NUM_CORES`` threads and the top's always
+on 6, since the flow's results repeat exactly only at a fixed count.
+The partition of 1.1 was built on 8 threads. The run at commit 2cf9944
+rebuilt no partition stage, so its ``NUM_CORES=14`` set only the
+threads of the sign-off runs (7 for the partition beside the top's
+build, 14 for the top). FIGTIME
 
 1.5 Figures
 -----------
@@ -167,8 +198,8 @@ The items below are open in this release, each with its figure.
 - The partition's SRAM-row channel carries FIG{crossing nets of the
   south and north SRAM rows against the counted tracks,
   floorplan_superlayer.log}.
-- A clean rebuild of release 1.1 from commit 43bb237 in one run was not
-  made (Section 1.1).
+- A rebuild of release 1.1 from an empty build folder in one run was
+  not made (Section 1.4).
 - Insertion and skew over both levels were not measured at the typical
   corner.
 
