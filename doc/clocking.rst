@@ -113,17 +113,43 @@ A register clocked directly from a net that also drives buffers or
 clock gates would keep that net's early arrival, because the walk
 delays whole nets. Such a register gets delay stages of its own beside
 it (``delay_direct_registers`` in ``flow/concentrator/clock_balance.tcl``).
-The top ECO (``flow/concentrator/eco.tcl``) then gives every register
-of the top more than 0.45 ns ahead of the latest register of its clock
-``sg13g2_buf_8`` stages of its own, and stops with an error if one is
-still early after six. The same ECO gives a register more than 400 um
-from its leaf buffer a buffer stage beside it. On top route 15 the tree
-step put FIG{far groups on buffers of their own, 4_1_cts.log of top
-route 15} and gave FIG{registers clocked from a branching net with
-stages of their own, 4_1_cts.log of top route 15}, and the ECO found
-FIG{registers more than 400 um from their leaf buffer and registers
-more than 0.45 ns early, 5_4_eco.log of top route 15}. The cause of the early-register rule is recorded in Top
-clock: early registers and the ECO's parasitics, Section 1.
+The top ECO (``flow/concentrator/eco.tcl``) works on the extracted
+wires of the routed database. It first gives every partition clock pin
+more than 0.10 ns ahead of the latest pin of its clock delay stages of
+its own, because the global route balances those pins only on its own
+wire estimate. It then gives every register of the top more than
+0.45 ns ahead of the latest register of its clock ``sg13g2_buf_8``
+stages of its own, and stops with an error if one is still early after
+six. The same ECO gives a register more than 400 um from its leaf
+buffer a buffer stage beside it.
+
+On top route 15 the tree step put 34 far groups on buffers of their own
+and gave one register clocked from a branching net
+(``u_cfg_master.out_valid[0]``) a stage of its own. The ECO found no
+register more than 400 um from its leaf buffer (``eco: 0 registers
+more than 400.0 um from their leaf buffer``). It found the clock pins of
+``u_sl2`` and ``u_sl3`` early for both clocks and put 7 stages ahead of
+them. The ECO's arrivals at the partition clock pins at the slow corner,
+before and after those stages, are given in the following table.
+
+======== ========= =========== ==========
+Clock    Instance  Before (ns) After (ns)
+======== ========= =========== ==========
+core_clk ``u_sl0`` 2.318       2.318
+core_clk ``u_sl1`` 2.355       2.355
+core_clk ``u_sl2`` 2.203       2.336
+core_clk ``u_sl3`` 2.180       2.316
+bx_clk   ``u_sl0`` 2.483       2.483
+bx_clk   ``u_sl1`` 2.519       2.519
+bx_clk   ``u_sl2`` 2.251       2.516
+bx_clk   ``u_sl3`` 2.207       2.568
+======== ========= =========== ==========
+
+After the pin stages, 421 of the top's registers were more than 0.45 ns
+ahead of the latest register of their clock. The ECO gave them one stage
+each, and 127 of them a second, after which none was early. The cause of
+the early-register rule is recorded in Top clock: early registers and
+the ECO's parasitics, Section 1.
 
 The clock pins of the event SRAMs share leaf nets with clock gates, so
 the walk above stops at the gated registers and leaves them early.
@@ -247,9 +273,8 @@ agree there (0.318 ns on routes 7 and 11, 0.320 ns on routes 9 and
 FIG{bx_clk root buffers, their arrivals and edges, root-buffer listing
 of insertion_split_slow.log}.
 
-The partition's own sign-off reads a later mean, FIG{partition core_clk
-mean at slow, superlayer/report.json clock_arrival_core_clk_func_slow},
-because its constraints drive the clock pin with an ``sg13g2_buf_4``
+The partition's own sign-off reads a later mean, 1.808 ns for
+``core_clk`` at the slow corner on partition route 11, because its constraints drive the clock pin with an ``sg13g2_buf_4``
 where the top's trunk delivers FIG{core_clk root edge range at slow,
 insertion_split_slow.log}. The sign-off figure is also the mean of the
 early and late arrivals, where the tables above use the late ones. The

@@ -66,7 +66,9 @@ The changes from release 1.0 and their reasons are given below.
   more than 200 um from the median of its loads to a buffer of their
   own at the leaf's depth. In release 1.0 the register
   ``u_ul_tx.ul_data[11]`` lay 818 um from its leaf buffer and was
-  mended by the top ECO (Clocking, Section 1.3).
+  mended by the top ECO. On top route 15 the tree step made 34 such
+  groups, and the ECO found no register more than 400 um from its leaf
+  buffer (Clocking, Section 1.3).
 - Top ECO. The top's ECO has two passes on the extracted wires that
   release 1.0 did not have. A partition clock pin more than 0.10 ns
   ahead of the latest pin of its clock gets delay stages (commit
@@ -75,9 +77,11 @@ The changes from release 1.0 and their reasons are given below.
   ``u_sl1`` once extracted, and the ``core_clk`` skew over all levels
   read 0.594 ns against the limit of 0.6 ns. An SRAM input past 90% of
   its 0.595 ns slew limit gets a buffer halfway from its driver within
-  the ECO's one repair (commits 3e98373 and 2cf9944). On top route 15
-  the routed database's extraction read 0.961 ns at ``A_DIN[31]`` of
-  ``u_event_sram_0``. A slew or capacitance violation left after the
+  the ECO's one repair (commits 3e98373 and 2cf9944). In the release
+  build the routed database's extraction read 0.958 ns at
+  ``A_DIN[31]`` and 0.591 ns at ``A_DIN[26]`` of ``u_event_sram_0``,
+  both inputs got a buffer, and the ECO ended with no slew or
+  capacitance violation. A slew or capacitance violation left after the
   ECO now stops the stage. Top route 14 passed every check of its own
   sign-off but ``levels``, which failed with the partition.
 - Insertion split. ``make signoff`` runs ``scripts/insertion_split.tcl``
@@ -192,9 +196,6 @@ The items below are open in this release, each with its figure.
 - The top's deck runs the kit's main rules only. The extra rules are
   left out at the top, as the sign-off command does for a design of
   over 10,000 cells, and run in the partition.
-- FIG{far register: closed if 5_4_eco.log of top route 15 reports 0
-  registers more than 400 um from their leaf buffer, else the register
-  and its distance}.
 - The partition's SRAM-row channel carries FIG{crossing nets of the
   south and north SRAM rows against the counted tracks,
   floorplan_superlayer.log}.
