@@ -109,19 +109,19 @@ earliest register below it allows, aimed at the pin arrival plus the
 partition's own insertion from ``clock_latency.txt``. The balance runs
 again on global-route parasitics before the repair of that stage.
 
-A register clocked directly from a net that also drives buffers or
-clock gates would keep that net's early arrival, because the walk
-delays whole nets. Such a register gets delay stages of its own beside
-it (``delay_direct_registers`` in ``flow/concentrator/clock_balance.tcl``).
-The top ECO (``flow/concentrator/eco.tcl``) works on the extracted
-wires of the routed database. It first gives every partition clock pin
-more than 0.10 ns ahead of the latest pin of its clock delay stages of
-its own, because the global route balances those pins only on its own
-wire estimate. It then gives every register of the top more than
-0.45 ns ahead of the latest register of its clock ``sg13g2_buf_8``
-stages of its own, and stops with an error if one is still early after
-six. The same ECO gives a register more than 400 um from its leaf
-buffer a buffer stage beside it.
+A register clocked directly from a net that also drives buffers or clock
+gates would keep that net's early arrival, because the walk delays whole
+nets. Such a register gets delay stages of its own beside it
+(``delay_direct_registers`` in ``flow/concentrator/clock_balance.tcl``).
+The top ECO (``flow/concentrator/eco.tcl``) works on the extracted wires
+of the routed database. It first gives every partition clock pin more
+than 0.10 ns ahead of the latest pin of its clock delay stages of its
+own, because the global route balances those pins only on its own wire
+estimate. It then gives every register of the top more than 0.45 ns
+ahead of the latest register of its clock ``sg13g2_buf_8`` stages of its
+own, and stops with an error if one is still early after six. The same
+ECO gives a register more than 400 um from its leaf buffer a buffer
+stage beside it.
 
 On top route 15 the tree step put 34 far groups on buffers of their own
 and gave one register clocked from a branching net
@@ -166,15 +166,15 @@ built at the tree step and topped up on global-route parasitics.
 
 The figures of this section come from partition route 11 and top route
 15 on the 4:1 outline, the release build of commit 2cf9944 (Concentrator
-release notes, Section 1.1). They were read by ``scripts/clock_report.tcl`` on the sign-off
-runs' netlists and extracted parasitics, linked flat. The report counts
-late rising arrivals with the 5% derate of the functional mode, from
-the clock port to every register clock pin of both levels, the SRAMs'
-included. The arrivals at the registers of each level are given in the
-following table. The top's column covers FIG{core_clk top register
-count with the four event SRAM clock pins, clock_report_slow.log}
-``core_clk`` pins and FIG{bx_clk top register count,
-clock_report_slow.log} ``bx_clk`` registers.
+release notes, Section 1.1). They were read by
+``scripts/clock_report.tcl`` on the sign-off runs' netlists and
+extracted parasitics, linked flat. The report counts late rising
+arrivals with the 5% derate of the functional mode, from the clock port
+to every register clock pin of both levels, the SRAMs' included. The
+arrivals at the registers of each level are given in the following
+table. The top's column covers FIG{core_clk top register count with the four event SRAM clock pins, clock_report_slow.log} ``core_clk`` pins and
+FIG{bx_clk top register count, clock_report_slow.log} ``bx_clk``
+registers.
 
 ======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
 Clock    Corner Top (ns)                                            Partitions (ns)                                         Insertion (ns)                                 Skew (ns)                                 Result
@@ -185,9 +185,7 @@ core_clk fast   FIG{core_clk top min to max, clock_report_fast.log} FIG{core_clk
 bx_clk   fast   FIG{bx_clk top min to max, clock_report_fast.log}   FIG{bx_clk u_sl0-3 min to max, clock_report_fast.log}   FIG{bx_clk insertion, clock_report_fast.log}   FIG{bx_clk skew, clock_report_fast.log}   FIG{pass or fail, clock_report_fast.log}
 ======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
 
-The flat timing of the same layouts FIG{result in both modes at both
-corners, worst setup slack with its clock, mode and corner, worst hold
-slack with its clock, corner and modes, flat_timing_*.log}.
+The flat timing of the same layouts FIG{result in both modes at both corners, worst setup slack with its clock, mode and corner, worst hold slack with its clock, corner and modes, flat_timing_*.log}.
 
 2.2 Split of the insertion
 --------------------------
@@ -220,8 +218,7 @@ bx_clk   fast   FIG{bx_clk trunk range, insertion_split_fast.log}   FIG{bx_clk p
 At the slow corner the trunk took FIG{latest core_clk trunk, slow} of
 the plan's 3.2 ns, and the partition's latest register took its edge
 FIG{latest core_clk partition arrival, slow} after its root buffer
-against the plan's 1.6 ns, with a mean of FIG{core_clk partition mean,
-slow}. The margins of routes 11 and 15, from the clock report of
+against the plan's 1.6 ns, with a mean of FIG{core_clk partition mean, slow}. The margins of routes 11 and 15, from the clock report of
 Section 2.1, are given in the following table.
 
 ======== ====== ============================================== ======================= ========================================= ==================
@@ -233,13 +230,10 @@ core_clk fast   FIG{core_clk insertion, clock_report_fast.log} FIG{5.1 less inse
 bx_clk   fast   FIG{bx_clk insertion, clock_report_fast.log}   FIG{5.1 less insertion} FIG{bx_clk skew, clock_report_fast.log}   FIG{0.6 less skew}
 ======== ====== ============================================== ======================= ========================================= ==================
 
-FIG{which limit is tighter at the slow corner and its margin for each
-clock}. At that corner most of the skew is the spread inside one
+FIG{which limit is tighter at the slow corner and its margin for each clock}. At that corner most of the skew is the spread inside one
 partition, FIG{core_clk and bx_clk spread range, insertion_split_slow.log}.
 The mean arrivals of the four instances differ by at most
-FIG{core_clk and bx_clk difference of instance means,
-clock_report_slow.log}. FIG{level of the latest and earliest register
-of each clock at the slow corner, clock_report_slow.log}. The trunk and
+FIG{core_clk and bx_clk difference of instance means, clock_report_slow.log}. FIG{level of the latest and earliest register of each clock at the slow corner, clock_report_slow.log}. The trunk and
 the partition's tree may therefore trade delay freely within the
 insertion margin, while a change of either must keep the partition's
 spread, the difference between the instances and the offset of the
@@ -270,13 +264,12 @@ not carried forward. The insertion split counts every register from the
 earlier buffer. ``core_clk`` has a single root buffer, so the methods
 agree there (0.318 ns on routes 7 and 11, 0.320 ns on routes 9 and
 13). On partition route 11 the ``bx_clk`` root buffers are
-FIG{bx_clk root buffers, their arrivals and edges, root-buffer listing
-of insertion_split_slow.log}.
+FIG{bx_clk root buffers, their arrivals and edges, root-buffer listing of insertion_split_slow.log}.
 
 The partition's own sign-off reads a later mean, 1.808 ns for
-``core_clk`` at the slow corner on partition route 11, because its constraints drive the clock pin with an ``sg13g2_buf_4``
-where the top's trunk delivers FIG{core_clk root edge range at slow,
-insertion_split_slow.log}. The sign-off figure is also the mean of the
+``core_clk`` at the slow corner on partition route 11, because its
+constraints drive the clock pin with an ``sg13g2_buf_4`` where the top's
+trunk delivers FIG{core_clk root edge range at slow, insertion_split_slow.log}. The sign-off figure is also the mean of the
 early and late arrivals, where the tables above use the late ones. The
 partition's figures for chip integration are given in the Concentrator
 chip integration notes, Section 3.3.
@@ -384,10 +377,7 @@ layer of every trunk net must be checked after global routing.
 
 The figures of Section 2 come from partition route 11 and top route 15
 (the release build of commit 2cf9944). The clock-pin slew that sign-off
-reads at the typical corner is FIG{clock-pin slew typical,
-superlayer/report.json clock_slew_ps} in the partition and FIG{clock-pin
-slew typical and its pin, concentrator/report.json clock_slew_ps and
-clocks check log} in the top, against 53.4 ps and 106.9 ps on routes 9
+reads at the typical corner is FIG{clock-pin slew typical, superlayer/report.json clock_slew_ps} in the partition and FIG{clock-pin slew typical and its pin, concentrator/report.json clock_slew_ps and clocks check log} in the top, against 53.4 ps and 106.9 ps on routes 9
 and 13 of release 1.0 and a limit of 150 ps. The clock report and the
 insertion split ran in the functional mode at the slow and fast
 corners, and flat timing in both modes at both corners. The typical

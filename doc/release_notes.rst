@@ -196,9 +196,7 @@ The items below are open in this release, each with its figure.
 - The top's deck runs the kit's main rules only. The extra rules are
   left out at the top, as the sign-off command does for a design of
   over 10,000 cells, and run in the partition.
-- The partition's SRAM-row channel carries FIG{crossing nets of the
-  south and north SRAM rows against the counted tracks,
-  floorplan_superlayer.log}.
+- The partition's SRAM-row channel carries FIG{crossing nets of the south and north SRAM rows against the counted tracks, floorplan_superlayer.log}.
 - A rebuild of release 1.1 from an empty build folder in one run was
   not made (Section 1.4).
 - Insertion and skew over both levels were not measured at the typical

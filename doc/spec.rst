@@ -42,15 +42,14 @@ The estimates are those of the plan. Both synthesis columns leave out
 buffers, and the second also tie cells. The first is the synthesis onto
 the qualified cells (run record of the first synthesis), and the second
 the size check of the sign-off runs of partition route 11 and top route
-15 on the 4:1 outline, the release build of commit 2cf9944
-(Concentrator release notes, Section 1.1), with the pipelined mean-timer of review finding R27. The
-partition has 5,753 scan flops on
-route 11 against the 3,200 of the estimate, most of them in the window
-table, the reorder stages and the hit FIFOs that this specification
-requires, so it is nearly twice its estimate. The design is held to the
-locked ceilings, which both levels meet, and to the outline goals of
-Section 8. The pairing-buffer depth is set against the estimate (Section
-4.4).
+15 on the 4:1 outline, the release build of commit 2cf9944 (Concentrator
+release notes, Section 1.1), with the pipelined mean-timer of review
+finding R27. The partition has 5,753 scan flops on route 11 against the
+3,200 of the estimate, most of them in the window table, the reorder
+stages and the hit FIFOs that this specification requires, so it is
+nearly twice its estimate. The design is held to the locked ceilings,
+which both levels meet, and to the outline goals of Section 8. The
+pairing-buffer depth is set against the estimate (Section 4.4).
 
 1.2 Partition units
 -------------------
