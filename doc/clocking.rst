@@ -172,20 +172,22 @@ extracted parasitics, linked flat. The report counts late rising
 arrivals with the 5% derate of the functional mode, from the clock port
 to every register clock pin of both levels, the SRAMs' included. The
 arrivals at the registers of each level are given in the following
-table. The top's column covers FIG{core_clk top register count with the four event SRAM clock pins, clock_report_slow.log} ``core_clk`` pins and
-FIG{bx_clk top register count, clock_report_slow.log} ``bx_clk``
-registers.
+table. The top's column covers 4,087 ``core_clk`` pins, the four clock
+pins of the two event SRAMs included, and 911 ``bx_clk`` registers.
 
-======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
-Clock    Corner Top (ns)                                            Partitions (ns)                                         Insertion (ns)                                 Skew (ns)                                 Result
-======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
-core_clk slow   FIG{core_clk top min to max, clock_report_slow.log} FIG{core_clk u_sl0-3 min to max, clock_report_slow.log} FIG{core_clk insertion, clock_report_slow.log} FIG{core_clk skew, clock_report_slow.log} FIG{pass or fail, clock_report_slow.log}
-bx_clk   slow   FIG{bx_clk top min to max, clock_report_slow.log}   FIG{bx_clk u_sl0-3 min to max, clock_report_slow.log}   FIG{bx_clk insertion, clock_report_slow.log}   FIG{bx_clk skew, clock_report_slow.log}   FIG{pass or fail, clock_report_slow.log}
-core_clk fast   FIG{core_clk top min to max, clock_report_fast.log} FIG{core_clk u_sl0-3 min to max, clock_report_fast.log} FIG{core_clk insertion, clock_report_fast.log} FIG{core_clk skew, clock_report_fast.log} FIG{pass or fail, clock_report_fast.log}
-bx_clk   fast   FIG{bx_clk top min to max, clock_report_fast.log}   FIG{bx_clk u_sl0-3 min to max, clock_report_fast.log}   FIG{bx_clk insertion, clock_report_fast.log}   FIG{bx_clk skew, clock_report_fast.log}   FIG{pass or fail, clock_report_fast.log}
-======== ====== =================================================== ======================================================= ============================================== ========================================= ========================================
+======== ====== ============ =============== ============== ========= ======
+Clock    Corner Top (ns)     Partitions (ns) Insertion (ns) Skew (ns) Result
+======== ====== ============ =============== ============== ========= ======
+core_clk slow   3.84 to 4.27 3.83 to 4.25    4.269          0.443     pass
+bx_clk   slow   3.82 to 4.04 3.70 to 4.00    4.039          0.338     pass
+core_clk fast   1.79 to 1.99 1.82 to 2.01    2.010          0.219     pass
+bx_clk   fast   1.82 to 1.91 1.77 to 1.90    1.907          0.138     pass
+======== ====== ============ =============== ============== ========= ======
 
-The flat timing of the same layouts FIG{result in both modes at both corners, worst setup slack with its clock, mode and corner, worst hold slack with its clock, corner and modes, flat_timing_*.log}.
+The flat timing of the same layouts passes in both modes at both
+corners, with a worst setup slack of +0.017 ns (``core_clk``, functional
+mode, slow corner) and a worst hold slack of +0.051 ns (``bx_clk``, fast
+corner, both modes).
 
 2.2 Split of the insertion
 --------------------------
@@ -206,73 +208,78 @@ The split of partition route 11 and top route 15 over all four
 instances, with the partition's mean in parentheses, is given in the
 following table.
 
-======== ====== =================================================== ============================================================== ====================================================
-Clock    Corner Trunk (ns)                                          Partition from root buffer (ns)                                Spread in one partition (ns)
-======== ====== =================================================== ============================================================== ====================================================
-core_clk slow   FIG{core_clk trunk range, insertion_split_slow.log} FIG{core_clk partition range (mean), insertion_split_slow.log} FIG{core_clk spread range, insertion_split_slow.log}
-bx_clk   slow   FIG{bx_clk trunk range, insertion_split_slow.log}   FIG{bx_clk partition range (mean), insertion_split_slow.log}   FIG{bx_clk spread range, insertion_split_slow.log}
-core_clk fast   FIG{core_clk trunk range, insertion_split_fast.log} FIG{core_clk partition range (mean), insertion_split_fast.log} FIG{core_clk spread range, insertion_split_fast.log}
-bx_clk   fast   FIG{bx_clk trunk range, insertion_split_fast.log}   FIG{bx_clk partition range (mean), insertion_split_fast.log}   FIG{bx_clk spread range, insertion_split_fast.log}
-======== ====== =================================================== ============================================================== ====================================================
+======== ====== ============ =============================== ============================
+Clock    Corner Trunk (ns)   Partition from root buffer (ns) Spread in one partition (ns)
+======== ====== ============ =============================== ============================
+core_clk slow   2.34 to 2.38 1.49 to 1.88 (1.66)             0.373
+bx_clk   slow   2.47 to 2.57 1.23 to 1.43 (1.31)             0.181
+core_clk fast   1.15 to 1.19 0.67 to 0.82 (0.73)             0.156
+bx_clk   fast   1.21 to 1.26 0.55 to 0.64 (0.59)             0.080 to 0.085
+======== ====== ============ =============================== ============================
 
-At the slow corner the trunk took FIG{latest core_clk trunk, slow} of
-the plan's 3.2 ns, and the partition's latest register took its edge
-FIG{latest core_clk partition arrival, slow} after its root buffer
-against the plan's 1.6 ns, with a mean of FIG{core_clk partition mean, slow}. The margins of routes 11 and 15, from the clock report of
-Section 2.1, are given in the following table.
+At the slow corner the trunk took 2.38 ns of the plan's 3.2 ns, and the
+partition's latest register took its edge 1.88 ns after its root buffer
+against the plan's 1.6 ns, with a mean of 1.66 ns. The margins of routes
+11 and 15, from the clock report of Section 2.1, are given in the
+following table.
 
-======== ====== ============================================== ======================= ========================================= ==================
-Clock    Corner Insertion (ns)                                 Margin to 5.1 ns        Skew (ns)                                 Margin to 0.6 ns
-======== ====== ============================================== ======================= ========================================= ==================
-core_clk slow   FIG{core_clk insertion, clock_report_slow.log} FIG{5.1 less insertion} FIG{core_clk skew, clock_report_slow.log} FIG{0.6 less skew}
-bx_clk   slow   FIG{bx_clk insertion, clock_report_slow.log}   FIG{5.1 less insertion} FIG{bx_clk skew, clock_report_slow.log}   FIG{0.6 less skew}
-core_clk fast   FIG{core_clk insertion, clock_report_fast.log} FIG{5.1 less insertion} FIG{core_clk skew, clock_report_fast.log} FIG{0.6 less skew}
-bx_clk   fast   FIG{bx_clk insertion, clock_report_fast.log}   FIG{5.1 less insertion} FIG{bx_clk skew, clock_report_fast.log}   FIG{0.6 less skew}
-======== ====== ============================================== ======================= ========================================= ==================
+======== ====== ============== ================ ========= ================
+Clock    Corner Insertion (ns) Margin to 5.1 ns Skew (ns) Margin to 0.6 ns
+======== ====== ============== ================ ========= ================
+core_clk slow   4.269          0.831            0.443     0.157
+bx_clk   slow   4.039          1.061            0.338     0.262
+core_clk fast   2.010          3.090            0.219     0.381
+bx_clk   fast   1.907          3.193            0.138     0.462
+======== ====== ============== ================ ========= ================
 
-FIG{which limit is tighter at the slow corner and its margin for each clock}. At that corner most of the skew is the spread inside one
-partition, FIG{core_clk and bx_clk spread range, insertion_split_slow.log}.
-The mean arrivals of the four instances differ by at most
-FIG{core_clk and bx_clk difference of instance means, clock_report_slow.log}. FIG{level of the latest and earliest register of each clock at the slow corner, clock_report_slow.log}. The trunk and
-the partition's tree may therefore trade delay freely within the
-insertion margin, while a change of either must keep the partition's
-spread, the difference between the instances and the offset of the
-top's registers together under 0.6 ns at both corners. The clock report
-of Section 3 holds both limits.
+Skew is the tighter limit, with 0.157 ns of ``core_clk`` margin and
+0.262 ns of ``bx_clk`` margin at the slow corner. At that corner most of
+the skew is the spread inside one partition, 0.373 ns for ``core_clk``
+and 0.181 ns for ``bx_clk``. The mean arrivals of the four instances
+differ by at most 0.05 ns for ``core_clk`` and 0.12 ns for ``bx_clk``.
+For both clocks the latest register is one of the top's own and the
+earliest is in ``u_sl0``. The trunk and the
+partition's tree may therefore trade delay freely within the insertion
+margin, while a change of either must keep the partition's spread, the
+difference between the instances and the offset of the top's registers
+together under 0.6 ns at both corners. The clock report of Section 3
+holds both limits.
 
 The spread inside one instance is the same by both scripts, because
 taking away the trunk moves every register of the instance by the same
 amount. Both read the same late, derated arrivals over the same
-registers, and the top's registers never enter a partition's spread.
-The two agree to the 1 ps of rounding, since the clock report prints
-the earliest and latest arrival and the split their difference. The
+registers, and the top's registers never enter a partition's spread. The
+two agree to the 1 ps of rounding, since the clock report prints the
+earliest and latest arrival and the split their difference. The
 root-buffer figures that release 1.0 carried from routes 7 and 11 were
 smaller for ``bx_clk`` (0.165 to 0.176 ns against 0.252 to 0.264 ns in
 the clock report of routes 9 and 13) for a reason of method. The
 partition's ``bx_clk`` has two root buffers on its clock-pin net. A
-delay buffer near the pin (``delaybuf_2_bx_clk``) drives the
-partition's earliest registers, 74 on release 1.0, and the tree
-builder's root (``clkbuf_0_bx_clk``) takes its edge about 0.13 ns later
-on the same net and drives the other 1,280. Counting each register from
-the buffer that drives it, or leaving out the 74, gives 0.156 to
-0.160 ns at the slow corner on the build of release 1.0, where counting
-all from the earlier buffer gives the clock report's spread. Leaving out
-the derates or taking early arrivals changes that spread by only about
-5% each, so neither explains the gap. The session of routes 7 and 11 was
-not kept, so which variant it used cannot be shown, and its figures are
-not carried forward. The insertion split counts every register from the
+delay buffer near the pin (``delaybuf_2_bx_clk``) drives the partition's
+earliest registers, 74 on release 1.0, and the tree builder's root
+(``clkbuf_0_bx_clk``) takes its edge about 0.13 ns later on the same net
+and drives the other 1,280. Counting each register from the buffer that
+drives it, or leaving out the 74, gives 0.156 to 0.160 ns at the slow
+corner on the build of release 1.0, where counting all from the earlier
+buffer gives the clock report's spread. Leaving out the derates or
+taking early arrivals changes that spread by only about 5% each, so
+neither explains the gap. The session of routes 7 and 11 was not kept,
+so which variant it used cannot be shown, and its figures are not
+carried forward. The insertion split counts every register from the
 earlier buffer. ``core_clk`` has a single root buffer, so the methods
-agree there (0.318 ns on routes 7 and 11, 0.320 ns on routes 9 and
-13). On partition route 11 the ``bx_clk`` root buffers are
-FIG{bx_clk root buffers, their arrivals and edges, root-buffer listing of insertion_split_slow.log}.
+agree there (0.318 ns on routes 7 and 11, 0.320 ns on routes 9 and 13).
+On partition route 11 the ``bx_clk`` root buffers are
+``delaybuf_1_bx_clk`` at 2.473 to 2.570 ns with an edge of 168 to 216 ps
+and ``clkbuf_0_bx_clk`` at 2.554 to 2.658 ns with an edge of 274 to
+317 ps at the slow corner.
 
 The partition's own sign-off reads a later mean, 1.808 ns for
 ``core_clk`` at the slow corner on partition route 11, because its
 constraints drive the clock pin with an ``sg13g2_buf_4`` where the top's
-trunk delivers FIG{core_clk root edge range at slow, insertion_split_slow.log}. The sign-off figure is also the mean of the
-early and late arrivals, where the tables above use the late ones. The
-partition's figures for chip integration are given in the Concentrator
-chip integration notes, Section 3.3.
+trunk delivers an edge of 120 to 154 ps. The sign-off figure is also the
+mean of the early and late arrivals, where the tables above use the late
+ones. The partition's figures for chip integration are given in the
+Concentrator chip integration notes, Section 3.3.
 
 3 Measurement scripts
 =====================
@@ -377,8 +384,10 @@ layer of every trunk net must be checked after global routing.
 
 The figures of Section 2 come from partition route 11 and top route 15
 (the release build of commit 2cf9944). The clock-pin slew that sign-off
-reads at the typical corner is FIG{clock-pin slew typical, superlayer/report.json clock_slew_ps} in the partition and FIG{clock-pin slew typical and its pin, concentrator/report.json clock_slew_ps and clocks check log} in the top, against 53.4 ps and 106.9 ps on routes 9
-and 13 of release 1.0 and a limit of 150 ps. The clock report and the
-insertion split ran in the functional mode at the slow and fast
-corners, and flat timing in both modes at both corners. The typical
-corner was not measured over both levels.
+reads at the typical corner is 40.8 ps in the partition and 54.3 ps (at
+``u_event_builder.g_fifo[3].u_credit_fifo.g_word[9].word[5]/CLK``) in
+the top, against 53.4 ps and 106.9 ps on routes 9 and 13 of release 1.0
+and a limit of 150 ps. The clock report and the insertion split ran in
+the functional mode at the slow and fast corners, and flat timing in
+both modes at both corners. The typical corner was not measured over
+both levels.
