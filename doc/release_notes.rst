@@ -99,16 +99,20 @@ The changes from release 1.0 and their reasons are given below.
 
 The verdicts of the release build are given in the following table.
 
-=================================== ========================================================
+=================================== ================================================
 Run                                 Verdict
-=================================== ========================================================
-``signoff run`` partition, route 11 FIG{verdict and checks passed, superlayer/report.json}
-``signoff run`` top, route 15       FIG{verdict and checks passed, concentrator/report.json}
-Project checks of ``make signoff``  FIG{passed of 14, summary.txt}
-``make views`` read-back            FIG{read_views result, Release 1.1 record}
-``signoff run --release`` partition FIG{verdict and checks passed, Release 1.1 record}
-``signoff run --release`` top       FIG{verdict and checks passed, Release 1.1 record}
-=================================== ========================================================
+=================================== ================================================
+``signoff run`` partition, route 11 SIGNOFF PASS, 29 checks passed
+``signoff run`` top, route 15       SIGNOFF PASS, 30 checks passed
+Project checks of ``make signoff``  14 of 14 pass (scan shift of both levels,
+                                    reset_x, flat timing in both modes at both
+                                    corners, clock report and insertion split at
+                                    both corners, withdrawn cells, floorplan of both
+                                    levels)
+``make views`` read-back            in the Release 1.1 record
+``signoff run --release`` partition in the Release 1.1 record
+``signoff run --release`` top       in the Release 1.1 record
+=================================== ================================================
 
 1.4 Rebuilding
 --------------
@@ -142,7 +146,22 @@ on 6, since the flow's results repeat exactly only at a fixed count.
 The partition of 1.1 was built on 8 threads. The run at commit 2cf9944
 rebuilt no partition stage, so its ``NUM_CORES=14`` set only the
 threads of the sign-off runs (7 for the partition beside the top's
-build, 14 for the top). FIGTIME
+build, 14 for the top). The time of a clean rebuild of 1.1 was not
+measured. The stages of the release build took the times given in the
+following table, from the logs and the build folder's file times.
+
+===================================================== ================
+Part of the release build                             Time
+===================================================== ================
+Partition ECO finish, final stage and views (43bb237) 16 min
+Top to detailed route (43bb237)                       33 min
+Top ECO to final stage (2cf9944)                      14 min
+Partition sign-off run (2cf9944), beside the top ECO  1,545 s
+Top sign-off run (2cf9944)                            796 s
+Top scan shift (2cf9944), beside the top sign-off     2,205 s
+Other project checks (2cf9944), one after another     971 s
+Whole run at commit 2cf9944                           3,324 s (55 min)
+===================================================== ================
 
 1.5 Figures
 -----------
@@ -153,33 +172,33 @@ with 5% derates. Mutants and coverage are those of each level's own
 bench in the release runs. The figures of each level are given in the
 first table.
 
-===================================== ======================= ============================================================== ================== ================================================================
-Figure                                Partition 1.0 (route 9) Partition 1.1 (route 11)                                       Top 1.0 (route 13) Top 1.1 (route 15)
-===================================== ======================= ============================================================== ================== ================================================================
-Setup slack                           +0.143 ns               FIG{setup_slack_ns, superlayer/report.json}                    +0.406 ns          FIG{setup_slack_ns, concentrator/report.json}
-Hold slack                            +0.079 ns               FIG{hold_slack_ns, superlayer/report.json}                     +0.076 ns          FIG{hold_slack_ns, concentrator/report.json}
-Clock-pin slew, typical               53.4 ps                 FIG{clock_slew_ps, superlayer/report.json}                     106.9 ps           FIG{clock_slew_ps, concentrator/report.json}
-Static IR drop                        0.044%                  FIG{ir_drop_pct, superlayer/report.json}                       0.46%              FIG{ir_drop_pct, concentrator/report.json}
-Power on the workload, typical        30.0 mW                 FIG{power_mw, superlayer/report.json}                          145.4 mW (chip)    FIG{power_mw, concentrator/report.json}
-Die                                   1,452 x 1,300 um        1,560 x 1,209.6 um                                             6,000 x 1,712 um   6,400 x 1,622 um
-Cells after synthesis                 36,377                  FIG{synth_cells, superlayer/report.json}                       13,733             FIG{synth_cells, concentrator/report.json}
-Cell area                             733,453 um2             FIG{cell_area_um2, superlayer/report.json}                     582,818 um2        FIG{cell_area_um2, concentrator/report.json}
-Router violations, deck markers       0, 0                    FIG{router_violations, drc_violations, superlayer/report.json} 0, 0               FIG{router_violations, drc_violations, concentrator/report.json}
-Mutants, own bench (all, control)     27 / 30, 16 / 20        FIG{partition release run, Release 1.1 record}                 26 / 30, 18 / 20   FIG{top release run, Release 1.1 record}
-Coverage, own bench (lines, branches) 98.8% / 98.0%           FIG{partition release run, Release 1.1 record}                 99.0% / 98.1%      FIG{top release run, Release 1.1 record}
-===================================== ======================= ============================================================== ================== ================================================================
+===================================== ======================= ======================== ================== ==================
+Figure                                Partition 1.0 (route 9) Partition 1.1 (route 11) Top 1.0 (route 13) Top 1.1 (route 15)
+===================================== ======================= ======================== ================== ==================
+Setup slack                           +0.143 ns               +0.017 ns                +0.406 ns          +0.584 ns
+Hold slack                            +0.079 ns               +0.075 ns                +0.076 ns          +0.064 ns
+Clock-pin slew, typical               53.4 ps                 40.8 ps                  106.9 ps           54.3 ps
+Static IR drop                        0.044%                  0.054%                   0.46%              0.56%
+Power on the workload, typical        30.0 mW                 29.1 mW                  145.4 mW (chip)    146.0 mW (chip)
+Die                                   1,452 x 1,300 um        1,560 x 1,209.6 um       6,000 x 1,712 um   6,400 x 1,622 um
+Cells after synthesis                 36,377                  36,377                   13,733             13,733
+Cell area                             733,453 um2             735,189 um2              582,818 um2        612,260 um2
+Router violations, deck markers       0, 0                    0, 0                     0, 0               0, 0
+Mutants, own bench (all, control)     27 / 30, 16 / 20        Release 1.1 record       26 / 30, 18 / 20   Release 1.1 record
+Coverage, own bench (lines, branches) 98.8% / 98.0%           Release 1.1 record       99.0% / 98.1%      Release 1.1 record
+===================================== ======================= ======================== ================== ==================
 
 The figures over both levels, from the project's flat timing and clock
 report, are given in the following table.
 
-============================== ===================== ===============================================
-Figure, both levels            1.0 (routes 9 and 13) 1.1 (routes 11 and 15)
-============================== ===================== ===============================================
-Flat setup / hold              +0.143 / +0.078 ns    FIG{worst setup / hold, flat_timing_*.log}
-core_clk skew, slow / fast     0.457 / 0.283 ns      FIG{core_clk skew, clock_report_slow/fast.log}
-bx_clk skew, slow / fast       0.435 / 0.161 ns      FIG{bx_clk skew, clock_report_slow/fast.log}
-Insertion, slow (core, bx)     4.336 / 4.086 ns      FIG{insertion core / bx, clock_report_slow.log}
-============================== ===================== ===============================================
+========================== ===================== ======================
+Figure, both levels        1.0 (routes 9 and 13) 1.1 (routes 11 and 15)
+========================== ===================== ======================
+Flat setup / hold          +0.143 / +0.078 ns    +0.017 / +0.051 ns
+core_clk skew, slow / fast 0.457 / 0.283 ns      0.443 / 0.219 ns
+bx_clk skew, slow / fast   0.435 / 0.161 ns      0.338 / 0.138 ns
+Insertion, slow (core, bx) 4.336 / 4.086 ns      4.269 / 4.039 ns
+========================== ===================== ======================
 
 1.6 Known misses and weaknesses
 -------------------------------
@@ -188,17 +207,21 @@ The items below are open in this release, each with its figure.
 
 - A track whose candidates exceed the pairing depth of a layer loses
   them, flagged as the interface manual says (13 of 96,000 track
-  candidates in the top-level bench's run ``track_rate`` of release
-  1.0; the RTL is unchanged).
-- No input within the specified latency range reaches a lag discard.
-  The partition bench reaches it only with a latency step from 1100 to
-  16 crossings, above the range.
+  candidates in the top-level bench's run ``track_rate`` of release 1.0;
+  the RTL is unchanged).
+- No input within the specified latency range reaches a lag discard. The
+  partition bench reaches it only with a latency step from 1100 to 16
+  crossings, above the range.
 - The top's deck runs the kit's main rules only. The extra rules are
-  left out at the top, as the sign-off command does for a design of
-  over 10,000 cells, and run in the partition.
-- The partition's SRAM-row channel carries FIG{crossing nets of the south and north SRAM rows against the counted tracks, floorplan_superlayer.log}.
-- A rebuild of release 1.1 from an empty build folder in one run was
-  not made (Section 1.4).
+  left out at the top, as the sign-off command does for a design of over
+  10,000 cells, and run in the partition.
+- The partition's SRAM-row channel carries 235 nets across the south
+  SRAM row and 217 across the north row, against 658 vertical tracks in
+  the channel's wire strips and margins (36% and 33%).
+- The partition's setup slack at the slow corner is +0.017 ns on route
+  11, and the flat timing of both levels reads the same worst slack.
+- A rebuild of release 1.1 from an empty build folder in one run was not
+  made (Section 1.4).
 - Insertion and skew over both levels were not measured at the typical
   corner.
 

@@ -30,13 +30,13 @@ holds the downlink decoder, the time and configuration distribution,
 the event builder, the event buffer and the uplink. The sizes of both
 levels are given in the following table.
 
-=========================== ========= =============== =============== ========================================== ====== ===================
-Level                       Instances Estimate (plan) First synthesis Routes 11 and 15                           SRAMs  Locked cell ceiling
-=========================== ========= =============== =============== ========================================== ====== ===================
-``superlayer``              4         16,000          28,704          FIG{logic_cells, superlayer/report.json}   4 each 32,000
-``concentrator``, own logic 1         12,000          12,475          FIG{logic_cells, concentrator/report.json} 2      24,000
-Chamber                               about 76,000    about 127,000   FIG{4 x partition + top, about}            18
-=========================== ========= =============== =============== ========================================== ====== ===================
+=========================== ========= =============== =============== ================ ====== ===================
+Level                       Instances Estimate (plan) First synthesis Routes 11 and 15 SRAMs  Locked cell ceiling
+=========================== ========= =============== =============== ================ ====== ===================
+``superlayer``              4         16,000          28,704          29,612           4 each 32,000
+``concentrator``, own logic 1         12,000          12,475          12,810           2      24,000
+Chamber                               about 76,000    about 127,000   about 131,000    18
+=========================== ========= =============== =============== ================ ====== ===================
 
 The estimates are those of the plan. Both synthesis columns leave out
 buffers, and the second also tie cells. The first is the synthesis onto
