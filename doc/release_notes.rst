@@ -9,17 +9,33 @@ Concentrator release notes
 -----------
 
 Release 1.1 of the drift-tube TDC hit concentrator is the design of
-commit 43bb237 on the 4:1 outline, built by ``make signoff NUM_CORES=8``,
-and its hand-off views. Its figures come from that build: partition
-route 11 and top route 15. Later commits of the release change only the
-documents and the run records. The release build reused the partition's
-stages up to the first session of its ECO from the first build of the
-4:1 outline (commit 6322c08, partition route 10), whose flow inputs to
-those stages are the same as those of commit 43bb237, and rebuilt the
-partition from the ECO's last session on and the whole top.
+commit 2cf9944 on the 4:1 outline, built by ``make signoff
+NUM_CORES=14`` in a clone where ``signoff lock`` applies, and its
+hand-off views. Its figures come from that build: partition route 11
+and top route 15. Later commits of the release change only the
+documents and the run records.
 
+The run at commit 2cf9944 reused, from the same build folder, every
+stage whose inputs had not changed since it was built. Those stages came
+from two earlier runs, as given in the following table.
+
+===================================== =========================================
+Stages                                Built by
+===================================== =========================================
+Partition to the ECO's first session  ``make signoff`` at commit 6322c08
+Partition ECO finish, final and views ``make signoff`` at commit 43bb237
+Top to detailed route                 ``make signoff`` at commit 43bb237
+Top ECO to final                      ``make signoff`` at commit 2cf9944
+Sign-off runs and project checks      ``make signoff`` at commit 2cf9944
+===================================== =========================================
+
+The run at commit 6322c08 was the first build of the 4:1 outline. Its
+partition, route 10, failed sign-off on setup at -0.320 ns, so commit
+43bb237 added setup and hold repair on the rerouted wires to the ECO
+finish, and its run built the partition of 1.1 from there. The top of
+1.1 differs from the top of that run only in its ECO (Section 1.2).
 The release contains the same items as release 1.0 (Section 2.1), built
-from the repository at commit 43bb237. The hand-off views, the views'
+from the repository at commit 2cf9944. The hand-off views, the views'
 read-back and the release runs are recorded in the Release 1.1 record.
 
 1.2 Changes from release 1.0
@@ -50,7 +66,24 @@ The changes from release 1.0 and their reasons are given below.
   more than 200 um from the median of its loads to a buffer of their
   own at the leaf's depth. In release 1.0 the register
   ``u_ul_tx.ul_data[11]`` lay 818 um from its leaf buffer and was
-  mended by the top ECO (Clocking, Section 1.3).
+  mended by the top ECO. On top route 15 the tree step made 34 such
+  groups, and the ECO found no register more than 400 um from its leaf
+  buffer (Clocking, Section 1.3).
+- Top ECO. The top's ECO has two passes on the extracted wires that
+  release 1.0 did not have. A partition clock pin more than 0.10 ns
+  ahead of the latest pin of its clock gets delay stages (commit
+  37b543b). On top route 14, built on partition route 10, the pins of
+  ``u_sl2`` and ``u_sl3`` took their edges 0.14 and 0.17 ns ahead of
+  ``u_sl1`` once extracted, and the ``core_clk`` skew over all levels
+  read 0.594 ns against the limit of 0.6 ns. An SRAM input past 90% of
+  its 0.595 ns slew limit gets a buffer halfway from its driver within
+  the ECO's one repair (commits 3e98373 and 2cf9944). In the release
+  build the routed database's extraction read 0.958 ns at
+  ``A_DIN[31]`` and 0.591 ns at ``A_DIN[26]`` of ``u_event_sram_0``,
+  both inputs got a buffer, and the ECO ended with no slew or
+  capacitance violation. A slew or capacitance violation left after the
+  ECO now stops the stage. Top route 14 passed every check of its own
+  sign-off but ``levels``, which failed with the partition.
 - Insertion split. ``make signoff`` runs ``scripts/insertion_split.tcl``
   at the slow and fast corners beside the clock report. It divides the
   insertion at each partition's root clock buffers into the top's trunk
@@ -66,16 +99,20 @@ The changes from release 1.0 and their reasons are given below.
 
 The verdicts of the release build are given in the following table.
 
-=================================== ========================================================
+=================================== ================================================
 Run                                 Verdict
-=================================== ========================================================
-``signoff run`` partition, route 11 FIG{verdict and checks passed, superlayer/report.json}
-``signoff run`` top, route 15       FIG{verdict and checks passed, concentrator/report.json}
-Project checks of ``make signoff``  FIG{passed of 14, summary.txt}
-``make views`` read-back            FIG{read_views result, Release 1.1 record}
-``signoff run --release`` partition FIG{verdict and checks passed, Release 1.1 record}
-``signoff run --release`` top       FIG{verdict and checks passed, Release 1.1 record}
-=================================== ========================================================
+=================================== ================================================
+``signoff run`` partition, route 11 SIGNOFF PASS, 29 checks passed
+``signoff run`` top, route 15       SIGNOFF PASS, 30 checks passed
+Project checks of ``make signoff``  14 of 14 pass (scan shift of both levels,
+                                    reset_x, flat timing in both modes at both
+                                    corners, clock report and insertion split at
+                                    both corners, withdrawn cells, floorplan of both
+                                    levels)
+``make views`` read-back            in the Release 1.1 record
+``signoff run --release`` partition in the Release 1.1 record
+``signoff run --release`` top       in the Release 1.1 record
+=================================== ================================================
 
 1.4 Rebuilding
 --------------
@@ -84,13 +121,15 @@ A release is rebuilt from a clean clone of the repository on a machine
 with the tools that the README lists (the ``signoff`` command,
 OpenROAD-flow-scripts in ``$FLOW_HOME``, the IHP SG13G2 kit in
 ``$PDK_ROOT``), with an empty build folder. Release 1.1 is rebuilt as
-given below.
+given below. Such a rebuild of release 1.1 from an empty build folder in
+one run was not made, because the release build reused the stages of
+two earlier runs (Section 1.1).
 
 .. code-block:: sh
 
    git clone <repository> concentrator && cd concentrator
-   git checkout 43bb237
-   make signoff NUM_CORES=8          # both levels to GDS, sign-off and project checks
+   git checkout 2cf9944
+   make signoff NUM_CORES=8          # or 14; both levels to GDS, sign-off and project checks
    make views                        # hand-off views into build/views, read back
    signoff run signoff/superlayer.toml --release -j 4 --out build/signoff/superlayer.release
    signoff run signoff/concentrator.toml --release -j 4 --out build/signoff/concentrator.release
@@ -102,12 +141,27 @@ of that commit (Section 2.1). The release runs must be made in a
 checkout where ``signoff lock`` applies. In a clone elsewhere the lock
 check is not applicable, as the Release 1.0 run records.
 
-The thread count is pinned at 8 (the top's stages at 6), since the
-flow's results repeat exactly only at a fixed count. The release build
-of 1.1 was not made from a clean checkout in one run, as Section 1.1
-says, so the time of a clean rebuild of 1.1 was not measured.
-FIG{time of the partition's rebuilt stages and sign-off, the top's
-build and sign-off and the project checks, rel11b log and summary.txt}.
+The partition's stages run on ``NUM_CORES`` threads and the top's always
+on 6, since the flow's results repeat exactly only at a fixed count.
+The partition of 1.1 was built on 8 threads. The run at commit 2cf9944
+rebuilt no partition stage, so its ``NUM_CORES=14`` set only the
+threads of the sign-off runs (7 for the partition beside the top's
+build, 14 for the top). The time of a clean rebuild of 1.1 was not
+measured. The stages of the release build took the times given in the
+following table, from the logs and the build folder's file times.
+
+===================================================== ================
+Part of the release build                             Time
+===================================================== ================
+Partition ECO finish, final stage and views (43bb237) 16 min
+Top to detailed route (43bb237)                       33 min
+Top ECO to final stage (2cf9944)                      14 min
+Partition sign-off run (2cf9944), beside the top ECO  1,545 s
+Top sign-off run (2cf9944)                            796 s
+Top scan shift (2cf9944), beside the top sign-off     2,205 s
+Other project checks (2cf9944), one after another     971 s
+Whole run at commit 2cf9944                           3,324 s (55 min)
+===================================================== ================
 
 1.5 Figures
 -----------
@@ -118,33 +172,33 @@ with 5% derates. Mutants and coverage are those of each level's own
 bench in the release runs. The figures of each level are given in the
 first table.
 
-===================================== ======================= ============================================================== ================== ================================================================
-Figure                                Partition 1.0 (route 9) Partition 1.1 (route 11)                                       Top 1.0 (route 13) Top 1.1 (route 15)
-===================================== ======================= ============================================================== ================== ================================================================
-Setup slack                           +0.143 ns               FIG{setup_slack_ns, superlayer/report.json}                    +0.406 ns          FIG{setup_slack_ns, concentrator/report.json}
-Hold slack                            +0.079 ns               FIG{hold_slack_ns, superlayer/report.json}                     +0.076 ns          FIG{hold_slack_ns, concentrator/report.json}
-Clock-pin slew, typical               53.4 ps                 FIG{clock_slew_ps, superlayer/report.json}                     106.9 ps           FIG{clock_slew_ps, concentrator/report.json}
-Static IR drop                        0.044%                  FIG{ir_drop_pct, superlayer/report.json}                       0.46%              FIG{ir_drop_pct, concentrator/report.json}
-Power on the workload, typical        30.0 mW                 FIG{power_mw, superlayer/report.json}                          145.4 mW (chip)    FIG{power_mw, concentrator/report.json}
-Die                                   1,452 x 1,300 um        1,560 x 1,209.6 um                                             6,000 x 1,712 um   6,400 x 1,622 um
-Cells after synthesis                 36,377                  FIG{synth_cells, superlayer/report.json}                       13,733             FIG{synth_cells, concentrator/report.json}
-Cell area                             733,453 um2             FIG{cell_area_um2, superlayer/report.json}                     582,818 um2        FIG{cell_area_um2, concentrator/report.json}
-Router violations, deck markers       0, 0                    FIG{router_violations, drc_violations, superlayer/report.json} 0, 0               FIG{router_violations, drc_violations, concentrator/report.json}
-Mutants, own bench (all, control)     27 / 30, 16 / 20        FIG{partition release run, Release 1.1 record}                 26 / 30, 18 / 20   FIG{top release run, Release 1.1 record}
-Coverage, own bench (lines, branches) 98.8% / 98.0%           FIG{partition release run, Release 1.1 record}                 99.0% / 98.1%      FIG{top release run, Release 1.1 record}
-===================================== ======================= ============================================================== ================== ================================================================
+===================================== ======================= ======================== ================== ==================
+Figure                                Partition 1.0 (route 9) Partition 1.1 (route 11) Top 1.0 (route 13) Top 1.1 (route 15)
+===================================== ======================= ======================== ================== ==================
+Setup slack                           +0.143 ns               +0.017 ns                +0.406 ns          +0.584 ns
+Hold slack                            +0.079 ns               +0.075 ns                +0.076 ns          +0.064 ns
+Clock-pin slew, typical               53.4 ps                 40.8 ps                  106.9 ps           54.3 ps
+Static IR drop                        0.044%                  0.054%                   0.46%              0.56%
+Power on the workload, typical        30.0 mW                 29.1 mW                  145.4 mW (chip)    146.0 mW (chip)
+Die                                   1,452 x 1,300 um        1,560 x 1,209.6 um       6,000 x 1,712 um   6,400 x 1,622 um
+Cells after synthesis                 36,377                  36,377                   13,733             13,733
+Cell area                             733,453 um2             735,189 um2              582,818 um2        612,260 um2
+Router violations, deck markers       0, 0                    0, 0                     0, 0               0, 0
+Mutants, own bench (all, control)     27 / 30, 16 / 20        Release 1.1 record       26 / 30, 18 / 20   Release 1.1 record
+Coverage, own bench (lines, branches) 98.8% / 98.0%           Release 1.1 record       99.0% / 98.1%      Release 1.1 record
+===================================== ======================= ======================== ================== ==================
 
 The figures over both levels, from the project's flat timing and clock
 report, are given in the following table.
 
-============================== ===================== ===============================================
-Figure, both levels            1.0 (routes 9 and 13) 1.1 (routes 11 and 15)
-============================== ===================== ===============================================
-Flat setup / hold              +0.143 / +0.078 ns    FIG{worst setup / hold, flat_timing_*.log}
-core_clk skew, slow / fast     0.457 / 0.283 ns      FIG{core_clk skew, clock_report_slow/fast.log}
-bx_clk skew, slow / fast       0.435 / 0.161 ns      FIG{bx_clk skew, clock_report_slow/fast.log}
-Insertion, slow (core, bx)     4.336 / 4.086 ns      FIG{insertion core / bx, clock_report_slow.log}
-============================== ===================== ===============================================
+========================== ===================== ======================
+Figure, both levels        1.0 (routes 9 and 13) 1.1 (routes 11 and 15)
+========================== ===================== ======================
+Flat setup / hold          +0.143 / +0.078 ns    +0.017 / +0.051 ns
+core_clk skew, slow / fast 0.457 / 0.283 ns      0.443 / 0.219 ns
+bx_clk skew, slow / fast   0.435 / 0.161 ns      0.338 / 0.138 ns
+Insertion, slow (core, bx) 4.336 / 4.086 ns      4.269 / 4.039 ns
+========================== ===================== ======================
 
 1.6 Known misses and weaknesses
 -------------------------------
@@ -153,22 +207,21 @@ The items below are open in this release, each with its figure.
 
 - A track whose candidates exceed the pairing depth of a layer loses
   them, flagged as the interface manual says (13 of 96,000 track
-  candidates in the top-level bench's run ``track_rate`` of release
-  1.0; the RTL is unchanged).
-- No input within the specified latency range reaches a lag discard.
-  The partition bench reaches it only with a latency step from 1100 to
-  16 crossings, above the range.
+  candidates in the top-level bench's run ``track_rate`` of release 1.0;
+  the RTL is unchanged).
+- No input within the specified latency range reaches a lag discard. The
+  partition bench reaches it only with a latency step from 1100 to 16
+  crossings, above the range.
 - The top's deck runs the kit's main rules only. The extra rules are
-  left out at the top, as the sign-off command does for a design of
-  over 10,000 cells, and run in the partition.
-- FIG{far register: closed if 5_4_eco.log of top route 15 reports 0
-  registers more than 400 um from their leaf buffer, else the register
-  and its distance}.
-- The partition's SRAM-row channel carries FIG{crossing nets of the
-  south and north SRAM rows against the counted tracks,
-  floorplan_superlayer.log}.
-- A clean rebuild of release 1.1 from commit 43bb237 in one run was not
-  made (Section 1.1).
+  left out at the top, as the sign-off command does for a design of over
+  10,000 cells, and run in the partition.
+- The partition's SRAM-row channel carries 235 nets across the south
+  SRAM row and 217 across the north row, against 658 vertical tracks in
+  the channel's wire strips and margins (36% and 33%).
+- The partition's setup slack at the slow corner is +0.017 ns on route
+  11, and the flat timing of both levels reads the same worst slack.
+- A rebuild of release 1.1 from an empty build folder in one run was not
+  made (Section 1.4).
 - Insertion and skew over both levels were not measured at the typical
   corner.
 

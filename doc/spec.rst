@@ -30,27 +30,26 @@ holds the downlink decoder, the time and configuration distribution,
 the event builder, the event buffer and the uplink. The sizes of both
 levels are given in the following table.
 
-=========================== ========= =============== =============== ========================================== ====== ===================
-Level                       Instances Estimate (plan) First synthesis Routes 11 and 15                           SRAMs  Locked cell ceiling
-=========================== ========= =============== =============== ========================================== ====== ===================
-``superlayer``              4         16,000          28,704          FIG{logic_cells, superlayer/report.json}   4 each 32,000
-``concentrator``, own logic 1         12,000          12,475          FIG{logic_cells, concentrator/report.json} 2      24,000
-Chamber                               about 76,000    about 127,000   FIG{4 x partition + top, about}            18
-=========================== ========= =============== =============== ========================================== ====== ===================
+=========================== ========= =============== =============== ================ ====== ===================
+Level                       Instances Estimate (plan) First synthesis Routes 11 and 15 SRAMs  Locked cell ceiling
+=========================== ========= =============== =============== ================ ====== ===================
+``superlayer``              4         16,000          28,704          29,612           4 each 32,000
+``concentrator``, own logic 1         12,000          12,475          12,810           2      24,000
+Chamber                               about 76,000    about 127,000   about 131,000    18
+=========================== ========= =============== =============== ================ ====== ===================
 
 The estimates are those of the plan. Both synthesis columns leave out
 buffers, and the second also tie cells. The first is the synthesis onto
 the qualified cells (run record of the first synthesis), and the second
 the size check of the sign-off runs of partition route 11 and top route
-15, which one ``make signoff`` at commit 43bb237 built on the 4:1
-outline, with the pipelined mean-timer of review finding R27. The
-partition has FIG{registers, superlayer/report.json} scan flops on
-route 11 against the 3,200 of the estimate, most of them in the window
-table, the reorder stages and the hit FIFOs that this specification
-requires, so it is nearly twice its estimate. The design is held to the
-locked ceilings, which both levels meet, and to the outline goals of
-Section 8. The pairing-buffer depth is set against the estimate (Section
-4.4).
+15 on the 4:1 outline, the release build of commit 2cf9944 (Concentrator
+release notes, Section 1.1), with the pipelined mean-timer of review
+finding R27. The partition has 5,753 scan flops on route 11 against the
+3,200 of the estimate, most of them in the window table, the reorder
+stages and the hit FIFOs that this specification requires, so it is
+nearly twice its estimate. The design is held to the locked ceilings,
+which both levels meet, and to the outline goals of Section 8. The
+pairing-buffer depth is set against the estimate (Section 4.4).
 
 1.2 Partition units
 -------------------
