@@ -128,3 +128,49 @@ current. ``cmp`` finds ``superlayer_slow.lib``, ``superlayer_typ.lib``,
 ``superlayer_fast.lib`` and ``superlayer.lef`` equal in both places
 (MD5 b65781f17e57..., 08a9377f6ffa... and bae869ddaac8... for the three
 Liberty files).
+
+5 Release runs
+==============
+
+Both release runs were made in the clone of the release build
+(``/work/rel11b`` at 2cf9944), where ``signoff lock`` applies, after
+``make signoff`` and ``make views``, side by side from 08:36 by
+``date``, each at 6 threads and with a folder of its own:
+
+.. code-block:: sh
+
+   signoff run signoff/superlayer.toml --release -j 6 --out build/signoff/superlayer.release
+   signoff run signoff/concentrator.toml --release -j 6 --out build/signoff/concentrator.release
+
+Neither was given ``--record``, so the record check compared each run's
+figures with ``runs/signoff.csv`` as the sign-off runs of the same build
+had written it. The partition's run ended at 08:46:00 and the top's at
+08:57:38:
+
+::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS superlayer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS concentrator: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both ``report.json`` files give ``"release": true`` and ``"verdict":
+"PASS"``, and ``lock`` passed in both (issue item 3d); in release 1.0
+it was not applicable. At a release only a level's own design bench
+counts: the partition's bench caught 27 of 30 mutants (16 of 20 in
+control logic) with lines 98.8% and branches 98.0%; the top's bench 26
+of 30 (18 of 20), lines 99.0% and branches 98.1%. Setup, hold and power
+equal those of the sign-off runs (partition +0.017 ns, +0.075 ns,
+29.1 mW; top +0.584 ns, +0.064 ns, 146.0 mW).
+
+6 Not judged in these runs
+==========================
+
+- The partition's deck ran without the kit's extra rules at the release
+  ("this is a release of over 10,000 cells"), and the top's deck runs
+  the main rules only; the sign-off runs of routes 11 and 15 ran the
+  same decks with 0 markers.
+- No ``[[fault]]`` is listed, so the faults check has nothing to judge.
+- A rebuild from an empty build folder in one run at 2cf9944 was not
+  made (Section 1).

@@ -9,61 +9,68 @@ per trigger, with a CRC-16, to the link serializer on the 117.5 MHz core
 clock. It is built as four hardened `superlayer` partitions (four SRAMs
 each) under a top `concentrator` (two event SRAMs), 18 SRAMs in all.
 
-<img src="runs/concentrator_routed.png" width="600" alt="Routed concentrator top: four partitions in a row above the south strip with the top's logic, the event SRAMs and the clock trunks">
+<img src="runs/concentrator_routed.png" width="600" alt="Routed concentrator top on the 4:1 die: four partitions in a row above the south strip with the top's logic, the event SRAMs and the clock trunks">
 
-The routed top `concentrator` (6,000 x 1,712 um) of top route 13, with
-the four partitions as blocks and the top's wiring in the south strip.
-The routed partition (route 9) is in
+The routed top `concentrator` (6,400 x 1,622 um, 4:1) of top route 15,
+with the four partitions as blocks and the top's wiring in the south
+strip. The routed partition (route 11) is in
 [runs/superlayer_routed.png](runs/superlayer_routed.png).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off. One `make signoff` from a clean checkout
-of commit 9ebfd13 built both levels, and both give `SIGNOFF PASS`
-(partition 28 checks, top 29) with all 12 project checks passing;
+Release 1.1 moves the block to the 4:1 outline of the chip's slot
+under the TDC row and is signed off at both levels. `make signoff` at
+commit 2cf9944 in a clone where `signoff lock` applies gives
+`SIGNOFF PASS` for the partition (29 checks) and the top
+(30 checks), with all 14 project checks passing;
 `make views` built and read back every hand-off view; and `signoff run
---release` gives `SIGNOFF PASS` at both levels (partition 29 checks,
-top 30, with the record check against these runs' figures). The
-release notes ([doc/release_notes.rst](doc/release_notes.rst)) say
-what the release contains, how to rebuild it and what stays open, and
-the release record is [runs/release_1_0.rst](runs/release_1_0.rst). One
-plan item is open: the outline is 3.5:1 against about 4:1 (outline
-trial record).
+--release` gives `SIGNOFF PASS` at both levels with `lock` applied
+(30 and 31 checks). That build reused, from the same
+build folder, the stages whose inputs had not changed: the whole
+partition (built up to its ECO's first session at commit 6322c08 and
+from there on at 43bb237) and the top up to its detailed route
+(43bb237); it rebuilt the top from its ECO on and ran both sign-offs
+and every project check. A rebuild from an empty folder in one run was
+not made for 1.1. The release record is
+[runs/release_1_1.rst](runs/release_1_1.rst), and the release notes
+([doc/release_notes.rst](doc/release_notes.rst)) give what changed
+from 1.0 and how to rebuild either release. Release 1.0 (3.5:1,
+commit 9ebfd13) stays as recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
 
 The targets of the specification against the measured results are
-given below. Every figure comes from one `make signoff` in a fresh
-clone of commit 9ebfd13 at 8 threads, with an empty build folder:
-partition route 9 and top route 13 (records in [runs/](runs/README.rst)).
-Later commits change the views' scripts, the documents and the records,
-not the RTL or what the flow computes.
+given below. Every figure comes from the release build of commit
+2cf9944 (partition route 11, top route 15; records in [runs/](runs/README.rst)):
+its `make signoff`, its project checks, `make views` and the release
+runs. Release 1.0's figures (3.5:1, routes 9 and 13) are in the release
+notes beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (28 checks); top PASS (29 checks) | partition route 9; top route 13 |
-| Release verdict | SIGNOFF PASS with `--release` | partition PASS (29 checks); top PASS (30 checks) | release runs of routes 9 and 13 |
-| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.143 ns; top +0.406 ns | sign-off of routes 9 and 13 |
-| Hold at the fast corner | >= 0 | partition +0.079 ns; top +0.076 ns | sign-off of routes 9 and 13 |
-| Flat timing across both levels | >= 0 | setup +0.143 ns; hold +0.078 ns, in both modes at both corners | flat timing on routes 9 and 13 |
-| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.457 ns at slow, 0.283 ns at fast; bx_clk 0.435 / 0.161 ns | clock report on routes 9 and 13 |
-| Insertion delay | <= 5.1 ns | 4.336 ns core_clk, 4.086 ns bx_clk at slow | clock report on routes 9 and 13 |
-| Clock-pin slew (typical) | 150 ps | partition 53.4 ps; top 106.9 ps | sign-off of routes 9 and 13 |
-| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 9 and 13 |
-| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers with the extra rules, LVS clean; top: router 0, deck 0 markers (main rules), LVS clean | sign-off of routes 9 and 13 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.044%; top 0.46% | sign-off of routes 9 and 13 |
-| Starting utilization in partitions | 52% | 54.8% placed | floorplan check, route 8 (route 9's layout figures are equal) |
-| Nets crossing an SRAM row | within the tracks beside the SRAMs, none over an SRAM | 273 and 205 of 376 tracks placed; 0 wires over an SRAM | floorplan check, routes 8 and 9 |
-| Channels between partitions | <= 50 um | 40 um | top route 13 |
-| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,000 x 1,712.34 um (3.5:1), 10,274,040 um2; partition 1,888,065 um2 | sign-off goals; outline trial |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels: synthesis netlist, placed with scan and tie-offs, tree with its repair, the partition's global route after repair, routed before and after the ECO, final | `check_withdrawn.py` after each stage and in the project checks of routes 9 and 13 |
-| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), `lock` applied | partition route 11; top route 15 |
+| Release verdict | SIGNOFF PASS with `--release` | partition PASS (30 checks); top PASS (31 checks), `lock` applied | release runs of routes 11 and 15 |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.017 ns; top +0.584 ns | sign-off of routes 11 and 15 |
+| Hold at the fast corner | >= 0 | partition +0.075 ns; top +0.064 ns | sign-off of routes 11 and 15 |
+| Flat timing across both levels | >= 0 | setup +0.017 ns; hold +0.051 ns, in both modes at both corners | flat timing on routes 11 and 15 |
+| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.443 ns at slow, 0.219 ns at fast; bx_clk 0.338 / 0.138 ns | clock report on routes 11 and 15 |
+| Insertion delay | <= 5.1 ns | 4.269 ns core_clk, 4.039 ns bx_clk at slow | clock report on routes 11 and 15 |
+| Clock-pin slew (typical) | 150 ps | partition 40.8 ps; top 54.3 ps | sign-off of routes 11 and 15 |
+| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 11 and 15 |
+| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers, LVS clean; top: router 0, deck 0 markers, LVS clean | sign-off of routes 11 and 15 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.054%; top 0.56% | sign-off of routes 11 and 15 |
+| Starting utilization in partitions | 52% | 51.3% at the floorplan, 54.9% placed | floorplan check of the 4:1 global-route run (same inputs as route 11) |
+| Nets crossing an SRAM row | within the tracks beside the SRAMs, none over an SRAM | 235 and 217 of 658 tracks on the final database; 0 wires over an SRAM | floorplan check of route 11 |
+| Channels between partitions | <= 50 um | 40.20 to 40.62 um | top route 15 |
+| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,400.32 x 1,621.62 um (3.95:1), 10,378,887 um2; partition 1,560 x 1,209.6 um, 1,886,976 um2 | sign-off goals of routes 11 and 15 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels: synthesis netlist, placed, tree, routed, final | `check_withdrawn.py` in the project checks of routes 11 and 15 |
+| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run (bench of route 15's sign-off) |
 | Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld, seeds 1 to 30 at 1.0 and 1.03 MHz | testbench runs `workload` and `track_rate` |
 | Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds, also with a track in every trigger | partition bench runs `dense_burst` and `dense_burst +track` |
-| Power on the workload, typical | (none) | each partition 30.0 mW (partition bench); chip 145.4 mW | sign-off of routes 9 and 13 |
-| Coverage, lines and branches | 90% | partition 98.8% / 98.0% by its own bench; top 99.0% / 98.1% | sign-off of routes 9 and 13 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 27 / 30, 16 / 20 by its own bench; top 26 / 30, 18 / 20 | sign-off of routes 9 and 13 |
-| Hand-off views | built and read back | every view of both levels, `read_views: PASS` | views of release 1.0 |
+| Power on the workload, typical | (none) | each partition 29.1 mW (partition bench); chip 146.0 mW | sign-off of routes 11 and 15 |
+| Coverage, lines and branches | 90% | partition 98.8% / 98.0% (release run) by its own bench; top 99.0% / 98.1% (release run) | sign-off of routes 11 and 15 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 27 / 30, 16 / 20 (release run) by its own bench; top 26 / 30, 18 / 20 (release run) | sign-off of routes 11 and 15 |
+| Hand-off views | built and read back | every view of both levels, `read_views: PASS`; the partition views that the top was closed with equal the hand-off views | views of release 1.1 |
 
 ## Status
 
@@ -75,62 +82,73 @@ cycle with a candidate store in the readout, so that no trigger is
 withheld with a track in every trigger (review finding R27, run
 `track_rate`). The readout's use of SRAM port B for pairing loads
 without a credit was worked through and found safe, and the interface
-manual now states the rule as built (R28).
+manual now states the rule as built (R28). Release 1.1 changes no RTL.
 
-`make signoff` in a fresh clone of commit 9ebfd13 (started 21:00:51,
-ended 23:27:48, 8,817 s) built both levels and signed them off: partition
-route 9 (1 h 1 min to its views, sign-off 1,806 s) and top route 13
-(49 min, sign-off 921 s). Both give `SIGNOFF PASS`, and all 12 project
-checks pass (scan shift through every chain of both levels, reset_x,
-flat timing in both modes at both corners, withdrawn cells, floorplan
-of both levels, the clock report over all levels at both corners). The register balance of the top's tree
-now gives registers clocked from a branching net delay of their own,
-which cured the early register of route 12 (core_clk skew 0.722 ns
-there, 0.457 ns now). `make views` built and read back every view of
-both levels from these databases.
+Release 1.1 (issue of the 4:1 outline) changed the floorplan of both
+levels and four parts of the flow. The partition is 1,560 x 1,209.6 um
+with a 168 um channel between its SRAM columns, whose 48 um lane takes
+the repeaters of the nets that cross the SRAM rows (specification,
+Section 8.1); the top is 6,400 x 1,622 um at a partition pitch of
+1,600 um. Both levels were read at global route before detailed routing
+(record "4:1 outline: both levels at global route"): the top's worst
+paths, at the uplink input and the event SRAMs, were better than at
+3.5:1 (+0.66 against +0.38 ns), and none called for a change of the
+stations, pin order, SRAM place or trunk. A review of the changed plan
+by a reviewer who saw only the requirements gave findings R34 to R37;
+the lane was narrowed from 88 to 48 um on R34. The partition's views for
+the top are now the hand-off views of `make views`, so the top is
+closed against what is handed off; the top's tree step gives loads far
+from their leaf a buffer of their own (the 818 um register of 1.0 is
+gone: the ECO's guard found none); `make signoff` runs the insertion
+split beside the clock report. The builds found two more faults, both
+mended in the flow: the partition ECO's reroute left -0.320 ns that only
+sign-off saw (record of partition route 10), and the top's trunk came
+out 0.14 to 0.31 ns earlier at the east partitions once extracted and
+an event SRAM input at 0.96 ns of slew (release record).
 
 Closed: the specification and interface manual, the review table (R1 to
-R33), the Murphi models, the Python reference model, the full-size RTL
+R37), the Murphi models, the Python reference model, the full-size RTL
 of both levels, the top-level testbench and the partition bench (twelve
 runs each; the partition bench is the partition's own bench in
 sign-off), the qualified-cell setup and the hand-off list
 `flow/qualified_cells.csv`, the constraints by mode, scan stitching with
 its shift simulation, the four-state reset check, the clock trees within
 the skew and insertion limits over all levels, flat timing, the SRAM-row
-rule of the floorplan (R29, R33), the partition ECO that routes only what
-it changed (R30), the top ECO judged on parasitics equal to sign-off's
-(record "Top clock: early registers and the ECO's parasitics"), the
-outline trial (R32), content-based stage digests (digest record),
-`make views` with its read-back (views records), the integration notes,
-the release notes ([doc/release_notes.rst](doc/release_notes.rst)), and
-one `make signoff` from a clean checkout.
+rule of the floorplan (R29, R33), the 4:1 outline (R32), content-based
+stage digests (digest record), `make views` with its read-back, the
+integration notes, the release notes, release 1.0 (3.5:1, commit
+9ebfd13) and release 1.1 (4:1, commit 2cf9944).
 
-Open, in `signoff/pending`:
-
-- The die is 3.5:1 against the plan's about 4:1; the 4:1 trial left the
-  top worse (outline trial record).
+Open: nothing is in `signoff/pending`.
 
 Weaknesses found and not fixed:
 
+- A rebuild of release 1.1 from an empty build folder in one run was not
+  made; its build reused unchanged stages from the two earlier 4:1
+  builds in the same folder (release record, Section 1).
+- The partition's setup margin at sign-off is +0.017 ns, on a path
+  through `g_layer[1].u_reorder` that the ECO repairs on every build
+  (record of partition route 10).
+- The top ECO's early-register pass stages 166 top registers on route
+  15, nearly all on the east taps: the tree step balances each tap to
+  its own partition pin, on a wire estimate that the routed trunk's
+  west half and the west taps' wide trees outgrow (release record,
+  Section 5). The balance belongs in the tree step.
 - A track whose candidates exceed the pairing depth of a layer loses
   them, flagged as the interface manual says (13 of 96,000 track
   candidates in `track_rate`, seeds 1 to 30).
 - No input within the specified latency range reaches a lag discard.
   The partition bench reaches it with a latency step from 1100, above
   the range, to 16 crossings (mutant record, Section 13).
-- A register far from its leaf buffer is still mended by the top ECO
-  (one on routes 12 and 13, `u_ul_tx.ul_data[11]` 818 um away), not by
-  the tree step.
-- The partition's Liberty views from `make views` differ from the ones
-  the top was closed with at slow and fast, because the abstract stage
-  reads unscaled parasitics (views record, Section 5). The corner-order
-  check of the views cannot see a clock tree minimum that is too low
-  but still in order.
-- The channel beside the south SRAM row is used to 73% of its tracks;
-  an ECO that adds crossings has little room there.
+- The corner-order check of the views cannot see a clock tree minimum
+  that is too low but still in order.
+- `flow/concentrator/rows.tcl` still says that its 25.44 um halo equals
+  the margin between the rows and the core, which no longer holds at
+  4:1; the cut itself is unchanged.
 
-The design is signed off, at both levels and at the release bars. The figures of this README come from partition route 9
-and top route 13, built by `make signoff` from commit 9ebfd13.
+The design is signed off, at both levels and at the release bars. The
+figures of this README come from partition route 11 and top route 15,
+built by `make signoff` at commit 2cf9944.
 
 ## Layout of the repository
 
@@ -163,7 +181,7 @@ models. Python packages are installed by `.ci/run` (pytest).
 | `make setup` | copies the platform outside the repository and removes the withdrawn cells |
 | `make place-superlayer` | synthesis, floorplan and global placement of the partition |
 | `make model` | runs the Murphi models (outside CI) |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks, in 2 h 27 min at 8 threads on 15 cores (routes 9 and 13: partition 1 h 1 min, top 49 min, sign-offs and checks beside them) |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.0 took 2 h 27 min at 8 threads on 15 cores from an empty folder (routes 9 and 13); the 4:1 build of 1.1 took 1 h 9 min for the partition from an empty folder to its views (route 10), and its last run, from the top's ECO on with the sign-offs at 14 threads, 55 min (routes 11 and 15) |
 | `make views` | builds the hand-off views of both levels from the final databases into `build/views` and reads every one back |
 | `make cell-list` | regenerates the qualified-cell list `flow/qualified_cells.csv` |
 | `make pin-table` | regenerates the pin table of the integration notes from the final databases |
