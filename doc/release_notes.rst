@@ -48,8 +48,9 @@ The changes from release 1.0 and their reasons are given below.
   release 1.0 did not fit it. The top is now 6,400.32 x 1,621.62 um
   (aspect 3.95, 10,378,889 um2), and the partition 1,560.00 x
   1,209.60 um (1,886,976 um2). The partitions stand at a pitch of
-  1,600.32 um with channels of 40.32 um and 19.68 um from the outer
-  partitions to the die edges, and the south strip stays 359 um high.
+  1,600.32 um with channels of 40.20 to 40.62 um as built and 19.56 to
+  19.74 um from the outer partitions to the die edges, and the south
+  strip stays 359 um high.
   The partition keeps the free area of release 1.0 on a wider, lower
   outline. Its SRAM-column channel grows from 60.43 um without cells to
   168.37 um, with a 48 um lane of rows at x 756.00 to 804.00 um for the
