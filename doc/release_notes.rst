@@ -91,7 +91,10 @@ The changes from release 1.0 and their reasons are given below.
   and the partition's tree. The root-buffer figures that release 1.0
   carried from routes 7 and 11 are withdrawn (Clocking, Section 2.2).
 - Partition ECO. The ECO's last session repairs setup and hold again on
-  the rerouted wires and stops with an error if either still misses. On
+  the rerouted wires, and its session ends with an error if either still
+  misses on its last extraction. The session has written ``5_4_eco.odb``
+  by then, and the stage checks only that file, so the stage itself does
+  not stop on such a miss; sign-off remains the check that holds it. On
   the first build of the 4:1 outline the reroute left a setup miss of
   -0.320 ns that only sign-off found (record of partition route 10).
 

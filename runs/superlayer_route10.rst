@@ -46,7 +46,12 @@ went on. On route 9 the same steps ended at +0.143 ns.
 The last session of the ECO (``flow/superlayer/eco_finish.tcl``) now
 repairs setup (below +0.05 ns, to a 0.1 ns margin) and hold again on the
 extracted, rerouted wires, routes the nets of the changed cells and of
-every net that gained or lost pins, and stops with an error if setup or
-hold still misses on its own extraction after the ECO, so that a miss no
-longer reaches sign-off. The rerun is recorded in the Release 1.1
+every net that gained or lost pins, and ends its session with an error
+if setup or hold still misses on its own extraction after the ECO. That
+error comes after the session has written ``5_4_eco.odb``, which is all
+that the stage checks (the flow's run target hides a session's exit
+status), so the stage does not stop on it and sign-off still holds such
+a miss. Deleting the database ahead of the error, as the top's ECO does
+for its slew check, would make the stage stop; it was not changed after
+the release build, whose stage digests include this script. The rerun is recorded in the Release 1.1
 record.

@@ -126,6 +126,10 @@ Weaknesses found and not fixed:
 - A rebuild of release 1.1 from an empty build folder in one run was not
   made; its build reused unchanged stages from the two earlier 4:1
   builds in the same folder (release record, Section 1).
+- The partition ECO's last session ends with an error on a setup or
+  hold miss only after it has written `5_4_eco.odb`, which is all that
+  the stage checks, so the stage does not stop on such a miss; sign-off
+  still holds it (record of partition route 10, Section 4).
 - The partition's setup margin at sign-off is +0.017 ns, on a path
   through `g_layer[1].u_reorder` that the ECO repairs on every build
   (record of partition route 10).
