@@ -56,20 +56,16 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set partitions {}
+set partitions [find_partitions]
 set sram_top 0
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { $master == "superlayer" } {
-    lappend partitions [list [[$inst getBBox] xMin] $inst]
-  } elseif { [string match "RM_IHPSG13_*" $master] } {
+  if { [string match "RM_IHPSG13_*" [[$inst getMaster] getName]] } {
     set sram_top [expr { max($sram_top, [[$inst getBBox] yMax]) }]
   }
 }
 if { [llength $partitions] != 4 || $sram_top == 0 } {
   utl::error FLW 41 "expected four partitions and the event SRAMs"
 }
-set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
 set partition_bottom [[[lindex $partitions 0] getBBox] yMin]
 
 # The trunks run in the band between the SRAM halo and the row cut under

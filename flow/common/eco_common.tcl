@@ -41,6 +41,38 @@ proc legalize_changed { masters } {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM inputs near their slew limit
+# ----------------------------------------------------------------------------
+
+# The SRAM's Liberty views limit each input to 0.5952 ns of transition.
+# Both ECOs mend an input past the given fraction of that limit on the
+# parasitics read, each in its own way. Returns {pin iterm slew} for each
+# signal input of a hard macro whose master is not in skip_masters.
+set ::sram_input_slew_limit 0.5952
+
+proc sram_inputs_near_limit { fraction skip_masters } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || [lsearch -exact $skip_masters [$master getName]] >= 0 } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if { $slew >= $fraction * $::sram_input_slew_limit } {
+        lappend found [list $pin $iterm $slew]
+      }
+    }
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 

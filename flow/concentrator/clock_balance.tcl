@@ -29,6 +29,26 @@ proc read_partition_latency { file } {
   return $latency
 }
 
+# Partition instances from west to east
+proc find_partitions { } {
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] == "superlayer" } {
+      lappend entries [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]
+}
+
+# Arrivals at the partitions' pins of one clock, west to east
+proc partition_arrivals { clock } {
+  set arrivals {}
+  for {set index 0} {$index < [llength $::partitions]} {incr index} {
+    lappend arrivals [partition_arrival $clock $index]
+  }
+  return $arrivals
+}
+
 proc partition_arrival { clock index } {
   set pin [sta::find_pin "[[lindex $::partitions $index] getName]/$clock"]
   return [get_property $pin arrival_max_rise]
@@ -208,10 +228,7 @@ proc balance_partition_pins { stage_delays prefix update } {
   foreach stage_delay $stage_delays {
     set inserted 0
     foreach clock {core_clk bx_clk} {
-      set arrivals {}
-      for {set index 0} {$index < [llength $::partitions]} {incr index} {
-        lappend arrivals [partition_arrival $clock $index]
-      }
+      set arrivals [partition_arrivals $clock]
       set latest [tcl::mathfunc::max {*}$arrivals]
       for {set index 0} {$index < [llength $::partitions]} {incr index} {
         set stages [expr { int(floor(($latest - [lindex $arrivals $index]) / $stage_delay)) }]

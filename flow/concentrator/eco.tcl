@@ -117,20 +117,11 @@ puts "eco: [llength $early_sinks] registers more than $early_window ns ahead of 
 # spread of 0.37 ns the core_clk skew over all levels read 0.594 ns
 # against 0.6. A pin more than 0.10 ns ahead of the latest pin of its clock
 # gets stages ahead of it here, on the extracted wires.
-set partitions {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "superlayer" } {
-    lappend partitions [list [[$inst getBBox] xMin] $inst]
-  }
-}
-set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set partitions [find_partitions]
 set pin_stage 0.10
 set early_pins 0
 foreach clock {core_clk bx_clk} {
-  set arrivals {}
-  for {set index 0} {$index < [llength $partitions]} {incr index} {
-    lappend arrivals [partition_arrival $clock $index]
-  }
+  set arrivals [partition_arrivals $clock]
   set latest [tcl::mathfunc::max {*}$arrivals]
   for {set index 0} {$index < [llength $partitions]} {incr index} {
     set arrival [lindex $arrivals $index]
@@ -232,28 +223,17 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 # about 1.5 mm from its sg13g2_buf_8, at 0.961 ns on the extracted wires
 # against the SRAM's 0.595 ns. An SRAM input past 90% of that limit gets a
 # buffer halfway from its driver.
-set sram_slew_limit 0.5952
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] == "superlayer" } {
+foreach entry [sram_inputs_near_limit 0.9 superlayer] {
+  lassign $entry pin iterm slew
+  set driver [[$iterm getNet] getFirstOutput]
+  if { $driver == "NULL" } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] || [$net getFirstOutput] == "NULL" } {
-      continue
-    }
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if { $slew < 0.9 * $sram_slew_limit } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    lassign [pin_xy $driver] x1 y1
-    lassign [pin_xy $iterm] x2 y2
-    delay_loads [list $pin] [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }] 1 eco_sram_buffer
-    puts [format "eco: %s at %.3f ns, buffer halfway from %s" [get_full_name $pin] $slew \
-      [[$driver getInst] getName]]
-  }
+  lassign [pin_xy $driver] x1 y1
+  lassign [pin_xy $iterm] x2 y2
+  delay_loads [list $pin] [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }] 1 eco_sram_buffer
+  puts [format "eco: %s at %.3f ns, buffer halfway from %s" [get_full_name $pin] $slew \
+    [[$driver getInst] getName]]
 }
 
 repair_timing -setup -setup_margin $setup_margin -verbose
@@ -346,8 +326,18 @@ read_scaled_parasitics eco_after
 report_state "after the ECO"
 lassign [report_figures "after"] setup_slack hold_slack electrical
 
-# The database goes, so that the stage stops rather than hand a miss on
+# The database goes, so that the stage stops rather than hand a miss on.
+# ECO_MIN_SLACK raises the slack bar above 0 ns, so that a test can see
+# the stage stop; it cannot lower it.
+set min_slack 0.0
+if { [info exists ::env(ECO_MIN_SLACK)] && $::env(ECO_MIN_SLACK) > $min_slack } {
+  set min_slack $::env(ECO_MIN_SLACK)
+}
 if { $electrical > 0 } {
   file delete $results/5_4_eco.odb
   utl::error FLW 47 "eco: $electrical slew and capacitance violations left after the ECO"
+}
+if { $setup_slack < $min_slack || $hold_slack < $min_slack } {
+  file delete $results/5_4_eco.odb
+  utl::error FLW 48 [format "eco: setup %.3f ns, hold %.3f ns after the ECO" $setup_slack $hold_slack]
 }

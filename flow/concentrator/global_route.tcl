@@ -28,13 +28,7 @@ report_tns
 # routing.
 source [file join [file dirname [info script]] clock_balance.tcl]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set partitions {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] == "superlayer" } {
-    lappend partitions [list [[$inst getBBox] xMin] $inst]
-  }
-}
-set partitions [lmap entry [lsort -integer -index 0 $partitions] { lindex $entry 1 }]
+set partitions [find_partitions]
 set partition_latency [read_partition_latency $::env(PARTITION_RESULTS)/clock_latency.txt]
 
 proc report_partition_pins { } {

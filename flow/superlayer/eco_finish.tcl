@@ -64,38 +64,25 @@ if { $hold_slack < 0 } {
 }
 
 # SRAM input slew
-set sram_slew_limit 0.5952
 set resized {}
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+foreach entry [sram_inputs_near_limit 0.9 {}] {
+  lassign $entry pin iterm slew
+  set pin_name [get_full_name $pin]
+  set output [[$iterm getNet] getFirstOutput]
+  if { $output == "NULL" } {
+    error "eco: $pin_name at $slew ns has no driving cell"
+  }
+  set driver [$output getInst]
+  set master [[$driver getMaster] getName]
+  if { [lsearch $resized [$driver getName]] >= 0 } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { ![$iterm isInputSignal] || $net == "NULL" || [$net isSpecial] } {
-      continue
-    }
-    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-    set slew [get_property [get_pins $pin_name] slew_max]
-    if { $slew < 0.9 * $sram_slew_limit } {
-      continue
-    }
-    set output [$net getFirstOutput]
-    if { $output == "NULL" } {
-      error "eco: $pin_name at $slew ns has no driving cell"
-    }
-    set driver [$output getInst]
-    set master [[$driver getMaster] getName]
-    if { [lsearch $resized [$driver getName]] >= 0 } {
-      continue
-    }
-    if { ![regexp {^sg13g2_buf_(2|4)$} $master] } {
-      error "eco: $pin_name at $slew ns is driven by $master, which the ECO cannot resize"
-    }
-    puts [format "eco: %s at %.3f ns, %s resized from %s" $pin_name $slew [$driver getName] $master]
-    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells sg13g2_buf_8] 0]
-    lappend resized [$driver getName]
+  if { ![regexp {^sg13g2_buf_(2|4)$} $master] } {
+    error "eco: $pin_name at $slew ns is driven by $master, which the ECO cannot resize"
   }
+  puts [format "eco: %s at %.3f ns, %s resized from %s" $pin_name $slew [$driver getName] $master]
+  replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells sg13g2_buf_8] 0]
+  lappend resized [$driver getName]
 }
 
 set changed [legalize_changed $before]
@@ -264,9 +251,18 @@ write_db $results/5_4_eco.odb
 extract_and_read eco_after
 report_state "after the ECO"
 
-# A miss here would reach sign-off (partition route 10 went on at -0.32 ns)
+# A miss here would reach sign-off (partition route 10 went on at -0.32 ns).
+# The stage checks only for its database, so the database goes before the
+# error, or the stage would go on with the miss. ECO_MIN_SLACK raises the
+# bar above 0 ns, so that a test can see the stage stop; it cannot lower it.
+set min_slack 0.0
+if { [info exists ::env(ECO_MIN_SLACK)] && $::env(ECO_MIN_SLACK) > $min_slack } {
+  set min_slack $::env(ECO_MIN_SLACK)
+}
 set setup_slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
 set hold_slack  [expr { [sta::worst_slack_cmd min] * 1e9 }]
-if { $setup_slack < 0 || $hold_slack < 0 } {
-  error [format "eco: setup %.3f ns, hold %.3f ns after the ECO" $setup_slack $hold_slack]
+puts [format "eco: after the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
+if { $setup_slack < $min_slack || $hold_slack < $min_slack } {
+  file delete $results/5_4_eco.odb
+  utl::error FLW 16 [format "eco: setup %.3f ns, hold %.3f ns after the ECO" $setup_slack $hold_slack]
 }
