@@ -38,6 +38,13 @@ The release contains the same items as release 1.0 (Section 2.1), built
 from the repository at commit 2cf9944. The hand-off views, the views'
 read-back and the release runs are recorded in the Release 1.1 record.
 
+Commit 07ebd58 adds only documents and records to 2cf9944. Its
+``make signoff`` from an empty build folder, ``make views`` and both
+release runs (Release 1.1 record, Section 7) passed and gave the same
+design: equal final netlists and DEF files at both levels, equal GDS
+digests with the header dates blanked, equal partition views and
+unchanged sign-off figures. Either commit rebuilds release 1.1.
+
 1.2 Changes from release 1.0
 ----------------------------
 
@@ -93,8 +100,9 @@ The changes from release 1.0 and their reasons are given below.
 - Partition ECO. The ECO's last session repairs setup and hold again on
   the rerouted wires, and its session ends with an error if either still
   misses on its last extraction. The session has written ``5_4_eco.odb``
-  by then, and the stage checks only that file, so the stage itself does
-  not stop on such a miss; sign-off remains the check that holds it. On
+  by then, and the stage checks only that file, so in release 1.1 the
+  stage itself does not stop on such a miss; sign-off remains the check
+  that holds it (mended on main after 1.1, Section 1.7). On
   the first build of the 4:1 outline the reroute left a setup miss of
   -0.320 ns that only sign-off found (record of partition route 10).
 
@@ -125,14 +133,12 @@ A release is rebuilt from a clean clone of the repository on a machine
 with the tools that the README lists (the ``signoff`` command,
 OpenROAD-flow-scripts in ``$FLOW_HOME``, the IHP SG13G2 kit in
 ``$PDK_ROOT``), with an empty build folder. Release 1.1 is rebuilt as
-given below. Such a rebuild of release 1.1 from an empty build folder in
-one run was not made, because the release build reused the stages of
-two earlier runs (Section 1.1).
+given below, which was done at commit 07ebd58 (Section 1.1).
 
 .. code-block:: sh
 
    git clone <repository> concentrator && cd concentrator
-   git checkout 2cf9944
+   git checkout 07ebd58              # or 2cf9944: the same design, flow and limits
    make signoff NUM_CORES=8          # or 14; both levels to GDS, sign-off and project checks
    make views                        # hand-off views into build/views, read back
    signoff run signoff/superlayer.toml --release -j 4 --out build/signoff/superlayer.release
@@ -150,9 +156,11 @@ on 6, since the flow's results repeat exactly only at a fixed count.
 The partition of 1.1 was built on 8 threads. The run at commit 2cf9944
 rebuilt no partition stage, so its ``NUM_CORES=14`` set only the
 threads of the sign-off runs (7 for the partition beside the top's
-build, 14 for the top). The time of a clean rebuild of 1.1 was not
-measured. The stages of the release build took the times given in the
-following table, from the logs and the build folder's file times.
+build, 14 for the top). The rebuild of 07ebd58 from an empty folder at
+8 threads took 10,566 s (2 h 56 min) on 15 cores shared with a second
+build (Release 1.1 record, Section 7). The stages of the release build
+took the times given in the following table, from the logs and the
+build folder's file times.
 
 ===================================================== ================
 Part of the release build                             Time
@@ -224,10 +232,22 @@ The items below are open in this release, each with its figure.
   the channel's wire strips and margins (36% and 33%).
 - The partition's setup slack at the slow corner is +0.017 ns on route
   11, and the flat timing of both levels reads the same worst slack.
-- A rebuild of release 1.1 from an empty build folder in one run was not
-  made (Section 1.4).
 - Insertion and skew over both levels were not measured at the typical
   corner.
+
+1.7 Changes on main after 1.1
+-----------------------------
+
+Commit b97bd1a changes the flow, not the design. Both ECO stages now
+delete their database before an error on a setup or hold miss, so that
+the stage stops: the partition ECO's finish raised its error after
+writing the database, and the stage, which checks only for that file,
+went on. The two ECOs' SRAM-input scans and the partition list are
+written once, and a comment of the top's row cut gives the 4:1
+margins. ``make signoff`` at b97bd1a, which reused the release build's
+stages where the digests allowed, built the same netlists and layouts
+with the same sign-off figures (record "ECO stages that stop on a
+miss").
 
 2 Release 1.0
 =============

@@ -36,10 +36,10 @@ applies. Each run reran the stages whose input digests had changed
    written, so the stage went on with the miss; that run was stopped
    before sign-off, and the pass moved into the ECO's one repair.
 
-A rebuild of 1.1 from an empty build folder in one run was not made.
-Partition route 11 and top route 15 are therefore the result of the
-flow at 2cf9944 only as far as the reused stages' inputs are the same,
-which the digests hold.
+Partition route 11 and top route 15 are the result of the flow at
+2cf9944 as far as the reused stages' inputs are the same, which the
+digests hold. A rebuild of 1.1 from an empty build folder in one run
+(Section 7) reproduced both levels exactly.
 
 2 Sign-off of the release build
 ===============================
@@ -172,5 +172,95 @@ equal those of the sign-off runs (partition +0.017 ns, +0.075 ns,
   the main rules only; the sign-off runs of routes 11 and 15 ran the
   same decks with 0 markers.
 - No ``[[fault]]`` is listed, so the faults check has nothing to judge.
-- A rebuild from an empty build folder in one run at 2cf9944 was not
-  made (Section 1).
+
+7 Rebuild from an empty build folder
+====================================
+
+7.1 Run
+-------
+
+Commit 07ebd58 differs from 2cf9944 only in the README, the documents
+under ``doc/``, the run records and ``signoff/pending`` (the
+``outline`` row taken out); the RTL, constraints, flow, sign-off
+configurations and locked limits are the same files. It was cloned to
+``/work/rel12``, where ``signoff lock`` applies, with ``build`` linked to
+a new, empty folder, and built in one run:
+
+.. code-block:: sh
+
+   make signoff NUM_CORES=8      # from 09:21:40 by date
+   make views NUM_CORES=6        # 12:04:29 to 12:07:37, beside the end of make signoff
+   signoff run signoff/superlayer.toml --release -j 6 --out build/signoff/superlayer.release
+   signoff run signoff/concentrator.toml --release -j 6 --out build/signoff/concentrator.release
+
+``make signoff`` ended with ``signoff_all: 16 passed, 0 failed in
+10566 s`` (2 h 56 min). The machine was shared for most of it: the ECO
+tests and the build of commit b97bd1a (record "ECO stages that stop on
+a miss") ran beside it at 3 to 8 threads, so the times below are longer
+than on an idle machine.
+
+============================================= =====================
+Part of the rebuild                           Time
+============================================= =====================
+Partition, synthesis to its views              1 h 20 min (to 10:41:53)
+Top, synthesis to final stage                 57 min (to 11:38:51)
+Partition sign-off run, beside the top build  2,402 s
+Top sign-off run                              1,058 s
+Top scan shift, beside the top sign-off       2,322 s
+Whole ``make signoff``                        10,566 s
+============================================= =====================
+
+7.2 Result
+----------
+
+Both sign-off runs give ``SIGNOFF PASS`` with ``lock`` applied: the
+partition with 29 checks (not applicable: frozen, rebuilt, levels,
+faults, record), the top with 30 (not applicable: frozen, rebuilt,
+faults, record). All 14 project checks pass. The runs were made with
+``--record`` and left ``runs/signoff.csv`` of the clone unchanged, so
+every figure of Section 2 stands: setup +0.017 and +0.584 ns, hold
++0.075 and +0.064 ns, power 29.1 and 146.0 mW, cell area 735,189 and
+612,260 um2; flat timing setup +0.017 ns and hold +0.051 ns; the clock
+report over all levels ``core_clk`` 4.269 ns insertion and 0.443 ns
+skew at slow, 2.010 and 0.219 ns at fast, ``bx_clk`` 4.039 and 0.338 ns
+at slow, 1.907 and 0.138 ns at fast.
+
+The rebuild gives the same design as the release build, compared file
+by file with ``/var/cache/concentrator/rel11b_build``:
+
+- the ``eco:`` lines of the partition ECO's two sessions and of the
+  top ECO are equal;
+- ``6_final.v`` and ``6_final.def`` of both levels have equal MD5
+  sums;
+- the GDS files differ as bytes, and ``scripts/gds_digest.py``, which
+  blanks the dates in the library and structure headers, gives equal
+  digests at both levels (partition 1516a0cb156f..., top
+  b3fcecc6988d...); the script gave a different digest for a copy with
+  one coordinate changed and an error for a stream cut in half;
+- the partition's Liberty views are the same files as in Section 4
+  (MD5 b65781f17e57..., 08a9377f6ffa..., bae869ddaac8...), in the
+  views folder and in the partition's results.
+
+``make views`` built and read back every view (``read_views: PASS``).
+
+7.3 Release runs
+----------------
+
+Both release runs were made in the same clone after ``make views``,
+side by side at 6 threads, each with a folder of its own and without
+``--record``, from 12:19:42. The partition's ended at 12:29:18 and the
+top's at 12:39:32:
+
+::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS superlayer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS concentrator: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both ``report.json`` files give ``"release": true`` and ``"verdict":
+"PASS"``, with ``lock`` passed. The levels' own benches gave the
+figures of Section 5: the partition's caught 27 of 30 mutants (16 of
+20 in control logic), lines 98.8% and branches 98.0%; the top's 26 of
+30 (18 of 20), lines 99.0% and branches 98.1%.

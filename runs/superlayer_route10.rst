@@ -54,4 +54,6 @@ status), so the stage does not stop on it and sign-off still holds such
 a miss. Deleting the database ahead of the error, as the top's ECO does
 for its slew check, would make the stage stop; it was not changed after
 the release build, whose stage digests include this script. The rerun is recorded in the Release 1.1
-record.
+record. Commit b97bd1a, after the release, deletes the database ahead
+of the error (record "ECO stages that stop on a miss"), and a test with
+the bar raised saw the stage stop.

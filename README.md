@@ -19,31 +19,40 @@ strip. The routed partition (route 11) is in
 ## Release 1.1
 
 Release 1.1 moves the block to the 4:1 outline of the chip's slot
-under the TDC row and is signed off at both levels. `make signoff` at
-commit 2cf9944 in a clone where `signoff lock` applies gives
-`SIGNOFF PASS` for the partition (29 checks) and the top
-(30 checks), with all 14 project checks passing;
-`make views` built and read back every hand-off view; and `signoff run
---release` gives `SIGNOFF PASS` at both levels with `lock` applied
-(30 and 31 checks). That build reused, from the same
-build folder, the stages whose inputs had not changed: the whole
-partition (built up to its ECO's first session at commit 6322c08 and
-from there on at 43bb237) and the top up to its detailed route
-(43bb237); it rebuilt the top from its ECO on and ran both sign-offs
-and every project check. A rebuild from an empty folder in one run was
-not made for 1.1. The release record is
-[runs/release_1_1.rst](runs/release_1_1.rst), and the release notes
-([doc/release_notes.rst](doc/release_notes.rst)) give what changed
-from 1.0 and how to rebuild either release. Release 1.0 (3.5:1,
-commit 9ebfd13) stays as recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+under the TDC row and is signed off at both levels. Its design is that
+of commit 2cf9944; commit 07ebd58 adds only documents and records. One
+`make signoff` of 07ebd58 from an empty build folder, in a clone where
+`signoff lock` applies, gives `SIGNOFF PASS` for the partition (29
+checks) and the top (30 checks) with all 14 project checks passing, in
+10,566 s at 8 threads on a shared machine; `make views` built and read
+back every hand-off view; and `signoff run --release` gives `SIGNOFF
+PASS` at both levels with `lock` applied (30 and 31 checks). The
+rebuild gave the same design as the first release build of 2cf9944,
+which had reused stages of two earlier runs: equal final netlists and
+DEF files at both levels, equal GDS digests with the header dates
+blanked (`scripts/gds_digest.py`), equal partition views, and
+unchanged sign-off figures. The release record is
+[runs/release_1_1.rst](runs/release_1_1.rst) (rebuild in its Section
+7), and the release notes ([doc/release_notes.rst](doc/release_notes.rst))
+give what changed from 1.0 and how to rebuild either release. Release
+1.0 (3.5:1, commit 9ebfd13) stays as recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst).
+
+After 1.1, commit b97bd1a makes both ECO stages stop on a timing miss
+(the partition ECO's finish wrote its database before its error, so
+the stage went on) and writes the ECOs' SRAM-input scan and the
+partition list once; `make signoff` at b97bd1a, reusing the release
+build's stages where the digests allowed, built the same design
+(record [runs/eco_stop.rst](runs/eco_stop.rst)).
 
 ## Targets and results
 
 The targets of the specification against the measured results are
-given below. Every figure comes from the release build of commit
-2cf9944 (partition route 11, top route 15; records in [runs/](runs/README.rst)):
-its `make signoff`, its project checks, `make views` and the release
-runs. Release 1.0's figures (3.5:1, routes 9 and 13) are in the release
+given below. Every figure comes from partition route 11 and top route
+15 (records in [runs/](runs/README.rst)), built by `make signoff` at
+commit 2cf9944 and again, to the same netlists, layouts and figures,
+from an empty build folder at commit 07ebd58: its `make signoff`, its
+project checks, `make views` and the release runs. Release 1.0's figures (3.5:1, routes 9 and 13) are in the release
 notes beside them.
 
 | Target | Limit | Measured | Run |
@@ -123,21 +132,17 @@ Open: nothing is in `signoff/pending`.
 
 Weaknesses found and not fixed:
 
-- A rebuild of release 1.1 from an empty build folder in one run was not
-  made; its build reused unchanged stages from the two earlier 4:1
-  builds in the same folder (release record, Section 1).
-- The partition ECO's last session ends with an error on a setup or
-  hold miss only after it has written `5_4_eco.odb`, which is all that
-  the stage checks, so the stage does not stop on such a miss; sign-off
-  still holds it (record of partition route 10, Section 4).
 - The partition's setup margin at sign-off is +0.017 ns, on a path
   through `g_layer[1].u_reorder` that the ECO repairs on every build
   (record of partition route 10).
-- The top ECO's early-register pass stages 166 top registers on route
-  15, nearly all on the east taps: the tree step balances each tap to
-  its own partition pin, on a wire estimate that the routed trunk's
-  west half and the west taps' wide trees outgrow (release record,
-  Section 5). The balance belongs in the tree step.
+- The top ECO's early-register pass stages 421 top registers on route
+  15 (548 stages in two rounds; 166 were early before its
+  partition-pin stages), nearly all on the east taps: the tree step
+  balances each tap to its own partition pin, on a wire estimate that
+  the routed trunk's west half and the west taps' wide trees outgrow
+  (release record, Section 3). The balance belongs in the tree step.
+- The top ECO's partition-pin pass can overshoot by up to one stage
+  (`bx_clk` at `u_sl3` 0.05 ns past the latest pin on route 15).
 - A track whose candidates exceed the pairing depth of a layer loses
   them, flagged as the interface manual says (13 of 96,000 track
   candidates in `track_rate`, seeds 1 to 30).
@@ -146,13 +151,12 @@ Weaknesses found and not fixed:
   the range, to 16 crossings (mutant record, Section 13).
 - The corner-order check of the views cannot see a clock tree minimum
   that is too low but still in order.
-- `flow/concentrator/rows.tcl` still says that its 25.44 um halo equals
-  the margin between the rows and the core, which no longer holds at
-  4:1; the cut itself is unchanged.
 
 The design is signed off, at both levels and at the release bars. The
 figures of this README come from partition route 11 and top route 15,
-built by `make signoff` at commit 2cf9944.
+built by `make signoff` at commit 2cf9944, rebuilt from an empty folder
+at 07ebd58 and built again at b97bd1a (the flow of this checkout) with
+the same netlists, layouts and sign-off figures.
 
 ## Layout of the repository
 
@@ -185,7 +189,7 @@ models. Python packages are installed by `.ci/run` (pytest).
 | `make setup` | copies the platform outside the repository and removes the withdrawn cells |
 | `make place-superlayer` | synthesis, floorplan and global placement of the partition |
 | `make model` | runs the Murphi models (outside CI) |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.0 took 2 h 27 min at 8 threads on 15 cores from an empty folder (routes 9 and 13); the 4:1 build of 1.1 took 1 h 9 min for the partition from an empty folder to its views (route 10), and its last run, from the top's ECO on with the sign-offs at 14 threads, 55 min (routes 11 and 15) |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.1 took 2 h 56 min at 8 threads from an empty folder (commit 07ebd58, on 15 cores shared with a second build; release 1.0 took 2 h 27 min on an idle machine). The top's scan-shift compile takes about 15 GB: two builds side by side on 47 GB lost one such compile to the out-of-memory killer (record "ECO stages that stop on a miss") |
 | `make views` | builds the hand-off views of both levels from the final databases into `build/views` and reads every one back |
 | `make cell-list` | regenerates the qualified-cell list `flow/qualified_cells.csv` |
 | `make pin-table` | regenerates the pin table of the integration notes from the final databases |
