@@ -113,4 +113,24 @@ beside it:
 5 Second make signoff
 =====================
 
-PENDING
+``make signoff NUM_CORES=8`` was run again in the same clone and
+folder, from 12:39:55 to 13:37:18, with nothing else of this project
+running but ``.ci/run`` on a clean clone for its first 21 minutes. By
+the digests no stage was rebuilt; both sign-off runs and every project
+check ran again:
+
+::
+
+   signoff_superlayer       pass   1827 s
+   scan_shift_concentrator  pass   2141 s
+   signoff_concentrator     pass    961 s
+   ...
+   signoff_all: 16 passed, 0 failed in 3439 s
+
+Both levels give ``SIGNOFF PASS`` with ``lock`` applied (29 and 30
+checks), ``runs/signoff.csv`` stayed unchanged, flat timing reads setup
++0.017 ns at slow, and the clock report over all levels ``core_clk``
+4.269 ns insertion and 0.443 ns skew at slow: the figures of partition
+route 11 and top route 15. The flow of b97bd1a is therefore signed off
+with the release design, by one ``make signoff`` whose stages came
+from the release build's folder and from the run of Section 3.

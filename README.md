@@ -41,9 +41,12 @@ give what changed from 1.0 and how to rebuild either release. Release
 After 1.1, commit b97bd1a makes both ECO stages stop on a timing miss
 (the partition ECO's finish wrote its database before its error, so
 the stage went on) and writes the ECOs' SRAM-input scan and the
-partition list once; `make signoff` at b97bd1a, reusing the release
-build's stages where the digests allowed, built the same design
-(record [runs/eco_stop.rst](runs/eco_stop.rst)).
+partition list once. `make signoff` at b97bd1a, on a copy of the
+release build's folder, rebuilt the stages whose scripts changed and
+gave the same design: both levels `SIGNOFF PASS` with `lock` applied,
+and all 14 project checks in its second run (the first lost the top's
+scan-shift compile to the out-of-memory killer beside another build;
+record [runs/eco_stop.rst](runs/eco_stop.rst)).
 
 ## Targets and results
 
