@@ -38,25 +38,30 @@ release build of 2cf9944 (``/var/cache/concentrator/rel11b_build``),
 at the release build's thread counts (partition 8, top 6). The
 scripts' ``eco:`` lines were compared with the release build's logs.
 
-=========================== ============================================
-Run                         Result
-=========================== ============================================
-Partition ECO, both         the ``eco:`` lines of ``5_4_eco.log`` equal;
-sessions (make of the       those of ``5_6_eco_finish.log`` equal but
-``eco_finish`` stamp)       for the escaping of the pin names and one
-                            new line, ``after the ECO: setup 0.017 ns,
-                            hold 0.074 ns``; stage passed
-Top ECO, extraction and     the ``eco:`` lines equal (548 early-register
-ECO session                 stages, 7 partition-pin stages, two SRAM
-                            inputs buffered, 573 cells, 697 nets routed
-                            again, setup 0.536 ns, hold 0.064 ns);
-                            ``5_4_eco.odb`` written
-Partition ECO finish with   ``FLW-0016 eco: setup 0.017 ns, hold 0.074
-``ECO_MIN_SLACK=1.0``       ns after the ECO``, make stopped (Error 1),
-                            ``5_4_eco.odb`` absent
-Top ECO with                ``FLW-0048 eco: setup 0.536 ns, hold 0.064
-``ECO_MIN_SLACK=1.0``       ns after the ECO``, ``5_4_eco.odb`` absent
-=========================== ============================================
+============================== ==========================================
+Run                            Result
+============================== ==========================================
+Partition ECO, both sessions   the ``eco:`` lines of ``5_4_eco.log``
+                               equal; those of ``5_6_eco_finish.log``
+                               equal but for the escaping of the pin
+                               names and one new line, ``after the ECO:
+                               setup 0.017 ns, hold 0.074 ns``; make of
+                               the ``eco_finish`` stamp passed
+Top ECO                        the ``eco:`` lines equal (548
+                               early-register stages, 7 partition-pin
+                               stages, two SRAM inputs buffered, 573
+                               cells, 697 nets routed again, setup
+                               0.536 ns, hold 0.064 ns);
+                               ``5_4_eco.odb`` written
+Partition finish, bar 1.0 ns   ``FLW-0016 eco: setup 0.017 ns, hold
+                               0.074 ns after the ECO``, make stopped
+                               (Error 1), ``5_4_eco.odb`` absent
+Top ECO, bar 1.0 ns            ``FLW-0048 eco: setup 0.536 ns, hold
+                               0.064 ns after the ECO``,
+                               ``5_4_eco.odb`` absent
+============================== ==========================================
+
+The two runs with the bar raised set ``ECO_MIN_SLACK=1.0``.
 
 ``find_partitions`` was compared with the inline collection it
 replaced on the top's tree database of the release build: both give
