@@ -145,22 +145,24 @@ Weaknesses found and not fixed:
   the routed trunk's west half and the west taps' wide trees outgrow
   (release record, Section 3). The balance belongs in the tree step.
   A probe of the rebuild's tree and routed databases (`4_cts.odb`,
-  `5_3_fillcell.odb` of the build at 07ebd58) found a cause: the tree
-  step's leaf-buffer move (`flow/clock/top_trunk.tcl`, buffers that
-  drive only registers and gates go to their loads' centroid) also
-  moves the west tap buffers, whose input is the partition pin's own
-  net. `bx_clk_tap_buf_0` stands 1,100 um (835 um east, 265 um south)
-  from the last trunk buffer that drives it, `bx_clk_tap_buf_1` 622 um
-  and `core_clk_tap_buf_1` 280 um; the other five tap buffers stand 8
-  to 166 um from theirs. The routed
-  nets into `u_sl0` and `u_sl1` are 1,155 and 640 um long for
-  `bx_clk` (154 and 299 um for `core_clk`) against 21 to 180 um in
-  the east, with every pin behind the same nine `sg13g2_buf_16` stages,
-  and once extracted the west pins arrive 0.12 to 0.31 ns after the
-  east ones, which the global route's estimate (within 0.03 ns) did not
-  show. Keeping the tap buffer at its pin, with a buffer of its own
-  beside the registers, is the fix to try; it changes the top's tree
-  and was not built.
+  `5_3_fillcell.odb` of the build at 07ebd58) and a diagnostic copy of
+  the tree step run on its `3_place.odb` found a cause: the tap
+  buffers, whose input is the partition pin's own net, are placed at
+  the pins, but the tree builder's run on the tap nets
+  (`clock_tree_synthesis -clk_nets ... -repair_clock_nets` in
+  `flow/clock/top_trunk.tcl`) moves them towards their registers; the
+  far-group, fanout and leaf-move passes after it do not move them.
+  `bx_clk_tap_buf_0` ends 1,099 um (835 um east, 265 um south) from the
+  last trunk buffer that drives it, `bx_clk_tap_buf_1` 622 um and
+  `core_clk_tap_buf_1` 281 um; the other five tap buffers 8 to 166 um.
+  The routed nets into `u_sl0` and `u_sl1` are 1,155 and 640 um long
+  for `bx_clk` (154 and 299 um for `core_clk`) against 21 to 180 um in
+  the east, with every pin behind the same nine `sg13g2_buf_16`
+  stages, and once extracted the west pins arrive 0.12 to 0.31 ns
+  after the east ones, which the global route's estimate (within
+  0.03 ns) did not show. Keeping the tap buffer at its pin, with the
+  tree's root buffer beside the registers, is the fix to try; it
+  changes the top's tree and was not built.
 - The top ECO's partition-pin pass can overshoot by up to one stage
   (`bx_clk` at `u_sl3` 0.05 ns past the latest pin on route 15).
 - A track whose candidates exceed the pairing depth of a layer loses
