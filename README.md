@@ -144,25 +144,16 @@ Weaknesses found and not fixed:
   balances each tap to its own partition pin, on a wire estimate that
   the routed trunk's west half and the west taps' wide trees outgrow
   (release record, Section 3). The balance belongs in the tree step.
-  A probe of the rebuild's tree and routed databases (`4_cts.odb`,
-  `5_3_fillcell.odb` of the build at 07ebd58) and a diagnostic copy of
-  the tree step run on its `3_place.odb` found a cause: the tap
-  buffers, whose input is the partition pin's own net, are placed at
-  the pins, but the tree builder's run on the tap nets
-  (`clock_tree_synthesis -clk_nets ... -repair_clock_nets` in
-  `flow/clock/top_trunk.tcl`) moves them towards their registers; the
-  far-group, fanout and leaf-move passes after it do not move them.
-  `bx_clk_tap_buf_0` ends 1,099 um (835 um east, 265 um south) from the
-  last trunk buffer that drives it, `bx_clk_tap_buf_1` 622 um and
-  `core_clk_tap_buf_1` 281 um; the other five tap buffers 8 to 166 um.
-  The routed nets into `u_sl0` and `u_sl1` are 1,155 and 640 um long
-  for `bx_clk` (154 and 299 um for `core_clk`) against 21 to 180 um in
-  the east, with every pin behind the same nine `sg13g2_buf_16`
-  stages, and once extracted the west pins arrive 0.12 to 0.31 ns
-  after the east ones, which the global route's estimate (within
-  0.03 ns) did not show. Keeping the tap buffer at its pin, with the
-  tree's root buffer beside the registers, is the fix to try; it
-  changes the top's tree and was not built.
+  A probe of the rebuild at 07ebd58 found the west partition pins'
+  last nets 640 to 1,155 um long (`bx_clk`), since the tree builder
+  moves the tap buffers on those nets towards their registers; a trial
+  that kept the tap buffers at their pins (record "Top tap buffers
+  kept at their pins", not merged) gave short last nets and path
+  lengths within 2.5%, yet the west pins still arrived 0.18 to 0.27 ns
+  after the east ones once extracted and the ECO found 1,163 early
+  registers instead of 166. The cause of the imbalance is still open;
+  the west paths carry more Metal3 and Metal4, and the extracted delay
+  of each net was not yet compared.
 - The top ECO's partition-pin pass can overshoot by up to one stage
   (`bx_clk` at `u_sl3` 0.05 ns past the latest pin on route 15).
 - A track whose candidates exceed the pairing depth of a layer loses
