@@ -25,12 +25,16 @@ second, at 44137b1, built the partition's ECO close again and stopped at
 the top's global route with 9 overflows, and the third, at 061bf57 (the
 top's routing capacity), built the top from its global route. Each run
 rebuilt from the first stage whose inputs had changed, so the stages
-that it reused had the same inputs as at 061bf57. A second build from
-an empty folder, started at 278ba70 (after 44137b1, before 061bf57), was
+that it reused had the same inputs as at 061bf57. A second build from an
+empty folder, started at 278ba70 (after 44137b1, before 061bf57), was
 stopped in its partition stages once the global-route failure showed,
-since it would have met the same failure. A rebuild of 061bf57 from an
-empty folder has not been made. The runs are recorded in the Release
-1.2 record.
+since it would have met the same failure. The landing commit 53474c8,
+whose build inputs are those of 061bf57, was then built from an empty
+folder in one run: ``make signoff`` (16 of 16 in 9,095 s at 8 threads),
+``make views`` and both release runs passed and gave the same design
+(equal final netlists and DEF files at both levels, equal GDS digests
+with the header dates blanked, equal views) and the same figures. The
+runs are recorded in the Release 1.2 record (rebuild in its Section 6).
 
 1.2 Changes from release 1.1
 ----------------------------
@@ -106,7 +110,7 @@ below.
 .. code-block:: sh
 
    git clone <repository> concentrator && cd concentrator
-   git checkout 44137b1              # or a later commit of the release
+   git checkout 53474c8              # or 061bf57, whose build inputs are the same
    make signoff NUM_CORES=8          # both levels to GDS, sign-off and project checks
    make views                        # hand-off views into build/views, read back
    signoff run signoff/superlayer.toml --release -j 4 --out build/signoff/superlayer.release

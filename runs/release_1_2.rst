@@ -37,7 +37,9 @@ because the top is synthesized against the partition's views and those
 changed with the partition's ECO. A second build from an empty folder,
 started at 278ba70 (after 44137b1, before 061bf57), was stopped in its
 partition stages when run 2 failed, since it would have failed the same
-way. A rebuild of 061bf57 from an empty folder has not been made.
+way. The landing commit 53474c8, whose build inputs are those of
+061bf57, was then built again from an empty folder in one run
+(Section 6).
 
 2 Verdicts
 ==========
@@ -92,8 +94,74 @@ the partition's ECO put in 29 buffers fewer.
 5 Not run or unchecked
 ======================
 
-- A rebuild of 061bf57 from an empty folder (Section 1).
 - The lanes' spacing rule and layers after routing are not checked by a
   script (review finding R45); the route log of route 16 has no
   ``GRT-0273``.
 - Insertion and skew over both levels at the typical corner.
+
+6 Rebuild from an empty build folder
+====================================
+
+6.1 Run
+-------
+
+Commit 53474c8 (the landing commit of the release) differs from 061bf57
+only in the README, the documents under ``doc/``, the run records and
+the probe scripts of ``scripts/margin_probe``, which no build step
+reads; the RTL, constraints, flow, sign-off configurations and locked
+limits are the same files. It was cloned afresh, ``signoff lock`` passed
+in the clone, ``build`` was linked to a new, empty folder, and the
+release was built in one run:
+
+.. code-block:: sh
+
+   make signoff NUM_CORES=8      # from 19:43:17 by date
+   make views NUM_CORES=8        # after make signoff, to 22:18:53
+   signoff run signoff/superlayer.toml --release -j 4 --out build/signoff/superlayer.release
+   signoff run signoff/concentrator.toml --release -j 8 --out build/signoff/concentrator.release
+
+``make signoff`` ended with ``signoff_all: 16 passed, 0 failed in
+9095 s`` (2 h 32 min). CI of the landing commit (492 s) ran beside it.
+The partition's release run was made beside the top's first release
+run, which the end of that session stopped before its verdict; the
+top's release run was then made again, alone, from the start. The
+times of the parts are given in the following table.
+
+============================================= =====================
+Part of the rebuild                           Time
+============================================= =====================
+Partition, synthesis to its views              1 h 06 min (to 20:49:29)
+Top, synthesis to final stage                 49 min (to 21:38:49)
+Partition sign-off run, beside the top build  1,624 s
+Top sign-off run                              895 s
+Top scan shift, beside the top sign-off       2,017 s
+Whole ``make signoff``                        9,095 s
+Partition release run (4 threads)             about 12 min
+Top release run (8 threads, alone)            about 16 min
+============================================= =====================
+
+6.2 Result
+----------
+
+Both sign-off runs give ``SIGNOFF PASS`` with ``lock`` applied: the
+partition with 29 checks, the top with 30, and all 14 project checks
+pass. ``make views`` ends with ``read_views: PASS``. The release runs
+give ``SIGNOFF PASS`` with ``lock`` applied: the partition with 30
+checks (own bench 27 of 30 mutants caught, 16 of 20 control; line and
+branch coverage 98.8% and 98.0%), the top with 31 (26 of 30, 18 of 20;
+99.0% and 98.1%). Every figure of the runs equals that of the release
+build: setup +0.198 and +0.728 ns, hold +0.077 and +0.080 ns, cell area
+734,917 and 605,213 um2, power 29.1 and 141.8 mW.
+
+The rebuild gives the same design as the release build of Section 1,
+compared file by file:
+
+- ``6_final.v`` and ``6_final.def`` of both levels have equal MD5 sums;
+- ``scripts/gds_digest.py``, which blanks the dates of the GDS headers,
+  gives equal digests for both levels' ``6_final.gds``;
+- the hand-off views are equal files (Liberty at three corners, LEF,
+  netlists, constraints), and the SPEF views differ only in their
+  ``*DATE`` line.
+
+Release 1.2 is therefore rebuilt from an empty build folder at 53474c8
+(or 061bf57) by the commands of the release notes, Section 1.4.

@@ -71,10 +71,11 @@ after, and how to rebuild each release; the run records are in
 [runs/](runs/README.rst). Release 1.1 (commit 07ebd58) and 1.0 (commit
 9ebfd13) stay rebuildable from their commits.
 
-Open: nothing is in `signoff/pending`. A rebuild of the release commit
-from an empty build folder has not been made: the release build's folder
-was started empty at 7483eca and continued at 44137b1 and 061bf57
-(release record, Section 1).
+Open: nothing is in `signoff/pending`. The release build's folder was
+started empty at 7483eca and continued at 44137b1 and 061bf57; the
+landing commit 53474c8 (same build inputs as 061bf57) was then rebuilt
+from an empty folder in one run, and gave the same netlists, DEF files,
+GDS digests, views and verdicts (release record, Section 6).
 
 Weaknesses found and not fixed:
 
@@ -124,7 +125,7 @@ models. Python packages are installed by `.ci/run` (pytest).
 | `make setup` | copies the platform outside the repository and removes the withdrawn cells |
 | `make place-superlayer` | synthesis, floorplan and global placement of the partition |
 | `make model` | runs the Murphi models (outside CI) |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.1 took 2 h 56 min at 8 threads from an empty folder. The top's scan-shift compile takes about 15 GB: two builds side by side on 47 GB lost one such compile to the out-of-memory killer |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.2 took 2 h 32 min at 8 threads from an empty folder. The top's scan-shift compile takes about 15 GB: two builds side by side on 47 GB lost one such compile to the out-of-memory killer |
 | `make views` | builds the hand-off views of both levels from the final databases into `build/views` and reads every one back |
 | `make cell-list` | regenerates the qualified-cell list `flow/qualified_cells.csv` |
 | `make pin-table` | regenerates the pin table of the integration notes from the final databases |
