@@ -25,9 +25,10 @@ build folder at the same time.
 3 Runs
 ======
 
-Each commit was cloned twice, to ``/var/cache/concentrator/dg_a`` and
-``/var/cache/concentrator/dg_b``, with ``build`` of both linked to one
-folder. Every step ran ``make synth-superlayer NUM_CORES=3`` under
+Each commit was cloned twice, to two folders named ``dg_a`` and
+``dg_b`` side by side, with ``build`` of both linked to one folder.
+In the log lines below, ``<dg_b>`` stands for the second clone's
+absolute path. Every step ran ``make synth-superlayer NUM_CORES=3`` under
 ``taskset -c 12-14``, in this order: a first build in ``dg_a``, the same
 target in ``dg_b``, again in ``dg_b`` after every partition RTL file was
 touched, again after one comment line was appended to
@@ -49,13 +50,13 @@ Back in ``dg_a``                synthesis, 51 s    synthesis, 50 s
 Before the fix, the second clone ran the platform setup and synthesis
 again::
 
-   qualified_cells: 84 cells, 25 withdrawn, platform copy in /var/cache/concentrator/dg_b/build/platform/ihp-sg13g2
-   make --no-print-directory -f /opt/orfs/flow/Makefile ... FLOW_ROOT=/var/cache/concentrator/dg_b NUM_CORES=3 TMPDIR=/tmp clean_synth
+   qualified_cells: 84 cells, 25 withdrawn, platform copy in <dg_b>/build/platform/ihp-sg13g2
+   make --no-print-directory -f /opt/orfs/flow/Makefile ... FLOW_ROOT=<dg_b> NUM_CORES=3 TMPDIR=/tmp clean_synth
 
 After it, the second clone ran only the withdrawn-cell check on the
 netlist that the first had built::
 
-   PASS /var/cache/concentrator/dg_b/build/superlayer/results/ihp-sg13g2/superlayer/base/1_2_yosys.v: 0 withdrawn of 36381 instances
+   PASS <dg_b>/build/superlayer/results/ihp-sg13g2/superlayer/base/1_2_yosys.v: 0 withdrawn of 36381 instances
 
 The changed line made the digest differ, so synthesis ran again. The last
 step shows that a shared build folder holds one state: ``dg_a`` still had

@@ -34,7 +34,7 @@ ECO stages that stop on a miss, and shared scans
 ======================================
 
 Each ECO was run alone, with the scripts of b97bd1a, on a copy of the
-release build of 2cf9944 (``/var/cache/concentrator/rel11b_build``),
+release build of 2cf9944,
 at the release build's thread counts (partition 8, top 6). The
 scripts' ``eco:`` lines were compared with the release build's logs.
 
@@ -72,10 +72,10 @@ them.
 3 Build
 =======
 
-``make signoff NUM_CORES=8`` at b97bd1a, in a clone at ``/work/rel13``
+``make signoff NUM_CORES=8`` at b97bd1a, in a clone of its own
 where ``signoff lock`` applies, from 10:12:22 by ``date``, with a copy of
 the release build's folders (platform, digests, views and both levels,
-from ``/var/cache/concentrator/rel11b_build``). By the digests it reran
+from the release build of 2cf9944). By the digests it reran
 the partition ECO's two sessions (``eco_common.tcl`` and
 ``eco_finish.tcl`` changed), the partition's final stage and views, and
 the whole top, whose stages follow the partition's views by file time.

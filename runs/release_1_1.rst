@@ -11,7 +11,7 @@ in a fresh clone under the project's place, where ``signoff lock``
 applies. Each run reran the stages whose input digests had changed
 (digest record) and reused the rest.
 
-1. Commit 6322c08, clone ``/work/rel11``, empty build folder, 8
+1. Commit 6322c08, a fresh clone (the first build's), empty build folder, 8
    threads, from 04:39:52: partition route 10 and top route 14. The
    partition's sign-off failed on setup (-0.320 ns at the slow corner,
    record of partition route 10); the top passed every check of its own
@@ -19,7 +19,7 @@ applies. Each run reran the stages whose input digests had changed
    over all levels passed with 0.594 ns of ``core_clk`` skew at the slow
    corner against 0.6 ns.
 2. Commit 43bb237 (the ECO finish repairs setup and hold on the rerouted
-   wires), clone ``/work/rel11b`` with a copy of the first run's
+   wires), a second clone (the release build's) with a copy of the first run's
    partition, platform, digest and view folders, 8 threads, from
    06:26:33. The partition reran from the ECO's last session on
    (partition route 11, ``SIGNOFF PASS``, 29 checks with ``lock``), and
@@ -133,7 +133,7 @@ Liberty files).
 ==============
 
 Both release runs were made in the clone of the release build
-(``/work/rel11b`` at 2cf9944), where ``signoff lock`` applies, after
+(the second clone, at 2cf9944), where ``signoff lock`` applies, after
 ``make signoff`` and ``make views``, side by side from 08:36 by
 ``date``, each at 6 threads and with a folder of its own:
 
@@ -182,8 +182,8 @@ equal those of the sign-off runs (partition +0.017 ns, +0.075 ns,
 Commit 07ebd58 differs from 2cf9944 only in the README, the documents
 under ``doc/``, the run records and ``signoff/pending`` (the
 ``outline`` row taken out); the RTL, constraints, flow, sign-off
-configurations and locked limits are the same files. It was cloned to
-``/work/rel12``, where ``signoff lock`` applies, with ``build`` linked to
+configurations and locked limits are the same files. It was cloned
+afresh, ``signoff lock`` applies in the clone, with ``build`` linked to
 a new, empty folder, and built in one run:
 
 .. code-block:: sh
@@ -226,7 +226,7 @@ skew at slow, 2.010 and 0.219 ns at fast, ``bx_clk`` 4.039 and 0.338 ns
 at slow, 1.907 and 0.138 ns at fast.
 
 The rebuild gives the same design as the release build, compared file
-by file with ``/var/cache/concentrator/rel11b_build``:
+by file with the release build's folder:
 
 - the ``eco:`` lines of the partition ECO's two sessions and of the
   top ECO are equal;

@@ -46,16 +46,16 @@ route 9 (make signoff at 9ebfd13 from a clean checkout),superlayer,GDS and full 
 route 13 (make signoff at 9ebfd13 from a clean checkout),concentrator,GDS and full sign-off: SIGNOFF PASS; clock report over all levels PASS (core_clk skew 0.457 ns slow),+0.406 at sign-off; flat +0.143,0,+0.076 at sign-off; flat +0.078,0,0 (router); 0 (deck),582818,concentrator_route13.rst
 release 1.0 (signoff run --release on routes 9 and 13),both,release sign-off: SIGNOFF PASS at both levels,partition +0.143; top +0.406,0,partition +0.079; top +0.076,0,0 (router); 0 (deck),-,release_1_0.rst
 4:1 outline at global route (commits 5449692 and 6322c08),both,global route (partition also to GDS),partition +0.006; top +0.66 after the route's repair,0,+0.08 (top),0 / 0,0 (partition router),631500 placed (partition),outline_4to1_global_route.rst
-"route 10 (make signoff at 6322c08, /work/rel11, empty build folder)",superlayer,GDS and full sign-off: SIGNOFF FAIL (slack),-0.320 at sign-off,-0.856,+0.078 at sign-off,0,0 (router); 0 (deck),734847,superlayer_route10.rst
+"route 10 (make signoff at 6322c08, first 1.1 clone, empty build folder)",superlayer,GDS and full sign-off: SIGNOFF FAIL (slack),-0.320 at sign-off,-0.856,+0.078 at sign-off,0,0 (router); 0 (deck),734847,superlayer_route10.rst
 "route 14 (make signoff at 6322c08, on partition route 10)",concentrator,"GDS and full sign-off: SIGNOFF FAIL (levels, from the partition); clock report PASS (core_clk skew 0.594 ns slow); flat func slow FAIL (-0.32, partition path)",+0.541 at sign-off,0,+0.072 at sign-off,0,0 (router); 0 (deck),597723,release_1_1.rst
-"route 11 (make signoff at 43bb237 and 2cf9944, /work/rel11b, partition rebuilt from the ECO finish)",superlayer,"GDS and full sign-off: SIGNOFF PASS (29 checks, lock applied)",+0.017 at sign-off,0,+0.075 at sign-off,0,0 (router); 0 (deck),735189,release_1_1.rst
+"route 11 (make signoff at 43bb237 and 2cf9944, release 1.1 build's clone, partition rebuilt from the ECO finish)",superlayer,"GDS and full sign-off: SIGNOFF PASS (29 checks, lock applied)",+0.017 at sign-off,0,+0.075 at sign-off,0,0 (router); 0 (deck),735189,release_1_1.rst
 "route 15 (make signoff at 2cf9944, top rebuilt from its ECO)",concentrator,"GDS and full sign-off: SIGNOFF PASS (30 checks, lock applied); clock report over all levels PASS (core_clk skew 0.443 ns slow)",+0.584 at sign-off; flat +0.017,0,+0.064 at sign-off; flat +0.051,0,0 (router); 0 (deck),612260,release_1_1.rst
 views 1.1 (make views on routes 11 and 15),both,hand-off views: read_views PASS; partition views equal to those the top was closed with,-,-,-,-,-,-,release_1_1.rst
 "release 1.1 (signoff run --release on routes 11 and 15, lock applied)",both,release sign-off: SIGNOFF PASS at both levels (30 and 31 checks),partition +0.017; top +0.584,0,partition +0.075; top +0.064,0,0 (router); 0 (deck),-,release_1_1.rst
-"route 11 rebuilt (make signoff at 07ebd58, /work/rel12, empty build folder)",superlayer,"GDS and full sign-off: SIGNOFF PASS (29 checks, lock applied); netlist, DEF and GDS digest equal to route 11's",+0.017 at sign-off,0,+0.075 at sign-off,0,0 (router); 0 (deck),735189,release_1_1.rst
+"route 11 rebuilt (make signoff at 07ebd58, fresh clone, empty build folder)",superlayer,"GDS and full sign-off: SIGNOFF PASS (29 checks, lock applied); netlist, DEF and GDS digest equal to route 11's",+0.017 at sign-off,0,+0.075 at sign-off,0,0 (router); 0 (deck),735189,release_1_1.rst
 "route 15 rebuilt (make signoff at 07ebd58, on the rebuilt partition)",concentrator,"GDS and full sign-off: SIGNOFF PASS (30 checks, lock applied); 14 of 14 project checks; netlist, DEF and GDS digest equal to route 15's",+0.584 at sign-off; flat +0.017,0,+0.064 at sign-off; flat +0.051,0,0 (router); 0 (deck),612260,release_1_1.rst
 "views and release 1.1 on the rebuild (07ebd58)",both,"hand-off views: read_views PASS; release sign-off: SIGNOFF PASS at both levels (30 and 31 checks, lock applied)",partition +0.017; top +0.584,0,partition +0.075; top +0.064,0,0 (router); 0 (deck),-,release_1_1.rst
-"routes 11 and 15 at b97bd1a (make signoff twice, /work/rel13, on a copy of the release build; ECOs stop on a miss)",both,"first run: SIGNOFF PASS at both levels, 15 of 16 project checks (top scan-shift compile killed out of memory, then PASS alone); second run 16 of 16; netlists, DEF files and GDS digests equal to routes 11 and 15",partition +0.017; top +0.584; flat +0.017,0,partition +0.075; top +0.064; flat +0.051,0,0 (router); 0 (deck),735189 / 612260,eco_stop.rst
+"routes 11 and 15 at b97bd1a (make signoff twice, in a clone of its own, on a copy of the release build; ECOs stop on a miss)",both,"first run: SIGNOFF PASS at both levels, 15 of 16 project checks (top scan-shift compile killed out of memory, then PASS alone); second run 16 of 16; netlists, DEF files and GDS digests equal to routes 11 and 15",partition +0.017; top +0.584; flat +0.017,0,partition +0.075; top +0.064; flat +0.051,0,0 (router); 0 (deck),735189 / 612260,eco_stop.rst
 "tap buffers at their pins (trial, branch tap-experiment, on the folder of b97bd1a)",concentrator,"tree, global and detailed route, ECO's first reading; stopped in the ECO: west partition pins still 0.18 to 0.27 ns late, 1,163 early registers (166 before)",+0.775 before the ECO,-,+0.034 before the ECO,-,-,-,tap_buffers_trial.rst
 "top clock lanes (trial, 4b05619, FLOW_RELEASE=1.2, on the folder of b97bd1a)",concentrator,"tree, global and detailed route, ECO's first reading; stopped in the ECO: west pins 0.19 to 0.24 ns late, 842 early registers, 2,707 ECO stages",+0.547 before the ECO,-,-0.083 before the ECO,-,-,-,top_clock_lanes.rst
 "top clock lanes and spacing rule (trial, 1369cfe, FLOW_RELEASE=1.2, on the folder of b97bd1a)",concentrator,"through the ECO: no clock stage in the ECO, pins within 0.10 ns, skew over all levels before the ECO 0.487 / 0.519 ns (slow)",+0.741 after the ECO,0,+0.074 after the ECO,0,0 (router),-,top_clock_lanes.rst

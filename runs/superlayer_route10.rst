@@ -5,8 +5,8 @@ Partition route 10: first build of the 4:1 outline
 1 Run
 =====
 
-``make signoff NUM_CORES=8`` in a fresh clone of commit 6322c08 at
-``/work/rel11``, where ``signoff lock`` applies, with an empty build
+``make signoff NUM_CORES=8`` in a fresh clone of commit 6322c08 (the
+first release 1.1 build), where ``signoff lock`` applies, with an empty build
 folder, started 04:39:54. The partition reached its views at 05:57 and
 its sign-off run (``signoff run --record``, 4 threads beside the top's
 build) ended after 1,635 s with ``SIGNOFF FAIL``.
