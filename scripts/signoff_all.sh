@@ -67,6 +67,7 @@ check withdrawn_cells python3 scripts/check_withdrawn.py \
   "${top}/1_2_yosys.v" "${top}/3_place.odb" "${top}/4_cts.odb" "${top}/5_route.odb" "${top}/6_final.odb"
 check floorplan_superlayer   python3 scripts/check_floorplan.py superlayer "${sl}/6_final.odb" --chains
 check floorplan_concentrator python3 scripts/check_floorplan.py concentrator "${top}/6_final.odb" --chains
+check clock_lanes python3 scripts/check_clock_lanes.py "${top}/6_final.odb"
 check reset_x bash scripts/reset_x.sh "${top}/6_final.v" "${sl}/6_final.v" build/signoff/reset_x
 check scan_shift_superlayer python3 scripts/scan_shift.py --top superlayer \
   --netlist "${sl}/6_final.v" --chains "${sl}/scan_chains.txt" --out build/signoff/scan_shift_superlayer

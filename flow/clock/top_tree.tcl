@@ -146,8 +146,10 @@ proc add_buffer { name master x y input output } {
 }
 
 # A buffer on a lane goes on the row's site grid at its lane and is fixed
-# there, so that legalization moves the cells under it, not the buffer.
-# It steps east by sites past a buffer fixed before it.
+# there for the rest of the flow, so that legalization moves the cells
+# under it, not the buffer. It steps east by sites past a buffer fixed
+# before it. The orientation goes first, since setting it after the
+# location mirrors the cell about its origin, one row down.
 set lane_boxes [dict create]
 proc fix_on_lane { inst x y } {
   set width [[$inst getMaster] getWidth]
@@ -180,8 +182,8 @@ proc fix_on_lane { inst x y } {
   if { $x + $width > [[$row getBBox] xMax] } {
     utl::error FLW 49 "no room on the lane for [$inst getName]"
   }
-  $inst setLocation $x $y
   $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   dict lappend ::lane_boxes $y [list $x [expr { $x + $width }]]
 }
@@ -681,13 +683,6 @@ if { ![info exists ::env(CLOCK_SKIP_REPAIR)] || !$::env(CLOCK_SKIP_REPAIR) } {
 
 report_worst_slack -max
 report_worst_slack -min
-
-# The lane buffers are legal by now and are freed for the later steps
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "FIRM" && [dict exists $band_rows [lindex [$inst getLocation] 1]] } {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 write_db  $results/4_1_cts.odb
 write_sdc $results/4_cts.sdc
