@@ -55,6 +55,12 @@ check scan_shift_concentrator python3 scripts/scan_shift.py --top concentrator \
   --netlist "${top}/6_final.v" --netlist "${sl}/6_final.v" --chains "${top}/scan_chains.txt" \
   --chains "u_sl0,u_sl1,u_sl2,u_sl3=${sl}/scan_chains.txt" --out build/signoff/scan_shift_concentrator &
 shift_run=$!
+
+# The kit's antenna deck without late diode credit, on the whole layout
+# (partitions included), also beside the top's sign-off run
+check antenna_strict python3 scripts/antenna_strict.py "${top}/6_final.gds" concentrator \
+  build/signoff/antenna_strict --threads 4 &
+antenna_run=$!
 wait "${partition_run}" || failed=$((failed + 1))
 check signoff_concentrator signoff_level concentrator "${cores}"
 
@@ -79,6 +85,7 @@ for corner in slow fast; do
   check "insertion_split_${corner}" env CORNER="${corner}" sta -exit scripts/insertion_split.tcl
 done
 wait "${shift_run}" || failed=$((failed + 1))
+wait "${antenna_run}" || failed=$((failed + 1))
 
 echo "signoff_all: $(grep -c ' pass ' "${log}") passed, ${failed} failed in ${SECONDS} s" | tee -a "${log}"
 [ "${failed}" -eq 0 ]
