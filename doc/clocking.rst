@@ -93,17 +93,27 @@ Each level of each clock has a lane of its own in the band, two rows
 (7.56 um) apart: from the partition edge down, the branches into the
 pins, the first H-tree level, the trunk and the taps, ``core_clk`` above
 ``bx_clk``, eight lanes in 60.48 um of the band's 96 um. The buffers are
-fixed on their lane's row before legalization, so that the legalizer
-moves the cells under them, and are freed once legal.
+fixed on their lane's row, in its orientation, before legalization and
+stay fixed through the flow, so that the legalizer moves the cells
+under them. The top lane is the highest row at least 10 um and one row
+below the partitions' edge.
 
 The lanes hold the buffers, not the wires: the router lays each Metal5
 run where the congestion allows. The 34 trunk and H-tree nets (roots,
 trunks, both H-tree levels) therefore keep a spacing rule through
 routing, three times the minimum spacing on Metal5 and twice on Metal4,
-at the default width. Every clock net of the top is routed on Metal4 and
-Metal5 only, so that branches of one level get the same layers. The
-global router may take the rule off a net to clear its congestion, and
-says so (``GRT-0273``).
+at the default width. The global router lays every clock net of the
+top on Metal4 and Metal5, so that branches of one level get the same
+layers. The detailed router reaches the pins from below, and the last
+branch into each partition pin runs mostly on Metal2 (50 to 70 um of
+wire between its buffer, the tap buffer and the pin). The global router
+may take the rule off a net to clear its congestion, and says so
+(``GRT-0273``). ``scripts/check_clock_lanes.py``, run by ``make
+signoff``, holds the routed top to this section: the rule on exactly
+the 34 nets, its spacing to every other net's wires, vias and straps on
+Metal4 and Metal5, no run below Metal4 longer than the band is high
+(96 um), at least 90% of each net over 300 um on Metal4 and Metal5, and
+every lane buffer on its lane.
 
 The tree step estimates clock wires at 0.63 ohm/um and 0.110 fF/um, the
 figures of an uncoupled Metal5 clock net of release 1.1, extracted at
@@ -421,8 +431,8 @@ Variable              Meaning
 
 The spacing rule is stored in the database, so both routers apply it
 unaided. The router has no layer range for a single net, so the trunks
-stay on Metal5 only by the router's own choice, and the layer of every
-trunk net must be checked after global routing.
+stay on Metal5 only by the router's own choice. ``make signoff`` checks
+the rule, layers and lanes after routing (Section 1.2).
 
 5 Runs
 ======
@@ -436,3 +446,10 @@ sign-off reads at the typical corner is 40.8 ps in the partition and
 the functional mode at the slow and fast corners, and flat timing in
 both modes at both corners. The typical corner was not measured over
 both levels.
+
+Top route 17 (commit b3681d6, the lane buffers on their rows and fixed
+through the flow, Top clock lanes checked after routing) gives over all
+levels ``core_clk`` 3.719 ns of insertion and 0.470 ns of skew at slow
+and 1.704 and 0.211 ns at fast, ``bx_clk`` 3.321 and 0.364 ns at slow
+and 1.531 and 0.158 ns at fast, and a top clock-pin slew of 62.6 ps.
+Its ECO added no clock stage.

@@ -211,10 +211,10 @@ R44  Clock review of release 1.2: the spacing rule  medium    The extraction of 
      data but leaves it on the nets without the               register trees) are short. Sign-off times coupling as
      rule, and no crosstalk analysis bounds the               grounded load; no switching-window analysis is run,
      delay change                                             listed as a weakness
-R45  Clock review of release 1.2: a rule that the   medium    Listed as open: no script checks the rule, layer and     Route log of top route 16
-     global router takes off (GRT-0273) and the               lane of the 34 nets after routing. The route log of each
-     lane and layer of each trunk net are reported            build is read for GRT-0273, and the clock report bounds
-     but not checked                                          the effect
+R45  Clock review of release 1.2: a rule that the   medium    scripts/check_clock_lanes.py in make signoff checks the  Top route 17 project checks (first run on
+     global router takes off (GRT-0273) and the               rule, its spacing, the layers and the lanes of the 34    route 16, where every lane buffer stood a
+     lane and layer of each trunk net are reported            nets after routing; the tree step puts the buffers on    row low and three more had moved)
+     but not checked                                          their lanes and keeps them fixed (b3681d6)
 R46  Clock review of release 1.2: the chapter       medium    The ECO's clock stages go in ahead of its hold repair,   Flat timing in shift mode at both corners
      described no ECO stop on shift-mode hold, and            which runs in both modes, and the 1.2 ECO stops on a     and scan shift of make signoff at 061bf57
      nothing repairs hold after the ECO's clock               shift-mode hold miss (Clocking, Section 1.3, now says

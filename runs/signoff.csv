@@ -12,19 +12,19 @@ concentrator,bench_traffic_start_ns,14129
 concentrator,bench_trigger_rate_khz,1113.6
 concentrator,bench_tube_rate_khz,154.6
 concentrator,bench_window_bx,16
-concentrator,cell_area_um2,605213
+concentrator,cell_area_um2,605090
 concentrator,core_area_um2,1.02015e+07
 concentrator,die_area_um2,1.03789e+07
-concentrator,excepted_endpoints,10820
+concentrator,excepted_endpoints,10812
 concentrator,exceptions,16
-concentrator,hold_slack_ns,0.080376
+concentrator,hold_slack_ns,0.076745
 concentrator,max_delays_ns,8.51
 concentrator,period_ns,8.51
-concentrator,power_mw,141.781
-concentrator,setup_slack_ns,0.7279
+concentrator,power_mw,141.806
+concentrator,setup_slack_ns,0.555048
 concentrator,synth_cells,13733
-concentrator,timed_endpoints,32299
-concentrator,wire_length_um,3.14338e+06
+concentrator,timed_endpoints,32295
+concentrator,wire_length_um,3.14375e+06
 superlayer,cell_area_um2,734917
 superlayer,core_area_um2,1.82767e+06
 superlayer,die_area_um2,1.88698e+06
