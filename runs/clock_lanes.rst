@@ -120,3 +120,17 @@ the event builder through the CRC's chain of eight XNOR gates to
 later (10.662 against 10.470 ns), with a repair buffer after the
 launching flop that route 16's path does not have; the capture clock
 differs by 0.02 ns. Flat hold fell by 7 ps at the fast corner.
+
+5 Views and release run
+=======================
+
+``make views`` on the route 17 build ends with ``read_views: PASS``;
+the partition's views equal release 1.2's. The top's release run on
+route 17 (``signoff run signoff/concentrator.toml --release -j 8``)
+gives ``SIGNOFF PASS concentrator: 31 passed`` with ``lock`` applied,
+26 of 30 mutants and 18 of 20 control mutants caught by the top's own
+bench, and 99.0% of lines and 98.1% of branches covered. The partition
+is release 1.2's route 12, whose release run stands. The strict antenna
+check, which the clone's ``make signoff`` did not yet run, was run on
+route 17's GDS on its own and gives the result of release 1.2 (record
+"Antenna ratios without late diode credit").

@@ -64,3 +64,5 @@ partition reorder lanes (placement trials on the 1.1 rebuild's floorplan; lanes 
 "release 1.2 build, run 2 (make signoff at 44137b1, folder started empty at 7483eca)",both,"partition to views and sign-off (SIGNOFF PASS); top stopped at global route: GRT-0116, 9 overflows (Metal3 4, Metal5 5)",partition +0.198 after its ECO,0,partition +0.073 after its ECO,9 (top),-,734917 (partition),release_1_2.rst
 "routes 12 and 16: release 1.2 build, run 3 (make signoff at 061bf57)",both,"GDS and full sign-off: SIGNOFF PASS at both levels (29 and 30 checks, lock applied); 14 of 14 project checks; views read back; release runs SIGNOFF PASS (30 and 31 checks); no clock stage in the top ECO",partition +0.198; top +0.728; flat +0.198,0,partition +0.077; top +0.080; flat +0.043,0,0 (router); 0 (deck),734917 / 605213,release_1_2.rst
 "routes 12 and 16 rebuilt (make signoff at 53474c8, build inputs of 061bf57, empty build folder, one run)",both,"GDS and full sign-off: SIGNOFF PASS at both levels (29 and 30 checks, lock applied); 14 of 14 project checks; views read back; release runs SIGNOFF PASS (30 and 31 checks); netlists, DEF files, GDS digests and views equal to routes 12 and 16",partition +0.198; top +0.728; flat +0.198,0,partition +0.077; top +0.080; flat +0.043,0,0 (router); 0 (deck),734917 / 605213,release_1_2.rst
+"strict antenna deck on release 1.2 (top route 16's GDS with the partitions; partition route 12 alone)",both,"antenna_strict.py: FAIL, five partition nets flagged, one (A_ADDR[2] of the layer 2 buffer SRAM) at 250 over 220; the same on both GDS files",-,-,-,-,-,-,antenna_strict.rst
+"route 17: top from its clock tree at b3681d6 (lane buffers on their rows and fixed), make signoff on a copy of the 1.2 rebuild's folder (partition route 12 reused)",concentrator,"GDS and full sign-off: SIGNOFF PASS (30 checks, lock applied); 17 of 17 project checks (clock_lanes PASS); views read back; release run SIGNOFF PASS (31 checks); antenna_strict run apart: FAIL (partition net at 250)",top +0.555; flat +0.198,0,top +0.077; flat +0.036,0,0 (router); 0 (deck),605090,clock_lanes.rst

@@ -11,47 +11,50 @@ each) under a top `concentrator` (two event SRAMs), 18 SRAMs in all.
 
 <img src="runs/concentrator_routed.png" width="600" alt="Routed concentrator top on the 4:1 die: four partitions in a row above the south strip with the top's logic, the event SRAMs and the clock lanes">
 
-The routed top `concentrator` (6,400 x 1,622 um, 4:1) of top route 16,
+The routed top `concentrator` (6,400 x 1,622 um, 4:1) of top route 17,
 with the four partitions as blocks and the top's wiring in the south
 strip. The routed partition (route 12) is in
 [runs/superlayer_routed.png](runs/superlayer_routed.png).
 
 ## Targets and results
 
-The targets of the specification against the measured results of
-release 1.2 are given below. Every figure comes from partition route 12
-and top route 16, built by `make signoff` at commit 061bf57 in a clone
-where `signoff lock` applies (the third of three runs on one build
-folder, started empty at 7483eca; release record
-[runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.1's figures
-are in the release notes beside them.
+The targets of the specification against the measured results of the
+current flow are given below. The figures come from partition route 12
+(release 1.2) and top route 17, built by `make signoff` at commit
+b3681d6 in a clone where `signoff lock` applies, on a copy of the
+release 1.2 rebuild's folder, so that the partition was reused by its
+stage digests and the top ran again from its clock tree (record
+[runs/clock_lanes.rst](runs/clock_lanes.rst)). Release 1.2 (top route
+16) and 1.1 figures are in the release notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), `lock` applied | partition route 12; top route 16 |
-| Release verdict | SIGNOFF PASS with `--release` | partition PASS (30 checks); top PASS (31 checks), `lock` applied | release runs of routes 12 and 16 |
-| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.198 ns; top +0.728 ns | sign-off of routes 12 and 16 |
-| Hold at the fast corner | >= 0 | partition +0.077 ns; top +0.080 ns | sign-off of routes 12 and 16 |
-| Flat timing across both levels | >= 0 | setup +0.198 ns; hold +0.043 ns, in both modes at both corners | flat timing on routes 12 and 16 |
-| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.465 ns at slow, 0.211 ns at fast; bx_clk 0.391 / 0.150 ns | clock report on routes 12 and 16 |
-| Insertion delay | <= 5.1 ns | 3.680 ns core_clk, 3.390 ns bx_clk at slow | clock report on routes 12 and 16 |
-| Top ECO clock stages | at most 20 (release 1.2 goal) | 0 (0 at partition pins, 0 at early registers); before the ECO skew 0.468 / 0.393 ns (core / bx) at slow | top route 16 ECO log; clock report on its routed database |
-| Clock-pin slew (typical) | 150 ps | partition 40.8 ps; top 61.0 ps | sign-off of routes 12 and 16 |
-| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 12 and 16 |
-| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers, LVS clean; top: router 0, deck 0 markers, LVS clean | sign-off of routes 12 and 16 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.054%; top 0.50% | sign-off of routes 12 and 16 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), `lock` applied | partition route 12; top route 17 |
+| Release verdict | SIGNOFF PASS with `--release` | partition PASS (30 checks); top PASS (31 checks), `lock` applied | release runs of routes 12 and 17 |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.198 ns; top +0.555 ns | sign-off of routes 12 and 17 |
+| Hold at the fast corner | >= 0 | partition +0.077 ns; top +0.077 ns | sign-off of routes 12 and 17 |
+| Flat timing across both levels | >= 0 | setup +0.198 ns; hold +0.036 ns, in both modes at both corners | flat timing on routes 12 and 17 |
+| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.470 ns at slow, 0.211 ns at fast; bx_clk 0.364 / 0.158 ns | clock report on routes 12 and 17 |
+| Insertion delay | <= 5.1 ns | 3.719 ns core_clk, 3.321 ns bx_clk at slow | clock report on routes 12 and 17 |
+| Top ECO clock stages | at most 20 (release 1.2 goal) | 0 (0 at partition pins, 0 at early registers); before the ECO skew 0.473 / 0.367 ns (core / bx) at slow | top route 17 ECO log; clock report on its routed database |
+| Clock-pin slew (typical) | 150 ps | partition 40.8 ps; top 62.6 ps | sign-off of routes 12 and 17 |
+| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 12 and 17 |
+| Antennas without late diode credit | ratio 200, up to 220 stands | FAIL: one SRAM address pin in each partition at 250; four more nets at 202 to 211 stand | `antenna_strict.py` on route 17's GDS |
+| Top clock trunk rule, layers and lanes | clocking chapter, Section 1.2 | 34 of 34 nets keep the rule and its spacing; 40 of 40 buffers on their lanes | `check_clock_lanes.py` on route 17 |
+| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers, LVS clean; top: router 0, deck 0 markers, LVS clean | sign-off of routes 12 and 17 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.054%; top 0.50% | sign-off of routes 12 and 17 |
 | Starting utilization in partitions | 52% | 51.3% at the floorplan, 54.9% placed | floorplan check of the 4:1 global-route run (the partition's floorplan and placement are release 1.1's) |
 | Nets crossing an SRAM row | within the tracks beside the SRAMs, none over an SRAM | 235 and 217 of 658 tracks on the final database; 0 wires over an SRAM | floorplan check of route 12 |
-| Channels between partitions | <= 50 um | 40.20 to 40.62 um | top route 16 (release 1.1's floorplan) |
-| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,400.32 x 1,621.62 um (3.95:1), 10,378,887 um2; partition 1,560 x 1,209.6 um, 1,886,976 um2 | sign-off goals of routes 12 and 16 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | `check_withdrawn.py` in the project checks of routes 12 and 16 |
-| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run (bench of route 16's sign-off) |
+| Channels between partitions | <= 50 um | 40.20 to 40.62 um | top route 17 (release 1.1's floorplan) |
+| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,400.32 x 1,621.62 um (3.95:1), 10,378,887 um2; partition 1,560 x 1,209.6 um, 1,886,976 um2 | sign-off goals of routes 12 and 17 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | `check_withdrawn.py` in the project checks of routes 12 and 17 |
+| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run (bench of route 17's sign-off) |
 | Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld, seeds 1 to 30 at 1.0 and 1.03 MHz | testbench runs `workload` and `track_rate` (RTL unchanged since release 1.1) |
 | Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds, also with a track in every trigger | partition bench runs `dense_burst` and `dense_burst +track` (RTL unchanged) |
-| Power on the workload, typical | (none) | each partition 29.1 mW (partition bench); chip 141.8 mW | sign-off of routes 12 and 16 |
-| Coverage, lines and branches | 90% | partition 98.8% / 98.0% by its own bench; top 99.0% / 98.1% | release runs of routes 12 and 16 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 27 / 30, 16 / 20 by its own bench; top 26 / 30, 18 / 20 | release runs of routes 12 and 16 |
-| Hand-off views | built and read back | every view of both levels, `read_views: PASS`; the partition views that the top was closed with equal the hand-off views | views of release 1.2 |
+| Power on the workload, typical | (none) | each partition 29.1 mW (partition bench); chip 141.8 mW | sign-off of routes 12 and 17 |
+| Coverage, lines and branches | 90% | partition 98.8% / 98.0% by its own bench; top 99.0% / 98.1% | release runs of routes 12 and 17 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 27 / 30, 16 / 20 by its own bench; top 26 / 30, 18 / 20 | release runs of routes 12 and 17 |
+| Hand-off views | built and read back | every view of both levels, `read_views: PASS`; the partition views that the top was closed with equal the hand-off views | `make views` on the route 17 build |
 
 ## Status
 
@@ -71,7 +74,24 @@ after, and how to rebuild each release; the run records are in
 [runs/](runs/README.rst). Release 1.1 (commit 07ebd58) and 1.0 (commit
 9ebfd13) stay rebuildable from their commits.
 
-Open: nothing is in `signoff/pending`. The release build's folder was
+After release 1.2 the top's clock lanes were mended (commit b3681d6):
+the tree step had placed every lane buffer one row below its lane, and
+the repair's legalizer then moved three of them, since the buffers were
+freed after the tree. They now stand on their lanes and stay fixed, and
+`make signoff` checks the trunk rule, layers and lanes after routing
+(`check_clock_lanes.py`) and the antenna ratios without late diode
+credit (`antenna_strict.py`). Top route 17 of that flow passes sign-off
+(30 checks), its release run (31 checks) and 17 of 17 project checks of
+its run; the antenna check,
+run on the same GDS apart from that run, fails (below). The table above
+gives route 17.
+
+Open: `antenna_strict.py` fails on the partition's `A_ADDR[2]` of the
+layer 2 buffer SRAM, at a ratio of 250 against 220 in each partition
+(record [runs/antenna_strict.rst](runs/antenna_strict.rst)); a diode
+beside the pin in the partition ECO's last session is the fix, and was
+not built. Nothing is in `signoff/pending`, whose locked copy takes no
+new row but a `tool:` one. The release build's folder was
 started empty at 7483eca and continued at 44137b1 and 061bf57; the
 landing commit 53474c8 (same build inputs as 061bf57) was then rebuilt
 from an empty folder in one run, and gave the same netlists, DEF files,
@@ -86,18 +106,19 @@ Weaknesses found and not fixed:
   route only and is not built.
 - The top's `bx_clk` registers are aimed at the partition's insertion
   from its tree step (1.534 ns), while the extracted partition reads about
-  1.29 ns, so on route 16 they arrive 0.15 to 0.25 ns after the
-  partitions' means (3.316 against 3.068 to 3.168 ns at slow) and set
-  most of the `bx_clk` skew of 0.391 ns.
+  1.29 ns, so on route 17 they arrive 0.14 to 0.24 ns after the
+  partitions' means (3.265 against 3.025 to 3.130 ns at slow) and set
+  most of the `bx_clk` skew of 0.364 ns.
 - The clock nets' coupling is timed as grounded load. No switching-window
-  analysis bounds the delay change, and no script checks after routing
-  that the 34 trunk and H-tree nets kept their spacing rule, layers and
-  lanes; the global router took the rule off `bx_clk_h1_west_2` on the
-  trial build (review findings R44, R45).
+  analysis bounds the delay change (review finding R44). The lane check
+  leaves out cell pins and obstructions, and the last branches into the
+  partition pins run 50 to 70 um on Metal2 without the rule.
 - The partition-pin pass can leave a pin up to one stage (about 0.13 ns
   at slow) before the latest pin, and after a stage is taken back the
   ECO's timer reads that pin without its extracted wire (9 ps on the
   trial). The clock wire model is a slow-corner figure (R43, R47).
+- Flat hold is +0.036 ns at the fast corner on route 17, against +0.051
+  on release 1.1 and +0.043 on route 16.
 - A track whose candidates exceed the pairing depth of a layer loses
   them, flagged as the interface manual says (13 of 96,000 track
   candidates in `track_rate`, seeds 1 to 30).
@@ -125,7 +146,7 @@ models. Python packages are installed by `.ci/run` (pytest).
 | `make setup` | copies the platform outside the repository and removes the withdrawn cells |
 | `make place-superlayer` | synthesis, floorplan and global placement of the partition |
 | `make model` | runs the Murphi models (outside CI) |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.2 took 2 h 32 min at 8 threads from an empty folder. The top's scan-shift compile takes about 15 GB: two builds side by side on 47 GB lost one such compile to the out-of-memory killer |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.2 took 2 h 32 min at 8 threads from an empty folder. The strict antenna check runs about half an hour beside the top's sign-off run. The top's scan-shift compile takes about 15 GB: two builds side by side on 47 GB lost one such compile to the out-of-memory killer |
 | `make views` | builds the hand-off views of both levels from the final databases into `build/views` and reads every one back |
 | `make cell-list` | regenerates the qualified-cell list `flow/qualified_cells.csv` |
 | `make pin-table` | regenerates the pin table of the integration notes from the final databases |
