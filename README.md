@@ -90,8 +90,9 @@ Open: `antenna_strict.py` fails on the partition's `A_ADDR[2]` of the
 layer 2 buffer SRAM, at a ratio of 250 against 220 in each partition
 (record [runs/antenna_strict.rst](runs/antenna_strict.rst)); a diode
 beside the pin in the partition ECO's last session is the fix, and was
-not built. Nothing is in `signoff/pending`, whose locked copy takes no
-new row but a `tool:` one. The release build's folder was
+not built. Nothing is in `signoff/pending`, which holds open items of the
+sign-off command's checks; the strict antenna check is the project's
+own, so its miss is listed here. The release build's folder was
 started empty at 7483eca and continued at 44137b1 and 061bf57; the
 landing commit 53474c8 (same build inputs as 061bf57) was then rebuilt
 from an empty folder in one run, and gave the same netlists, DEF files,
