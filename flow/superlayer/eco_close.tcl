@@ -173,6 +173,22 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 
+# The router's checker leaves out an SRAM pin's own metal and credits a
+# driver that a higher metal joins, so the pins that the kit's deck flags
+# without that credit (Antenna ratios without late diode credit) get a
+# diode too
+set stream [open $::env(FLOW_ROOT)/flow/superlayer/antenna_pins.txt]
+foreach pin_name [split [string trim [read $stream]] "\n"] {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if { $inst == "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] == "NULL" } {
+    error "eco: listed antenna pin $pin_name not found"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  dict set violated $pin_name [[$iterm getNet] getName]
+}
+close $stream
+
 set diode_master ""
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

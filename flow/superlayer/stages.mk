@@ -87,7 +87,8 @@ SL_CLOSE_TCL  := $(SL_DIR)/eco_close.tcl
 SL_ECO_EXTRA  := $(FLOW_ROOT)/flow/common/eco_bar.tcl
 
 $(call stamp,superlayer,eco_finish): $(call inputs,superlayer,eco_finish,$(call stamp,superlayer,eco) \
-  $(SL_DIR)/eco_extract.tcl $(SL_CLOSE_TCL) $(SL_DIR)/eco_reroute.txt $(SL_DIR)/eco_views.tcl \
+  $(SL_DIR)/eco_extract.tcl $(SL_CLOSE_TCL) $(SL_DIR)/eco_reroute.txt $(SL_DIR)/antenna_pins.txt \
+  $(SL_DIR)/eco_views.tcl \
   $(FLOW_ROOT)/flow/common/eco_common.tcl $(SL_DIR)/route_layers.tcl $(SL_ECO_EXTRA) \
   $(FLOW_ROOT)/constraints/superlayer/flow.sdc)
 	rm -f $(SL_RESULTS)/5_4_eco.odb $(SL_OBJECTS)/eco_rerouted_slow.spef $(SL_OBJECTS)/eco_rerouted_fast.spef
