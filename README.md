@@ -11,47 +11,49 @@ each) under a top `concentrator` (two event SRAMs), 18 SRAMs in all.
 
 <img src="runs/concentrator_routed.png" width="600" alt="Routed concentrator top on the 4:1 die: four partitions in a row above the south strip with the top's logic, the event SRAMs and the clock lanes">
 
-The routed top `concentrator` (6,400 x 1,622 um, 4:1) of top route 17,
+The routed top `concentrator` (6,400 x 1,622 um, 4:1) of top route 18,
 with the four partitions as blocks and the top's wiring in the south
-strip. The routed partition (route 12) is in
+strip. The routed partition (route 13) is in
 [runs/superlayer_routed.png](runs/superlayer_routed.png).
 
 ## Targets and results
 
 The targets of the specification against the measured results of the
-current flow are given below. The figures come from partition route 12
-(release 1.2) and top route 17, built by `make signoff` at commit
-b3681d6 in a clone where `signoff lock` applies, on a copy of the
-release 1.2 rebuild's folder, so that the partition was reused by its
-stage digests and the top ran again from its clock tree (record
-[runs/clock_lanes.rst](runs/clock_lanes.rst)). Release 1.2 (top route
-16) and 1.1 figures are in the release notes.
+current flow are given below. The figures come from partition route 13
+and top route 18, built by `make signoff` at commit caf1039 in a clone
+where `signoff lock` applies, in a folder that the partition's route 13
+trial had started empty; the partition was built again from its ECO's
+last session and the top from its synthesis (record
+[runs/antenna_strict.rst](runs/antenna_strict.rst), Section 5). The
+release verdict, coverage and mutant rows are from the release runs of
+routes 12 and 17. Release 1.2 (top route 16) and 1.1 figures are in the
+release notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), `lock` applied | partition route 12; top route 17 |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), `lock` applied | partition route 13; top route 18 |
 | Release verdict | SIGNOFF PASS with `--release` | partition PASS (30 checks); top PASS (31 checks), `lock` applied | release runs of routes 12 and 17 |
-| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.198 ns; top +0.555 ns | sign-off of routes 12 and 17 |
-| Hold at the fast corner | >= 0 | partition +0.077 ns; top +0.077 ns | sign-off of routes 12 and 17 |
-| Flat timing across both levels | >= 0 | setup +0.198 ns; hold +0.036 ns, in both modes at both corners | flat timing on routes 12 and 17 |
-| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.470 ns at slow, 0.211 ns at fast; bx_clk 0.364 / 0.158 ns | clock report on routes 12 and 17 |
-| Insertion delay | <= 5.1 ns | 3.719 ns core_clk, 3.321 ns bx_clk at slow | clock report on routes 12 and 17 |
-| Top ECO clock stages | at most 20 (release 1.2 goal) | 0 (0 at partition pins, 0 at early registers); before the ECO skew 0.473 / 0.367 ns (core / bx) at slow | top route 17 ECO log; clock report on its routed database |
-| Clock-pin slew (typical) | 150 ps | partition 40.8 ps; top 62.6 ps | sign-off of routes 12 and 17 |
-| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 12 and 17 |
-| Antennas without late diode credit | ratio 200, up to 220 stands | FAIL: one SRAM address pin in each partition at 250; four more nets at 202 to 211 stand | `antenna_strict.py` on route 17's GDS |
-| Top clock trunk rule, layers and lanes | clocking chapter, Section 1.2 | 34 of 34 nets keep the rule and its spacing; 40 of 40 buffers on their lanes | `check_clock_lanes.py` on route 17 |
-| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers, LVS clean; top: router 0, deck 0 markers, LVS clean | sign-off of routes 12 and 17 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.054%; top 0.50% | sign-off of routes 12 and 17 |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.195 ns; top +0.490 ns | sign-off of routes 13 and 18 |
+| Hold at the fast corner | >= 0 | partition +0.077 ns; top +0.081 ns | sign-off of routes 13 and 18 |
+| Flat timing across both levels | >= 0 | setup +0.195 ns; hold +0.077 ns, in both modes at both corners | flat timing on routes 13 and 18 |
+| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.485 ns at slow, 0.201 ns at fast; bx_clk 0.427 / 0.171 ns | clock report on routes 13 and 18 |
+| Insertion delay | <= 5.1 ns | 3.751 ns core_clk, 3.381 ns bx_clk at slow | clock report on routes 13 and 18 |
+| Top ECO clock stages | at most 20 (release 1.2 goal) | 0 (0 at partition pins, 0 at early registers); before the ECO skew 0.489 / 0.429 ns (core / bx) at slow | top route 18 ECO log; clock report on its routed database |
+| Clock-pin slew (typical) | 150 ps | partition 40.8 ps; top 57.6 ps | sign-off of routes 13 and 18 |
+| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 13 and 18 |
+| Antennas without late diode credit | ratio 200, up to 220 stands | FAIL: `B_ADDR[1]` of the top's first event SRAM at 240.9; the partitions pass (the four nets at 202 to 211 stand) | `antenna_strict.py` in `make signoff` of route 18 |
+| Top clock trunk rule, layers and lanes | clocking chapter, Section 1.2 | 34 of 34 nets keep the rule and its spacing; 40 of 40 buffers on their lanes | `check_clock_lanes.py` on route 18 |
+| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers, LVS clean; top: router 0, deck 0 markers, LVS clean | sign-off of routes 13 and 18 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.054%; top 0.51% | sign-off of routes 13 and 18 |
 | Starting utilization in partitions | 52% | 51.3% at the floorplan, 54.9% placed | floorplan check of the 4:1 global-route run (the partition's floorplan and placement are release 1.1's) |
-| Nets crossing an SRAM row | within the tracks beside the SRAMs, none over an SRAM | 235 and 217 of 658 tracks on the final database; 0 wires over an SRAM | floorplan check of route 12 |
-| Channels between partitions | <= 50 um | 40.20 to 40.62 um | top route 17 (release 1.1's floorplan) |
-| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,400.32 x 1,621.62 um (3.95:1), 10,378,887 um2; partition 1,560 x 1,209.6 um, 1,886,976 um2 | sign-off goals of routes 12 and 17 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | `check_withdrawn.py` in the project checks of routes 12 and 17 |
-| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run (bench of route 17's sign-off) |
+| Nets crossing an SRAM row | within the tracks beside the SRAMs, none over an SRAM | 235 and 217 of 658 tracks on the final database; 0 wires over an SRAM | floorplan check of route 13 |
+| Channels between partitions | <= 50 um | 40.20 to 40.62 um | top route 18 (release 1.1's floorplan) |
+| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,400.32 x 1,621.62 um (3.95:1), 10,378,887 um2; partition 1,560 x 1,209.6 um, 1,886,976 um2 | sign-off goals of routes 13 and 18 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | `check_withdrawn.py` in the project checks of routes 13 and 18 |
+| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run (bench of route 18's sign-off) |
 | Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld, seeds 1 to 30 at 1.0 and 1.03 MHz | testbench runs `workload` and `track_rate` (RTL unchanged since release 1.1) |
 | Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds, also with a track in every trigger | partition bench runs `dense_burst` and `dense_burst +track` (RTL unchanged) |
-| Power on the workload, typical | (none) | each partition 29.1 mW (partition bench); chip 141.8 mW | sign-off of routes 12 and 17 |
+| Power on the workload, typical | (none) | each partition 29.1 mW (partition bench); chip 142.7 mW | sign-off of routes 13 and 18 |
 | Coverage, lines and branches | 90% | partition 98.8% / 98.0% by its own bench; top 99.0% / 98.1% | release runs of routes 12 and 17 |
 | Mutants caught | 26 of 30, 14 of 20 control | partition 27 / 30, 16 / 20 by its own bench; top 26 / 30, 18 / 20 | release runs of routes 12 and 17 |
 | Hand-off views | built and read back | every view of both levels, `read_views: PASS`; the partition views that the top was closed with equal the hand-off views | `make views` on the route 17 build |
@@ -82,17 +84,28 @@ freed after the tree. They now stand on their lanes and stay fixed, and
 (`check_clock_lanes.py`) and the antenna ratios without late diode
 credit (`antenna_strict.py`). Top route 17 of that flow passes sign-off
 (30 checks), its release run (31 checks) and 17 of 17 project checks of
-its run; the antenna check,
-run on the same GDS apart from that run, fails (below). The table above
-gives route 17.
+its run. The antenna check, run on its GDS apart from that run, failed
+on one SRAM address pin in each partition, `A_ADDR[6]` of the layer 2
+buffer SRAM, at a ratio of 250 against the 220 that may stand. The
+partition ECO now puts a diode beside that pin (commit caf1039), and
+partition route 13 and top route 18, from one `make signoff`, pass
+sign-off at both levels (29 and 30 checks, `lock` applied). The strict
+check now passes in the partitions, but the rebuilt top brought a gate
+of its own over the bar: `B_ADDR[1]` of the first event SRAM, at 240.9,
+on a net with a long Metal3 run (record
+[runs/antenna_strict.rst](runs/antenna_strict.rst), Section 5). So
+`make signoff` ends with `signoff_all: 17 passed, 1 failed`, the one
+being `antenna_strict`; scan shift through every chain of both levels,
+flat timing, the clock report and the lane check pass. `make
+views` and the release runs were not repeated on routes 13 and 18. The
+table above gives routes 13 and 18.
 
-Open: `antenna_strict.py` fails on the partition's `A_ADDR[2]` of the
-layer 2 buffer SRAM, at a ratio of 250 against 220 in each partition
-(record [runs/antenna_strict.rst](runs/antenna_strict.rst)); a diode
-beside the pin in the partition ECO's last session is the fix, and was
-not built. Nothing is in `signoff/pending`, which holds open items of the
-sign-off command's checks; the strict antenna check is the project's
-own, so its miss is listed here. The release build's folder was
+Open: `antenna_strict.py` fails on `B_ADDR[1]` of the top's first event
+SRAM; a diode beside that pin in the top ECO is the fix, and was not
+built.
+
+Nothing is in `signoff/pending`, which holds open items of the sign-off
+command's checks. The release build's folder was
 started empty at 7483eca and continued at 44137b1 and 061bf57; the
 landing commit 53474c8 (same build inputs as 061bf57) was then rebuilt
 from an empty folder in one run, and gave the same netlists, DEF files,
@@ -106,10 +119,13 @@ Weaknesses found and not fixed:
   their SRAM row"). A placement that keeps them whole reached global
   route only and is not built.
 - The top's `bx_clk` registers are aimed at the partition's insertion
-  from its tree step (1.534 ns), while the extracted partition reads about
-  1.29 ns, so on route 17 they arrive 0.14 to 0.24 ns after the
-  partitions' means (3.265 against 3.025 to 3.130 ns at slow) and set
-  most of the `bx_clk` skew of 0.364 ns.
+  from its tree step (1.534 ns), while the routed partition reads
+  1.364 ns by the same method, so before route 18's ECO they arrive
+  0.21 to 0.30 ns after the partitions' means (3.325 against 3.028 to
+  3.118 ns at slow) and set most of the `bx_clk` skew (0.429 ns there).
+  Aiming at the extracted figure (branch `bx-aim`, not merged) needs 58
+  delay buffers fewer; its trial was not routed (record
+  [runs/bx_aim_trial.rst](runs/bx_aim_trial.rst)).
 - The clock nets' coupling is timed as grounded load. No switching-window
   analysis bounds the delay change (review finding R44). The lane check
   leaves out cell pins and obstructions, and the last branches into the
@@ -118,8 +134,9 @@ Weaknesses found and not fixed:
   at slow) before the latest pin, and after a stage is taken back the
   ECO's timer reads that pin without its extracted wire (9 ps on the
   trial). The clock wire model is a slow-corner figure (R43, R47).
-- Flat hold is +0.036 ns at the fast corner on route 17, against +0.051
-  on release 1.1 and +0.043 on route 16.
+- Flat hold is +0.077 ns at the fast corner on route 18, against +0.036
+  on route 17, +0.043 on route 16 and +0.051 on release 1.1: no flow
+  setting holds that margin, and it moves with each build.
 - A track whose candidates exceed the pairing depth of a layer loses
   them, flagged as the interface manual says (13 of 96,000 track
   candidates in `track_rate`, seeds 1 to 30).
