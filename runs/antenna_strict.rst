@@ -90,7 +90,7 @@ from an empty folder in a clone where ``signoff lock`` applies
 the same ratio of 250.0, and the netlist extraction of that GDS then
 showed the flagged gate on ``net13910`` (``A_ADDR[6]``), while the
 diode's net reached two other gate shapes. The build was stopped in the
-top's tree step, and the list was corrected (commit caf1039). The
+top's global route (after its tree step), and the list was corrected (commit caf1039). The
 partition was built again from its ECO's last session in the same
 folder, since only that session reads the list (partition route 13).
 

@@ -66,6 +66,6 @@ partition reorder lanes (placement trials on the 1.1 rebuild's floorplan; lanes 
 "routes 12 and 16 rebuilt (make signoff at 53474c8, build inputs of 061bf57, empty build folder, one run)",both,"GDS and full sign-off: SIGNOFF PASS at both levels (29 and 30 checks, lock applied); 14 of 14 project checks; views read back; release runs SIGNOFF PASS (30 and 31 checks); netlists, DEF files, GDS digests and views equal to routes 12 and 16",partition +0.198; top +0.728; flat +0.198,0,partition +0.077; top +0.080; flat +0.043,0,0 (router); 0 (deck),734917 / 605213,release_1_2.rst
 "strict antenna deck on release 1.2 (top route 16's GDS with the partitions; partition route 12 alone)",both,"antenna_strict.py: FAIL, five partition nets flagged, one (A_ADDR[6] of the layer 2 buffer SRAM, first named A_ADDR[2] by the nearest pin) at 250 over 220; the same on both GDS files",-,-,-,-,-,-,antenna_strict.rst
 "route 17: top from its clock tree at b3681d6 (lane buffers on their rows and fixed), make signoff on a copy of the 1.2 rebuild's folder (partition route 12 reused)",concentrator,"GDS and full sign-off: SIGNOFF PASS (30 checks, lock applied); 17 of 17 project checks (clock_lanes PASS); views read back; release run SIGNOFF PASS (31 checks); antenna_strict run apart: FAIL (partition net at 250)",top +0.555; flat +0.198,0,top +0.077; flat +0.036,0,0 (router); 0 (deck),605090,clock_lanes.rst
-"route 13 trial: partition ECO diode on A_ADDR[2] (c567523), make signoff from an empty folder, stopped in the top's tree step",superlayer,"ECO, final stage and views; antenna_strict.py on the partition GDS: FAIL, the same gate at 250 (the flagged gate is on A_ADDR[6]'s net, the diode on A_ADDR[2]'s)",+0.196 after the ECO,0,+0.073 after the ECO,-,-,-,antenna_strict.rst
+"route 13 trial: partition ECO diode on A_ADDR[2] (c567523), make signoff from an empty folder, stopped in the top's global route",superlayer,"ECO, final stage and views; antenna_strict.py on the partition GDS: FAIL, the same gate at 250 (the flagged gate is on A_ADDR[6]'s net, the diode on A_ADDR[2]'s)",+0.196 after the ECO,0,+0.073 after the ECO,-,-,-,antenna_strict.rst
 "routes 13 and 18: make signoff at caf1039 (ECO diode on A_ADDR[6] of the layer 2 buffer SRAM), partition from its ECO's last session, top from synthesis, in the trial's folder",both,"GDS and full sign-off: SIGNOFF PASS at both levels (29 and 30 checks, lock applied); antenna_strict.py: partitions pass, FAIL on B_ADDR[1] of the top's first event SRAM at 240.9; the other project checks pass (signoff_all: 17 passed, 1 failed in 11,777 s from the partition ECO restart)",partition +0.195; top +0.490; flat +0.195,0,partition +0.077; top +0.081; flat +0.077,0,0 (router); 0 (deck),734923 / 604948,antenna_strict.rst
 "bx aim trial (branch bx-aim, b546a7a): top from synthesis on a copy of route 13's partition folder, registers aimed at the extracted partition insertion",concentrator,"tree step and global route; stopped by hand in detailed route (second optimization iteration)",+0.07 after the tree repair,-,+0.07 after the tree repair,-,-,-,bx_aim_trial.rst
