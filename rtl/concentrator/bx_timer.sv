@@ -160,7 +160,7 @@ module bx_timer
                       reserved};
 
   // The core side pops every entry at once, so this FIFO only fills in reset.
-  async_fifo #(.WIDTH(ENTRY_BITS)) u_time_fifo (
+  async_fifo #(.WIDTH(ENTRY_BITS), .READ_SYNC_STAGES(3)) u_time_fifo (
     .write_clk   (bx_clk),
     .write_rst_n (fifo_bx_rst_n),
     .write_valid (1'b1),

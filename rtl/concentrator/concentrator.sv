@@ -80,6 +80,8 @@ module concentrator (
   logic              both_rst_n;
   logic              fifo_core_rst_n;
   logic              fifo_bx_rst_n;
+  logic              fifo_read_live;
+  logic              fifo_read_rst_n;
 
   logic              dl_trigger;
   logic              dl_bcr;
@@ -192,6 +194,19 @@ module concentrator (
     .rst_out_n (fifo_bx_rst_n)
   );
 
+  // FIFO read sides enter reset on a core_clk edge
+  // The core logic that takes their words runs on core_reset_n, so it must
+  // never sample them while they clear. Their write pointers cross in three
+  // stages, so a pointer cleared by the bx side reaches them no earlier.
+  synchronizer #(.WIDTH(1)) u_fifo_read_sync (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .async_in (fifo_core_rst_n),
+    .sync_out (fifo_read_live)
+  );
+
+  assign fifo_read_rst_n = test_mode ? both_rst_n : fifo_read_live;
+
   // ==========================================================================
   // Downlink and time stream
   // ==========================================================================
@@ -201,7 +216,7 @@ module concentrator (
     .bx_rst_n        (bx_reset_n),
     .core_clk        (core_clk),
     .fifo_bx_rst_n   (fifo_bx_rst_n),
-    .fifo_core_rst_n (fifo_core_rst_n),
+    .fifo_core_rst_n (fifo_read_rst_n),
     .scan_en         (scan_en),
     .dl_frame        (dl_frame),
     .trigger         (dl_trigger),
@@ -222,7 +237,7 @@ module concentrator (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
     .fifo_bx_rst_n   (fifo_bx_rst_n),
-    .fifo_core_rst_n (fifo_core_rst_n),
+    .fifo_core_rst_n (fifo_read_rst_n),
     .scan_en         (scan_en),
     .latency         (latency),
     .orbit           (orbit),

@@ -102,7 +102,7 @@ module dl_decoder
   // Request crossing
   // A request that finds the FIFO full is dropped. Eight requests fit, and
   // the core side takes one every few cycles, so this needs a stalled master.
-  async_fifo #(.WIDTH(28)) u_request_fifo (
+  async_fifo #(.WIDTH(28), .READ_SYNC_STAGES(3)) u_request_fifo (
     .write_clk   (bx_clk),
     .write_rst_n (fifo_bx_rst_n),
     .write_valid (push),

@@ -118,12 +118,12 @@ module hit_input
   logic [31:0] fifo_read_data;
   logic        pop;
 
-  // Words become visible on the core side eight cycles later than with a
-  // plain two-stage crossing. The time entry of the hit's own crossing
-  // takes 7 or 8 cycles to be applied, so it is always in place before the
+  // Words become visible on the core side eight cycles later than with the
+  // top's three-stage crossing. The time entry of the hit's own crossing
+  // takes 8 or 9 cycles to be applied, so it is always in place before the
   // hit is measured, and a hit just after a BCR is never measured in the
   // numbering before it.
-  async_fifo #(.WIDTH(32), .READ_SYNC_STAGES(10)) u_fifo (
+  async_fifo #(.WIDTH(32), .READ_SYNC_STAGES(11)) u_fifo (
     .write_clk   (bx_clk),
     .write_rst_n (bx_rst_n),
     .write_valid (fifo_write_valid),

@@ -44,6 +44,7 @@ module mean_timer
 
   logic               test_valid;
   logic [12:0]        base;
+  logic [6:0]         test_width;
   logic [4:0]         tube_a;
   logic [4:0]         tube_neighbour;
   logic [9:0]         time_a;
@@ -142,7 +143,9 @@ module mean_timer
   // Triplet test
   // ==========================================================================
 
-  // The sum is offset by the tolerance so one range test remains
+  // The sum is offset by the tolerance so one range test remains. The
+  // width travels with the offset sum, so a tolerance write between the
+  // pair and test stages cannot judge one triplet with two values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset       <= '0;
@@ -166,7 +169,7 @@ module mean_timer
                                && tube_fits
                                && !sum[13]
                                && (sum[12:7] == 6'd0)
-                               && (sum[6:0] <= window_width);
+                               && (sum[6:0] <= test_width);
   end
 
   // ==========================================================================
@@ -265,6 +268,7 @@ module mean_timer
       pair_c         <= '0;
       test_valid     <= 1'b0;
       base           <= '0;
+      test_width     <= '0;
       tube_a         <= '0;
       tube_neighbour <= '0;
       time_a         <= '0;
@@ -287,6 +291,7 @@ module mean_timer
       if (!test_hold) begin
         test_valid     <= pair_valid;
         base           <= {3'd0, time_of_a[pair_a]} + {3'd0, time_of_c[pair_c]} + offset;
+        test_width     <= window_width;
         tube_a         <= tube_of_a[pair_a];
         tube_neighbour <= set ? (tube_of_a[pair_a] + 5'd1) : (tube_of_a[pair_a] - 5'd1);
         time_a         <= time_of_a[pair_a];

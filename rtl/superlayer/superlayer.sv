@@ -66,6 +66,7 @@ module superlayer
   logic crossing_bx_reset_n;
   logic crossing_live;
   logic flush;
+  logic lane_reset_n;
 
   reset_synchronizer u_core_reset (
     .clk       (core_clk),
@@ -90,7 +91,7 @@ module superlayer
 
   // Crossing reset seen as data
   // Its assertion is asynchronous, so it is synchronized before the core
-  // domain uses it to flush the reorder stages, matchers and windows.
+  // domain uses it to flush the matchers and windows.
   synchronizer #(.WIDTH(1)) u_flush_sync (
     .clk      (core_clk),
     .rst_n    (core_reset_n),
@@ -99,6 +100,12 @@ module superlayer
   );
 
   assign flush = !crossing_live;
+
+  // Core side of the crossing path
+  // The time base, the reorder stages and the FIFO read sides enter reset
+  // on the core_clk edge that raises the flush, so the matchers, buffers
+  // and windows on core_reset_n never sample them while they clear.
+  assign lane_reset_n = test_mode ? (core_rst_n && bx_rst_n) : crossing_live;
 
   // ==========================================================================
   // Configuration
@@ -196,8 +203,8 @@ module superlayer
   assign prev_ahead_less_orbit = prev_ahead - {1'b0, orbit};
   assign prev_ahead_plus_orbit = prev_ahead + {1'b0, orbit};
 
-  always_ff @(posedge core_clk or negedge crossing_core_reset_n) begin
-    if (!crossing_core_reset_n) begin
+  always_ff @(posedge core_clk or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
       time_live               <= 1'b0;
       held_t                  <= '0;
       held_bx_ahead           <= '0;
@@ -231,8 +238,8 @@ module superlayer
   // cycle before. The reorder stages release against the entry of two
   // cycles before, so a hit still in a lane pipeline is never behind
   // released_to.
-  always_ff @(posedge core_clk or negedge crossing_core_reset_n) begin
-    if (!crossing_core_reset_n) begin
+  always_ff @(posedge core_clk or negedge lane_reset_n) begin
+    if (!lane_reset_n) begin
       measured_t <= '0;
     end else begin
       measured_t <= held_t;
@@ -259,6 +266,7 @@ module superlayer
   logic [LAYER_COUNT-1:0][ADDR_BITS-1:0]           head_first;
   logic [LAYER_COUNT-1:0][ADDR_BITS-1:0]           head_last;
   logic                                            head_free;
+  logic [LAYER_COUNT-1:0][11:0]                    release_t;
 
   window_table u_window_table (
     .clk             (core_clk),
@@ -275,6 +283,9 @@ module superlayer
     .window_match    (window_match),
     .window_complete (window_complete),
     .lag_discard     (lag_event),
+    .drop            (overflow_event),
+    .drop_t          (release_t),
+    .time_trig_t     (held_trig_t),
     .read_pointer    (read_pointer),
     .discard_pointer (discard_pointer),
     .head_ready      (head_ready),
@@ -332,8 +343,8 @@ module superlayer
     // The copy feeds the lane's clock-gate enables, so each lane keeps its
     // own register next to its reorder stage rather than one shared net.
     (* keep *)
-    always_ff @(posedge core_clk or negedge crossing_core_reset_n) begin
-      if (!crossing_core_reset_n) begin
+    always_ff @(posedge core_clk or negedge lane_reset_n) begin
+      if (!lane_reset_n) begin
         reference_t <= '0;
       end else begin
         reference_t <= measured_t;
@@ -344,7 +355,7 @@ module superlayer
       .bx_clk                  (bx_clk),
       .bx_rst_n                (crossing_bx_reset_n),
       .core_clk                (core_clk),
-      .core_rst_n              (crossing_core_reset_n),
+      .core_rst_n              (lane_reset_n),
       .scan_en                 (scan_en),
       .tdc_data                (tdc_data[layer]),
       .tdc_valid               (tdc_valid[layer]),
@@ -364,7 +375,7 @@ module superlayer
 
     hit_reorder u_reorder (
       .clk            (core_clk),
-      .rst_n          (crossing_core_reset_n),
+      .rst_n          (lane_reset_n),
       .scan_en        (scan_en),
       .hit_valid      (hit_valid),
       .hit_word       (hit_word),
@@ -374,6 +385,8 @@ module superlayer
       .release_word   (release_word),
       .released_to    (released_to)
     );
+
+    assign release_t[layer] = release_word[26:15];
 
     hit_buffer u_buffer (
       .clk               (core_clk),

@@ -50,7 +50,7 @@ module window_matcher
   assign lag_distance = time_trig_t - hit_time;
   assign due          = !lag_distance[11];
   assign lagging      = (lag_distance >= 12'(conc_pkg::LAG_LIMIT));
-  assign advance      = word_ok && due;
+  assign advance      = word_ok && due && !flush;
   assign lag_discard  = advance && lagging;
   assign empty        = (read_pointer == write_pointer);
 

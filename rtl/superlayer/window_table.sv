@@ -19,6 +19,9 @@ module window_table
   input  logic [LAYER_COUNT-1:0][conc_pkg::OPEN_MAX-1:0]       window_match,
   input  logic [LAYER_COUNT-1:0][conc_pkg::OPEN_MAX-1:0]       window_complete,
   input  logic [LAYER_COUNT-1:0]                               lag_discard,
+  input  logic [LAYER_COUNT-1:0]                               drop,
+  input  logic [LAYER_COUNT-1:0][11:0]                         drop_t,
+  input  logic [11:0]                                          time_trig_t,
   input  logic [LAYER_COUNT-1:0][ADDR_BITS-1:0]                read_pointer,
   output logic [LAYER_COUNT-1:0][ADDR_BITS-1:0]                discard_pointer,
   output logic                                                 head_ready,
@@ -73,8 +76,30 @@ module window_table
   assign install_open = install && !flush && (open_count < (WINDOW_BITS+1)'(WINDOWS));
   assign open_tail    = open_head + open_count[WINDOW_BITS-1:0];
 
+  // Completion held per window and layer
+  // A layer shows completion only while its matcher holds the word after
+  // the window, and readout reads on port B replace that word. Once seen,
+  // completion stays until the window closes, since hits arrive in order.
+  logic [LAYER_COUNT-1:0][WINDOWS-1:0] complete_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_held <= '0;
+    end else begin
+      for (int layer = 0; layer < LAYER_COUNT; layer++) begin
+        for (int window = 0; window < WINDOWS; window++) begin
+          if (flush || !window_open[window]) begin
+            complete_held[layer][window] <= 1'b0;
+          end else if (window_complete[layer][window]) begin
+            complete_held[layer][window] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar layer = 0; layer < LAYER_COUNT; layer++) begin : g_complete
-    assign head_complete[layer] = window_complete[layer][open_head];
+    assign head_complete[layer] = window_complete[layer][open_head] || complete_held[layer][open_head];
   end
 
   assign close      = !flush && window_open[open_head] && (&head_complete);
@@ -134,6 +159,57 @@ module window_table
   end
 
   // ==========================================================================
+  // Hits dropped on a full buffer
+  // ==========================================================================
+
+  // Each layer keeps the span from its earliest to its latest dropped hit,
+  // trimmed to the oldest window that can still close. A window that
+  // overlaps the span when it closes is cut.
+  logic [11:0]            oldest_start;
+  logic [LAYER_COUNT-1:0] drop_in_head;
+
+  assign oldest_start = window_open[open_head] ? window_start[open_head] : time_trig_t;
+
+  for (genvar layer = 0; layer < LAYER_COUNT; layer++) begin : g_drop
+    logic        span_valid;
+    logic [11:0] span_first;
+    logic [11:0] span_last;
+    logic        span_old;
+    logic        first_old;
+
+    assign span_old  = time_before(span_last, oldest_start);
+    assign first_old = time_before(span_first, oldest_start);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        span_valid <= 1'b0;
+        span_first <= '0;
+        span_last  <= '0;
+      end else if (flush) begin
+        span_valid <= 1'b0;
+      end else if (drop[layer]) begin
+        span_valid <= 1'b1;
+        span_last  <= drop_t[layer];
+        if (!span_valid || span_old) begin
+          span_first <= drop_t[layer];
+        end else if (first_old) begin
+          span_first <= oldest_start;
+        end
+      end else if (span_valid) begin
+        if (span_old) begin
+          span_valid <= 1'b0;
+        end else if (first_old) begin
+          span_first <= oldest_start;
+        end
+      end
+    end
+
+    assign drop_in_head[layer] = span_valid
+                              && !time_before(window_end[open_head], span_first)
+                              && !time_before(span_last, window_start[open_head]);
+  end
+
+  // ==========================================================================
   // Slot state
   // ==========================================================================
 
@@ -167,6 +243,9 @@ module window_table
             slot_closed[slot] <= 1'b1;
           end
           if ((|lag_discard) && slot_used[slot] && !slot_closed[slot]) begin
+            slot_cut[slot] <= 1'b1;
+          end
+          if (close && (close_slot == SLOT_BITS'(slot)) && (|drop_in_head)) begin
             slot_cut[slot] <= 1'b1;
           end
         end
