@@ -59,12 +59,13 @@ load_ff   = 10
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# Synthesis merges the top bits of the binary and Gray counts, which are
-# equal, so a write_bin or read_bin flop can feed the pointer synchronizer
+# Bit 3 of a 4-bit Gray count equals bit 3 of the binary count, so
+# synthesis can merge the two flops, and read_bin[3] or write_bin[3] then
+# feeds the pointer synchronizer. No other binary bit is a Gray bit.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_layer[*].u_input.u_fifo.read_bin", "g_layer[*].u_input.u_fifo.read_gray", "g_layer[*].u_input.u_fifo.write_bin", "g_layer[*].u_input.u_fifo.write_gray"]
-reason = "Gray pointers of the hit FIFOs, two stages into bx_clk and ten into core_clk"
+from   = ["g_layer[*].u_input.u_fifo.read_bin[3]", "g_layer[*].u_input.u_fifo.read_gray", "g_layer[*].u_input.u_fifo.write_bin[3]", "g_layer[*].u_input.u_fifo.write_gray"]
+reason = "Gray pointers of the hit FIFOs, two stages into bx_clk and eleven into core_clk"
 
 [[crossing]]
 scheme = "qualified"
