@@ -311,6 +311,73 @@ while { [check_antennas] > 0 && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) }
   incr rounds
 }
 puts "eco: $rounds antenna repair rounds"
+
+# The router's checker leaves out an SRAM pin's own metal and credits a
+# driver that a higher metal joins, so the pins that the kit's deck flags
+# without that credit (Antenna ratios without late diode credit) get a
+# diode legalized from the pin's own position
+set stream [open $::env(FLOW_ROOT)/flow/concentrator/antenna_pins.txt]
+set listed_pins [split [string trim [read $stream]] "\n"]
+close $stream
+
+set diode_master ""
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master getType] == "CORE_ANTENNACELL" && $diode_master == "" } {
+      set diode_master $master
+    }
+  }
+}
+
+if { [llength $listed_pins] > 0 } {
+  if { $diode_master == "" } {
+    error "eco: no antenna cell in the libraries"
+  }
+  remove_fillers
+  set before [cell_masters]
+  global_route -start_incremental
+
+  set touched [dict create]
+  set count 0
+  foreach pin_name $listed_pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if { $inst == "NULL" } {
+      error "eco: listed antenna pin $pin_name not found"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if { $iterm == "NULL" } {
+      error "eco: listed antenna pin $pin_name not found"
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master eco_pin_diode_$count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    foreach diode_pin [$diode getITerms] {
+      if { [$diode_pin isInputSignal] } {
+        $diode_pin connect $net
+      }
+    }
+    puts "eco: diode eco_pin_diode_$count for $pin_name on [$net getName]"
+    dict set touched [$net getName] $net
+    incr count
+  }
+
+  foreach inst [legalize_changed $before] {
+    puts "eco: [$inst getName] placed at [$inst getLocation]"
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 check_placement -verbose
 

@@ -81,8 +81,8 @@ $(call stamp,concentrator,route): $(call inputs,concentrator,route,$(call stamp,
 # 5_route.odb for the final stage.
 TOP_OBJECTS := $(FLOW_BUILD)/concentrator/objects/ihp-sg13g2/concentrator/base
 $(call stamp,concentrator,eco): $(call inputs,concentrator,eco,$(call stamp,concentrator,route) \
-  $(TOP_DIR)/eco_extract.tcl $(TOP_ECO_TCL) $(TOP_DIR)/eco_views.tcl $(FLOW_ROOT)/flow/common/eco_common.tcl \
-  $(TOP_BALANCE) $(TOP_ECO_EXTRA) \
+  $(TOP_DIR)/eco_extract.tcl $(TOP_ECO_TCL) $(TOP_DIR)/antenna_pins.txt $(TOP_DIR)/eco_views.tcl \
+  $(FLOW_ROOT)/flow/common/eco_common.tcl $(TOP_BALANCE) $(TOP_ECO_EXTRA) \
   $(TOP_DIR)/route_layers.tcl \
   $(TOP_DIR)/route.mk $(TOP_DIR)/cts.mk \
   $(TOP_SDC))
