@@ -89,9 +89,9 @@ R20  Admission before the time-stream FIFO lost an  high      Admission and even
 R21  A trigger entry still in a register station    high      Entries that arrive during the flush take a slot as      Message model; r5_resets
      after a crossing reset opened a window of the            truncated windows
      old time base
-R22  A hit of the first crossings after a BCR was   high      The hit FIFO's write pointer crosses in ten stages, so   r1_r2_directed and r7_bcr_offset
-     measured against the entry before the BCR and            the entry of the hit's own crossing is always applied
-     dropped                                                  first
+R22  A hit of the first crossings after a BCR was   high      The hit FIFO's write pointer crosses in eleven stages, r1_r2_directed and r7_bcr_offset
+     measured against the entry before the BCR and            so the entry of the hit's own crossing is always
+     dropped                                                  applied first
 R23  Event SRAM read data passed a select before    medium    Each macro's read data is registered at its pins and     Top placement run
      its register and missed setup by 40 ps                   the select follows a cycle later
 R24  The 60 um channel between the SRAM columns     high      The cell rows level with the SRAM rows are removed, so   Partition routing runs B to D; partition

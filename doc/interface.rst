@@ -260,11 +260,11 @@ and decoded in N + 1, so the entry that carries the numbering of
 crossing N + 1 is written into the top's time FIFO at the end of N + 2.
 A hit offered in crossing N + 1 is registered at the end of N + 1 and
 written into its crossing FIFO at the end of N + 2, at the same edge.
-The entry then passes a two-stage synchronizer, the entry register, the
-admission register, a register station, the partition's pin register
-and the apply register, and is applied 7 or 8 cycles after that edge.
-The hit's write pointer passes a ten-stage synchronizer, so the hit can
-leave its FIFO no earlier than 10 cycles after the edge. The partition
+The entry then passes a three-stage synchronizer, the entry register,
+the admission register, a register station, the partition's pin
+register and the apply register, and is applied 8 or 9 cycles after
+that edge. The hit's write pointer passes an eleven-stage synchronizer,
+so the hit can leave its FIFO no earlier than 11 cycles after the edge. The partition
 therefore always holds the entry of the hit's own crossing, or of the
 next one, when it measures the hit, and a hit just after a BCR is always
 measured in the new numbering. A hit that waits in its FIFO behind
@@ -307,8 +307,10 @@ A window is complete in a layer when the matcher has compared every hit
 of the layer up to the window's last crossing. That holds when the next
 hit to compare is later than the window's end, or when no hit is left
 to compare and every hit up to the window's end has left the reorder
-stage and been written, with the write pointer moved past it. A masked layer is always complete. The oldest open window
-closes once it is complete in all four layers, and it then waits in the
+stage and been written, with the write pointer moved past it. A masked
+layer is always complete. Completion in a layer, once reached, holds
+until the window closes. The oldest open window closes in the cycle
+after it is complete in all four layers, and it then waits in the
 readout queue with its address ranges. Windows close in the order in
 which they opened. A window closes on matcher progress, not on time, so
 a readout that holds the SRAM port back delays the close and loses no
@@ -358,6 +360,17 @@ matcher's read pointer when no window has one. A hit that arrives while
 the buffer is full (511 words between the discard pointer and the write
 pointer) is dropped and counted as an overflow.
 
+The buffer fills when windows that wait in the readout queue hold the
+discard pointer for about 511 hits of the layer, for example while
+``ul_ready`` is held at 0, or when one layer receives more than about
+0.5 hits a crossing at a latency of 1000. Each layer keeps the span from
+the crossing of its earliest to that of its latest dropped hit, and
+forgets drops older than every window that can still close. A window
+that overlaps the span of any layer when it closes is cut (Section 7.1).
+So every block that lacks a dropped hit is cut, and a window that lies
+between two separate drops of one layer can be cut with all its hits
+present.
+
 7 Readout
 =========
 
@@ -375,15 +388,17 @@ Word           31:27   Fields
 ============== ======= =====================================================================
 hit            0-23    tube, crossing number (Section 5.2), fine, width as in Section 3.1
 layer header   25      26:25 superlayer, 24:23 layer, 22 truncated, 21 cut, 20 candidate loss, 19:10 zero, 9:0 hit count
-candidate      31      26 set (0 layers 0-1-2, 1 layers 1-2-3), 25:21 first tube, 20 stagger, 19:10 first drift time, 9:0 last drift time
-SL trailer     30      26:25 superlayer, 24:23 zero, 22 truncated, 21 cut, 20 candidate loss, 19:8 zero, 7:0 candidate count
+candidate      31      26 set (0 layers 0-1-2, 1 layers 1-2-3), 25:21 tube(a), 20 stagger, 19:10 t(a), 9:0 t(c) (Section 7.2)
+SL trailer     30      26:25 superlayer, 24:23 zero, 22 truncated, 21 cut, 20 candidate loss, 19:8 zero, 7:0 candidates sent
 ============== ======= =====================================================================
 
 The flags repeat in each layer header and in the trailer, and each is
 final when the first layer header is sent, so the readout counts the
 candidates before it sends the headers. Truncated is
 set for a window that found four windows open or that a crossing reset
-ended (Section 8.2). Cut is set by a lag discard. Candidate loss is set
+ended (Section 8.2). Cut is set by a lag discard (Section 6.2) and for
+a window that overlaps hits dropped on a full buffer (Section 6.5).
+Candidate loss is set
 when a layer of the window held more than ``PAIR_DEPTH`` hits or more
 than 16 candidates were found. Hits are never lost to the pairing
 buffer: every matched hit of the window is read back from the SRAM. The
@@ -433,9 +448,14 @@ of both clocks and the crossing of each reset into the other clock. The
 resets may be asserted and released in any order and at any time. While
 ``test_mode`` is 1 the synchronizers pass the reset straight through.
 
-Every crossing FIFO (the hit FIFOs and the time-stream FIFO) is held in
-reset on both sides while either reset is asserted, and for the
-synchronizer delay after both are released. No port accepts a transfer
+Every crossing FIFO (the hit FIFOs, the time-stream FIFO and the request
+FIFO) is held in reset on both sides while either reset is asserted, and
+for the synchronizer delay after both are released. The core side of a
+``bx_rst_n`` assertion takes effect on a ``core_clk`` edge 2 or 3 cycles
+after it, through a synchronizer: the core-side FIFO ends, and in each
+partition the time base, the reorder stages and the flush of Section
+8.2. So no register on ``core_rst_n`` samples logic that the crossing
+reset clears. No port accepts a transfer
 while the logic behind it is in reset: ``tdc_*_ready`` is 0 while either
 reset is asserted, and ``ul_valid`` is 0 while ``core_rst_n`` is
 asserted.
@@ -449,7 +469,7 @@ The effect of each reset alone is given in the following table.
 Reset             Effect
 ================= ==========================================================================
 ``core_rst_n``    Every core-clock register of both levels is reset: window table, readout queue, hit buffers, event builder, event buffer, event number, configuration (to defaults) and counters. Hits in flight and events not yet sent are lost. Triggers and time entries in the crossings of the reset are not taken. The crossing FIFOs are cleared. The live, internal and trigger counters on ``bx_clk`` keep running, but ``latency`` and ``orbit`` return to their defaults, so a non-default setting must be written again with triggers disabled and followed by a BCR (Section 10.2).
-``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). Triggers from the reset until one latency after the next BCR carry undefined crossing numbers. The crossing FIFOs are cleared. In the core domain, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, so no hit of the old time base is matched again. Open windows close as truncated, in order. Queued windows are read out normally, because their hits are complete. A time entry that was already past the time-stream FIFO when the reset was asserted still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept.
+``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). Triggers from the reset until one latency after the next BCR carry undefined crossing numbers. The crossing FIFOs are cleared. In the core domain, 2 or 3 cycles after assertion, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, and its matchers compare no hit from then on, so no hit of the old time base is matched again. Open windows close as truncated, in order, with the hits compared before the reset. Queued windows are read out normally, because their hits are complete. A time entry that leaves the time-stream FIFO before its core side enters reset still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept.
 ================= ==========================================================================
 
 8.3 After reset
@@ -457,7 +477,8 @@ Reset             Effect
 
 A port is ready again within 8 crossings after the later of the two
 resets is released, and a hit offered in the first crossing with ready
-at 1 is taken. Valid may be held or withdrawn while ready is 0. The
+at 1 is taken. Downlink frames are taken from the 8th crossing after
+the later release on; earlier ones may be lost. Valid may be held or withdrawn while ready is 0. The
 same holds in test mode, where the logic runs functionally between
 scan loads. The first time entry after a ``bx_rst_n`` has ``time_t`` = 0.
 After ``core_rst_n`` the uplink is idle until the first event or
@@ -467,8 +488,8 @@ cycle on.
 8.4 Scan
 --------
 
-Each chain of the top runs through the top's own segment and then
-through ``u_sl0`` to ``u_sl3`` in order. The shift mode has ``scan_en``
+Each chain of the top runs through ``u_sl0`` to ``u_sl3`` in order and
+then through the top's own segment. The shift mode has ``scan_en``
 and ``test_mode`` at 1 and both clocks at 40 ns from their own pins.
 Both resets must be held at 1 during shift, because with ``test_mode``
 at 1 they reach every flop directly. A reset of the specified length
@@ -483,7 +504,8 @@ flop of each chain in every mode and has no meaning outside test.
 
 ``ul_data`` and ``ul_valid`` come from registers. A word is transferred
 on a rising edge of ``core_clk`` where ``ul_valid`` and ``ul_ready`` are
-both 1. ``ul_data`` holds while ``ul_valid`` is 1 and ``ul_ready`` is 0.
+both 1. ``ul_data`` and ``ul_valid`` hold while ``ul_valid`` is 1 and
+``ul_ready`` is 0.
 The block accepts ``ul_ready`` at 0 for any length of time.
 
 9.2 Records
@@ -534,9 +556,16 @@ core domain in the order received. A write takes effect within 16
 cycles of its last frame. A read gives one readback record on the uplink
 with the register's value at the time of the read, between two events.
 A write and a read of one register in consecutive packets give the new
-value. A write of a window setting while triggers are in flight changes
-only windows opened by later time entries; the order between the write
-and a trigger in the same few crossings is free.
+value. Bits above a register's width are ignored on write. A write of a
+window setting while triggers are in flight changes only windows opened
+by later time entries. A write acts on every trigger accepted 4 or more
+crossings after its last frame and on none accepted 6 or more crossings
+before it; between, the order is free. t0 applies to blocks whose
+readout starts after the write. A write of tmax or tolerance during a
+block's search applies from some triplet on, and each triplet is tested
+with one value of each. Hits accepted within 8 crossings of a
+``layer_mask`` write's last frame may follow either value, and a window
+open across the write may hold only part of that layer's hits.
 
 10.2 Top registers
 ------------------
@@ -554,7 +583,7 @@ Addr    Name           Bits  Reset     Function
 ======= ============== ===== ========= ====================================================
 0x00    ``id``         16    0xC0DE    identifier, read only
 0x01    ``latency``    11    501       trigger latency in crossings, 16 to 1000 (no range check)
-0x02    ``orbit``      12    3564      orbit length in crossings
+0x02    ``orbit``      12    3564      orbit length in crossings, 40 to 4095
 0x03    ``control``    1     1         bit 0 trigger enable
 0x10    ``triggers``   16    0         admitted triggers, saturating, read only
 0x11    ``withheld``   16    0         triggers not admitted, saturating, read only
@@ -571,7 +600,7 @@ A read with ``cfg_valid`` at 1 in cycle n is answered by one
 until the next read. A write takes effect at the end of cycle n + 1. A
 window length of 0 is stored and its windows match nothing. The
 ``truncated`` and ``cand_loss`` counters count when the block's trailer
-is sent.
+is sent. Reads of unused addresses give 0.
 
 The registers of each partition (targets 1 to 4) are listed in the
 following table. Counters are 16 bits, saturating, read only, and are
@@ -585,7 +614,7 @@ Addr        Name           Bits  Reset     Function
 0x01        ``t0``         10    0         drift-time offset in fine-time units
 0x02        ``tmax``       10    500       maximum drift time in fine-time units
 0x03        ``tolerance``  6     8         mean-timer tolerance in fine-time units
-0x04        ``orbit``      12    3564      orbit length in crossings
+0x04        ``orbit``      12    3564      orbit length in crossings, 40 to 4095
 0x05        ``layer_mask`` 4     0xF       bit L enables layer L; a disabled layer drops its hits uncounted
 0x10 + L    ``late``       16    0         late and illegal hits of layer L
 0x14 + L    ``overflow``   16    0         hits dropped on a full buffer in layer L
@@ -610,9 +639,9 @@ Trigger and BCR in one frame                 Both act. The trigger's crossing is
 Trigger and configuration frame              Both act, since the trigger is bit 15 of any frame.
 Configuration write while triggers fly       Windows opened by later entries use the new value (Section 10.1).
 Readback and event on the uplink             The readback waits for the end of the event in progress.
-Two readbacks                                Sent in the order of their packets. Up to 4 wait in the readback queue and 2 more in the uplink's output and skid registers; a further read is dropped.
+Two readbacks                                Sent in the order of their packets. Up to 4 wait in the readback queue, and 2 more in the uplink's output and skid registers while no event holds them; a further read is dropped.
 Readback and no event in progress            The waiting readback goes before the next event.
-Configuration requests in the crossing FIFO  Up to 8 wait; a request that finds the FIFO full is dropped uncounted.
+Configuration requests in the crossing FIFO  Up to 8 wait, and they are served one at a time, a partition read in 8 cycles and any other request in at most 3; a request that finds the FIFO full is dropped uncounted.
 Write or read of targets 5 and 6             A readback record with data 0xDEAD, for a write too.
 A partition that does not answer a read      After 64 cycles a readback record with data 0xDEAD is sent, and a later answer is ignored.
 ============================================ ========================================================================

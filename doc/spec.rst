@@ -150,9 +150,16 @@ Matched hits an event, 16 layers                       about 23
 
 The hit buffer is therefore sized by its SRAM word count rather than by
 the rate. Even a matcher that lags by the full 1024 crossings of the lag
-limit leaves the buffer about one quarter full, so an overflow only
-follows a fault upstream. The reorder stage and the crossing FIFO are
-sized by the port's peak of one word a crossing instead (Section 3.2).
+limit leaves the buffer about one quarter full. It fills in two cases.
+Windows that wait in the readout queue, while ``ul_ready`` is held at 0,
+keep the discard pointer at their first hits, so about 511 / 0.09 =
+5,700 crossings into such a stall every buffer is full. A layer that
+receives more than about 0.5 hits a crossing at a latency of 1000 also
+fills its buffer. Hits that arrive then are dropped and counted, and
+every window that they would have joined is cut (Concentrator interface
+and register manual, Section 6.5). The reorder stage and the crossing
+FIFO are sized by the port's peak of one word a crossing instead
+(Section 3.2).
 
 2.3 Event size and uplink load
 ------------------------------
@@ -256,8 +263,11 @@ of cycles and no hit is lost. The exact rule is given in the
 Concentrator interface and register manual, Section 6.3.
 
 The trigger rules (at least 3 crossings between triggers, at most 2 in
-any 25) allow at most two windows in matching at once, so the four open
-windows of the table leave margin.
+any 25) allow at most two windows in matching at once for windows up to
+22 crossings, and up to four for longer ones, which fills the table, so
+a window must close within 19 crossings of its end. A layer's
+completion of a window is therefore held until the window closes, since
+the readout's reads on port B replace the word that shows it.
 
 3.4 Admission of triggers
 -------------------------
@@ -559,29 +569,43 @@ level. The behaviour of each reset, alone and together, is given in the
 Concentrator interface and register manual, Section 8. A reset of
 ``bx_clk`` alone flushes the core side as well (Section 13, R17).
 
-Assertion acts on every flop at once, because every reset synchronizer,
-including those that carry each reset into the other clock, is cleared
-asynchronously. The minimum length is therefore set by the work that
-must run on clock edges while a reset is asserted. The crossing reset
-alone has the longest, in the core domain, where time entries of the old
-time base must leave the register stations before each partition
-flushes. The steps for ``u_sl3``, the farthest partition, are given in
-the following table.
+Every reset synchronizer, including those that carry each reset into
+the other clock, is cleared asynchronously at assertion. The core side
+of the crossing reset is the exception. In each partition the time base,
+the reorder stages and the hit FIFO read sides, and at the top the read
+sides of the time-stream and request FIFOs, are reset by a two-stage
+synchronizer of the crossing reset in ``core_clk``. They enter reset on
+the edge that starts the partition's flush, 2 or 3 cycles after
+assertion, so no register on ``core_rst_n`` samples logic that the
+crossing reset clears at an arbitrary moment. The sign-off crossing
+check does not judge such reset-domain crossings, and simulation cannot
+show a violation, so this rule rests on the RTL structure alone. The write
+pointers of those FIFOs reach their read sides through at least three
+stages, so a pointer that the crossing side clears arrives no earlier
+than the read side's reset. While ``test_mode`` is 1 these resets follow
+the pins, as the synchronizers do.
+
+The minimum length is set by the work that must run on clock edges
+while a reset is asserted. The crossing reset alone has the longest, in
+the core domain, where time entries of the old time base must reach each
+partition while it flushes. The steps for ``u_sl3``, the farthest
+partition, are given in the following table.
 
 ============================================================== ===================
 Step                                                           ``core_clk`` cycles
 ============================================================== ===================
-Time entries already past the time FIFO leave four stations    4
+Time FIFO read side and partition flush enter reset (at most)  3
+Entry and admission registers                                  2
+Four register stations                                         4
 Pin register of the partition                                  1
-Reorder stages emptied, read pointers moved to write pointers  1
-Open windows closed as truncated, one a cycle                  4
-Chain                                                          10 (85 ns)
+Trigger of the last entry installed as a truncated window      1
+Chain                                                          11 (94 ns)
 ============================================================== ===================
 
 In the crossing domain no step needs an edge under reset, because the
 downlink decoder, the counters and the port registers clear at
 assertion. The minimum length of either reset is set at 8 ``bx_clk``
-cycles (200 ns). That is 23 core cycles, which leaves 13 cycles of
+cycles (200 ns). That is 23 core cycles, which leaves 12 cycles of
 margin over the chain. Both clocks must run during a reset.
 
 7 Port budgets
