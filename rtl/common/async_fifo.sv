@@ -51,6 +51,9 @@ module async_fifo #(
                     && (write_gray != {~read_gray_at_write[3:2], read_gray_at_write[1:0]});
 
   // Storage, one gated clock per word
+  // The words clear with the read side, which alone reads them, so a word
+  // never clears while the read side can take it. The write side is in
+  // reset, or has not yet pushed, whenever that reset changes.
   for (genvar index = 0; index < DEPTH; index++) begin : g_word
     logic word_clk;
     logic word_load;
@@ -66,8 +69,8 @@ module async_fifo #(
 
     logic [WIDTH-1:0] word;
 
-    always_ff @(posedge word_clk or negedge write_rst_n) begin
-      if (!write_rst_n) begin
+    always_ff @(posedge word_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
         word <= '0;
       end else begin
         word <= write_data;

@@ -17,7 +17,11 @@ module sl_readout
   input  logic [LAYER_COUNT-1:0][ADDR_BITS-1:0]              head_last,
   output logic                                               head_free,
   input  logic [9:0]                                         t0,
+  input  logic [9:0]                                         tmax,
+  input  logic [5:0]                                         tolerance,
   input  logic [11:0]                                        orbit,
+  output logic [9:0]                                         block_tmax,
+  output logic [5:0]                                         block_tolerance,
   output logic [LAYER_COUNT-1:0]                             read_en,
   output logic [ADDR_BITS-1:0]                               read_addr,
   input  logic [LAYER_COUNT-1:0][31:0]                       read_word,
@@ -300,6 +304,8 @@ module sl_readout
       trigger_bx       <= '0;
       trigger_bx_wrap  <= '0;
       drift_offset     <= '0;
+      block_tmax       <= '0;
+      block_tolerance  <= '0;
       candidate_over   <= 1'b0;
       candidates_found <= '0;
       candidates_sent  <= '0;
@@ -334,6 +340,8 @@ module sl_readout
           trigger_bx       <= head_trigger_bx;
           trigger_bx_wrap  <= {1'b0, head_trigger_bx} - {1'b0, orbit};
           drift_offset     <= {head_trigger_t, 5'd0} + {7'd0, t0};
+          block_tmax       <= tmax;
+          block_tolerance  <= tolerance;
           candidate_over   <= 1'b0;
           candidates_found <= '0;
           candidates_sent  <= '0;

@@ -454,7 +454,11 @@ module superlayer
   logic        candidate_valid;
   logic [31:0] candidate_word;
   logic        candidate_take;
+  logic [9:0]  block_tmax;
+  logic [5:0]  block_tolerance;
 
+  // t0, tmax and tolerance are taken once a block, so both passes of the
+  // mean-timer over one block test every triplet with the same values
   sl_readout u_readout (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
@@ -468,7 +472,11 @@ module superlayer
     .head_last            (head_last),
     .head_free            (head_free),
     .t0                   (t0),
+    .tmax                 (tmax),
+    .tolerance            (tolerance),
     .orbit                (orbit),
+    .block_tmax           (block_tmax),
+    .block_tolerance      (block_tolerance),
     .read_en              (readout_read_en),
     .read_addr            (readout_read_addr),
     .read_word            (read_word),
@@ -497,8 +505,8 @@ module superlayer
     .rst_n           (core_reset_n),
     .start           (timer_start),
     .stop            (timer_stop),
-    .tmax            (tmax),
-    .tolerance       (tolerance),
+    .tmax            (block_tmax),
+    .tolerance       (block_tolerance),
     .entry_valid     (pair_occupied & entry_paired),
     .entry_tube      (entry_tube),
     .entry_time      (entry_time),
