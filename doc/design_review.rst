@@ -8,7 +8,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and whose task was to break it with concrete
 cases. A second review of the plan found six further cases, which
-continue the numbering from R13. Every finding that was shown with a failing case is
+continue the numbering from R13. Rows R48 to R51 were found by driving
+the top level at its ports after release 1.2, and rows R52 to R55 by a
+review of the mended rules with only the requirements and the changed
+specification. Every finding that was shown with a failing case is
 listed in the following table, with the fix that the design took, or
 the reason for none, and the run that covers it. The runs are described
 in the Drift-tube TDC hit concentrator specification, Section 12.
@@ -223,4 +226,38 @@ R47  Clock review of release 1.2: the wire model is low       The tree step bala
      a slow-corner figure used at every corner, and           fast corner is bounded by the clock report. The figures  061bf57
      the global-route clock passes count vias on              are listed for calibration from the 1.2 extraction at
      top of a per-um figure that includes them                both corners
+R48  A stall of 250 us filled the hit buffers while high      Each layer keeps the span of its hits dropped on a full  stall_overflow_flag
+     queued windows held the discard pointers, and            buffer, trimmed to the oldest window that can still
+     events admitted after it lacked hits with no             close and cleared by a crossing reset, and a window that
+     flag                                                     overlaps it when it closes is cut (interface manual,
+                                                              Sections 6.5 and 7.1)
+R49  A window complete in all four layers stayed    high      A layer's completion of a window is held until the       window31_close
+     open while the readout used port B, so the 8th           window closes
+     trigger of a dense burst at window 31 found
+     four windows open and got an empty truncated
+     block
+R50  A crossing reset cleared the time base and     high      The core side of the crossing reset (time base, reorder  bx_reset_compared, bx_reset_flush, r5_resets
+     reorder stages at assertion but the matchers             stages, FIFO read sides and storage, at both levels)
+     and windows two or three edges later, which              enters reset on the core_clk edge of the flush, and the
+     gave false cut flags and lag counts, and its             matchers compare nothing during the flush
+     clear reached registers on the core reset at             (specification, Section 6)
+     an arbitrary moment
+R51  A tolerance write during the mean-timer's      medium    tmax and tolerance are taken once a block with t0, and   tolerance_write
+     search judged a triplet with two values, and a           the test width travels with the offset sum
+     write between the counting and sending passes
+     could change the candidates sent
+R52  A window write behind seven partition reads in medium    The manual's rule holds with no request waiting ahead,   Not covered by a run
+     the request FIFO acted about 16 crossings                and each waiting request's delay is given (interface
+     after its last frame, later than the manual's            manual, Section 10.1)
+     4
+R53  A latency step from 1000 to 16 made about 300  medium    Triggers stay disabled for 400 crossings after a latency Not covered by a run
+     hits due at once, and the densest trigger                decrease (interface manual, Section 10.2)
+     pattern then found four windows open
+R54  The reset chain counted four register stations low       Chain corrected to one station (8 cycles); the hit still r7_bcr_offset, late_hold
+     on the time path, where each partition has               leaves its FIFO after the entry is applied (interface
+     one, and with them the entry could trail the             manual, Section 5.3)
+     hit at u_sl3
+R55  Completion left a dropped hit undefined, and   low       Completion counts dropped hits as passed, and such       stall_overflow_flag
+     requests in the request FIFO at a crossing               requests are lost (interface manual, Sections 6.3 and
+     reset had no stated outcome                              8.2)
 ==== ============================================== ========= ======================================================== ============================================

@@ -307,7 +307,8 @@ A window is complete in a layer when the matcher has compared every hit
 of the layer up to the window's last crossing. That holds when the next
 hit to compare is later than the window's end, or when no hit is left
 to compare and every hit up to the window's end has left the reorder
-stage and been written, with the write pointer moved past it. A masked
+stage and been written or dropped, with the write pointer moved past
+the written ones. A masked
 layer is always complete. Completion in a layer, once reached, holds
 until the window closes. The oldest open window closes in the cycle
 after it is complete in all four layers, and it then waits in the
@@ -348,7 +349,7 @@ It keeps its place in trigger order and closes when it is the oldest
 open window, so its block never overtakes an older one. Only windows
 that are not truncated are compared with hits. This cannot happen under
 the trigger rules (at least 3 crossings between triggers and at most 2
-in any 25).
+in any 25) with the latency rule of Section 10.2.
 
 6.5 Discard pointer
 -------------------
@@ -364,12 +365,16 @@ The buffer fills when windows that wait in the readout queue hold the
 discard pointer for about 511 hits of the layer, for example while
 ``ul_ready`` is held at 0, or when one layer receives more than about
 0.5 hits a crossing at a latency of 1000. Each layer keeps the span from
-the crossing of its earliest to that of its latest dropped hit, and
-forgets drops older than every window that can still close. A window
-that overlaps the span of any layer when it closes is cut (Section 7.1).
-So every block that lacks a dropped hit is cut, and a window that lies
+the crossing of its earliest to that of its latest dropped hit. The span
+forgets drops before the first crossing of the oldest open window, or
+before ``time_trig_t`` when no window is open, since no window that can
+still close covers them, and a crossing reset clears it. A window that
+overlaps the span of any layer when it closes is cut (Section 7.1). So
+every block that lacks a dropped hit is cut, and a window that lies
 between two separate drops of one layer can be cut with all its hits
-present.
+present. The span stays below 2048 crossings, and so within the signed
+distance of Section 6.2, except with a latency near 1000 and a matcher
+near the lag limit, where lag discards cut the windows as well.
 
 7 Readout
 =========
@@ -469,7 +474,7 @@ The effect of each reset alone is given in the following table.
 Reset             Effect
 ================= ==========================================================================
 ``core_rst_n``    Every core-clock register of both levels is reset: window table, readout queue, hit buffers, event builder, event buffer, event number, configuration (to defaults) and counters. Hits in flight and events not yet sent are lost. Triggers and time entries in the crossings of the reset are not taken. The crossing FIFOs are cleared. The live, internal and trigger counters on ``bx_clk`` keep running, but ``latency`` and ``orbit`` return to their defaults, so a non-default setting must be written again with triggers disabled and followed by a BCR (Section 10.2).
-``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). Triggers from the reset until one latency after the next BCR carry undefined crossing numbers. The crossing FIFOs are cleared. In the core domain, 2 or 3 cycles after assertion, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, and its matchers compare no hit from then on, so no hit of the old time base is matched again. Open windows close as truncated, in order, with the hits compared before the reset. Queued windows are read out normally, because their hits are complete. A time entry that leaves the time-stream FIFO before its core side enters reset still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept.
+``bx_rst_n``      The downlink decoder and the live, internal and trigger counters restart at 0 (the live and trigger numbers at 0, so a BCR should follow). Triggers from the reset until one latency after the next BCR carry undefined crossing numbers. The crossing FIFOs are cleared. In the core domain, 2 or 3 cycles after assertion, each partition empties its reorder stages and moves every matcher's read pointer to its write pointer, and its matchers compare no hit from then on, so no hit of the old time base is matched again. Open windows close as truncated, in order, with the hits compared before the reset. Queued windows are read out normally, because their hits are complete. A time entry that leaves the time-stream FIFO before its core side enters reset still reaches the partitions during the flush, and its trigger takes a slot as a truncated window, so every admitted trigger still gets one block from every partition. Configuration, counters and events in the event buffer are kept. Configuration requests still in the crossing FIFO are lost.
 ================= ==========================================================================
 
 8.3 After reset
@@ -558,14 +563,17 @@ with the register's value at the time of the read, between two events.
 A write and a read of one register in consecutive packets give the new
 value. Bits above a register's width are ignored on write. A write of a
 window setting while triggers are in flight changes only windows opened
-by later time entries. A write acts on every trigger accepted 4 or more
+by later time entries. With no other request waiting ahead of it in the
+crossing FIFO, a write acts on every trigger accepted 4 or more
 crossings after its last frame and on none accepted 6 or more crossings
-before it; between, the order is free. t0 applies to blocks whose
-readout starts after the write. A write of tmax or tolerance during a
-block's search applies from some triplet on, and each triplet is tested
-with one value of each. Hits accepted within 8 crossings of a
-``layer_mask`` write's last frame may follow either value, and a window
-open across the write may hold only part of that layer's hits.
+before it; between, the order is free. Each waiting partition read
+delays it by up to 8 cycles and each other request by up to 3 (Section
+11). t0, tmax and tolerance are taken once a block, when its readout
+starts, so they apply to blocks whose readout starts after the write and
+every triplet of a block is tested with one value of each. Hits accepted
+within 8 crossings of a ``layer_mask`` write's last frame may follow
+either value, and a window open across the write may hold only part of
+that layer's hits.
 
 10.2 Top registers
 ------------------
@@ -573,6 +581,10 @@ open across the write may hold only part of that layer's hits.
 ``latency`` and ``orbit`` reach the crossing clock through synchronizers
 as quasi-static values. They must be written only while the trigger
 enable bit is 0, and a BCR must follow before triggers are enabled.
+After a decrease of the latency, triggers must stay disabled for at
+least 400 crossings, so that the matchers work off the hits that the
+step makes due (up to one a crossing for each crossing of the
+decrease).
 
 The top's registers (target 0) are listed in the following table.
 Writes to read-only registers are ignored. Reads of unused addresses

@@ -588,24 +588,25 @@ the pins, as the synchronizers do.
 The minimum length is set by the work that must run on clock edges
 while a reset is asserted. The crossing reset alone has the longest, in
 the core domain, where time entries of the old time base must reach each
-partition while it flushes. The steps for ``u_sl3``, the farthest
-partition, are given in the following table.
+partition while it flushes. Every partition has its own register station,
+so the steps are the same for all four, as given in the following
+table.
 
 ============================================================== ===================
 Step                                                           ``core_clk`` cycles
 ============================================================== ===================
 Time FIFO read side and partition flush enter reset (at most)  3
 Entry and admission registers                                  2
-Four register stations                                         4
+Register station under the partition                           1
 Pin register of the partition                                  1
 Trigger of the last entry installed as a truncated window      1
-Chain                                                          11 (94 ns)
+Chain                                                          8 (68 ns)
 ============================================================== ===================
 
 In the crossing domain no step needs an edge under reset, because the
 downlink decoder, the counters and the port registers clear at
 assertion. The minimum length of either reset is set at 8 ``bx_clk``
-cycles (200 ns). That is 23 core cycles, which leaves 12 cycles of
+cycles (200 ns). That is 23 core cycles, which leaves 15 cycles of
 margin over the chain. Both clocks must run during a reset.
 
 7 Port budgets
