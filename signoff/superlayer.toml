@@ -72,6 +72,18 @@ scheme = "qualified"
 from   = ["g_layer[*].u_input.u_fifo.g_word[*].word"]
 reason = "hit FIFO words, read only below the synchronized write pointer"
 
+# The hit FIFO words clear with their read side, whose reset comes from the
+# flush synchronizer in core_clk. They load only on a push, and no push
+# happens while that reset is asserted or as it is released: the write side
+# is then in reset, and after release the read side is out of reset within
+# 4 core_clk edges (34 ns) while the first push comes no earlier than the
+# third bx_clk edge (50 ns).
+[[crossing]]
+scheme = "other"
+from   = ["u_flush_sync.sync_out"]
+to     = ["g_layer[*].u_input.u_fifo.g_word[*].word"]
+reason = "reset of the hit FIFO words from the read side's reset; no word loads while it is asserted or as it is released"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
