@@ -77,7 +77,11 @@
       "+test=backpressure_align",
       "+test=bx_reset_flush",
       "+test=late_hold",
-      "+test=track_rate"
+      "+test=track_rate",
+      "+test=stall_overflow_flag",
+      "+test=window31_close",
+      "+test=bx_reset_compared",
+      "+test=tolerance_write"
     ]
   },
   "spec": "doc/spec.rst",

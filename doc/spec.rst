@@ -883,6 +883,14 @@ backpressure_align      Back-pressure until triggers are withheld, all partition
 bx_reset_flush          ``bx_rst_n`` alone with windows open and queued
 late_hold               Hits 4 crossings late at the port, at every phase of the two clocks, 7-late and 4-early probes, an exactly full buffer at latency 700
 track_rate              1 MHz triggers under the trigger rules with a straight track through every superlayer in each window, 150 kHz a tube in all; no trigger withheld
+stall_overflow_flag     Hit buffers filled by an uplink stall of 3200 crossings and by 0.6 hits a crossing at latency 1000, in layer 0 of every
+                        partition. A block that lacks an accepted hit must carry the truncated or cut flag, and the overflow counters are printed
+window31_close          Twenty bursts of ten triggers in the densest pattern, windows of 31, 0, 1 and 2 crossings and 0.55 hits a crossing in ``u_sl0``.
+                        No block is truncated and every hit of each window is present
+bx_reset_compared       ``bx_rst_n`` with windows open at internal counts of about 2300, 2600 and 2900. Their blocks are truncated without the cut flag
+                        and hold only hits due before the reset, and no lag discard is counted
+tolerance_write         Tolerance writes stepped over the mean-timer search, 8 to 2 with exact tracks and 10 to 22 with triplets 23 to 34 above
+                        2 Tmax, so that every triplet comes out as both values or neither value judge it
 ======================= =====================================================================================================================================
 
 The run r1_r2_directed starts its second sequence with the full reset

@@ -41,6 +41,7 @@ module concentrator_tb;
     int              ordinal;
     bit              track;
     logic [3:0][1:0][31:0] track_candidates;
+    int              reset_crossing;  // crossing reset while the window may be open
   } trigger_t;
 
   typedef struct {
@@ -172,6 +173,8 @@ module concentrator_tb;
   bit    strict_ready;
   int    relax_from;
   int    relax_to;
+  bit    allow_flags;
+  bit    judge_reset;
 
   // Register model
   int    latency;
@@ -193,6 +196,7 @@ module concentrator_tb;
   int    epoch;
   int    first_numbered;
   int    reset_settle;
+  int    bx_release;
 
   // Downlink
   logic [14:0] command_at    [int];
@@ -280,6 +284,9 @@ module concentrator_tb;
     join
   end
 
+  // Origin of the internal crossing count
+  always @(posedge bx_rst_n) bx_release = crossing;
+
   // Watchdog
   initial begin
     #3_000_000;
@@ -334,6 +341,7 @@ module concentrator_tb;
     record.epoch    = epoch;
     record.ordinal  = triggers_sent;
     record.track    = track_at.exists(frame);
+    record.reset_crossing = -1;
     if (record.track) record.track_candidates = track_at[frame];
 
     // Entries of the reset crossings are not taken, and the release edge is not fixed
@@ -537,6 +545,35 @@ module concentrator_tb;
     return 32 * offset + fine - t0;
   endfunction
 
+  // Last hit crossing that the matcher can have compared before a crossing reset
+  // The entry of crossing N reaches the partitions about three crossings after N,
+  // and no entry of the reset crossing is taken, so two crossings of margin remain.
+  function automatic int last_due_crossing(trigger_t record);
+    return record.reset_crossing - (record.frame - record.start) + 2;
+  endfunction
+
+  // Flags of a block whose window was open at a crossing reset
+  function automatic void check_reset_block(trigger_t record, int part, logic [2:0] flags);
+    if (flags[1]) begin
+      fail($sformatf("trigger %0d sl%0d: cut flag after the crossing reset at %0d",
+                     record.frame, part, record.reset_crossing));
+    end
+    if (flags[2]) return;
+    for (int layer = 0; layer < 4; layer++) begin
+      int port;
+      port = part * 4 + layer;
+      foreach (sent[port][index]) begin
+        if (sent[port][index].crossing > last_due_crossing(record) && !sent[port][index].optional
+            && sent[port][index].crossing >= record.start
+            && sent[port][index].crossing < record.start + int'(record.window[part])) begin
+          fail($sformatf("trigger %0d sl%0d: not truncated, though its hit of crossing %0d in layer %0d was due after the crossing reset at %0d",
+                         record.frame, part, sent[port][index].crossing, layer, record.reset_crossing));
+          return;
+        end
+      end
+    end
+  endfunction
+
   // Layer hits against the window
   function automatic void compare_layer(
     input  trigger_t    record,
@@ -587,6 +624,10 @@ module concentrator_tb;
                        record.frame, part, layer, word));
       end else begin
         paired_t entry;
+        if (record.reset_crossing >= 0 && expected[found].crossing > last_due_crossing(record)) begin
+          fail($sformatf("trigger %0d sl%0d layer %0d: hit of crossing %0d was not due before the crossing reset at %0d",
+                         record.frame, part, layer, expected[found].crossing, record.reset_crossing));
+        end
         if (found < last_index) begin
           fail($sformatf("trigger %0d sl%0d layer %0d: hit %08h out of crossing order",
                          record.frame, part, layer, word));
@@ -844,7 +885,9 @@ module concentrator_tb;
             truncated_blocks++;
             truncated_windows[part]++;
           end
-          if ((flags[2] || flags[1]) && !record.relaxed) begin
+          if (record.reset_crossing >= 0) begin
+            check_reset_block(record, part, flags);
+          end else if ((flags[2] || flags[1]) && !record.relaxed && !allow_flags) begin
             fail($sformatf("trigger %0d sl%0d: truncated or cut flag %03b", record.frame, part, flags));
           end
           lenient = flags[2] || flags[1];
@@ -1148,7 +1191,11 @@ module concentrator_tb;
 
   function automatic void bx_reset_effects();
     foreach (triggers[index]) begin
-      if (triggers[index].frame >= crossing - 40) begin
+      // A trigger of the last six crossings may still be cleared with the time FIFO,
+      // and a window due in full 40 crossings before the reset keeps every check
+      if (judge_reset && triggers[index].frame <= crossing - 6) begin
+        if (triggers[index].start + 31 >= crossing - latency - 40) triggers[index].reset_crossing = crossing;
+      end else if (triggers[index].frame >= crossing - 40) begin
         triggers[index].vanish  = 1'b1;
         triggers[index].relaxed = 1'b1;
       end
@@ -2566,12 +2613,246 @@ module concentrator_tb;
     finish_run();
   endtask
 
+  // Overflow counters of every layer
+  task automatic report_overflow();
+    for (int part = 0; part < 4; part++) begin
+      logic [15:0] overflow [4];
+      for (int layer = 0; layer < 4; layer++) cfg_read(part + 1, 8'h14 + layer, overflow[layer]);
+      $display("overflow sl%0d: %0d %0d %0d %0d", part, overflow[0], overflow[1], overflow[2], overflow[3]);
+    end
+  endtask
+
+  // Full hit buffers, from an uplink stall and from a long latency
+  // Blocks may lack hits dropped on a full buffer only if they are flagged
+  // truncated or cut. Layer 0 of each partition takes the dense traffic, so
+  // its buffer fills within the stall and within one latency of 1000.
+  task automatic run_stall_overflow_flag();
+    int stall_start;
+    int traffic_start;
+    int stall_crossings;
+    if (!$value$plusargs("stall=%d", stall_crossings)) stall_crossings = 3200;
+
+    $display("sequence uplink stall");
+    startup();
+    allow_flags            = 1'b1;
+    allow_withheld         = 1'b1;
+    allow_truncated_events = 1'b1;
+    for (int port = 0; port < 16; port++) rate_ppm[port] = (port % 4 == 0) ? 600_000 : HIT_PPM;
+    ready_mode      = 1;
+    traffic_on      = 1'b1;
+    trigger_ppm     = TRIGGER_PPM;
+    random_triggers = 1'b1;
+    wait_until(trigger_gate + 100);
+    stall_start = crossing;
+    ready_mode  = 2;
+    wait_crossings(stall_crossings);
+    ready_mode = 1;
+    wait_until(stall_start + stall_crossings + latency + 600);
+    random_triggers = 1'b0;
+    traffic_on      = 1'b0;
+    drain(latency + 6000);
+    wait_crossings(30);
+    if (withheld_seen == 0) fail("the stall withheld no trigger");
+    check_hit_accounting(1'b0);
+    report_overflow();
+    end_sequence();
+
+    $display("sequence latency 1000");
+    clear_run_state();
+    startup(1000);
+    allow_flags            = 1'b1;
+    allow_withheld         = 1'b1;
+    allow_truncated_events = 1'b1;
+    for (int port = 0; port < 16; port++) rate_ppm[port] = (port % 4 == 0) ? 600_000 : HIT_PPM;
+    ready_mode    = 1;
+    traffic_on    = 1'b1;
+    traffic_start = crossing;
+    trigger_ppm   = TRIGGER_PPM;
+    wait_until(traffic_start + latency + 700);
+    random_triggers = 1'b1;
+    wait_until(traffic_start + latency + 1300);
+    random_triggers = 1'b0;
+    wait_crossings(20);
+    traffic_on = 1'b0;
+    drain(latency + 4000);
+    wait_crossings(30);
+    check_hit_accounting(1'b0);
+    report_overflow();
+    finish_run();
+  endtask
+
+  // Triggers withheld after the last event show only in the counter
+  task automatic withheld_after_last();
+    logic [15:0] data;
+    cfg_read(0, 8'h11, data);
+    if (int'(data) - withheld_seen == triggers.size()) begin
+      while (triggers.size() > 0) begin
+        withheld_seen++;
+        void'(triggers.pop_front());
+      end
+    end
+  endtask
+
+  // Bursts of the densest trigger pattern with a 31-crossing window
+  // Ten triggers in pairs 3 crossings apart every 25 crossings keep four
+  // windows open, so a window that stays open after it is complete makes the
+  // next trigger of u_sl0 find the table full. No block may be truncated.
+  task automatic run_window31_close();
+    int bursts;
+    if (!$value$plusargs("bursts=%d", bursts)) bursts = 20;
+    startup(40);
+    cfg_write(1, 8'h00, 31);
+    cfg_write(2, 8'h00, 0);
+    cfg_write(3, 8'h00, 1);
+    cfg_write(4, 8'h00, 2);
+    late_max       = 0;
+    allow_withheld = 1'b1;
+    for (int port = 0; port < 4; port++) rate_ppm[port] = 550_000;
+    traffic_on = 1'b1;
+    wait_until(trigger_gate + 40);
+    for (int burst = 0; burst < bursts; burst++) begin
+      int base;
+      base = crossing + 5;
+      for (int pair = 0; pair < 5; pair++) begin
+        schedule_trigger(base + 25 * pair);
+        schedule_trigger(base + 25 * pair + 3);
+      end
+      wait_until(base + 104);
+      drain(400);
+      wait_crossings(10);
+    end
+    traffic_on = 1'b0;
+    wait_crossings(20);
+    withheld_after_last();
+    expect_register(0, 8'h11, withheld_seen, "withheld");
+    expect_register(1, 8'h1D, 0, "sl0 truncated");
+    finish_run();
+  endtask
+
+  // Crossing resets with windows open, at internal counts 2300, 2600 and 2900
+  // At these counts a hit in the buffers lies 1024 to 2047 crossings behind a
+  // time of 0, which is where a reset that reaches the matchers late shows.
+  // Blocks of windows open at a reset are truncated, without cut, and hold
+  // only hits due before it; no lag discard is counted.
+  task automatic run_bx_reset_compared();
+    int counts [3] = '{2300, 2600, 2900};
+    startup(40);
+    cfg_write(7, 8'h00, 31);
+    ready_mode  = 1;
+    judge_reset = 1'b1;
+    for (int step = 0; step < 3; step++) begin
+      int reset_frame;
+      reset_frame = bx_release + counts[step];
+      wait_until(reset_frame - 300);
+      set_traffic(200_000);
+      traffic_on = 1'b1;
+      for (int frame = reset_frame - 62; frame <= reset_frame - 10; frame += 13) schedule_trigger(frame);
+      wait_until(reset_frame - 1);
+      $display("crossing reset at internal count about %0d", reset_frame - bx_release);
+      pulse_reset(1'b0, 1'b1, real'(step * 8));
+      traffic_on = 1'b0;
+      wait_ports_ready();
+      wait_crossings(8);
+      send_bcr();
+
+      // Windows of the new time base only
+      traffic_on = 1'b1;
+      for (int frame = trigger_gate + 2; frame < trigger_gate + 150; frame += 50) schedule_trigger(frame);
+      wait_until(trigger_gate + 150);
+      traffic_on = 1'b0;
+      drain(1500);
+      wait_crossings(20);
+      for (int part = 0; part < 4; part++) begin
+        for (int layer = 0; layer < 4; layer++) begin
+          expect_register(part + 1, 8'h18 + layer, 0, $sformatf("sl%0d lag %0d", part, layer));
+        end
+      end
+    end
+    for (int part = 0; part < 4; part++) begin
+      expect_register(part + 1, 8'h1D, truncated_windows[part], $sformatf("sl%0d truncated", part));
+    end
+    finish_run();
+  endtask
+
+  // Tolerance writes while the mean-timers search
+  // The write's first frame is stepped over the crossings of the search, and
+  // 0 to 2 hits on another tube in layer 3 move the search by single cycles.
+  // Exact tracks are accepted by 8 and by 2, and a triplet 23 to 34 above
+  // 2 Tmax by neither 10 nor 22, so each must come out the same whenever the
+  // write acts.
+  task automatic run_tolerance_write();
+    int first_delay;
+    int last_delay;
+    if (!$value$plusargs("first_delay=%d", first_delay)) first_delay = 10;
+    if (!$value$plusargs("last_delay=%d", last_delay)) last_delay = 23;
+    startup(40);
+    ready_mode = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      int old_value;
+      int new_value;
+      old_value = pass == 0 ? 8 : 10;
+      new_value = pass == 0 ? 2 : 22;
+      if (pass == 1) cfg_write(7, 8'h02, 481);
+      cfg_write(7, 8'h03, old_value);
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
+        for (int filler = 0; filler < 3; filler++) begin
+          int frame;
+          int errors_before;
+          frame = crossing + latency + 8;
+          errors_before = error_count;
+          if (pass == 0) send_track(frame, 0);
+          for (int part = 0; part < 4; part++) begin
+            int tube;
+            if (pass == 0) begin
+              tube = int'(track_at[frame][part][0][25:21]);
+            end else begin
+              int time_a;
+              int time_b;
+              int time_c;
+              int time_d;
+              tube   = $urandom_range(2, 22);
+              time_b = 246;
+              time_c = 250;
+              time_a = 2 * part_tmax[part] + $urandom_range(23, 34) - 2 * time_b - time_c;
+              time_d = 2 * part_tmax[part] + $urandom_range(23, 34) - time_b - 2 * time_c;
+              send_hit(part * 4 + 0, frame - latency + time_a / 32, 0, tube, time_a % 32, random_width());
+              send_hit(part * 4 + 1, frame - latency + time_b / 32, 0, tube - 1, time_b % 32, random_width());
+              send_hit(part * 4 + 2, frame - latency + time_c / 32, 0, tube, time_c % 32, random_width());
+              send_hit(part * 4 + 3, frame - latency + time_d / 32, 0, tube - 1, time_d % 32, random_width());
+            end
+            for (int index = 0; index < filler; index++) begin
+              send_hit(part * 4 + 3, frame - latency + 12 + index, 0, (tube + 12) % 24, 5, random_width());
+            end
+          end
+          schedule_trigger(frame);
+          schedule_command(frame + delay, CMD_CFG_HEAD, {1'b1, 3'd7, 8'h03});
+          schedule_command(frame + delay + 1, CMD_CFG_DATA, 12'd0);
+          schedule_command(frame + delay + 2, CMD_CFG_DATA, 12'(new_value));
+          wait_until(frame + delay + 12);
+          model_write(7, 8'h03, new_value);
+          drain(2000);
+          wait_crossings(10);
+          if (error_count != errors_before) begin
+            $display("tolerance %0d to %0d written %0d crossings after trigger %0d, %0d layer 3 hits more",
+                     old_value, new_value, delay, frame, filler);
+          end
+          cfg_write(7, 8'h03, old_value);
+        end
+      end
+    end
+    if (candidates_checked == 0) fail("no candidate was checked");
+    finish_run();
+  endtask
+
   // Bench state of one sequence
   // Gate-level runs start every bench variable random, so each is set here or in
   // the initial block below. The error count, the crossing and cycle counts and
   // the armed checks carry over from one sequence of a run to the next.
   function automatic void clear_run_state();
     traffic_on   = 1'b0;
+    allow_flags  = 1'b0;
+    judge_reset  = 1'b0;
+    bx_release   = 0;
     random_triggers = 1'b0;
     trigger_ppm  = 0;
     allow_withheld = 1'b0;
@@ -2651,6 +2932,10 @@ module concentrator_tb;
       "bx_reset_flush":     run_bx_reset_flush();
       "late_hold":          run_late_hold();
       "track_rate":         run_track_rate();
+      "stall_overflow_flag": run_stall_overflow_flag();
+      "window31_close":     run_window31_close();
+      "bx_reset_compared":  run_bx_reset_compared();
+      "tolerance_write":    run_tolerance_write();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
