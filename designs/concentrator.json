@@ -74,14 +74,10 @@
       "+test=r6_uplink_stall",
       "+test=r7_bcr_offset",
       "+test=window_close",
-      "+test=backpressure_align",
       "+test=bx_reset_flush",
       "+test=late_hold",
       "+test=track_rate",
-      "+test=stall_overflow_flag",
-      "+test=window31_close",
-      "+test=bx_reset_compared",
-      "+test=tolerance_write"
+      "+test=r48_r51_directed"
     ]
   },
   "spec": "doc/spec.rst",

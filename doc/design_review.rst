@@ -52,7 +52,7 @@ R13  A window closed on time lost a layer-3 hit at  high      Windows close on m
 R14  A BCR away from the orbit wrap broke modulo    high      Ordering and matching on the internal 12-bit count, hits r7_bcr_offset
      comparisons of crossing numbers                          converted at input, output numbers in the trigger's
                                                               numbering
-R15  Under uplink back-pressure the partitions      high      At most 8 outstanding triggers and 8 slots in every      backpressure_align and r6_uplink_stall
+R15  Under uplink back-pressure the partitions      high      At most 8 outstanding triggers and 8 slots in every      r6_uplink_stall, both sequences
      answered different triggers                              partition, withheld triggers counted and reported
 R16  Insertion delay seemed to exceed the 4.25 ns   medium    None in the block, judged wrong because budgets count    Port-budget check after clock tree synthesis
      uplink output budget                                     from the mean clock arrival, and a serializer clock
@@ -226,23 +226,23 @@ R47  Clock review of release 1.2: the wire model is low       The tree step bala
      a slow-corner figure used at every corner, and           fast corner is bounded by the clock report. The figures  061bf57
      the global-route clock passes count vias on              are listed for calibration from the 1.2 extraction at
      top of a per-um figure that includes them                both corners
-R48  A stall of 250 us filled the hit buffers while high      Each layer keeps the span of its hits dropped on a full  stall_overflow_flag
+R48  A stall of 250 us filled the hit buffers while high      Each layer keeps the span of its hits dropped on a full  r48_r51_directed
      queued windows held the discard pointers, and            buffer, trimmed to the oldest window that can still
      events admitted after it lacked hits with no             close and cleared by a crossing reset, and a window that
      flag                                                     overlaps it when it closes is cut (interface manual,
                                                               Sections 6.5 and 7.1)
-R49  A window complete in all four layers stayed    high      A layer's completion of a window is held until the       window31_close
+R49  A window complete in all four layers stayed    high      A layer's completion of a window is held until the       r48_r51_directed
      open while the readout used port B, so the 8th           window closes
      trigger of a dense burst at window 31 found
      four windows open and got an empty truncated
      block
-R50  A crossing reset cleared the time base and     high      The core side of the crossing reset (time base, reorder  bx_reset_compared, bx_reset_flush, r5_resets
+R50  A crossing reset cleared the time base and     high      The core side of the crossing reset (time base, reorder  r48_r51_directed, bx_reset_flush, r5_resets
      reorder stages at assertion but the matchers             stages, FIFO read sides and storage, at both levels)
      and windows two or three edges later, which              enters reset on the core_clk edge of the flush, and the
      gave false cut flags and lag counts, and its             matchers compare nothing during the flush
      clear reached registers on the core reset at             (specification, Section 6)
      an arbitrary moment
-R51  A tolerance write during the mean-timer's      medium    tmax and tolerance are taken once a block with t0, and   tolerance_write
+R51  A tolerance write during the mean-timer's      medium    tmax and tolerance are taken once a block with t0, and   r48_r51_directed
      search judged a triplet with two values, and a           the test width travels with the offset sum
      write between the counting and sending passes
      could change the candidates sent
@@ -257,7 +257,7 @@ R54  The reset chain counted four register stations low       Chain corrected to
      on the time path, where each partition has               leaves its FIFO after the entry is applied (interface
      one, and with them the entry could trail the             manual, Section 5.3)
      hit at u_sl3
-R55  Completion left a dropped hit undefined, and   low       Completion counts dropped hits as passed, and such       stall_overflow_flag
+R55  Completion left a dropped hit undefined, and   low       Completion counts dropped hits as passed, and such       r48_r51_directed
      requests in the request FIFO at a crossing               requests are lost (interface manual, Sections 6.3 and
      reset had no stated outcome                              8.2)
 ==== ============================================== ========= ======================================================== ============================================

@@ -876,26 +876,29 @@ r1_r2_directed          Two sequences: a window with ``PAIR_DEPTH`` + 4 hits in 
 r3_window_edges         Hits in the first and last crossing of every window, early-hit bursts and ramps that fill the crossing FIFOs
 r4_empty_buffer         Single hits at a low rate into an empty buffer, after each reset too
 r5_resets               Each reset alone in mid-traffic, both together, at the minimum length
-r6_uplink_stall         ``ul_ready`` held low for 200 us, with dense ``u_sl3`` traffic so that eight slots stay in use
+r6_uplink_stall         Two sequences: ``ul_ready`` held low for 200 us, with dense ``u_sl3`` traffic so that eight slots stay in use (uplink_stall),
+                        then back-pressure until triggers are withheld, all partitions on one trigger (backpressure_align)
 r7_bcr_offset           A BCR at crossing 2000 with a trigger every 40 crossings
 window_close            Two triggers 3 crossings apart, a layer-3 hit at the last crossing of the second
-backpressure_align      Back-pressure until triggers are withheld, all partitions on one trigger
 bx_reset_flush          ``bx_rst_n`` alone with windows open and queued
 late_hold               Hits 4 crossings late at the port, at every phase of the two clocks, 7-late and 4-early probes, an exactly full buffer at latency 700
 track_rate              1 MHz triggers under the trigger rules with a straight track through every superlayer in each window, 150 kHz a tube in all; no trigger withheld
-stall_overflow_flag     Hit buffers filled by an uplink stall of 3200 crossings and by 0.6 hits a crossing at latency 1000, in layer 0 of every
-                        partition. A block that lacks an accepted hit must carry the truncated or cut flag, and the overflow counters are printed
-window31_close          Twenty bursts of ten triggers in the densest pattern, windows of 31, 0, 1 and 2 crossings and 0.55 hits a crossing in ``u_sl0``.
-                        No block is truncated and every hit of each window is present
-bx_reset_compared       ``bx_rst_n`` with windows open at internal counts of about 2300, 2600 and 2900. Their blocks are truncated without the cut flag
-                        and hold only hits due before the reset, and no lag discard is counted
-tolerance_write         Tolerance writes stepped over the mean-timer search, 8 to 2 with exact tracks and 10 to 22 with triplets 23 to 34 above
-                        2 Tmax, so that every triplet comes out as both values or neither value judge it
+r48_r51_directed        Four sequences for review rows R48 to R51 of the design review. stall_overflow_flag: hit buffers filled by an uplink stall
+                        of 3200 crossings and by 0.6 hits a crossing at latency 1000, in layer 0 of every partition; a block that lacks an
+                        accepted hit must carry the truncated or cut flag, the overflow counters are printed, and after the stall windows of 31
+                        crossings every 25 crossings, over one and a half wraps of the internal count, carry no flag. window31_close: twenty
+                        bursts of ten triggers in the densest pattern, windows of 31, 0, 1 and 2 crossings and 0.55 hits a crossing in
+                        ``u_sl0``; no block is truncated and every hit of each window is present. bx_reset_compared: ``bx_rst_n`` with windows
+                        open at internal counts of about 2300, 2600 and 2900; their blocks are truncated without the cut flag and hold only hits
+                        due before the reset, and no lag discard is counted. tolerance_write: tolerance writes stepped over the mean-timer
+                        search, 8 to 2 with exact tracks and 10 to 22 with triplets 23 to 34 above 2 Tmax; every triplet comes out as both
+                        values or neither value judge it
 ======================= =====================================================================================================================================
 
-The run r1_r2_directed starts its second sequence with the full reset
-that begins every run, and the scoreboard and register model of the
-testbench are cleared before it. Each sequence therefore keeps every
+The runs r1_r2_directed, r6_uplink_stall and r48_r51_directed start
+each sequence after the first with the full reset that begins every
+run, and the scoreboard and register model of the testbench are cleared
+before it. Each sequence therefore keeps every
 check that it has alone, and an error in either fails the run. Each
 sequence also runs alone under its own name.
 
@@ -1040,7 +1043,7 @@ R15, partitions out of step under back-pressure (high)
     different triggers. The top now admits a trigger only while fewer
     than 8 are outstanding, and every partition has 8 slots. A withheld
     trigger is counted and reported in the next event header
-    (Section 3.4). Runs: backpressure_align and r6_uplink_stall.
+    (Section 3.4). Run: r6_uplink_stall, both sequences.
 
 R16, uplink output budget against insertion delay (medium)
     With 5.1 ns of insertion, the 4.25 ns output budget of the uplink

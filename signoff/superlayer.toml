@@ -130,5 +130,4 @@ files    = ["rtl/concentrator/register_station.sv",
             "rtl/concentrator/ul_tx.sv",
             "rtl/concentrator/concentrator.sv",
             "tb/concentrator_tb.sv"]
-plusargs = ["+test=workload", "+test=r1_r2_directed", "+test=r3_window_edges", "+test=r4_empty_buffer", "+test=r5_resets", "+test=r6_uplink_stall", "+test=r7_bcr_offset", "+test=window_close", "+test=backpressure_align", "+test=bx_reset_flush", "+test=late_hold", "+test=track_rate",
-            "+test=stall_overflow_flag", "+test=window31_close", "+test=bx_reset_compared", "+test=tolerance_write"]
+plusargs = ["+test=workload", "+test=r1_r2_directed", "+test=r3_window_edges", "+test=r4_empty_buffer", "+test=r5_resets", "+test=r6_uplink_stall", "+test=r7_bcr_offset", "+test=window_close", "+test=bx_reset_flush", "+test=late_hold", "+test=track_rate", "+test=r48_r51_directed"]

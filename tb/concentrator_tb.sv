@@ -2115,11 +2115,11 @@ module concentrator_tb;
     $display("stall: %0d events, %0d truncated, %0d withheld", events_received, truncated_events, withheld_seen);
   endtask
 
-  task automatic run_r6_uplink_stall();
+  task automatic run_uplink_stall();
     startup();
     set_traffic(HIT_PPM);
     stall_run(8016, 1'b1, 400_000);
-    finish_run();
+    end_sequence();
   endtask
 
   task automatic run_backpressure_align();
@@ -2128,7 +2128,16 @@ module concentrator_tb;
       rate_ppm[port] = (port < 4) ? 120_000 : (port < 8) ? HIT_PPM : (port < 12) ? 30_000 : 0;
     end
     stall_run(3206, 1'b0);
-    finish_run();
+    end_sequence();
+  endtask
+
+  // The long stall, then back-pressure until triggers are withheld
+  task automatic run_r6_uplink_stall();
+    $display("sequence uplink_stall");
+    run_uplink_stall();
+    clear_run_state();
+    $display("sequence backpressure_align");
+    run_backpressure_align();
   endtask
 
   // BCR away from the orbit wrap with triggers every 40 crossings
@@ -2657,6 +2666,26 @@ module concentrator_tb;
     report_overflow();
     end_sequence();
 
+    // No flag once the drops are older than every window
+    // Windows of 31 crossings every 25 cover every crossing up to one and a
+    // half wraps of the internal count after the drops, where a span kept too
+    // long would alias onto a new window.
+    $display("sequence after the stall");
+    allow_flags            = 1'b0;
+    allow_withheld         = 1'b0;
+    allow_truncated_events = 1'b0;
+    cfg_write(7, 8'h00, 31);
+    set_traffic(HIT_PPM);
+    traffic_on = 1'b1;
+    begin
+      int base;
+      base = crossing + 10;
+      for (int index = 0; index < 250; index++) schedule_trigger(base + 25 * index);
+      wait_until(base + 25 * 250 + 40);
+    end
+    traffic_on = 1'b0;
+    end_sequence();
+
     $display("sequence latency 1000");
     clear_run_state();
     startup(1000);
@@ -2678,7 +2707,7 @@ module concentrator_tb;
     wait_crossings(30);
     check_hit_accounting(1'b0);
     report_overflow();
-    finish_run();
+    end_sequence();
   endtask
 
   // Triggers withheld after the last event show only in the counter
@@ -2726,7 +2755,7 @@ module concentrator_tb;
     withheld_after_last();
     expect_register(0, 8'h11, withheld_seen, "withheld");
     expect_register(1, 8'h1D, 0, "sl0 truncated");
-    finish_run();
+    end_sequence();
   endtask
 
   // Crossing resets with windows open, at internal counts 2300, 2600 and 2900
@@ -2771,7 +2800,7 @@ module concentrator_tb;
     for (int part = 0; part < 4; part++) begin
       expect_register(part + 1, 8'h1D, truncated_windows[part], $sformatf("sl%0d truncated", part));
     end
-    finish_run();
+    end_sequence();
   endtask
 
   // Tolerance writes while the mean-timers search
@@ -2841,13 +2870,28 @@ module concentrator_tb;
       end
     end
     if (candidates_checked == 0) fail("no candidate was checked");
-    finish_run();
+    end_sequence();
   endtask
 
   // Bench state of one sequence
   // Gate-level runs start every bench variable random, so each is set here or in
   // the initial block below. The error count, the crossing and cycle counts and
   // the armed checks carry over from one sequence of a run to the next.
+  // Review rows R48 to R51, one sequence each
+  task automatic run_r48_r51_directed();
+    $display("sequence stall_overflow_flag");
+    run_stall_overflow_flag();
+    clear_run_state();
+    $display("sequence window31_close");
+    run_window31_close();
+    clear_run_state();
+    $display("sequence bx_reset_compared");
+    run_bx_reset_compared();
+    clear_run_state();
+    $display("sequence tolerance_write");
+    run_tolerance_write();
+  endtask
+
   function automatic void clear_run_state();
     traffic_on   = 1'b0;
     allow_flags  = 1'b0;
@@ -2925,17 +2969,19 @@ module concentrator_tb;
       "r3_window_edges":    run_r3_window_edges();
       "r4_empty_buffer":    run_r4_empty_buffer();
       "r5_resets":          run_r5_resets();
-      "r6_uplink_stall":    run_r6_uplink_stall();
+      "uplink_stall":       begin run_uplink_stall(); report_verdict(); end
+      "r6_uplink_stall":    begin run_r6_uplink_stall(); report_verdict(); end
       "r7_bcr_offset":      run_r7_bcr_offset();
       "window_close":       run_window_close();
-      "backpressure_align": run_backpressure_align();
+      "backpressure_align": begin run_backpressure_align(); report_verdict(); end
       "bx_reset_flush":     run_bx_reset_flush();
       "late_hold":          run_late_hold();
       "track_rate":         run_track_rate();
-      "stall_overflow_flag": run_stall_overflow_flag();
-      "window31_close":     run_window31_close();
-      "bx_reset_compared":  run_bx_reset_compared();
-      "tolerance_write":    run_tolerance_write();
+      "stall_overflow_flag": begin run_stall_overflow_flag(); report_verdict(); end
+      "window31_close":     begin run_window31_close(); report_verdict(); end
+      "bx_reset_compared":  begin run_bx_reset_compared(); report_verdict(); end
+      "tolerance_write":    begin run_tolerance_write(); report_verdict(); end
+      "r48_r51_directed":   begin run_r48_r51_directed(); report_verdict(); end
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
