@@ -10,15 +10,6 @@ read_routed $results/5_3_fillcell.odb
 read_scaled_parasitics eco_before
 set block [ord::get_db_block]
 
-# The timer's own figures are in seconds
-proc report_figures { title } {
-  set setup_slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
-  set hold_slack  [expr { [sta::worst_slack_cmd min] * 1e9 }]
-  set electrical  [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-  puts [format "eco: %s: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
-    $title $setup_slack $hold_slack $electrical]
-  return [list $setup_slack $hold_slack $electrical]
-}
 lassign [report_figures "before"] setup_slack hold_slack electrical
 
 # ----------------------------------------------------------------------------
@@ -398,12 +389,40 @@ set shift_hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts [format "eco: after: shift-mode hold %.3f ns" $shift_hold]
 
+# SRAM inputs over their slew limit go to the slew session
+# (eco_slew.tcl); any other electrical violation stops the stage.
+set slew_pins {}
+set other_violations 0
+if { $electrical > 0 } {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  foreach line [split $text "\n"] {
+    if { ![string match "*(VIOLATED)*" $line] } {
+      continue
+    }
+    set name [lindex $line 0]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if { $inst != "NULL" && [[$inst getMaster] isBlock] && [[$inst getMaster] getName] != "superlayer"
+         && [$inst findITerm [string range $name [expr {$slash + 1}] end]] != "NULL"
+         && [[$inst findITerm [string range $name [expr {$slash + 1}] end]] isInputSignal] } {
+      lappend slew_pins $name
+    } else {
+      incr other_violations
+    }
+  }
+  set slew_pins [lsort -unique $slew_pins]
+}
+set stream [open $::env(OBJECTS_DIR)/eco_slew_pins.txt w]
+puts $stream [join $slew_pins "\n"]
+close $stream
+
 # The database goes, so that the stage stops rather than hand a miss on
 set min_slack [eco_slack_bar]
-if { $electrical > 0 } {
+if { $other_violations > 0 || ($electrical > 0 && [llength $slew_pins] == 0) } {
   file delete $results/5_4_eco.odb
   utl::error FLW 47 "eco: $electrical slew and capacitance violations left after the ECO"
 }
+puts "eco: [llength $slew_pins] SRAM inputs over their slew limit left to the slew session"
 if { $setup_slack < $min_slack || $hold_slack < $min_slack || $shift_hold < $min_slack } {
   file delete $results/5_4_eco.odb
   utl::error FLW 48 [format "eco: setup %.3f ns, hold %.3f ns, shift-mode hold %.3f ns after the ECO" \

@@ -69,3 +69,13 @@ proc report_state { title } {
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
   report_check_types -max_slew -max_capacitance -violators -digits 3
 }
+
+# The timer's own figures are in seconds
+proc report_figures { title } {
+  set setup_slack [expr { [sta::worst_slack_cmd max] * 1e9 }]
+  set hold_slack  [expr { [sta::worst_slack_cmd min] * 1e9 }]
+  set electrical  [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  puts [format "eco: %s: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" \
+    $title $setup_slack $hold_slack $electrical]
+  return [list $setup_slack $hold_slack $electrical]
+}

@@ -77,11 +77,12 @@ $(call stamp,concentrator,route): $(call inputs,concentrator,route,$(call stamp,
 
 # Hold, setup and electrical misses left after routing are repaired on the
 # routed database. The first session extracts the router's 5_3_fillcell.odb,
-# and the second repairs, routes the changed nets again and writes
-# 5_route.odb for the final stage.
+# the second repairs and routes the changed nets again, and the third
+# buffers any SRAM input that the second left over its slew limit on the
+# extracted wires. The result is 5_route.odb for the final stage.
 TOP_OBJECTS := $(FLOW_BUILD)/concentrator/objects/ihp-sg13g2/concentrator/base
 $(call stamp,concentrator,eco): $(call inputs,concentrator,eco,$(call stamp,concentrator,route) \
-  $(TOP_DIR)/eco_extract.tcl $(TOP_ECO_TCL) $(TOP_DIR)/antenna_pins.txt $(TOP_DIR)/eco_views.tcl \
+  $(TOP_DIR)/eco_extract.tcl $(TOP_ECO_TCL) $(TOP_DIR)/eco_slew.tcl $(TOP_DIR)/antenna_pins.txt $(TOP_DIR)/eco_views.tcl \
   $(FLOW_ROOT)/flow/common/eco_common.tcl $(TOP_BALANCE) $(TOP_ECO_EXTRA) \
   $(TOP_DIR)/route_layers.tcl \
   $(TOP_DIR)/route.mk $(TOP_DIR)/cts.mk \
@@ -90,6 +91,8 @@ $(call stamp,concentrator,eco): $(call inputs,concentrator,eco,$(call stamp,conc
 	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract TOP_SDC=$(TOP_SDC))
 	test -f $(TOP_OBJECTS)/eco_before_fast.spef
 	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco TOP_SDC=$(TOP_SDC))
+	test -f $(TOP_BASE)/5_4_eco.odb
+	$(call orfs,concentrator,run RUN_SCRIPT=$(TOP_DIR)/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew TOP_SDC=$(TOP_SDC))
 	test -f $(TOP_BASE)/5_4_eco.odb
 	cp $(TOP_BASE)/5_4_eco.odb $(TOP_BASE)/5_route.odb
 	touch $@
