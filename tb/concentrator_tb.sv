@@ -2623,18 +2623,26 @@ module concentrator_tb;
   endtask
 
   // Overflow counters of every layer
-  task automatic report_overflow();
+  // Each layer in dense_layers took more hits than its buffer holds, so its
+  // counter must have counted.
+  task automatic report_overflow(logic [3:0] dense_layers);
     for (int part = 0; part < 4; part++) begin
       logic [15:0] overflow [4];
-      for (int layer = 0; layer < 4; layer++) cfg_read(part + 1, 8'h14 + layer, overflow[layer]);
+      for (int layer = 0; layer < 4; layer++) begin
+        cfg_read(part + 1, 8'h14 + layer, overflow[layer]);
+        if (dense_layers[layer] && overflow[layer] == 16'd0) begin
+          fail($sformatf("sl%0d layer %0d: overflow counter 0 after its buffer filled", part, layer));
+        end
+      end
       $display("overflow sl%0d: %0d %0d %0d %0d", part, overflow[0], overflow[1], overflow[2], overflow[3]);
     end
   endtask
 
   // Full hit buffers, from an uplink stall and from a long latency
   // Blocks may lack hits dropped on a full buffer only if they are flagged
-  // truncated or cut. Layer 0 of each partition takes the dense traffic, so
-  // its buffer fills within the stall and within one latency of 1000.
+  // truncated or cut. Every port takes the dense traffic in the stall, and
+  // layer 0 of each partition at latency 1000, so those buffers fill within
+  // the stall and within one latency of 1000.
   task automatic run_stall_overflow_flag();
     int stall_start;
     int traffic_start;
@@ -2646,7 +2654,7 @@ module concentrator_tb;
     allow_flags            = 1'b1;
     allow_withheld         = 1'b1;
     allow_truncated_events = 1'b1;
-    for (int port = 0; port < 16; port++) rate_ppm[port] = (port % 4 == 0) ? 600_000 : HIT_PPM;
+    set_traffic(600_000);
     ready_mode      = 1;
     traffic_on      = 1'b1;
     trigger_ppm     = TRIGGER_PPM;
@@ -2663,7 +2671,7 @@ module concentrator_tb;
     wait_crossings(30);
     if (withheld_seen == 0) fail("the stall withheld no trigger");
     check_hit_accounting(1'b0);
-    report_overflow();
+    report_overflow(4'b1111);
     end_sequence();
 
     // No flag once the drops are older than every window
@@ -2706,7 +2714,7 @@ module concentrator_tb;
     drain(latency + 4000);
     wait_crossings(30);
     check_hit_accounting(1'b0);
-    report_overflow();
+    report_overflow(4'b0001);
     end_sequence();
   endtask
 
