@@ -69,3 +69,6 @@ partition reorder lanes (placement trials on the 1.1 rebuild's floorplan; lanes 
 "route 13 trial: partition ECO diode on A_ADDR[2] (c567523), make signoff from an empty folder, stopped in the top's global route",superlayer,"ECO, final stage and views; antenna_strict.py on the partition GDS: FAIL, the same gate at 250 (the flagged gate is on A_ADDR[6]'s net, the diode on A_ADDR[2]'s)",+0.196 after the ECO,0,+0.073 after the ECO,-,-,-,antenna_strict.rst
 "routes 13 and 18: make signoff at caf1039 (ECO diode on A_ADDR[6] of the layer 2 buffer SRAM), partition from its ECO's last session, top from synthesis, in the trial's folder",both,"GDS and full sign-off: SIGNOFF PASS at both levels (29 and 30 checks, lock applied); antenna_strict.py: partitions pass, FAIL on B_ADDR[1] of the top's first event SRAM at 240.9; the other project checks pass (signoff_all: 17 passed, 1 failed in 11,777 s from the partition ECO restart)",partition +0.195; top +0.490; flat +0.195,0,partition +0.077; top +0.081; flat +0.077,0,0 (router); 0 (deck),734923 / 604948,antenna_strict.rst
 "bx aim trial (branch bx-aim, b546a7a): top from synthesis on a copy of route 13's partition folder, registers aimed at the extracted partition insertion",concentrator,"tree step and global route; stopped by hand in detailed route (second optimization iteration)",+0.07 after the tree repair,-,+0.07 after the tree repair,-,-,-,bx_aim_trial.rst
+"route 14: partition from synthesis with the mended RTL (make signoff from an empty folder at 225555f, 10 threads; the partition's build inputs equal 8a395c8's)",superlayer,"GDS and full sign-off: first run FAIL on crossings (1,024 hit FIFO words reset from core_clk, unlisted); with the storage reset listed (scheme other) SIGNOFF PASS (29 checks, lock applied), twice",-0.404 before the ECO; +0.141 at sign-off,0,-0.017 before the ECO; +0.004 at sign-off,0,0 (router); 0 (deck),763210,rtl_mends.rst
+route 19: top from synthesis on route 14's views (diode beside B_ADDR[1] of u_event_sram_0 in the ECO),concentrator,ECO stopped (FLW-0047): A_DIN[30] and A_DIN[29] of u_event_sram_0 at 0.457 and 0.392 ns against the fast SRAM view's 0.38 ns after the ECO's reroute and antenna round,+0.252 before the ECO; +0.254 after it,0,+0.009 before the ECO; +0.081 after it,0,-,-,rtl_mends.rst
+"route 20: top from synthesis on route 14's views with the ECO's slew session (make signoff at 8a395c8, top bench of ae6e8e8)",concentrator,"GDS and full sign-off: in make signoff FAIL on mutants alone (25 of 30, mutant 8 not set aside on a loaded machine); the top's sign-off run alone SIGNOFF PASS (30 checks, lock applied); project checks pass but antenna_strict (partition gate pair at 224.4)",top +0.395; flat +0.141,0,top +0.081; flat +0.004,0,0 (router); 0 (deck),602240,rtl_mends.rst

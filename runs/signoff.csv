@@ -1,5 +1,5 @@
 name,figure,value
-concentrator,bench_cycles,45823
+concentrator,bench_cycles,45852
 concentrator,bench_lost_hits,0
 concentrator,bench_lost_triggers,0
 concentrator,bench_track_lost_hits,0
@@ -12,29 +12,29 @@ concentrator,bench_traffic_start_ns,14129
 concentrator,bench_trigger_rate_khz,1113.6
 concentrator,bench_tube_rate_khz,154.6
 concentrator,bench_window_bx,16
-concentrator,cell_area_um2,604948
+concentrator,cell_area_um2,602236
 concentrator,core_area_um2,1.02015e+07
 concentrator,die_area_um2,1.03789e+07
-concentrator,excepted_endpoints,10806
+concentrator,excepted_endpoints,12288
 concentrator,exceptions,16
-concentrator,hold_slack_ns,0.081415
+concentrator,hold_slack_ns,0.080557
 concentrator,max_delays_ns,8.51
 concentrator,period_ns,8.51
-concentrator,power_mw,142.69
-concentrator,setup_slack_ns,0.490084
-concentrator,synth_cells,13733
-concentrator,timed_endpoints,32292
-concentrator,wire_length_um,3.06256e+06
-superlayer,cell_area_um2,734923
+concentrator,power_mw,153.757
+concentrator,setup_slack_ns,0.395372
+concentrator,synth_cells,13791
+concentrator,timed_endpoints,32354
+concentrator,wire_length_um,2.9517e+06
+superlayer,cell_area_um2,763211
 superlayer,core_area_um2,1.82767e+06
 superlayer,die_area_um2,1.88698e+06
-superlayer,excepted_endpoints,12478
+superlayer,excepted_endpoints,14828
 superlayer,exceptions,16
-superlayer,hold_slack_ns,0.076636
+superlayer,hold_slack_ns,0.003979
 superlayer,max_delays_ns,8.51
 superlayer,period_ns,8.51
-superlayer,power_mw,29.1324
-superlayer,setup_slack_ns,0.195137
-superlayer,synth_cells,36377
-superlayer,timed_endpoints,35466
-superlayer,wire_length_um,2.25648e+06
+superlayer,power_mw,31.778
+superlayer,setup_slack_ns,0.140971
+superlayer,synth_cells,38304
+superlayer,timed_endpoints,36381
+superlayer,wire_length_um,2.31877e+06

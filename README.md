@@ -11,142 +11,130 @@ each) under a top `concentrator` (two event SRAMs), 18 SRAMs in all.
 
 <img src="runs/concentrator_routed.png" width="600" alt="Routed concentrator top on the 4:1 die: four partitions in a row above the south strip with the top's logic, the event SRAMs and the clock lanes">
 
-The routed top `concentrator` (6,400 x 1,622 um, 4:1) of top route 18,
+The routed top `concentrator` (6,400 x 1,622 um, 4:1) of top route 20,
 with the four partitions as blocks and the top's wiring in the south
-strip. The routed partition (route 13) is in
+strip. The routed partition (route 14) is in
 [runs/superlayer_routed.png](runs/superlayer_routed.png).
 
 ## Targets and results
 
 The targets of the specification against the measured results of the
-current flow are given below. The figures come from partition route 13
-and top route 18, built by `make signoff` at commit caf1039 in a clone
-where `signoff lock` applies, in a folder that the partition's route 13
-trial had started empty; the partition was built again from its ECO's
-last session and the top from its synthesis (record
-[runs/antenna_strict.rst](runs/antenna_strict.rst), Section 5). The
-release verdict, coverage and mutant rows are from the release runs of
-routes 12 and 17. Release 1.2 (top route 16) and 1.1 figures are in the
-release notes.
+current design are given below. The figures come from partition route 14
+and top route 20, built from synthesis at both levels by `make signoff`
+in a clone where `signoff lock` applies: the partition at commit 225555f
+and the top at commit 8a395c8 (the partition's build inputs are the same
+at both), with the top's bench of commit ae6e8e8 (record
+[runs/rtl_mends.rst](runs/rtl_mends.rst)). The RTL is the one mended for
+review rows R48 to R51, so the figures of earlier builds no longer
+describe the design. Release 1.2 and 1.1 figures are in the release
+notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), `lock` applied | partition route 13; top route 18 |
-| Release verdict | SIGNOFF PASS with `--release` | partition PASS (30 checks); top PASS (31 checks), `lock` applied | release runs of routes 12 and 17 |
-| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.195 ns; top +0.490 ns | sign-off of routes 13 and 18 |
-| Hold at the fast corner | >= 0 | partition +0.077 ns; top +0.081 ns | sign-off of routes 13 and 18 |
-| Flat timing across both levels | >= 0 | setup +0.195 ns; hold +0.077 ns, in both modes at both corners | flat timing on routes 13 and 18 |
-| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.485 ns at slow, 0.201 ns at fast; bx_clk 0.427 / 0.171 ns | clock report on routes 13 and 18 |
-| Insertion delay | <= 5.1 ns | 3.751 ns core_clk, 3.381 ns bx_clk at slow | clock report on routes 13 and 18 |
-| Top ECO clock stages | at most 20 (release 1.2 goal) | 0 (0 at partition pins, 0 at early registers); before the ECO skew 0.489 / 0.429 ns (core / bx) at slow | top route 18 ECO log; clock report on its routed database |
-| Clock-pin slew (typical) | 150 ps | partition 40.8 ps; top 57.6 ps | sign-off of routes 13 and 18 |
-| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 13 and 18 |
-| Antennas without late diode credit | ratio 200, up to 220 stands | FAIL: `B_ADDR[1]` of the top's first event SRAM at 240.9; the partitions pass (the four nets at 202 to 211 stand) | `antenna_strict.py` in `make signoff` of route 18 |
-| Top clock trunk rule, layers and lanes | clocking chapter, Section 1.2 | 34 of 34 nets keep the rule and its spacing; 40 of 40 buffers on their lanes | `check_clock_lanes.py` on route 18 |
-| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers, LVS clean; top: router 0, deck 0 markers, LVS clean | sign-off of routes 13 and 18 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.054%; top 0.51% | sign-off of routes 13 and 18 |
-| Starting utilization in partitions | 52% | 51.3% at the floorplan, 54.9% placed | floorplan check of the 4:1 global-route run (the partition's floorplan and placement are release 1.1's) |
-| Nets crossing an SRAM row | within the tracks beside the SRAMs, none over an SRAM | 235 and 217 of 658 tracks on the final database; 0 wires over an SRAM | floorplan check of route 13 |
-| Channels between partitions | <= 50 um | 40.20 to 40.62 um | top route 18 (release 1.1's floorplan) |
-| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,400.32 x 1,621.62 um (3.95:1), 10,378,887 um2; partition 1,560 x 1,209.6 um, 1,886,976 um2 | sign-off goals of routes 13 and 18 |
-| Withdrawn cells | 0 | 0 in every netlist and database of both levels | `check_withdrawn.py` in the project checks of routes 13 and 18 |
-| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run (bench of route 18's sign-off) |
-| Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; with a track in every trigger 0 of 400 withheld, seeds 1 to 30 at 1.0 and 1.03 MHz | testbench runs `workload` and `track_rate` (RTL unchanged since release 1.1) |
-| Burst of the densest trigger pattern | 10 triggers admitted whole (specification, Section 3.5) | 10 admitted in 300 seeds, also with a track in every trigger | partition bench runs `dense_burst` and `dense_burst +track` (RTL unchanged) |
-| Power on the workload, typical | (none) | each partition 29.1 mW (partition bench); chip 142.7 mW | sign-off of routes 13 and 18 |
-| Coverage, lines and branches | 90% | partition 98.8% / 98.0% by its own bench; top 99.0% / 98.1% | release runs of routes 12 and 17 |
-| Mutants caught | 26 of 30, 14 of 20 control | partition 27 / 30, 16 / 20 by its own bench; top 26 / 30, 18 / 20 | release runs of routes 12 and 17 |
-| Hand-off views | built and read back | every view of both levels, `read_views: PASS`; the partition views that the top was closed with equal the hand-off views | `make views` on the route 17 build |
+| Sign-off verdict | SIGNOFF PASS at both levels | partition PASS (29 checks); top PASS (30 checks), `lock` applied | partition route 14; top route 20 |
+| Release verdict | SIGNOFF PASS with `--release` | not run on routes 14 and 20 | - |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV | 8.51 ns, WNS >= 0 | partition +0.141 ns; top +0.395 ns | sign-off of routes 14 and 20 |
+| Hold at the fast corner | >= 0 | partition +0.004 ns; top +0.081 ns | sign-off of routes 14 and 20 |
+| Flat timing across both levels | >= 0 | setup +0.141 ns; hold +0.004 ns, in both modes at both corners | flat timing on routes 14 and 20 |
+| Skew per domain across partitions and top | <= 0.6 ns | core_clk 0.531 ns at slow, 0.230 ns at fast; bx_clk 0.509 / 0.176 ns | clock report on routes 14 and 20 |
+| Insertion delay | <= 5.1 ns | 3.795 ns core_clk, 3.444 ns bx_clk at slow | clock report on routes 14 and 20 |
+| Top ECO clock stages | at most 20 (release 1.2 goal) | 0 (0 at partition pins, 0 at early registers) | top route 20 ECO log |
+| Clock-pin slew (typical) | 150 ps | partition 54.6 ps; top 57.7 ps | sign-off of routes 14 and 20 |
+| Electrical limits, antennas | Liberty, ratio 200 | pass at both levels | sign-off of routes 14 and 20 |
+| Antennas without late diode credit | ratio 200, up to 220 stands | FAIL: one gate pair of the partition at 224.4 up to Metal3 (at about 354.5, 329 um in the partition); the top's `B_ADDR[1]` passes with its diode, and 10 other gates stand at 200.7 to 217.7 | `antenna_strict.py` in `make signoff` of route 20 |
+| Top clock trunk rule, layers and lanes | clocking chapter, Section 1.2 | 34 of 34 nets keep the rule and its spacing; 40 of 40 buffers on their lanes | `check_clock_lanes.py` on route 20 |
+| Routing, DRC and LVS | clean | partition: router 0, deck 0 markers, LVS clean; top: router 0, deck 0 markers, LVS clean | sign-off of routes 14 and 20 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.074%; top 0.50% | sign-off of routes 14 and 20 |
+| Crossings | every crossing listed with a scheme | pass at both levels; the FIFO storage reset is listed with its reason (scheme `other`, not verified by the check) | sign-off of routes 14 and 20 |
+| Starting utilization in partitions | 52% | 53.2% at the floorplan, 57.0% placed (51.3% before the mends on the same outline) | floorplan check of route 14 |
+| Channels between partitions | <= 50 um | 40.20 to 40.62 um | top route 20 (release 1.1's floorplan) |
+| Die | about 4:1; goal 10,400,000 um2 top, 1,900,000 partition | 6,400.32 x 1,621.62 um (3.95:1), 10,378,887 um2; partition 1,560 x 1,209.6 um, 1,886,976 um2 | sign-off goals of routes 14 and 20 |
+| Withdrawn cells | 0 | 0 in every netlist and database of both levels | `check_withdrawn.py` in the project checks of route 20 |
+| Workload: tube rate, triggers, window | 150 kHz, 1 MHz, 16 | 154.6 kHz, 1113.6 kHz, 16 | testbench workload run (bench of route 20's sign-off) |
+| Lost hits and triggers at the design point | 0 | 0 and 0 with random hits; 0 of 400 withheld with a track in every trigger | testbench runs `workload` and `track_rate` on the mended RTL |
+| Mended defects (review rows R48 to R51) | the run passes | `r48_r51_directed` passes; each of its four sequences failed on the RTL before the mends | top bench of route 20's sign-off; runs of the sequences at 260cc7f |
+| Power on the workload, typical | (none) | each partition 31.8 mW (partition bench); chip 153.8 mW | sign-off of routes 14 and 20 |
+| Coverage, lines and branches | 90% | partition 98.3% / 97.2% by its own bench; top 99.1% / 98.4% | sign-off of routes 14 and 20 |
+| Mutants caught | 26 of 30, 14 of 20 control | partition 27 / 30, 18 / 20 (26 / 30, 16 / 20 by its own bench); top 26 / 30, 18 / 20 | sign-off of routes 14 and 20 (the top's run alone) |
+| Hand-off views | built and read back | not rebuilt on routes 14 and 20 | - |
 
 ## Status
 
-Release 1.2 (commit 061bf57) is signed off at both levels: `make
-signoff` gives SIGNOFF PASS for the partition (29 checks) and the top
-(30 checks) with all 14 project checks passing, `make views` reads back
-every view, and `signoff run --release` passes at both levels with
-`lock` applied (30 and 31 checks). It changes the flow, not the RTL: the
-top's clock tree is balanced where it is built (each clock level on a
-lane of its own, and the trunk and H-tree nets keep a spacing rule
-through routing), so the top ECO adds no clock stages
-(555 on release 1.1), and the partition's ECO repairs setup without
-buffering, which lifts its margin from +0.017 to +0.198 ns. The
-release notes ([doc/release_notes.rst](doc/release_notes.rst)) give
-what changed from 1.1 and why, the verdicts, the figures before and
-after, and how to rebuild each release; the run records are in
-[runs/](runs/README.rst). Release 1.1 (commit 07ebd58) and 1.0 (commit
-9ebfd13) stay rebuildable from their commits.
+The RTL of both levels was mended for four defects found at the ports
+(review rows R48 to R51 of [doc/design_review.rst](doc/design_review.rst)):
+hits dropped on a full hit buffer now cut the windows that they belong
+to, a window's completion in a layer is held until it closes, the core
+side of a crossing reset takes effect on a `core_clk` edge through a
+synchronizer at both levels, and tmax and tolerance are taken once a
+block. A review of the mended rules added R52 to R55 and the block-wide
+tmax and tolerance and the FIFO storage reset. The top-level testbench
+gained the run `r48_r51_directed`, whose four sequences each failed
+before the mends. The interface manual, the specification and the
+integration notes state the mended rules and the corrections of a
+careful reader's list. The partition's crossing waiver lists the hit
+FIFO's binary counts at bit 3 only, and the crossing check passes on the
+new layout.
 
-After release 1.2 the top's clock lanes were mended (commit b3681d6):
-the tree step had placed every lane buffer one row below its lane, and
-the repair's legalizer then moved three of them, since the buffers were
-freed after the tree. They now stand on their lanes and stay fixed, and
-`make signoff` checks the trunk rule, layers and lanes after routing
-(`check_clock_lanes.py`) and the antenna ratios without late diode
-credit (`antenna_strict.py`). Top route 17 of that flow passes sign-off
-(30 checks), its release run (31 checks) and 17 of 17 project checks of
-its run. The antenna check, run on its GDS apart from that run, failed
-on one SRAM address pin in each partition, `A_ADDR[6]` of the layer 2
-buffer SRAM, at a ratio of 250 against the 220 that may stand. The
-partition ECO now puts a diode beside that pin (commit caf1039), and
-partition route 13 and top route 18, from one `make signoff`, pass
-sign-off at both levels (29 and 30 checks, `lock` applied). The strict
-check now passes in the partitions, but the rebuilt top brought a gate
-of its own over the bar: `B_ADDR[1]` of the first event SRAM, at 240.9,
-on a net with a long Metal3 run (record
-[runs/antenna_strict.rst](runs/antenna_strict.rst), Section 5). So
-`make signoff` ends with `signoff_all: 17 passed, 1 failed`, the one
-being `antenna_strict`; scan shift through every chain of both levels,
-flat timing, the clock report and the lane check pass. `make
-views` and the release runs were not repeated on routes 13 and 18. The
-table above gives routes 13 and 18.
+Both levels were laid out again from synthesis. Partition route 14 and top route 20 give SIGNOFF PASS at both levels with `lock` applied (29 and 30 checks). In the second `make signoff` the partition's run passed and the top's failed on mutants alone (25 of 30 against 26: the analysis that sets mutant 8 aside did not finish on a loaded machine, and the mutant, `slot_has` never reset, cannot be seen by a run). The top's sign-off run again, alone on the same build, passed every check with mutants 8 and 9 set aside. Of the project checks every one passed except the strict antenna check, which flags one gate pair inside the partition at 224.4 against the 220 that may stand. So `make signoff` ended with `signoff_all: 16 passed, 2 failed` (the top's sign-off run and the strict antenna check), and the design is not signed off by one such run.
 
-Open: `antenna_strict.py` fails on `B_ADDR[1]` of the top's first event
-SRAM; a diode beside that pin in the top ECO is the fix, and was not
-built.
+The top's first build of the new RTL (route 19) stopped in its ECO on
+two SRAM data inputs over the fast SRAM view's slew limit, which the
+ECO's reroute and antenna round had lengthened (A_DIN[30] of
+`u_event_sram_0` from 0.125 to 0.457 ns against 0.38 ns). A third ECO
+session now buffers such inputs halfway from their drivers. The top ECO
+also puts a diode beside `B_ADDR[1]` of the first event SRAM, which the
+strict antenna check flagged on route 18.
+
+Open: the strict antenna check fails on one partition gate pair at 224.4 (its net is not identified and has no diode); `make signoff` must pass in one run with the top's mutant analysis finished; `make views` and the release runs were not repeated on routes 14 and 20; the partition's hold margin is +0.004 ns; starting utilization is 53.2% against 52%, because the outline stayed and the cells grew by 5.3%.
 
 Nothing is in `signoff/pending`, which holds open items of the sign-off
-command's checks. The release build's folder was
-started empty at 7483eca and continued at 44137b1 and 061bf57; the
-landing commit 53474c8 (same build inputs as 061bf57) was then rebuilt
-from an empty folder in one run, and gave the same netlists, DEF files,
-GDS digests, views and verdicts (release record, Section 6).
+command's checks.
 
 Weaknesses found and not fixed:
 
-- The partition still needs its ECO: the reorder lanes of layers 0 and 1
-  cross the north SRAM row, and their paths read -0.848 ns once extracted
-  before the ECO (record "Partition setup margin: north-row lanes cut by
-  their SRAM row"). A placement that keeps them whole reached global
-  route only and is not built.
+- Partition hold is +0.004 ns at the fast corner on route 14 (+0.077 on
+  route 13): met, with no margin. The partition still needs its ECO
+  (-0.404 ns before it): the reorder lanes of layers 0 and 1 cross the
+  north SRAM row (record "Partition setup margin: north-row lanes cut by
+  their SRAM row").
+- The FIFO storage now clears with the read side, so the words' reset
+  pins are driven from `core_clk`. The crossing check takes that crossing
+  on its reason alone: no word loads while that reset is asserted or as
+  it is released, which rests on the release timing (read side within 4
+  `core_clk` edges, first push on the third `bx_clk` edge). No bench
+  assertion checks it, because the benches also run on netlists and may
+  not reach into the design.
+- No register on `core_rst_n` samples logic that the crossing reset
+  clears, by the RTL's structure; the sign-off crossing check does not
+  judge reset-domain crossings and no tool checks this rule. The mirror
+  case, `bx_clk` registers on the crossing reset's bx side that sample
+  logic which `core_rst_n` clears, was not changed.
+- A window that lies between two separate drop episodes of one layer is
+  cut with all its hits present (interface manual, Section 6.5).
+- The write timing with requests waiting ahead (R52) and the latency
+  rule after a decrease (R53) are documented, not covered by a run.
+- Mutant survivors of the new draws: partition 19, 25, 27, 93 and 101;
+  top 3, 23, 28, 31, 106 and 107. None has a better test yet; 23 and 93
+  change only the test-mode bypass of a reset synchronizer.
 - The top's `bx_clk` registers are aimed at the partition's insertion
-  from its tree step (1.534 ns), while the routed partition reads
-  1.364 ns by the same method, so before route 18's ECO they arrive
-  0.21 to 0.30 ns after the partitions' means (3.325 against 3.028 to
-  3.118 ns at slow) and set most of the `bx_clk` skew (0.429 ns there).
-  Aiming at the extracted figure (branch `bx-aim`, not merged) needs 58
-  delay buffers fewer; its trial was not routed (record
-  [runs/bx_aim_trial.rst](runs/bx_aim_trial.rst)).
+  from its tree step, not the extracted one (branch `bx-aim`, not merged;
+  record [runs/bx_aim_trial.rst](runs/bx_aim_trial.rst)).
 - The clock nets' coupling is timed as grounded load. No switching-window
   analysis bounds the delay change (review finding R44). The lane check
   leaves out cell pins and obstructions, and the last branches into the
   partition pins run 50 to 70 um on Metal2 without the rule.
 - The partition-pin pass can leave a pin up to one stage (about 0.13 ns
-  at slow) before the latest pin, and after a stage is taken back the
-  ECO's timer reads that pin without its extracted wire (9 ps on the
-  trial). The clock wire model is a slow-corner figure (R43, R47).
-- Flat hold is +0.077 ns at the fast corner on route 18, against +0.036
-  on route 17, +0.043 on route 16 and +0.051 on release 1.1: no flow
-  setting holds that margin, and it moves with each build.
+  at slow) before the latest pin. The clock wire model is a slow-corner
+  figure (R43, R47).
 - A track whose candidates exceed the pairing depth of a layer loses
-  them, flagged as the interface manual says (13 of 96,000 track
-  candidates in `track_rate`, seeds 1 to 30).
+  them, flagged as the interface manual says.
 - No input within the specified latency range reaches a lag discard. The
   partition bench reaches it with a latency step from 1100, above the
   range, to 16 crossings (mutant record, Section 13).
 - The corner-order check of the views cannot see a clock tree minimum
   that is too low but still in order.
-- Two builds side by side on this 47 GB machine can lose a top
-  scan-shift compile (about 15 GB) to the out-of-memory killer.
+- A build's design digest includes each level's design file, so a change
+  to a bench list in it rebuilds that level from synthesis.
 
 ## Tools
 
@@ -164,7 +152,7 @@ models. Python packages are installed by `.ci/run` (pytest).
 | `make setup` | copies the platform outside the repository and removes the withdrawn cells |
 | `make place-superlayer` | synthesis, floorplan and global placement of the partition |
 | `make model` | runs the Murphi models (outside CI) |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; release 1.2 took 2 h 32 min at 8 threads from an empty folder. The strict antenna check runs about half an hour beside the top's sign-off run. The top's scan-shift compile takes about 15 GB: two builds side by side on 47 GB lost one such compile to the out-of-memory killer |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run --record` on each (the partition's beside the top's build) and the project's own checks; routes 14 and 20 took 70 minutes for the partition from an empty folder to its views, and 1 h 44 min for the top from synthesis to GDS at 6 threads beside the partition's sign-off run at 10 threads from an empty folder on this machine (release 1.2: 2 h 32 min at 8 threads). The strict antenna check runs about half an hour beside the top's sign-off run. The top's scan-shift compile takes about 15 GB: two builds side by side on 47 GB lost one such compile to the out-of-memory killer |
 | `make views` | builds the hand-off views of both levels from the final databases into `build/views` and reads every one back |
 | `make cell-list` | regenerates the qualified-cell list `flow/qualified_cells.csv` |
 | `make pin-table` | regenerates the pin table of the integration notes from the final databases |
