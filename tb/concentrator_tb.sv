@@ -2881,10 +2881,6 @@ module concentrator_tb;
     end_sequence();
   endtask
 
-  // Bench state of one sequence
-  // Gate-level runs start every bench variable random, so each is set here or in
-  // the initial block below. The error count, the crossing and cycle counts and
-  // the armed checks carry over from one sequence of a run to the next.
   // Review rows R48 to R51, one sequence each
   task automatic run_r48_r51_directed();
     $display("sequence stall_overflow_flag");
@@ -2900,6 +2896,10 @@ module concentrator_tb;
     run_tolerance_write();
   endtask
 
+  // Bench state of one sequence
+  // Gate-level runs start every bench variable random, so each is set here or in
+  // the initial block below. The error count, the crossing and cycle counts and
+  // the armed checks carry over from one sequence of a run to the next.
   function automatic void clear_run_state();
     traffic_on   = 1'b0;
     allow_flags  = 1'b0;
