@@ -49,20 +49,22 @@ check signoff_superlayer signoff_level superlayer $(( (cores + 1) / 2 )) &
 partition_run=$!
 make --no-print-directory final-concentrator || { wait "${partition_run}"; exit 1; }
 
-# The top's scan shift takes about half an hour on one thread, so it runs
-# beside the top's sign-off run
+# The top's sign-off run goes alone, since its mutant analysis is timed
+# and does not finish beside the scan-shift compile and the strict
+# antenna check
+wait "${partition_run}" || failed=$((failed + 1))
+check signoff_concentrator signoff_level concentrator "${cores}"
+
+# The top's scan shift takes about 50 minutes, so it and the kit's
+# antenna deck without late diode credit, on the whole layout (partitions
+# included), run beside the project checks below
 check scan_shift_concentrator python3 scripts/scan_shift.py --top concentrator \
   --netlist "${top}/6_final.v" --netlist "${sl}/6_final.v" --chains "${top}/scan_chains.txt" \
   --chains "u_sl0,u_sl1,u_sl2,u_sl3=${sl}/scan_chains.txt" --out build/signoff/scan_shift_concentrator &
 shift_run=$!
-
-# The kit's antenna deck without late diode credit, on the whole layout
-# (partitions included), also beside the top's sign-off run
 check antenna_strict python3 scripts/antenna_strict.py "${top}/6_final.gds" concentrator \
   build/signoff/antenna_strict --threads 4 &
 antenna_run=$!
-wait "${partition_run}" || failed=$((failed + 1))
-check signoff_concentrator signoff_level concentrator "${cores}"
 
 # ----------------------------------------------------------------------------
 # Project checks

@@ -65,7 +65,10 @@ puts [format "eco: rerouted wires: setup %.3f ns, hold %.3f ns" $setup_slack $ho
 if { $setup_slack < 0.05 } {
   repair_timing -setup -setup_margin 0.1 -skip_buffering -verbose
 }
-if { $hold_slack < 0 } {
+# Hold is repaired below 0.03 ns, not only below zero, so that the
+# partition keeps a margin on these wires, which sign-off reads too (an
+# SRAM address path behind the SRAM's delayed clock had +0.004 ns)
+if { $hold_slack < 0.03 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
