@@ -30,6 +30,8 @@ module superlayer_tb;
   localparam int  TRACK_PER_MILLE = 11;
   localparam int  CANDIDATE_STORE = 4;
   localparam int  STORE_CYCLES    = 10;
+  localparam int  START_CYCLES    = 19;
+  localparam int  START_MARGIN    = 4;
   localparam int  FREE_OWED       = 8;
   localparam int  LAG_LIMIT       = 1024;
   localparam int  LAG_LATENCY     = 1100;
@@ -252,6 +254,16 @@ module superlayer_tb;
   longint      block_first        = 0;
   int          owed_peak          = 0;
   int          timed_blocks       = 0;
+
+  // Start of a queued block
+  int          predicted_loads    = 0;
+  int          predicted_first    = 0;
+  int          predicted_pairs    = 0;
+  int          predicted_sets     = 0;
+  longint      trailer_cycle      = 0;
+  longint      queued_from        = 0;
+  int          queued_blocks      = 0;
+  int          queued_slack       = UNLIMITED;
 
   // Configuration
   request_t    cfg_queue [$];
@@ -481,6 +493,10 @@ module superlayer_tb;
 
     predicted.delete();
     predicted_found     = 0;
+    predicted_loads     = 0;
+    predicted_first     = 0;
+    predicted_pairs     = 0;
+    predicted_sets      = 0;
     predicted_double[0] = 1'b0;
     predicted_double[1] = 1'b0;
     depth_loss          = 1'b0;
@@ -501,6 +517,8 @@ module superlayer_tb;
         end
       end
       if (hits[layer].size() > PAIR_DEPTH) depth_loss = 1'b1;
+      predicted_loads += hits[layer].size() < PAIR_DEPTH ? hits[layer].size() : PAIR_DEPTH;
+      if (layer == 1) predicted_first = predicted_loads;
     end
 
     // Pairing buffers: a drift time outside 0 to 1023 holds its entry but forms no triplet
@@ -517,9 +535,12 @@ module superlayer_tb;
 
     // Triplets: set 0 before set 1, then a, c and b in pairing order
     for (int set = 0; set < 2; set++) begin
+      int pairs;
+      pairs = 0;
       foreach (tubes[set][a]) begin
         foreach (tubes[set + 2][c]) begin
           if (tubes[set + 2][c] != tubes[set][a]) continue;
+          pairs++;
           accepted = 0;
           foreach (tubes[set + 1][b]) begin
             offset = tubes[set + 1][b] - tubes[set][a];
@@ -534,6 +555,8 @@ module superlayer_tb;
           if (accepted > 1) predicted_double[set] = 1'b1;
         end
       end
+      predicted_pairs += pairs;
+      if (pairs > 0) predicted_sets++;
     end
     predicted_loss = depth_loss || predicted_found > CANDIDATE_MAX;
 
@@ -620,6 +643,28 @@ module superlayer_tb;
     if (candidate_stall) choose_credit_mode();
   endfunction
 
+  // A block whose window waits in the readout queue when the trailer before it leaves starts by the
+  // readout's steps alone: block context 2, pairing loads M + 4, load drain 3, candidate count
+  // A + P + 3 S + 6 and the 4 cycles of the read pipeline ahead of the first layer header. The
+  // steps are estimates, so START_MARGIN cycles more are allowed.
+  function automatic void check_start();
+    trigger_t record;
+    int       gap;
+    int       limit;
+    if (next_record() >= triggers.size()) return;
+    record = triggers[next_block];
+    predict_block(record);
+    gap   = int'(core_cycle - trailer_cycle);
+    limit = predicted_loads + predicted_first + predicted_pairs + 3 * predicted_sets
+          + START_CYCLES + START_MARGIN;
+    queued_blocks++;
+    if (limit - gap < queued_slack) queued_slack = limit - gap;
+    if (gap > limit) begin
+      fail($sformatf("queued block of trigger %0d began %0d cycles after the trailer before it, at most %0d",
+                     record.start, gap, limit));
+    end
+  endfunction
+
   // Credits of the next block: free, paced, or few in hand
   function automatic void choose_credit_mode();
     case ($urandom_range(0, 2))
@@ -677,7 +722,10 @@ module superlayer_tb;
       if (corrupt_candidate == 0) word[10] = ~word[10];
     end
     block.push_back({evt_last, word});
-    if (block.size() == 1) block_first = core_cycle;
+    if (block.size() == 1) begin
+      block_first = core_cycle;
+      if (queued_from > 0 && trailer_cycle >= queued_from) check_start();
+    end
 
     // Hold the credits while the candidates are due
     if (stall_at > 0 && block.size() == stall_at) begin
@@ -687,7 +735,10 @@ module superlayer_tb;
       stall_cap   = UNLIMITED;
       credit_hold = $urandom_range(1, 60);
     end
-    if (evt_last === 1'b1) check_block();
+    if (evt_last === 1'b1) begin
+      trailer_cycle = core_cycle;
+      check_block();
+    end
   endfunction
 
   function automatic void return_credit();
@@ -1053,6 +1104,10 @@ module superlayer_tb;
     wait_cycles(4);
     $display("%0d blocks checked, %0d words, %0d timed with candidates in the store, %0d errors",
              blocks_checked, received, timed_blocks, error_count);
+    if (queued_blocks > 0) begin
+      $display("%0d queued blocks timed from the trailer before them, least slack %0d cycles",
+               queued_blocks, queued_slack);
+    end
     if (error_count == 0) $display("BENCH PASS");
     else                  $display("BENCH FAIL");
     $finish;
@@ -1328,7 +1383,10 @@ module superlayer_tb;
 
     wait_until(200 + 530 + 20);
     if (received != 5 * 7) fail($sformatf("%0d words before the ring was read, expected 35", received));
+    queued_from = core_cycle;
     drain(400);
+    queued_from = 0;
+    if (queued_blocks == 0) fail("no queued block was timed");
     check_counters();
     finish_run();
   endtask
@@ -1369,7 +1427,10 @@ module superlayer_tb;
 
     wait_until(160 + 530 + 20);
     if (received != 4 * 8) fail($sformatf("%0d words before the flood ended, expected 32", received));
+    queued_from = core_cycle;
     drain(400);
+    queued_from = 0;
+    if (queued_blocks == 0) fail("no queued block was timed");
     check_counters();
     finish_run();
   endtask
