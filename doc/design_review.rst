@@ -119,10 +119,10 @@ R27  With a track in every trigger at the 1 MHz     high      The mean-timer tes
      of the mean-timer to blocks of about 89 cycles           takes about 64 cycles instead of 89                      record, Section 10); track_rate
 R28  With the event builder holding all 16 credits, low       None in the RTL. A pairing load sends no word, and       full_ring, whose sixth window is loaded with
      the readout loaded a window's first hits into            a window has at most ``PAIR_DEPTH`` loads a layer,       every credit held and read out after a flood
-     the pairing buffers over SRAM port B, which              made before the mean-timer starts. The readout then      of its layer, and candidates
-     the interface manual allowed only with a                 issues no read until a credit returns for its first
-     credit                                                   layer header, so no word is lost, reordered or sent
-                                                              without a credit, and the discard pointer never passes
+     the pairing buffers over SRAM port B, which              made before the mean-timer starts. The readout then      of its layer, and candidates. full_ring and
+     the interface manual allowed only with a                 issues no read until a credit returns for its first      discard_step time the start of every queued
+     credit                                                   layer header, so no word is lost, reordered or sent      block, so a load past a window's hit count
+                                                              without a credit, and the discard pointer never passes   fails them
                                                               the window's words. The manual now gives the credit
                                                               rule for hit reads alone
 R29  Route 7's ECO laid net1196 (time_bx[2] to its  high      Metal4 and Metal5 are closed to signal wires over every  Floorplan check on every partition database

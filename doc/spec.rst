@@ -334,6 +334,13 @@ and is not an estimate. A block that took the second pass instead would
 take A + P + 3 S + 5 cycles more, so at least 5. The partition bench
 holds every such block to this bound (Section 12.1).
 
+A block whose window already waits in the readout queue when the
+trailer of the block before it leaves sends its first layer header at
+most M + A + P + 3 S + 19 cycles after that trailer. These are the steps
+of the table up to the first header and the 4 cycles of the read
+pipeline. The partition bench allows 4 cycles more, because the steps
+are estimates.
+
 A 16-crossing window at the design point holds 1.44 hits a layer, so N
 and M are about 5.8 and A about 2.9, while P, C and S are usually 0. A
 block then takes about 44 cycles (0.37 us), and the partition sustains
@@ -930,8 +937,11 @@ workload             150 kHz a tube and 1 MHz triggers under the trigger rules f
 registers            Readback and reset value of every register
 readout              The readout word for word under credit stalls. Words 514 and 1025 crossings late and
                      7 late are dropped and counted, and hits 4 late are placed ahead of the held ones
-full_ring            All eight trigger slots in use, with the hit buffers of layers 1 and 3 exactly full
-discard_step         The discard search across the slot ring, with four slots in use
+full_ring            All eight trigger slots in use, with the hit buffers of layers 1 and 3 exactly full.
+                     Every block that waits in the readout queue starts within the readout steps of
+                     Section 3.5 after the trailer before it
+discard_step         The discard search across the slot ring, with four slots in use, and the start of
+                     every queued block timed as in full_ring
 fifo_full            Twelve words a layer offered before the first time entry, so the hit FIFOs fill
 resets               Each reset alone and both together
 idle_data            ``evt_data`` is 0 whenever ``evt_valid`` is 0
