@@ -2226,7 +2226,69 @@ module concentrator_tb;
     traffic_on = 1'b1;
     if (live_number[bcr_frame + 1] != 0 || live_number[bcr_frame] != orbit_length - 3) fail("bench BCR misplaced");
     wait_until(bcr_frame + latency + 140);
-    finish_run();
+    end_sequence();
+  endtask
+
+  // Latency step from 1100 to 16 crossings
+  // Eight probes a port lie 1062 to 1076 crossings behind the trigger count
+  // after the step, so each is a lag discard. The u_sl3 ports carry a hit
+  // every crossing from 480 crossings before the step, which makes a backlog
+  // of due hits that the matchers must work off in the 400 crossings with
+  // triggers disabled. The densest pattern then finds no window still open.
+  task automatic run_latency_step();
+    int probe_start;
+    int write_frame;
+    int base;
+    startup(1100);
+    cfg_write(0, 8'h03, 0);
+    probe_start = crossing + 10;
+    for (int port = 0; port < 16; port++) begin
+      for (int index = 0; index < 8; index++) begin
+        send_hit(port, probe_start + 2 * index, $urandom_range(0, 4), $urandom_range(0, 23), $urandom_range(0, 31),
+                 random_width());
+      end
+    end
+
+    // Backlog in u_sl3
+    write_frame = probe_start + 1068;
+    for (int offset = write_frame - 472; offset < write_frame + 480; offset++) begin
+      for (int port = 12; port < 16; port++) begin
+        send_hit(port, offset, 0, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+      end
+    end
+
+    // The write's frames leave in the next three crossings
+    wait_until(write_frame);
+    cfg_write(0, 8'h01, 16);
+    send_bcr();
+    wait_until(write_frame + 410);
+    cfg_write(0, 8'h03, 1);
+
+    // Two windows every 25 crossings, the fifth one with four still open
+    base = crossing + 4;
+    for (int pair = 0; pair < 3; pair++) begin
+      schedule_trigger(base + 25 * pair);
+      if (pair < 2) schedule_trigger(base + 25 * pair + 3);
+    end
+    wait_until(base + 60);
+    drain(latency + 4000);
+    wait_crossings(20);
+    for (int part = 0; part < 4; part++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        expect_register(part + 1, 8'h18 + layer, 8, $sformatf("sl%0d lag %0d after the latency step", part, layer));
+      end
+    end
+    check_hit_accounting(1'b1);
+    end_sequence();
+  endtask
+
+  // Both sequences of the window_close run
+  task automatic run_window_close_step();
+    $display("sequence window_close");
+    run_window_close();
+    clear_run_state();
+    $display("sequence latency_step");
+    run_latency_step();
   endtask
 
   // Crossing reset with hits of the old time base in the buffers
@@ -2980,7 +3042,8 @@ module concentrator_tb;
       "uplink_stall":       begin run_uplink_stall(); report_verdict(); end
       "r6_uplink_stall":    begin run_r6_uplink_stall(); report_verdict(); end
       "r7_bcr_offset":      run_r7_bcr_offset();
-      "window_close":       run_window_close();
+      "window_close":       begin run_window_close_step(); report_verdict(); end
+      "latency_step":       begin run_latency_step(); report_verdict(); end
       "backpressure_align": begin run_backpressure_align(); report_verdict(); end
       "bx_reset_flush":     run_bx_reset_flush();
       "late_hold":          run_late_hold();
