@@ -2250,12 +2250,17 @@ module concentrator_tb;
     end
 
     // Backlog in u_sl3
+    // Hits are queued a few crossings ahead, because the port queues are
+    // searched in full every crossing.
     write_frame = probe_start + 1068;
-    for (int offset = write_frame - 472; offset < write_frame + 480; offset++) begin
-      for (int port = 12; port < 16; port++) begin
-        send_hit(port, offset, 0, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+    fork
+      for (int offset = write_frame - 472; offset < write_frame + 480; offset++) begin
+        wait_until(offset - 4);
+        for (int port = 12; port < 16; port++) begin
+          send_hit(port, offset, 0, $urandom_range(0, 23), $urandom_range(0, 31), random_width());
+        end
       end
-    end
+    join_none
 
     // The write's frames leave in the next three crossings
     wait_until(write_frame);
