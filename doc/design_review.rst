@@ -250,7 +250,7 @@ R52  A window write behind seven partition reads in medium    The manual's rule 
      the request FIFO acted about 16 crossings                and each waiting request's delay is given (interface
      after its last frame, later than the manual's            manual, Section 10.1)
      4
-R53  A latency step from 1000 to 16 made about 300  medium    Triggers stay disabled for 400 crossings after a latency Not covered by a run
+R53  A latency step from 1000 to 16 made about 300  medium    Triggers stay disabled for 400 crossings after a latency window_close (sequence latency_step, a step from 1100 to 16)
      hits due at once, and the densest trigger                decrease (interface manual, Section 10.2)
      pattern then found four windows open
 R54  The reset chain counted four register stations low       Chain corrected to one station (8 cycles); the hit still r7_bcr_offset, late_hold

@@ -886,7 +886,11 @@ r5_resets               Each reset alone in mid-traffic, both together, at the m
 r6_uplink_stall         Two sequences: ``ul_ready`` held low for 200 us, with dense ``u_sl3`` traffic so that eight slots stay in use (uplink_stall),
                         then back-pressure until triggers are withheld, all partitions on one trigger (backpressure_align)
 r7_bcr_offset           A BCR at crossing 2000 with a trigger every 40 crossings
-window_close            Two triggers 3 crossings apart, a layer-3 hit at the last crossing of the second
+window_close            Two sequences: two triggers 3 crossings apart with a layer-3 hit at the last crossing of the second (window_close), then a
+                        latency step from 1100 to 16 crossings (latency_step). Eight hits a port, left 1062 to 1076 crossings behind the trigger
+                        count by the step, must be counted by every lag counter. A hit every crossing on the ``u_sl3`` ports from 480 crossings
+                        before the step must be worked off in the 400 crossings with triggers disabled, so that the five triggers of the densest
+                        pattern that follow get no truncated block
 bx_reset_flush          ``bx_rst_n`` alone with windows open and queued
 late_hold               Hits 4 crossings late at the port, at every phase of the two clocks, 7-late and 4-early probes, an exactly full buffer at latency 700
 track_rate              1 MHz triggers under the trigger rules with a straight track through every superlayer in each window, 150 kHz a tube in all; no trigger withheld
@@ -902,12 +906,13 @@ r48_r51_directed        Four sequences for review rows R48 to R51 of the design 
                         values or neither value judge it
 ======================= =====================================================================================================================================
 
-The runs r1_r2_directed, r6_uplink_stall and r48_r51_directed start
-each sequence after the first with the full reset that begins every
-run, and the scoreboard and register model of the testbench are cleared
-before it. Each sequence therefore keeps every
+The runs r1_r2_directed, r6_uplink_stall, window_close and
+r48_r51_directed start each sequence after the first with the full
+reset that begins every run, and the scoreboard and register model of
+the testbench are cleared before it. Each sequence therefore keeps every
 check that it has alone, and an error in either fails the run. Each
-sequence also runs alone under its own name.
+sequence also runs alone under its own name, except the first sequence
+of window_close, which runs only within its run.
 
 The workload run measures the throughput and gives the activity for
 power. It prints the figures ``tube_rate_khz``, ``trigger_rate_khz``,
