@@ -50,8 +50,6 @@ partition_run=$!
 make --no-print-directory final-concentrator || { wait "${partition_run}"; exit 1; }
 
 # The top's sign-off run goes alone, since its mutant analysis is timed
-# and does not finish beside the scan-shift compile and the strict
-# antenna check
 wait "${partition_run}" || failed=$((failed + 1))
 check signoff_concentrator signoff_level concentrator "${cores}"
 
