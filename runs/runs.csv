@@ -72,3 +72,6 @@ partition reorder lanes (placement trials on the 1.1 rebuild's floorplan; lanes 
 "route 14: partition from synthesis with the mended RTL (make signoff from an empty folder at 225555f, 10 threads; the partition's build inputs equal 8a395c8's)",superlayer,"GDS and full sign-off: first run FAIL on crossings (1,024 hit FIFO words reset from core_clk, unlisted); with the storage reset listed (scheme other) SIGNOFF PASS (29 checks, lock applied), twice",-0.404 before the ECO; +0.141 at sign-off,0,-0.017 before the ECO; +0.004 at sign-off,0,0 (router); 0 (deck),763210,rtl_mends.rst
 route 19: top from synthesis on route 14's views (diode beside B_ADDR[1] of u_event_sram_0 in the ECO),concentrator,ECO stopped (FLW-0047): A_DIN[30] and A_DIN[29] of u_event_sram_0 at 0.457 and 0.392 ns against the fast SRAM view's 0.38 ns after the ECO's reroute and antenna round,+0.252 before the ECO; +0.254 after it,0,+0.009 before the ECO; +0.081 after it,0,-,-,rtl_mends.rst
 "route 20: top from synthesis on route 14's views with the ECO's slew session (make signoff at 8a395c8, top bench of ae6e8e8)",concentrator,"GDS and full sign-off: in make signoff FAIL on mutants alone (25 of 30, mutant 8 not set aside on a loaded machine); the top's sign-off run alone SIGNOFF PASS (30 checks, lock applied); project checks pass but antenna_strict (partition gate pair at 224.4)",top +0.395; flat +0.141,0,top +0.081; flat +0.004,0,0 (router); 0 (deck),602240,rtl_mends.rst
+antenna gate identification on route 14's partition GDS (KLayout netlist extraction in a window around the gate),superlayer,"the gate at (354.49, 328.2) is on A_ADDR[4] of the layer 2 buffer SRAM (net16773), not on the nearest pins",-,-,-,-,-,-,routes_15_21.rst
+"route 15: partition from route 14's first ECO session, diode beside A_ADDR[4] and hold repaired below 0.03 ns in the last session (make signoff at ae91602; sign-off again with the bench of 94ba125)",superlayer,"GDS and full sign-off: SIGNOFF PASS (29 checks, lock applied) with both benches; release run SIGNOFF PASS (30 checks)",-0.404 before the ECO; +0.129 at sign-off,0,+0.004 before the last ECO session; +0.049 at sign-off,0,0 (router); 0 (deck),763282,routes_15_21.rst
+route 21: top from synthesis on route 15's views (make signoff at ae91602; the top's sign-off run alone with the bench of 94ba125),concentrator,"GDS and full sign-off: make signoff 18 of 18 in 10,332 s (top SIGNOFF PASS, 30 checks, lock applied, mutants 26 of 30 with mutant 8 not set aside; antenna_strict PASS, 204.5 at most); views read back; release runs SIGNOFF PASS (30 and 31 checks)",+0.530 after the ECO; top +0.631; flat +0.129,0,+0.029 before the ECO; top +0.080; flat +0.027,0,0 (router); 0 (deck),593641,routes_15_21.rst
