@@ -882,7 +882,9 @@ r1_r2_directed          Two sequences: a window with ``PAIR_DEPTH`` + 4 hits in 
                         and with a configuration word (r2_shared_frame)
 r3_window_edges         Hits in the first and last crossing of every window, early-hit bursts and ramps that fill the crossing FIFOs
 r4_empty_buffer         Single hits at a low rate into an empty buffer, after each reset too
-r5_resets               Each reset alone in mid-traffic, both together, at the minimum length
+r5_resets               Two sequences: each reset alone in mid-traffic, both together, at the minimum length (r5_resets), then ``core_rst_n`` alone
+                        at internal count 2650 and three windows at the default latency, two of them over the internal count's wrap to 0; no
+                        block may carry the cut or truncated flag, and no overflow may be counted (core_reset_wrap)
 r6_uplink_stall         Two sequences: ``ul_ready`` held low for 200 us, with dense ``u_sl3`` traffic so that eight slots stay in use (uplink_stall),
                         then back-pressure until triggers are withheld, all partitions on one trigger (backpressure_align)
 r7_bcr_offset           A BCR at crossing 2000 with a trigger every 40 crossings
@@ -906,13 +908,13 @@ r48_r51_directed        Four sequences for review rows R48 to R51 of the design 
                         values or neither value judge it
 ======================= =====================================================================================================================================
 
-The runs r1_r2_directed, r6_uplink_stall, window_close and
+The runs r1_r2_directed, r5_resets, r6_uplink_stall, window_close and
 r48_r51_directed start each sequence after the first with the full
 reset that begins every run, and the scoreboard and register model of
 the testbench are cleared before it. Each sequence therefore keeps every
 check that it has alone, and an error in either fails the run. Each
-sequence also runs alone under its own name, except the first sequence
-of window_close, which runs only within its run.
+sequence also runs alone under its own name, except the first sequences
+of r5_resets and window_close, which run only within their runs.
 
 The workload run measures the throughput and gives the activity for
 power. It prints the figures ``tube_rate_khz``, ``trigger_rate_khz``,

@@ -2073,7 +2073,7 @@ module concentrator_tb;
       wait_until(probe_frame + 40);
     end
     wait_crossings(200);
-    finish_run();
+    end_sequence();
   endtask
 
   // Long uplink stall under traffic
@@ -2329,6 +2329,58 @@ module concentrator_tb;
       expect_register(part + 1, 8'h1D, truncated_windows[part], $sformatf("sl%0d truncated", part));
     end
     finish_run();
+  endtask
+
+  // Core reset alone, then windows over the wrap of the internal count to 0
+  // The reset comes at internal count 2650, where the trigger count is 2150
+  // at the default latency. Time 0 is then ahead of the trigger count, and
+  // stays so until the windows over the wrap close, so a record of dropped
+  // hits at time 0 left standing by the reset would cut them. No hit is
+  // dropped after the reset, so no block may carry the cut or truncated
+  // flag, neither those over the wrap nor that of the window before them.
+  task automatic run_core_reset_wrap();
+    int wrap_frame;
+    startup();
+    set_traffic(HIT_PPM);
+    ready_mode = 1;
+    wait_until(bx_release + 2650);
+    $display("core reset at internal count about %0d", crossing - bx_release);
+    pulse_reset(1'b1, 1'b0, 5.0);
+    trigger_gate = 1 << 30;
+    wait_ports_ready();
+    wait_crossings(8);
+    restore_after_core_reset();
+    send_ecr();
+    trigger_gate = crossing + 2;
+
+    // The bench crossing whose window starts at internal count 4096
+    wrap_frame = bx_release + 4096 + latency;
+    wait_until(wrap_frame - latency - 80);
+    traffic_on = 1'b1;
+    schedule_trigger(wrap_frame - 50);
+    schedule_trigger(wrap_frame - 10);
+    schedule_trigger(wrap_frame - 4);
+    wait_until(wrap_frame - latency + 40);
+    traffic_on = 1'b0;
+    wait_until(wrap_frame + 20);
+    drain(latency + 4000);
+    wait_crossings(20);
+    for (int part = 0; part < 4; part++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        expect_register(part + 1, 8'h14 + layer, 0, $sformatf("sl%0d layer %0d overflow after the core reset", part, layer));
+      end
+    end
+    check_hit_accounting(1'b1);
+    end_sequence();
+  endtask
+
+  // Both sequences of the r5_resets run
+  task automatic run_r5_resets_wrap();
+    $display("sequence r5_resets");
+    run_r5_resets();
+    clear_run_state();
+    $display("sequence core_reset_wrap");
+    run_core_reset_wrap();
   endtask
 
   // Hits exactly four crossings late, with later probes and illegal words
@@ -3040,7 +3092,7 @@ module concentrator_tb;
       "r1_r2_directed":     begin run_r1_r2_directed(); report_verdict(); end
       "r3_window_edges":    run_r3_window_edges();
       "r4_empty_buffer":    run_r4_empty_buffer();
-      "r5_resets":          run_r5_resets();
+      "r5_resets":          begin run_r5_resets_wrap(); report_verdict(); end
       "uplink_stall":       begin run_uplink_stall(); report_verdict(); end
       "r6_uplink_stall":    begin run_r6_uplink_stall(); report_verdict(); end
       "r7_bcr_offset":      run_r7_bcr_offset();
@@ -3048,6 +3100,7 @@ module concentrator_tb;
       "latency_step":       begin run_latency_step(); report_verdict(); end
       "backpressure_align": begin run_backpressure_align(); report_verdict(); end
       "bx_reset_flush":     run_bx_reset_flush();
+      "core_reset_wrap":    begin run_core_reset_wrap(); report_verdict(); end
       "late_hold":          run_late_hold();
       "track_rate":         run_track_rate();
       "stall_overflow_flag": begin run_stall_overflow_flag(); report_verdict(); end
