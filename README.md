@@ -92,6 +92,18 @@ both levels gave SIGNOFF PASS (30 and 31 checks; the top's release run set mutan
 this build, which reused route 14's partition stages up to its first ECO
 session.
 
+A mutant outside both draws (`window_table.sv`, line 189: the flush sets
+a layer's dropped-hit span valid instead of clearing it) passed every CI
+run at commit bf75114. The run `r5_resets` now has a second sequence,
+`core_reset_wrap`: a core reset at internal count 2650, then windows
+over the internal count's wrap to 0, which must carry no flag. It fails
+on a copy of the RTL with the mutant (cut flag on both windows over the
+wrap in all four partitions) and passes on the design; the CI run of
+commit a793345 passed (10 of 10), with the top at 27 of 30 and 19 of 20
+and the partition at 28 of 30 and 18 of 20 (mutant record, Section 16).
+The figures of the targets table come from the sign-off runs of routes
+15 and 21, before this sequence.
+
 Open: starting utilization in the partition is 53.2% against 52%,
 because the outline stayed and the cells grew by 5.3%; the mutant
 survivors and the other weaknesses below.
@@ -131,8 +143,11 @@ Weaknesses found and not fixed:
 - The top's sign-off run alone did not set mutant 8 aside in `make
   signoff` either. Its analysis is timed, so the figure of 26 or 27 of
   30 depends on the machine.
-- The top's bench runs take 44 s in all, over the 40 s that the sign-off
-  command advises, which slows its mutant and gate-level runs.
+- The top's bench runs take 42 to 46 s in all (the sum of the runs'
+  times: 46 s in a run alone at bf75114, 42 s in the CI run of a793345,
+  which added about 7,000 crossings to `r5_resets`), over the 40 s that
+  the sign-off command advises, which slows its mutant and gate-level
+  runs.
 - The top's `bx_clk` registers are aimed at the partition's insertion
   from its tree step, not the extracted one (branch `bx-aim`, not merged;
   record [runs/bx_aim_trial.rst](runs/bx_aim_trial.rst)).
