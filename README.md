@@ -100,7 +100,9 @@ over the internal count's wrap to 0, which must carry no flag. It fails
 on a copy of the RTL with the mutant (cut flag on both windows over the
 wrap in all four partitions) and passes on the design; the CI run of
 commit a793345 passed (10 of 10), with the top at 27 of 30 and 19 of 20
-and the partition at 28 of 30 and 18 of 20 (mutant record, Section 16).
+and the partition at 28 of 30 and 18 of 20, and that of 4cdeb3b too,
+with the top at 26 of 30, since its timed analysis did not set mutant 8
+aside (mutant record, Section 16).
 The figures of the targets table come from the sign-off runs of routes
 15 and 21, before this sequence.
 
