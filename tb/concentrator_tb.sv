@@ -1158,11 +1158,11 @@ module concentrator_tb;
     end
   endtask
 
-  // Lag counters of every layer of every partition
-  task automatic expect_lag_counters(int value, string suffix);
+  // One counter of every layer of every partition, from its layer 0 address
+  task automatic expect_layer_counters(int address, string name, int value, string suffix);
     for (int part = 0; part < 4; part++) begin
       for (int layer = 0; layer < 4; layer++) begin
-        expect_register(part + 1, 8'h18 + layer, value, $sformatf("sl%0d lag %0d%s", part, layer, suffix));
+        expect_register(part + 1, address + layer, value, $sformatf("sl%0d %s %0d%s", part, name, layer, suffix));
       end
     end
   endtask
@@ -1710,7 +1710,7 @@ module concentrator_tb;
     expect_register(1, 8'h10, 0, "sl0 late after a write");
     expect_register(1, 8'h06, 0, "unused sl0 address");
     expect_register(1, 8'h30, 0, "unused sl0 address 30");
-    expect_lag_counters(0, "");
+    expect_layer_counters(8'h18, "lag", 0, "");
 
     // Partition settings read back
     cfg_write(2, 8'h01, 16'hFC00 | 16'd333);
@@ -2283,7 +2283,7 @@ module concentrator_tb;
     wait_until(base + 60);
     drain(latency + 4000);
     wait_crossings(20);
-    expect_lag_counters(8, " after the latency step");
+    expect_layer_counters(8'h18, "lag", 8, " after the latency step");
     check_hit_accounting(1'b1);
     end_sequence();
   endtask
@@ -2365,11 +2365,7 @@ module concentrator_tb;
     wait_until(wrap_frame + 20);
     drain(latency + 4000);
     wait_crossings(20);
-    for (int part = 0; part < 4; part++) begin
-      for (int layer = 0; layer < 4; layer++) begin
-        expect_register(part + 1, 8'h14 + layer, 0, $sformatf("sl%0d layer %0d overflow after the core reset", part, layer));
-      end
-    end
+    expect_layer_counters(8'h14, "overflow", 0, " after the core reset");
     check_hit_accounting(1'b1);
     end_sequence();
   endtask
@@ -2919,7 +2915,7 @@ module concentrator_tb;
       traffic_on = 1'b0;
       drain(1500);
       wait_crossings(20);
-      expect_lag_counters(0, "");
+      expect_layer_counters(8'h18, "lag", 0, "");
     end
     for (int part = 0; part < 4; part++) begin
       expect_register(part + 1, 8'h1D, truncated_windows[part], $sformatf("sl%0d truncated", part));
